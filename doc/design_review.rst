@@ -1,0 +1,83 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Findings of the plan review and their cover
+.. ----------------------------------------------------------------------------
+
+=========================
+Mangerton-FEC plan review
+=========================
+
+The plan was reviewed before design work by reading and computing concrete
+cases through it. Each finding below was shown by a failing case. The table
+gives the case, its severity, the fix now in the specification and the test
+or run that covers it. Bench runs are named by their ``+test`` argument.
+
+.. table:: Findings
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   R1    A lane 200 cycles behind is dropped when  high     Skew is judged as the words the earliest  ``skew`` run: 0 to 200 cycles with ready
+         ready falls for 15 cycles before its               lane has written since its own frame-     low near frame starts drops no lane, and
+         frame start, because the reader judged             start word, late above 168. Occupancy     about 230 cycles reports the late lane.
+         skew by buffer occupancy                           limits only overflow                      Reader unit bench
+   R2    The size table sums to 83,500 cells and   high     Outline derived from the first            First synthesis count and area in the run
+         the outline assumed 12,000 um2, so the             synthesis's area at 54%; planned size     records; floorplan check holds
+         design would start near 80% utilization            corrected if it stays off                 utilization and aspect
+   R3    Tapping macro clocks 50 ps early spends   medium   Macro clock pins balanced with register   Clock-tree run: skew over flops and macro
+         50 of the 80 ps skew budget and still              leaves; macro-input hold met by delay     pins; sign-off hold at FF
+         misses hold at FF                                  cells with room at each pin edge
+   R4    Root, gate, OR, scan mux, a 150 um trunk  medium   Stage budget of 400 ps, SLVT clock        Clock-tree run reports insertion and skew
+         and five levels come to 415 to 525 ps              cells, trunk on M7, clock wires on M5     per domain at SS
+         against 420                                        and above
+   R5    Equal bands leave band 0 at 59.5%         medium   Band 0 taller by the keep-out's area      Floorplan check reports utilization per
+         against 52.7%, with the clock root too             over the die width                        band
+   R6    A link reset of 5 us shows no lost link   medium   Lock state and an asynchronously          ``link_reset`` run: ``link_mask``,
+         to the core, and the reset of the event            asserted link-reset flag reach the core   counters, relock and an access in the
+         toggle counts one codeword twice                   as levels; events ignored while it is up  first cycle after the reset
+   R7    A request accepted on the edge that       medium   The core reset is synchronized for        ``core_reset`` run: reset asserted
+         resets the configuration logic never               assertion too, and one flop gates the     between edges with a request held, no
+         gets a response                                    ports and resets the logic on one edge    transfer on an edge in reset, outputs
+                                                                                                      change only after edges, access in the
+                                                                                                      first cycle after
+   R8    ``scan_en`` held constant in every mode   medium   ``scan_shift`` sets only ``scan_mode``;   ``signoff run --early`` in every mode
+         leaves its network and gated registers             ``scan_en`` has an input delay on
+         untimed                                            ``scan_clk``
+   R9    ``phy_word_clk`` generated from a fabric  medium   Generated from ``scan_clk`` in            ``signoff run --early`` in ``scan_shift``
+         clock has no master in ``scan_shift``              ``scan_shift``
+   R10   The packer holds a codeword's last bits   low      Budget counts 5 cycles, latency is the    Link bench measures the latency of every
+         across the next parity, so the worst               worst over every symbol of a frame        symbol of a frame at the deskew write
+         symbol waits 5 cycles, not 3
+   R11   Resume after a rate switch at 200 cycles  low      None to the plan. Solver and reader stay  ``rate_switch`` run with one lane at 200
+         of skew is about 400 cycles against 416            near their budgets                        cycles prints the worst resume
+   ===== ========================================= ======== ========================================= ==========================================
+
+A second review of the plan found the cases below. Each held for the plan
+and is now settled in the specification.
+
+.. table:: Second review
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   S1    ``rst_link_n`` clears a select            high     Select synchronizers have no reset and    Clock multiplexer unit bench asserts the
+         synchronizer inside the gate latch's               settle from ``rate_sel`` at power-up      reset at random phases and measures every
+         setup window and cuts a link-clock pulse                                                     phase; ``link_reset`` run measures
+         that reaches the PHY                                                                         ``phy_word_clk``
+   S2    An error pattern x^k g(x)/(x + 1) gives   high     Uncorrectable when L exceeds 7 or the     Model test and ``errors`` run with the
+         L = 1 and a constant Lambda, so 14 wrong           root count differs from L                 directed pattern; solver unit vectors
+         symbols pass as a clean codeword
+   S3    An asynchronous core reset changes the    medium   Core reset synchronized for assertion;    ``core_reset`` run checks that the gated
+         handshake outputs at any phase, so                 one flop gates the ports and resets the   outputs change only just after edges
+         neighbour flops see different values               logic
+   S4    With a threshold of 0 a masked link is    medium   Mask when a count is greater than its     ``registers`` run: threshold 0 masks on
+         never released, because 0 is not under 0           threshold, release when both are less     one event and releases after one clean
+                                                            than or equal                             window; a count equal to its threshold
+                                                                                                      does not mask
+   ===== ========================================= ======== ========================================= ==========================================
+
+The fix of S3 changes the fix of R7. The core now enters reset on the second
+edge after ``rst_core_n`` is sampled low, so a transfer can still complete on
+the edge before, and is then discarded with the core's state. The statement
+of work asks only that no port accept a transfer while the logic behind it is
+in reset, and that holds.

@@ -1,0 +1,332 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst
+.. Mangerton-FEC block specification
+.. ----------------------------------------------------------------------------
+
+===========================
+Mangerton-FEC specification
+===========================
+
+1. Design
+=========
+
+Mangerton-FEC decodes and deskews one four-link fabric bundle. The PHY
+retimes its four receivers onto one word clock and delivers five 10-bit
+symbols per link on every cycle. Each link has its own marker lock,
+Reed-Solomon decoder and deskew writer. One deskew reader on the core clock
+joins the four links into a 256-bit valid/ready word. Link health,
+configuration and the 4-bit link mask to the transmit sprayer run on the core
+clock.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). It is implemented flat, as one level named ``mangerton_fec``, with
+16 SRAM macros ``fakeregfile_128x64``. Three modes (``high_rate``,
+``low_rate`` and ``scan_shift``) share one layout. The ports, registers and
+transfer rules are given in the interface specification.
+
+The main figures are listed below.
+
+.. table:: Main figures
+
+   ================================= ===================================
+   Item                              Value
+   ================================= ===================================
+   Links                             4, at 50 Gb/s or 25 Gb/s
+   Code                              RS(520, 506) over GF(2^10), t = 7
+   Link clock                        1.0 GHz (high rate), 500 MHz (low)
+   Core clock                        1.0 GHz
+   Bundle payload at high rate       194.6 Gb/s
+   Decode latency                    fixed, at most 224 link cycles
+   Skew absorbed                     200 link cycles
+   Macros                            16 two-port 128 x 64 register files
+   ================================= ===================================
+
+2. Code and framing
+===================
+
+The code is Reed-Solomon over GF(2^10) with p(x) = x^10 + x^3 + 1 and
+primitive element alpha = x. The generator is
+g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^13). RS(1023, 1009) is
+shortened to 520 symbols, of which 506 are data and 14 parity, and corrects 7
+symbols.
+
+The first symbol received is the coefficient of x^519, and the last 14 are
+parity. Symbol j of link k is ``phy_rx_data[50k+10j+9 : 50k+10j]``, symbol 0
+is first in time, and bit 0 of a symbol is the coefficient of alpha^0. A
+codeword is 104 link cycles with no idle cycles, so word w of a codeword
+carries at lane j the coefficient of x^p with p = 519 - (5w + j).
+
+A frame is 16 codewords, or 1,664 link cycles, and carries 80,960 payload
+bits, exactly 1,265 words of 64 bits. The marker is symbols 0 to 4 of the
+first codeword of each frame. Its fixed symbols are given below.
+
+.. table:: Marker symbols
+
+   ======== ===========================================
+   Symbol   Value
+   ======== ===========================================
+   0        0x2F1
+   1        0x0D6
+   2        0x1BA
+   3        0x34C
+   4        Lane number k, zero-extended to 10 bits
+   ======== ===========================================
+
+The four fixed symbols differ from each other and from every lane number, so
+no copy of the marker shifted by one to four symbols, straddling two words,
+matches any of them. Markers are data symbols, so the code protects them, and
+the marker word reaches the bundle output flagged by ``bundle_out_marker``.
+
+Marker lock searches the five symbol offsets of a window of two words. A
+marker is found when at least four of its five symbols match, where the lane
+symbol matches only when it equals the link's own lane number. A link locks
+after two markers at the same offset exactly one frame apart, and loses lock
+after three missed markers in a row, or at once when ``phy_rx_valid[k]`` is
+low. A lane number that differs from the link's own is reported in
+``LINK_STATUS`` and not corrected.
+
+3. Clocks and modes
+===================
+
+Four clocks enter the block, and the link clock is forwarded to the PHY.
+
+.. table:: Clocks
+
+   ================= ========================= ========== ===================================
+   Clock             Pin                       Period     Drives
+   ================= ========================= ========== ===================================
+   ``clk_core``      east                      1.000 ns   reader, health, configuration,
+                                                          read ports of the deskew macros
+   ``clk_fab_hi``    south, beside keep-out    1.000 ns   link clock at high rate
+   ``clk_fab_lo``    south, beside keep-out    2.000 ns   link clock at low rate
+   ``scan_clk``      north                     10.000 ns  both domains in scan shift
+   ``phy_word_clk``  west, beside keep-out     link       PHY retiming FIFOs (output)
+   ================= ========================= ========== ===================================
+
+Each fabric clock passes a clock gate whose enable comes from a two-flop
+select synchronizer on that clock. The high-rate synchronizer samples
+``rate_sel`` and the inverted low-rate enable, and the low-rate one samples
+the inverted ``rate_sel`` and the inverted high-rate enable, so a gate opens
+only after the other has closed. The gated clocks are ORed, and a scan
+multiplexer then selects ``scan_clk`` when ``scan_mode`` is 1. The link tree
+starts at its output. ``clk_core`` has its own scan multiplexer at its tree
+root. The clock gates, synchronizers and multiplexers are wrapper modules
+(``clock_gate``, ``sync_cell``, ``clock_or``, ``clock_mux``) around kit cells
+or plain flops.
+
+The select synchronizers have no reset. A reset that cleared them could drop
+a gate's enable inside its latch's setup window and cut a link-clock pulse,
+which would reach every link flop and the PHY through ``phy_word_clk``. They
+settle at power-up from ``rate_sel`` and the cross-coupled enables, while the
+link domain is held in reset, and are never reset afterwards.
+
+The three modes are defined by case analysis as follows.
+
+.. table:: Modes
+
+   ============== ==================================================== ===================
+   Mode           Case analysis                                        Link tree clock
+   ============== ==================================================== ===================
+   ``high_rate``  ``scan_mode`` 0, ``scan_en`` 0, low-rate enable 0    ``clk_fab_hi``
+   ``low_rate``   ``scan_mode`` 0, ``scan_en`` 0, high-rate enable 0   ``clk_fab_lo``
+   ``scan_shift`` ``scan_mode`` 1                                      ``scan_clk``
+   ============== ==================================================== ===================
+
+Both fabric clocks are defined in every mode, so the select synchronizers are
+timed in all three. ``scan_en`` is free in ``scan_shift``, with an input delay
+on ``scan_clk``, so that its network, the shift paths and the clock-gate test
+enables are timed. ``phy_word_clk`` is a generated clock on its output port,
+mastered by the clock of the mode (``scan_clk`` in ``scan_shift``).
+
+4. Resets
+=========
+
+Each domain has its own reset, and each can be asserted alone at any time.
+What each does is given in the interface specification, section 3.
+
+``rst_link_n`` is asserted asynchronously and released through a two-flop
+synchronizer on the link clock. The core learns of a link reset at once: the
+link reset synchronizer's output, which asserts with ``rst_link_n``, reaches
+the core as a level through its own synchronizer. While it is up the core
+masks every link and ignores health events. The health-event toggle is
+synchronized with one stage more than that level, so the toggle's own reset
+is never seen as an event.
+
+``rst_core_n`` is synchronized to ``clk_core`` for assertion as well as
+release. One flop drives the core logic's synchronous reset and gates
+``cfg_req_ready``, ``cfg_rsp_valid`` and ``bundle_out_valid``, so the ports
+and the logic enter reset on one clock edge and the gated outputs change only
+just after an edge. An asynchronous gate would change them at any phase of
+the clock, so a neighbour could see a half-completed handshake.
+
+Functional flops take the synchronized resets synchronously, so that every
+one of them can become a scan flop. Datapath registers without a control
+role are not reset. In ``scan_shift`` the synchronized resets are held
+inactive.
+
+5. Link datapath
+================
+
+Each link has the units below, in data order. Budgets are in link cycles.
+
+.. table:: Link units
+
+   ================= ================================================ ====================
+   Unit              Function                                         Budget
+   ================= ================================================ ====================
+   ``marker_lock``   input register, marker search, alignment,        2
+                     codeword and frame counters, lock state
+   ``rs_syndrome``   14 syndromes at five symbols per cycle           hand-off 2 cycles
+                                                                      after the last word
+   ``delay_line``    256 words in two macros, a fixed delay           164
+   ``rs_solver``     inversionless Berlekamp-Massey, 12 multipliers   56, fixed
+   ``rs_chien``      Lambda and Omega at five positions per cycle     3 to the first word
+   ``rs_forney``     one inversion and one multiply                   6, pipelined
+   ``rs_correct``    root steering, queue, XOR into the delayed word  7 + queue
+   ``deskew_writer`` parity strip, packing, Gray write pointer        5 or less
+   ================= ================================================ ====================
+
+The syndromes S_i = R(alpha^i), i = 0 to 13, are computed by Horner's rule
+with constant multipliers, five symbols per cycle. The solver gives the
+error locator Lambda (eight coefficients), the register length L and the
+evaluator Omega = S(x) Lambda(x) mod x^14 (seven coefficients). Lambda and
+Omega carry a common nonzero factor, which changes neither the roots nor the
+error values. The Chien search evaluates Lambda(X^-1), Omega(X^-1) and the
+odd part of Lambda at X^-1 for the five positions of each word. Because the
+first root is alpha^0, the error value at a root is
+e = Omega(X^-1) / Lambda_odd(X^-1). The inverse of zero is taken as zero.
+
+A codeword is uncorrectable when L exceeds 7, or when the number of roots
+found among its 520 positions differs from L. The first case is known before
+the sweep, and no symbol of that codeword is changed. The second is known only
+at the end of the sweep, so corrections already made to that codeword stand.
+Both are counted. The test uses L, not the degree of Lambda: an error pattern
+x^k g(x)/(x + 1) with k of 14 or more gives S_0 nonzero and S_1 to S_13 zero,
+so the solver ends with L = 1 and a constant Lambda, which has no root. That
+codeword is uncorrectable. The corrected-symbol count of a codeword is the
+number of roots found when L is 7 or less, and 0 otherwise.
+
+``FORNEY_UNITS`` (2 to 5, in the package) sets the evaluators per link. With
+five, each word lane has its own. With fewer, ``rs_correct`` queues the roots
+of a codeword (seven at most, five at most in one cycle), and every corrected
+word waits QUEUE_CYCLES more, which is 0, 1, 2 and 3 for five, four, three
+and two evaluators.
+
+The latency from the PHY input register to the deskew write is fixed. Its
+budget at five evaluators is as follows.
+
+.. table:: Decode latency
+
+   ============================================= ========
+   Step                                          Cycles
+   ============================================= ========
+   Input register to aligned word                2
+   Delay line (syndromes, solver, Chien load)    164
+   Forney                                        6
+   Root queue                                    0 to 3
+   Correction register                           1
+   Parity strip and packing, worst symbol        5
+   Total                                         178 to 181
+   ============================================= ========
+
+The limit is 224 cycles. The figure is the worst over every symbol of a
+frame, because the packer holds a codeword's last bits across the next
+codeword's parity until its data arrives. The delay line is read 164 words
+behind its write pointer, within its 256. The solver takes a codeword's
+syndromes 56 cycles before the next codeword's arrive. Neither bound can be
+met by adding pipeline stages, so both are held by construction and checked
+by test.
+
+6. Deskew
+=========
+
+The writer packs payload bits least significant first, with data symbol 0 of a
+frame in bits 9 to 0 of the frame's first word. It writes 1,265 words per
+frame, or 0.760 words per link cycle, into a 256-word buffer of two macros,
+written on the link clock and read on the core clock. It starts at a frame
+start and drops a partial word when its link loses lock. The write pointer
+crosses to the core in Gray code, and the frame-start pointer crosses as held
+data qualified by a synchronized toggle.
+
+The reader joins lanes at frame starts, judges skew on the write side and
+reads the participating buffers in lockstep, as the interface specification
+states in section 4. The skew budget is derived as follows. At 0.760 words per
+cycle, 200 link cycles of skew are at most 155 words. Pointer synchronization
+adds three cycles on each side and the read start about four more, so the
+earliest lane holds about 165 words while the reader waits, and a lane is late
+when its frame-start word is still missing after 168. Occupancy limits only
+overflow, with about 80 words of headroom at 200 cycles of skew.
+
+At high rate the bundle carries 4 x 5,060 bits per 104 ns, or 194.6 Gb/s,
+against 256 Gb/s of reader capacity.
+
+7. Link health
+==============
+
+For each link the core counts corrected symbols and uncorrectable codewords
+over a window of 2^W codewords. A window masks its link when either count is
+greater than its threshold, and a later window releases it when both counts
+are less than or equal to their thresholds. A threshold of 0 therefore masks
+on any event and releases after one clean window. The other causes of
+``link_mask`` and the collision rules are given in the interface
+specification, sections 5 and 8.
+
+8. Floorplan and clocking
+=========================
+
+The outline is a rectangle 1.5 tall to 1 wide, sized for 54% utilization at
+the floorplan from the first synthesis's cell area. A 30 x 30 um placement
+and routing keep-out at the southwest corner holds the PLL loop filter.
+
+Four link bands are stacked from south to north, link 0 lowest, with data
+flowing west to east. Band 0 is taller than the others by the keep-out's area
+over the die width, and it also carries the clock root cells. A core column on
+the east edge holds the reader, health and configuration. Each band holds its
+link's four macros: the delay-line pair between the syndrome logic and the
+correction stage, and the deskew pair beside the core column. Macros stand
+upright (R0 or MY) with their pin edge toward the logic that drives them.
+Neighbouring bands are mirrored so that their macros abut into 67 um columns.
+
+The link tree's root is the glitch-free multiplexer beside the keep-out. A
+trunk carries it to the middle of the link bands, where a balanced tree
+starts. Its insertion delay through the multiplexers must stay within 420 ps
+and its skew within 80 ps, and it is budgeted stage by stage at SS.
+
+.. table:: Link tree budget at SS
+
+   ============================================ ========
+   Stage                                        Budget
+   ============================================ ========
+   Input buffer                                 25 ps
+   Clock gate                                   30 ps
+   OR                                           30 ps
+   Scan multiplexer                             30 ps
+   Trunk on M7, about 150 um, large buffers     100 ps
+   Balanced tree, five levels                   185 ps
+   Total                                        400 ps
+   ============================================ ========
+
+Clock cells are SLVT, and clock wires are estimated on M5 and above. The core
+tree starts from ``clk_core`` on the east edge, within 350 ps and 80 ps.
+Macro clock pins are balanced with the register leaves, and skew is measured
+over both. The macros' 50 ps hold is met by delay cells on their inputs, so
+room for about five cells per input is kept at each macro's pin edge.
+
+Signals route on M1 to M7. The grid's top straps carry the supply pins, and
+static drop must stay within 3% per rail with 2.0 mW per macro. Cells are LVT
+by default, with SLVT on at most 35% of cells.
+
+The 16 scan chains are split between the link and core domains in proportion
+to their flops, and chains within a domain differ by one flop at most. No
+chain crosses a domain, and none ends on a synchronizer's first stage. Reset
+and select synchronizers stay off the chains. Clock gates take ``scan_en`` on
+their test enable.
+
+9. Sizes
+========
+
+The plan counted about 83,500 mapped cells with five evaluators, against
+about 50,000 placed cells. The first synthesis counts cells, and
+``FORNEY_UNITS`` is set within 2 to 5 to come nearest that size. The counts
+and the outline derived from the measured area are recorded in the run
+records.
