@@ -38,7 +38,7 @@ package mangerton_pkg;
   // Decoder sizing
   // ---------------------------------------------------------------------------
   // Forney evaluators per link, 2 to 5. Set from the first synthesis's count.
-  localparam int FORNEY_UNITS    = 5;
+  localparam int FORNEY_UNITS    = 2;
 
   // ---------------------------------------------------------------------------
   // Decoder pipeline, in link cycles
