@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# verify.mk
+# Model tests, unit benches and sign-off runs
+# ------------------------------------------------------------------------------
+
+VERILATOR      ?= verilator
+VERILATOR_ARGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
+UNIT_BUILD     := build/unit
+SIGNOFF_CONFIG := signoff/mangerton_fec.toml
+
+# ------------------------------------------------------------------------------
+# Reference model
+# ------------------------------------------------------------------------------
+
+.PHONY: model-test vectors
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+vectors:
+	python3 -m model.gen_vectors --out tests/cases
+
+# ------------------------------------------------------------------------------
+# Unit benches
+# ------------------------------------------------------------------------------
+
+KIT_MODELS     := build/kit_models
+PKG            := rtl/mangerton_pkg.sv
+DECODER        := $(PKG) rtl/gf_mult.sv
+CLOCKING       := rtl/sync_cell.sv rtl/clock_gate.sv rtl/clock_or.sv rtl/clock_mux.sv rtl/link_clock_mux.sv rtl/reset_sync.sv
+LINK           := $(DECODER) rtl/rs_syndrome.sv rtl/rs_solver.sv rtl/rs_chien.sv rtl/rs_forney.sv rtl/rs_correct.sv \
+                  rtl/marker_lock.sv rtl/delay_line.sv rtl/deskew_writer.sv rtl/deskew_buffer.sv rtl/regfile_128x64.sv \
+                  rtl/fec_link.sv models/fakeregfile_128x64.sv
+
+# Bench name, top module and sources
+UNIT_rs_syndrome        := rs_syndrome_tb      $(DECODER) rtl/rs_syndrome.sv tb/unit/rs_syndrome_tb.sv
+UNIT_rs_solver          := rs_solver_tb        $(DECODER) rtl/rs_solver.sv tb/unit/rs_solver_tb.sv
+UNIT_rs_chien_forney    := rs_chien_forney_tb  $(DECODER) rtl/rs_chien.sv rtl/rs_forney.sv tb/unit/rs_chien_forney_tb.sv
+UNIT_rs_correct         := rs_correct_tb       $(DECODER) rtl/rs_chien.sv rtl/rs_forney.sv rtl/rs_correct.sv tb/unit/rs_correct_tb.sv
+UNIT_link_clock_mux     := link_clock_mux_tb   $(PKG) $(CLOCKING) tb/unit/link_clock_mux_tb.sv $(KIT_MODELS)/*.v
+UNIT_fec_link           := fec_link_tb         $(LINK) tb/link/fec_link_tb.sv
+UNIT_deskew_reader      := deskew_reader_tb    $(PKG) rtl/sync_cell.sv rtl/link_receiver.sv rtl/deskew_reader.sv tb/unit/deskew_reader_tb.sv
+UNIT_config_regs        := config_regs_tb      $(PKG) rtl/config_regs.sv rtl/link_health.sv tb/unit/config_regs_tb.sv
+
+UNIT_BENCHES   := rs_syndrome rs_solver rs_chien_forney rs_correct link_clock_mux fec_link deskew_reader config_regs
+
+$(KIT_MODELS)/.done:
+	scripts/kit_cell_models.sh $(KIT_MODELS)
+	touch $@
+
+.PHONY: unit
+unit: $(KIT_MODELS)/.done
+	@mkdir -p $(UNIT_BUILD)
+	@fails=0; for bench in $(UNIT_BENCHES); do $(MAKE) --no-print-directory unit-$$bench || { echo "unit bench $$bench FAILED"; fails=$$((fails + 1)); }; done; test $$fails -eq 0
+
+unit-%: $(KIT_MODELS)/.done
+	@mkdir -p $(UNIT_BUILD)
+	rm -rf $(UNIT_BUILD)/$*
+	$(VERILATOR) $(VERILATOR_ARGS) -Wno-TIMESCALEMOD -Wno-MODDUP -Wno-SPECIFYIGN --top-module $(firstword $(UNIT_$*)) \
+	  -Mdir $(UNIT_BUILD)/$* -o bench $(wordlist 2,999,$(UNIT_$*)) >$(UNIT_BUILD)/$*.build.log 2>&1 \
+	  || { tail -40 $(UNIT_BUILD)/$*.build.log; exit 1; }
+	$(UNIT_BUILD)/$*/bench >$(UNIT_BUILD)/$*.log 2>&1; status=$$?; grep -v '^- ' $(UNIT_BUILD)/$*.log | tail -3; \
+	  test $$status -eq 0 && grep -v '^- ' $(UNIT_BUILD)/$*.log | tail -1 | grep -qx 'BENCH PASS'
+
+# ------------------------------------------------------------------------------
+# Sign-off runs
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-function signoff-early signoff
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: build/flow/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
