@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# high_rate.sdc
+# Link tree on clk_fab_hi
+# ------------------------------------------------------------------------------
+
+source constraints/clocks.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Functional clocks reach both trees through the scan muxes.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Shift is off, so the clock-gate test enables stay low.
+set_case_analysis 0 [get_ports scan_en]
+
+# The low-rate gate is shut, so the link tree carries clk_fab_hi alone.
+set_case_analysis 0 [get_pins u_link_clock.u_gate_lo.u_cell/ENA]
+
+# ------------------------------------------------------------------------------
+# Forwarded link clock
+# ------------------------------------------------------------------------------
+# phy_word_clk is a leaf of the link tree driven out on the west edge.
+create_generated_clock -name phy_word_clk -source [get_ports clk_fab_hi] -divide_by 1 [get_ports phy_word_clk]
+set_clock_uncertainty -setup 30 [get_clocks phy_word_clk]
+set_clock_uncertainty -hold  8  [get_clocks phy_word_clk]
+
+# ------------------------------------------------------------------------------
+# PHY receive
+# ------------------------------------------------------------------------------
+# The PHY launches on phy_word_clk, so these count from that pin and not from
+# the mean register arrival.
+set phy_inputs [get_ports {phy_rx_data[*] phy_rx_valid[*]}]
+set_input_delay -clock phy_word_clk -max 400 $phy_inputs
+set_input_delay -clock phy_word_clk -min 0   $phy_inputs
+
+# ------------------------------------------------------------------------------
+# Core ports and crossings
+# ------------------------------------------------------------------------------
+set port_clock clk_core
+source constraints/ports.sdc
+
+source constraints/asynchronous.sdc
+
+source constraints/crossings.sdc
