@@ -1,0 +1,58 @@
+# ------------------------------------------------------------------------------
+# tools.mk
+# Command lines of synthesis, layout and equivalence tools
+# ------------------------------------------------------------------------------
+
+SYNTHESIS_TOOL   = gatesyn
+LAYOUT_TOOL      = laypnr
+EQUIVALENCE_TOOL = eqcheck
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(1) netlist, $(2) folder of reports and stages
+define run_synthesis
+	mkdir -p $(2)/stages
+	SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(2)/stages \
+	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(DONT_USE)" \
+	  $(SYNTHESIS_TOOL) --run-record $(2)/run.json tools/synthesis.tcl 2>&1 | tee $(2)/synthesis.log
+endef
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# $(1) stage folder, $(2) script, $(3) threads. A Tcl error ends the run with a
+# non-zero status, and the end of its log is shown. One shell line, so that a
+# recipe may set variables ahead of it.
+define run_layout
+mkdir -p $(1) && STAGE_DIR=$(1) THREADS=$(3) $(LAYOUT_TOOL) -no_init -no_splash -exit \
+  -log $(1)/$(basename $(notdir $(2))).log $(2) >/dev/null \
+  || { tail -20 $(1)/$(basename $(notdir $(2))).log; exit 1; }
+endef
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# The checker refuses inputs reached through a link or lying in its working
+# folder, so it runs in the real folder with its inputs one level below.
+EQUIVALENCE_WALL = 3600
+
+# $(1) folder, $(2) netlist, $(3) stages of its synthesis, $(4) ports that only
+# the netlist drives (scan outputs), $(5) inputs held for the check
+define run_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(if $(4),python3 tools/remove_ports.py $(2) $(1)/in/netlist.v $(4),cp $(2) $(1)/in/netlist.v)
+	cp -r $(3) $(1)/in/stages
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach library,$(LOGIC_LIBS) $(CLOCK_LIBS) $(MACRO_LIBS),--lib $(library)) \
+	  $(foreach port,$(4),--remove-port $(port)) --findings $(1)/in/findings.txt \
+	  -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	  || { tail -20 $(1)/reference.log; exit 1; }
+	python3 tools/equivalence_job.py $(1)/in $(DESIGN) "$(EQUIVALENCE_CLOCKS)" "$(5)" "$(4)" \
+	  $(EQUIVALENCE_WALL) $(THREADS) $(LOGIC_LIBS) $(CLOCK_LIBS) $(MACRO_LIBS) > $(1)/job.yaml
+	cd $$(realpath $(1)) \
+	  && { $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 && status=0 || status=$$?; } \
+	  && tail -5 equivalence.log && exit $$status
+endef
