@@ -43,3 +43,14 @@ source constraints/ports.sdc
 source constraints/asynchronous.sdc
 
 source constraints/crossings.sdc
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# scan_en is held at 0 in this mode, so no flop captures a shift input and the
+# chain outputs carry no data. They are bounded as asynchronous pins, so that
+# no path leaves the block untimed. The shift paths are timed in scan_shift.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -1,0 +1,181 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Build of the Mangerton-FEC block
+# ------------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/settings.mk
+include tools/tools.mk
+
+STAMP = python3 scripts/stamp.py
+
+SYNTH_DIR     = $(FLOW_DIR)/synth
+FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
+MACRO_DIR     = $(FLOW_DIR)/macros
+PIN_DIR       = $(FLOW_DIR)/pins
+POWER_DIR     = $(FLOW_DIR)/pdn
+PLACE_DIR     = $(FLOW_DIR)/place
+TIMING_DIR    = $(FLOW_DIR)/timing
+CHECK_DIR     = $(FLOW_DIR)/checks
+
+export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+export PLAN    = $(FLOORPLAN_DIR)/plan.tcl
+
+# Each stage keeps a stamp of its inputs' content: files, and the values of the
+# settings that it reads. A stamp is rewritten only when that content changes,
+# so a stage is redone only then.
+LOAD_FILES = flow/load.tcl
+settings   = '$(foreach name,$(1),$(name)=$($(name)))'
+
+VIEW_SETTINGS      = DESIGN PLATFORM_DIR LOGIC_LIBS CLOCK_LIBS PORT_LIBS MACRO_LIBS \
+                     TECH_LEF CELL_LEFS MACRO_LEFS
+SYNTH_SETTINGS     = $(VIEW_SETTINGS) DONT_USE SDC_HELPER_DIR RTL_FILES FLOW_SDC
+FLOORPLAN_SETTINGS = $(VIEW_SETTINGS) CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN PLACE_SITE \
+                     KEEPOUT_SIZE LINKS LINK_PATTERN CLOCK_ROOT_PATTERN CORE_COLUMN_MIN
+MACRO_SETTINGS     = $(VIEW_SETTINGS) MACRO_MASTER LINKS LINK_PATTERN DELAY_LINE_PATTERN \
+                     DESKEW_PATTERN WEST_UNITS HOLD_CELL HOLD_CELLS_PER_INPUT HOLD_ROOM_DENSITY \
+                     MACRO_CLOCK_PINS ROW_MIN_WIDTH ROW_HALO TAP_CELL TAP_DISTANCE LINK_ROOT_PATTERN
+PIN_SETTINGS       = $(VIEW_SETTINGS) LINKS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL
+POWER_SETTINGS     = $(VIEW_SETTINGS) SUPPLY_TOP_LAYER
+PLACE_SETTINGS     = $(VIEW_SETTINGS) FLOW_SDC PLACE_DENSITY SCAN_CHAINS SCAN_FLOPS SCAN_EXCLUDE \
+                     SCAN_DOMAINS SYNC_FIRST_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS_BIG
+TIMING_SETTINGS    = $(VIEW_SETTINGS) FLOW_SDC FLOW_MODE
+
+.PHONY: all synth floorplan macros pins pdn place timing flow-checks check-floorplan \
+        check-floorplan-selftest equivalence equivalence-placed ci-flow clean-flow FORCE
+FORCE:
+
+all: ci-flow
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILES) $(FLOW_SDC) tools/synthesis.tcl -- $(call settings,$(SYNTH_SETTINGS))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call run_synthesis,$@,$(SYNTH_DIR))
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan, macros, pins and power grid
+# ------------------------------------------------------------------------------
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	@$(STAMP) $@ $(NETLIST) flow/floorplan.tcl $(LOAD_FILES) -- $(call settings,$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(FLOORPLAN_DIR)/inputs.sha
+	$(call run_layout,$(FLOORPLAN_DIR),flow/floorplan.tcl,$(THREADS))
+
+$(MACRO_DIR)/inputs.sha: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	@$(STAMP) $@ $< $(PLAN) flow/macros.tcl $(LOAD_FILES) -- $(call settings,$(MACRO_SETTINGS))
+
+$(MACRO_DIR)/macros.odb: $(MACRO_DIR)/inputs.sha
+	$(call run_layout,$(MACRO_DIR),flow/macros.tcl,$(THREADS))
+
+$(PIN_DIR)/inputs.sha: $(MACRO_DIR)/macros.odb FORCE
+	@$(STAMP) $@ $< $(PLAN) flow/pins.tcl $(LOAD_FILES) -- $(call settings,$(PIN_SETTINGS))
+
+$(PIN_DIR)/pins.odb: $(PIN_DIR)/inputs.sha
+	$(call run_layout,$(PIN_DIR),flow/pins.tcl,$(THREADS))
+
+$(POWER_DIR)/inputs.sha: $(PIN_DIR)/pins.odb FORCE
+	@$(STAMP) $@ $< flow/pdn.tcl $(LOAD_FILES) -- $(call settings,$(POWER_SETTINGS))
+
+$(POWER_DIR)/pdn.odb: $(POWER_DIR)/inputs.sha
+	$(call run_layout,$(POWER_DIR),flow/pdn.tcl,$(THREADS))
+
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+macros: $(MACRO_DIR)/macros.odb
+pins: $(PIN_DIR)/pins.odb
+pdn: $(POWER_DIR)/pdn.odb
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+$(PLACE_DIR)/inputs.sha: $(POWER_DIR)/pdn.odb FORCE
+	@$(STAMP) $@ $< $(PLAN) $(FLOW_SDC) $(SDC_FILES) flow/place.tcl flow/scan_swap.tcl \
+	  flow/scan_stitch.tcl $(LOAD_FILES) -- $(call settings,$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha
+	$(call run_layout,$(PLACE_DIR),flow/place.tcl,$(THREADS_BIG))
+
+place: $(PLACE_DIR)/placed.odb
+
+# ------------------------------------------------------------------------------
+# Timing and checks at placement
+# ------------------------------------------------------------------------------
+
+$(TIMING_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_SDC) $(SDC_FILES) flow/timing.tcl $(LOAD_FILES) -- $(call settings,$(TIMING_SETTINGS))
+
+$(TIMING_DIR)/$(FLOW_MODE).rpt: $(TIMING_DIR)/inputs.sha
+	$(call run_layout,$(TIMING_DIR),flow/timing.tcl,$(THREADS))
+
+timing: $(TIMING_DIR)/$(FLOW_MODE).rpt
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# unconnected supply pins fail the flow.
+$(CHECK_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_SDC) $(SDC_FILES) flow/checks.tcl $(LOAD_FILES) -- $(call settings,$(TIMING_SETTINGS))
+
+$(CHECK_DIR)/checks.pass: $(CHECK_DIR)/inputs.sha
+	$(call run_layout,$(CHECK_DIR),flow/checks.tcl,$(THREADS))
+
+flow-checks: $(CHECK_DIR)/checks.pass
+
+# The floorplan and scan targets, from the placed DEF and these settings.
+$(PLACE_DIR)/placed.def: $(PLACE_DIR)/placed.odb ;
+
+check-floorplan: export PLACED_DEF = $(PLACE_DIR)/placed.def
+check-floorplan: $(PLACE_DIR)/placed.odb
+	$(call run_layout,$(CHECK_DIR),scripts/check_floorplan.tcl,$(THREADS))
+	tail -1 $(CHECK_DIR)/check_floorplan.log
+
+# The same check must fail on a macro turned upside down and on a routing
+# layer above M7.
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+
+check-floorplan-selftest: $(PLACE_DIR)/placed.odb
+	mkdir -p $(SELFTEST_DIR)
+	sed '0,/\( $(MACRO_MASTER) + [A-Z]* ( [0-9-]* [0-9-]* )\) N /s//\1 S /' $(PLACE_DIR)/placed.def > $(SELFTEST_DIR)/turned.def
+	! cmp -s $(PLACE_DIR)/placed.def $(SELFTEST_DIR)/turned.def
+	export PLACED_DEF=$(SELFTEST_DIR)/turned.def; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/turned,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep '^FAIL macro orientation' $(SELFTEST_DIR)/turned/check_floorplan.log
+	export PLACED_DEF=$(PLACE_DIR)/placed.def MAX_ROUTING_LAYER=M8; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/layers,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep '^FAIL routing layers' $(SELFTEST_DIR)/layers/check_floorplan.log
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+EQUIVALENCE_CLOCKS = clk_core clk_fab_hi clk_fab_lo scan_clk
+
+equivalence: $(NETLIST)
+	$(call run_equivalence,$(FLOW_DIR)/equivalence/synth,$(NETLIST),$(SYNTH_DIR)/stages,,)
+
+equivalence-placed: $(PLACE_DIR)/placed.odb
+	$(call run_equivalence,$(FLOW_DIR)/equivalence/placed,$(PLACE_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,scan_out,scan_en=0)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Every check runs, and any that fails fails the target.
+ci-flow:
+	$(MAKE) place
+	$(MAKE) -k timing flow-checks check-floorplan equivalence-placed
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+include verify.mk

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# settings.mk
+# Physical flow settings, by stage
+# ------------------------------------------------------------------------------
+
+export DESIGN               = mangerton_fec
+export PLATFORM_DIR         = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR             = build/flow
+
+# One big run at a time gets eight threads, every other run four.
+export THREADS              = 4
+THREADS_BIG                 = 8
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The design's file list, in its order, as sign-off reads it. Macro models
+# stand outside it and are never built.
+export RTL_FILES           ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Placement and its timing use the main mode.
+export FLOW_MODE            = high_rate
+SDC_DIR                     = constraints
+export FLOW_SDC            ?= $(SDC_DIR)/$(FLOW_MODE).sdc
+SDC_FILES                  ?= $(sort $(wildcard $(SDC_DIR)/*))
+export SDC_HELPER_DIR       = /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Libraries, slow corner
+# ------------------------------------------------------------------------------
+
+LIB_DIR                     = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR                     = $(PLATFORM_DIR)/lef
+
+# Logic is LVT. The clock wrappers place SLVT cells, and the port budgets name
+# an RVT buffer as the outside driver, so both libraries are read and barred.
+export LOGIC_LIBS           = $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
+export CLOCK_LIBS           = $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                              $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+                              $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
+export PORT_LIBS            = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export MACRO_LIBS           = $(LIB_DIR)/fakeregfile_128x64.lib
+
+export TECH_LEF             = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS            = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                              $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                              $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_LEFS           = $(LEF_DIR)/fakeregfile_128x64.lef
+export MACRO_MASTER         = fakeregfile_128x64
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin. The small x1p and xp cells are barred as the
+# platform does, to ease routing, and scan flops and clock gates come only from
+# the scan swap and the wrappers.
+export DONT_USE             = *_ASAP7_75t_SL *_ASAP7_75t_R DFFHQx4_ASAP7_75t_* \
+                              *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Utilization is standard-cell area over the core less macros and keep-out.
+export CORE_UTILIZATION     = 54
+export ASPECT_RATIO         = 1.5
+export CORE_MARGIN          = 1.08
+export PLACE_SITE           = asap7sc7p5t
+export KEEPOUT_SIZE         = 30
+export LINKS                = 4
+
+# Instance names of the flat netlist that place a cell in a link, or in the
+# clock and reset roots. Everything else belongs to the core column.
+export LINK_PATTERN         = gen_link\\?\[(\d+)\\?\]\.u_link\.
+export CLOCK_ROOT_PATTERN   = ^(u_link_clock|u_core_clock|u_link_reset|u_core_reset)\.
+export LINK_ROOT_PATTERN    = ^u_link_clock\.
+export CORE_COLUMN_MIN      = 15
+
+# Rows under 14 um beside a macro get no tap, so none is left.
+export TAP_CELL             = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE         = 25
+export ROW_HALO             = 2
+export ROW_MIN_WIDTH        = 14
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+export DELAY_LINE_PATTERN   = u_delay_line
+export DESKEW_PATTERN       = u_deskew
+export MACRO_CLOCK_PINS     = rclk wclk
+
+# Units of a link that lie west of its delay line, in data order.
+export WEST_UNITS           = u_marker_lock u_syndrome u_solver
+
+# Room at each pin edge for the macros' hold time of 50 ps at every corner.
+export HOLD_CELL            = BUFx2_ASAP7_75t_L
+export HOLD_CELLS_PER_INPUT = 5
+export HOLD_ROOM_DENSITY    = 0.5
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL   = M5
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export SUPPLY_TOP_LAYER     = M7
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+# Scan flops and port buffers add about 8% to the synthesized cell area, which
+# leaves a least feasible density of 0.67 in the free rows.
+export PLACE_DENSITY        = 0.70
+
+export SCAN_CHAINS          = 16
+export SCAN_FLOPS           = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
+                              DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+                              DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+export SCAN_EXCLUDE         = ^(u_link_clock|u_link_reset|u_core_reset)\.
+export SCAN_DOMAINS         = link:u_link_clock.u_scan_mux.u_cell core:u_core_clock.u_cell
+
+# Every synchronizer sits behind the sync_cell wrapper, whose first register
+# is first_stage. A flop fed straight from another domain counts as one too.
+export SYNC_FIRST_PATTERN   = \.first_stage(\\?\[|\$$)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails and is reached for pin access only.
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
