@@ -213,7 +213,7 @@ word waits QUEUE_CYCLES more, which is 0, 1, 2 and 3 for five, four, three
 and two evaluators.
 
 The latency from the PHY input register to the deskew write is fixed. Its
-budget at five evaluators is as follows.
+budget with the two evaluators built is as follows.
 
 .. table:: Decode latency
 
@@ -223,13 +223,13 @@ budget at five evaluators is as follows.
    Input register to aligned word                2
    Delay line (syndromes, solver, Chien load)    164
    Forney                                        6
-   Root queue                                    0 to 3
+   Root queue                                    3
    Correction register                           1
    Parity strip and packing, worst symbol        5
-   Total                                         178 to 181
+   Total                                         181
    ============================================= ========
 
-The limit is 224 cycles. The figure is the worst over every symbol of a
+The limit is 224 cycles, and the link bench measures 181. The figure is the worst over every symbol of a
 frame, because the packer holds a codeword's last bits across the next
 codeword's parity until its data arrives. The delay line is read 164 words
 behind its write pointer, within its 256. The solver takes a codeword's
@@ -326,7 +326,23 @@ their test enable.
 ========
 
 The plan counted about 83,500 mapped cells with five evaluators, against
-about 50,000 placed cells. The first synthesis counts cells, and
-``FORNEY_UNITS`` is set within 2 to 5 to come nearest that size. The counts
-and the outline derived from the measured area are recorded in the run
-records.
+about 50,000 placed cells. The first synthesis measured the sizes below, and
+``FORNEY_UNITS`` was set to 2, the value that comes nearest the planned size.
+
+.. table:: Measured sizes
+
+   ================================== ============ ============
+   Item                               5 evaluators 2 evaluators
+   ================================== ============ ============
+   Synthesized cells                  71,810       64,031
+   Registers                          11,741       12,001
+   Standard-cell area                 9,969.8 um2  9,185.4 um2
+   Decode latency                     178 cycles   181 cycles
+   ================================== ============ ============
+
+The planned size is therefore corrected to about 64,000 synthesized cells and
+about 67,500 placed cells, taps and buffers included. The outline follows the
+measured area: 123.9 x 185.8 um at 54% starting utilization, with 4,494 um2 of
+macros and the 900 um2 keep-out outside the utilized area. The core domain
+synthesizes to about 8,700 cells against the plan's 3,500, mostly its
+counters, flags and the inverters that the kit's QN-only flops need.

@@ -1,0 +1,25 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst
+.. Table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+==================
+Mangerton-FEC runs
+==================
+
+Each run below is named by its record. Slack is in ps at SS in ``high_rate``
+unless the record says otherwise. Area is the standard-cell area in um2.
+
+.. table:: Runs
+
+   ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+   Run  Record                               Stage reached  WNS     TNS   Hold   Overflow DRC   Area
+   ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+   r01  ``r01_first_synthesis.rst``          synthesis      -69.8   -181  \-     \-       \-    9,969.8
+   r02  ``r02_first_placement.rst``          placement      +99.6   0     \-     \-       \-    9,185.4
+   ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+
+Synthesis slack is the synthesis tool's own figure with ideal clocks and
+fan-out wires, before any repair. Placement slack has placement parasitics,
+ideal clocks, scan flops and clock gates, 5% OCV derates and 3% setup
+uncertainty.
