@@ -56,3 +56,30 @@ define run_equivalence
 	  && { $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 && status=0 || status=$$?; } \
 	  && tail -5 equivalence.log && exit $$status
 endef
+
+# ------------------------------------------------------------------------------
+# Simulation of the project's own checks
+# ------------------------------------------------------------------------------
+
+SIMULATION_TOOL = poppy
+SIMULATION_WALL = 300
+
+# $(1) file list, $(2) top, $(3) log, $(4) plusargs. Four states, one seed.
+# The exit status is kept in $(3).status, so that the log is read either way,
+# and a run past SIMULATION_WALL seconds ends with status 124.
+define run_simulation
+{ timeout $(SIMULATION_WALL) $(SIMULATION_TOOL) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) \
+  $(4) > $(3) 2>&1 && echo 0 > $(3).status || echo $$? > $(3).status; }
+endef
+
+# Netlists start from X, with the cells' specify blocks left out.
+define run_netlist_simulation
+$(call run_simulation,$(1),$(2),$(3),-nospecify $(4))
+endef
+
+# $(5) delay file, annotated at maximum on instance path $(6). Timing checks
+# are off, because the synchronizer first stages sample asynchronous data by
+# design and a notifier would turn them to X.
+define run_timed_simulation
+$(call run_simulation,$(1),$(2),$(3),-notimingchecks -sdf max:$(6)=$(5) $(4))
+endef
