@@ -7,6 +7,7 @@ VERILATOR      ?= verilator
 VERILATOR_ARGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
 UNIT_BUILD     := build/unit
 SIGNOFF_CONFIG := signoff/mangerton_fec.toml
+SIGNOFF_JOBS   ?= 12
 
 # ------------------------------------------------------------------------------
 # Reference model
@@ -67,7 +68,7 @@ unit-%: $(KIT_MODELS)/.done
 
 .PHONY: signoff-function signoff-early signoff
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: build/flow/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early

@@ -137,13 +137,6 @@ scheme = "static"
 from   = ["scan_mode"]
 reason = "test mode pin, static in use"
 
-[[crossing]]
-scheme = "other"
-from   = ["scan_en"]
-to     = ["u_link_clock.u_gate_hi.u_cell", "u_link_clock.u_gate_lo.u_cell"]
-modes  = ["scan_shift"]
-reason = "test enables of the fabric gates, whose clocks the link scan mux deselects in this mode"
-
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
