@@ -83,3 +83,13 @@ endef
 define run_timed_simulation
 $(call run_simulation,$(1),$(2),$(3),-notimingchecks -sdf max:$(6)=$(5) $(4))
 endef
+
+# ------------------------------------------------------------------------------
+# Layout tool's own options
+# ------------------------------------------------------------------------------
+
+# Options and commands of the layout tool that OpenROAD lacks, passed to the
+# flow scripts, which keep to OpenROAD's own.
+export TREE_OPTIONS   = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export REPAIR_OPTIONS = -case_ports
+export NET_LAYERS     = set_net_routing -layers
