@@ -179,3 +179,117 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include verify.mk
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+CTS_DIR      = $(FLOW_DIR)/cts
+CORNER_FILES = flow/corners.tcl
+
+CORNER_SETTINGS = $(VIEW_SETTINGS) FAST_LIBS SDC_DIR CLOCK_WIRE_LAYER
+CTS_SETTINGS    = $(CORNER_SETTINGS) FLOW_MODE SCAN_DOMAINS LINKS MACRO_CLOCK_PINS CLOCK_CELLS \
+                  CTS_ROOT_BUFFER CLOCK_PORTS CLOCK_PORT_BUFFER CLOCK_REPEAT_SPACING TRUNK_BUFFER \
+                  TRUNK_SPACING TRUNK_LAYERS MACRO_CLOCK_BUFFER TREE_OPTIONS NET_LAYERS MACRO_PIN_LAYER \
+                  SCAN_CLOCK_PIN SCAN_BALANCE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS_BIG
+
+.PHONY: cts
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/placed.odb FORCE
+	@$(STAMP) $@ $< $(PLAN) $(SDC_FILES) flow/cts.tcl flow/reports.tcl $(CORNER_FILES) -- $(call settings,$(CTS_SETTINGS))
+
+$(CTS_DIR)/cts.odb: $(CTS_DIR)/inputs.sha
+	$(call run_layout,$(CTS_DIR),flow/cts.tcl,$(THREADS_BIG))
+
+cts: $(CTS_DIR)/cts.odb
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+REPAIR_DIR      = $(FLOW_DIR)/repair
+REPAIR_SETTINGS = $(CORNER_SETTINGS) MODES SCAN_DOMAINS SETUP_MARGIN HOLD_MARGIN HOLD_CELLS \
+                  SLVT_SHARE_MAX SCAN_ENABLE_FANOUT REPAIR_OPTIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS_BIG
+
+.PHONY: repair
+$(REPAIR_DIR)/inputs.sha: $(CTS_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/repair.tcl flow/reports.tcl $(CORNER_FILES) -- $(call settings,$(REPAIR_SETTINGS))
+
+$(REPAIR_DIR)/repaired.odb: $(REPAIR_DIR)/inputs.sha
+	$(call run_layout,$(REPAIR_DIR),flow/repair.tcl,$(THREADS_BIG))
+
+repair: $(REPAIR_DIR)/repaired.odb
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+ROUTE_DIR      = $(FLOW_DIR)/route
+ROUTE_SETTINGS = $(CORNER_SETTINGS) MODES SCAN_DOMAINS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                 MIN_CLOCK_LAYER ROUTING_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN HOLD_CELLS \
+                 FILL_CELLS MACRO_GUARD_LAYER MACRO_M5_EDGE THREADS_BIG
+
+.PHONY: route
+$(ROUTE_DIR)/inputs.sha: $(REPAIR_DIR)/repaired.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/route.tcl flow/reports.tcl flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/routed.odb: $(ROUTE_DIR)/inputs.sha
+	$(call run_layout,$(ROUTE_DIR),flow/route.tcl,$(THREADS_BIG))
+
+route: $(ROUTE_DIR)/routed.odb
+
+# ------------------------------------------------------------------------------
+# ECO on extracted wires
+# ------------------------------------------------------------------------------
+
+# The stage copies the routed database unchanged where timing is met.
+ECO_DIR      = $(FLOW_DIR)/eco
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN
+
+.PHONY: eco
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/routed.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_DIR)/routed.spef $(SDC_FILES) flow/eco.tcl flow/reports.tcl flow/pin_access.tcl $(CORNER_FILES) \
+	  -- $(call settings,$(ECO_SETTINGS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/inputs.sha
+	$(call run_layout,$(ECO_DIR),flow/eco.tcl,$(THREADS_BIG))
+
+eco: $(ECO_DIR)/eco.odb
+
+# ------------------------------------------------------------------------------
+# Final views, GDS and picture
+# ------------------------------------------------------------------------------
+
+FINAL_DIR      = $(FLOW_DIR)/final
+export ROUTED_ODB ?= $(ECO_DIR)/eco.odb
+FINAL_SETTINGS = $(CORNER_SETTINGS) MODES SCAN_DOMAINS PHYSICAL_CELLS ROUTED_ODB
+GDS_SETTINGS   = GDS_TECH GDS_CELLS GDS_ALLOW_EMPTY TECH_LEF CELL_LEFS MACRO_LEFS
+
+.PHONY: final gds picture
+$(FINAL_DIR)/inputs.sha: $(ROUTED_ODB) FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/finish.tcl flow/reports.tcl $(CORNER_FILES) -- $(call settings,$(FINAL_SETTINGS))
+
+$(FINAL_DIR)/final.odb: $(FINAL_DIR)/inputs.sha
+	$(call run_layout,$(FINAL_DIR),flow/finish.tcl,$(THREADS))
+
+$(FINAL_DIR)/final.def: $(FINAL_DIR)/final.odb ;
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DIR)/final.def FORCE
+	@$(STAMP) $@ $< flow/stream_gds.py -- $(call settings,$(GDS_SETTINGS))
+
+$(FINAL_DIR)/final.gds: $(FINAL_DIR)/gds.sha
+	STREAM_DEF=$(FINAL_DIR)/final.def STREAM_GDS=$@ STREAM_TECH=$(GDS_TECH) \
+	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" STREAM_CELLS="$(GDS_CELLS)" \
+	  klayout -zz -r flow/stream_gds.py > $(FINAL_DIR)/stream_gds.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/stream_gds.log; rm -f $@; exit 1; }
+	tail -1 $(FINAL_DIR)/stream_gds.log
+
+$(FINAL_DIR)/layout.png: $(FINAL_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
+
+final: $(FINAL_DIR)/final.odb
+gds: $(FINAL_DIR)/final.gds
+picture: $(FINAL_DIR)/layout.png
+
+include checks.mk

@@ -144,3 +144,97 @@ export SYNC_FIRST_PATTERN   = \.first_stage(\\?\[|\$$)
 # M1 holds the cell pins and rails and is reached for pin access only.
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Corners and modes
+# ------------------------------------------------------------------------------
+
+# Hold is repaired and judged at FF as well. The macros' typical view serves
+# both corners.
+export FAST_LIBS            = $(subst _SS_,_FF_,$(LOGIC_LIBS) $(CLOCK_LIBS) $(PORT_LIBS))
+export MODES                = high_rate low_rate scan_shift
+export SDC_DIR
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Clock cells are SLVT buffers, freed for the tree alone.
+export CLOCK_CELLS          = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                              BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER      = BUFx16f_ASAP7_75t_SL
+export CLOCK_PORTS          = clk_core clk_fab_hi clk_fab_lo scan_clk
+export CLOCK_PORT_BUFFER    = BUFx12f_ASAP7_75t_SL
+export CLOCK_REPEAT_SPACING = 60
+export CLOCK_WIRE_LAYER     = M5
+
+# The link trunk runs from beside the keep-out to the middle of the bands.
+export TRUNK_BUFFER         = BUFx16f_ASAP7_75t_SL
+export TRUNK_SPACING        = 120
+export TRUNK_LAYERS         = M6-M7
+
+# Each macro clock pin (25 fF) gets a buffer of its own on the register tree.
+export MACRO_CLOCK_BUFFER   = BUFx6f_ASAP7_75t_SL
+
+# Times in ps. The skew limit leaves most of the specification's 80 ps for
+# routing and for the macros, which hang on the tree afterwards.
+export CTS_MAX_SKEW         = 30
+export CTS_MAX_SLEW         = 45
+
+# scan_clk's branch to the core mux is delayed to match the link branch.
+export SCAN_CLOCK_PIN       = A1
+export SCAN_BALANCE_CELL    = HB4xp67_ASAP7_75t_L
+
+# Layer of the macros' signal pins, which must sit on its tracks.
+export MACRO_PIN_LAYER      = M4
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Margins in ps, for what routing adds over placement estimates.
+export SETUP_MARGIN         = 10
+export HOLD_MARGIN          = 5
+export HOLD_CELLS           = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export SLVT_SHARE_MAX       = 35
+export SCAN_ENABLE_FANOUT   = 100
+
+# ------------------------------------------------------------------------------
+# Routing and fill
+# ------------------------------------------------------------------------------
+
+export MIN_CLOCK_LAYER      = M5
+export ROUTING_ADJUSTMENT   = 0.25
+export ROUTE_SETUP_MARGIN   = 5
+export ROUTE_HOLD_MARGIN    = 5
+
+# M5 is kept off the macros but for a strip this wide (um) at each side, so
+# that their M4 pins are reached along M4.
+export MACRO_GUARD_LAYER    = M5
+export MACRO_M5_EDGE        = 0.060
+
+# Decap cells first, then plain fill for the gaps that remain. Gaps beside
+# the SLVT clock cells take SLVT fill, since the implant must not change
+# within a gap.
+FILL_NAMES                  = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS           = $(foreach name,$(FILL_NAMES),$(name)_ASAP7_75t_L $(name)_ASAP7_75t_SL)
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+
+export PHYSICAL_CELLS       = $(TAP_CELL) $(FILL_CELLS)
+export GDS_TECH             = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_CELLS            = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                              $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# The register-file macro has no layout in the kit and stays a black box.
+export GDS_ALLOW_EMPTY      = fakeregfile_.*
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Hold slack (ps) that the ECO keeps in hand on extracted wires.
+export ECO_HOLD_MARGIN      = 3
