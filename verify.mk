@@ -66,9 +66,19 @@ unit-%: $(KIT_MODELS)/.done
 # Sign-off runs
 # ------------------------------------------------------------------------------
 
-.PHONY: signoff-function signoff-early signoff
+.PHONY: signoff-function signoff-early signoff signoff-record
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 signoff-early: build/flow/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+# Layout to GDS, the whole sign-off run, then the project's own checks
+signoff:
+	$(MAKE) gds picture
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
+
+signoff-record:
+	$(MAKE) gds picture
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
