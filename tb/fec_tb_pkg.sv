@@ -73,7 +73,6 @@ package fec_tb_pkg;
   int field_exp [2 * FIELD_ORDER];
   int field_log [1024];
   int generator [PARITY_SYMBOLS + 1];
-  int generator_log [PARITY_SYMBOLS + 1];
   int reduced_generator [PARITY_SYMBOLS];     // g(x) / (x + 1)
 
   function automatic int gf_mul(int a, int b);
@@ -120,8 +119,6 @@ package fec_tb_pkg;
         next[i] = gf_mul(generator[i], gf_alpha(r)) ^ ((i > 0) ? generator[i - 1] : 0);
       generator = next;
     end
-    for (int i = 0; i <= PARITY_SYMBOLS; i++)
-      generator_log[i] = field_log[generator[i]];
 
     // g(x) / (x + 1) by synthetic division at the root 1
     reduced_generator[PARITY_SYMBOLS - 1] = generator[PARITY_SYMBOLS];

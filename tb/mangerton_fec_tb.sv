@@ -15,28 +15,28 @@ module mangerton_fec_tb;
   logic [199:0] phy_rx_data;
   logic [3:0]   phy_rx_valid;
   wire          phy_word_clk;
-  logic         rst_link_n;
-  logic         clk_fab_hi;
-  logic         clk_fab_lo;
+  logic rst_link_n;
+  logic clk_fab_hi;
+  logic clk_fab_lo;
   wire  [255:0] bundle_out_data;
   wire  [3:0]   bundle_out_lanes;
   wire          bundle_out_marker;
   wire          bundle_out_valid;
-  logic         bundle_out_ready;
-  logic [63:0]  cfg_req_data;
-  logic         cfg_req_valid;
+  logic        bundle_out_ready;
+  logic [63:0] cfg_req_data;
+  logic        cfg_req_valid;
   wire          cfg_req_ready;
   wire  [63:0]  cfg_rsp_data;
   wire          cfg_rsp_valid;
-  logic         cfg_rsp_ready;
-  logic         clk_core;
-  logic         rst_core_n;
+  logic cfg_rsp_ready;
+  logic clk_core;
+  logic rst_core_n;
   wire  [3:0]   link_mask;
-  logic         rate_sel;
-  logic         scan_mode;
-  logic         scan_clk;
-  logic         scan_en;
-  logic [15:0]  scan_in;
+  logic        rate_sel;
+  logic        scan_mode;
+  logic        scan_clk;
+  logic        scan_en;
+  logic [15:0] scan_in;
   wire  [15:0]  scan_out;
 
   mangerton_fec dut (
@@ -103,15 +103,15 @@ module mangerton_fec_tb;
   // Run settings
   // ===========================================================================
   string       test_name;
-  int unsigned seed;
-  real         core_period;
-  real         watchdog_ns;
+  int unsigned seed        = 0;
+  real         core_period = 0.0;
+  real         watchdog_ns = 0.0;
 
   // ===========================================================================
   // Failures
   // ===========================================================================
-  int failures;
-  int printed_failures;
+  int failures         = 0;
+  int printed_failures = 0;
 
   function automatic void fail(string text);
     failures++;
@@ -136,12 +136,12 @@ module mangerton_fec_tb;
   localparam real SCAN_PERIOD   = 10.0;
   localparam real DRIVE_DELAY   = 0.1;
 
-  real  hi_rise_time = -1.0;
-  real  lo_rise_time = -1.0;
+  real  hi_rise_time   = -1.0;
+  real  lo_rise_time   = -1.0;
   real  core_rise_time = -1.0;
-  int   core_edges;
-  logic core_drive;
-  logic core_check;
+  int   core_edges     = 0;
+  logic core_drive     = '0;
+  logic core_check     = '0;
 
   // Model of the two-flop core reset synchronizer: core_in_reset is set when
   // the core is in reset at the coming rising edge of clk_core.
@@ -214,16 +214,14 @@ module mangerton_fec_tb;
 
   logic [49:0] tx_word  [LINKS][SLOTS][FRAME_CYCLES];
   logic [63:0] exp_word [LINKS][SLOTS][FRAME_WORDS];
-  int          slot_frame [LINKS][SLOTS];
+  int          slot_frame [LINKS][SLOTS]             = '{default: '{default: -1}};
   int          frame_payload [FRAME_SYMBOLS];
 
-  int history_corrected     [LINKS][HISTORY_FRAMES * FRAME_CODEWORDS];
-  bit history_uncorrectable [LINKS][HISTORY_FRAMES * FRAME_CODEWORDS];
-  int history_errors        [LINKS][HISTORY_FRAMES * FRAME_CODEWORDS];
-  int total_corrected       [LINKS];
-  int total_uncorrectable   [LINKS];
-  int reduced_generator_codewords [LINKS];
-  int beyond_seven_codewords      [LINKS];
+  int history_corrected     [LINKS][HISTORY_FRAMES * FRAME_CODEWORDS] = '{default: '{default: 0}};
+  int total_corrected       [LINKS]                                   = '{default: 0};
+  int total_uncorrectable   [LINKS]                                   = '{default: 0};
+  int reduced_generator_codewords [LINKS]                             = '{default: 0};
+  int beyond_seven_codewords      [LINKS]                             = '{default: 0};
 
   // ===========================================================================
   // Error plans
@@ -237,20 +235,20 @@ module mangerton_fec_tb;
     PLAN_MARKERS
   } plan_t;
 
-  plan_t plan;
-  int    plan_first_frame;
-  int    plan_last_frame;
+  plan_t plan             = PLAN_NONE;
+  int    plan_first_frame = 0;
+  int    plan_last_frame  = 0;
 
   // corrected symbols of link 2 per codeword in the health frame
   int health_pattern [FRAME_CODEWORDS] = '{2, 2, 3, 2, 0, 2, 3, 3, 2, 1, 2, 2, 4, 2, 2, 2};
-  int health_frame;
-  int uniform_frame;
+  int health_frame                     = 0;
+  int uniform_frame                    = 0;
 
   // marker damage: missed markers on links 0 and 2, wrong lane on link 3
-  int missed_marker_first [LINKS];
-  int missed_marker_count [LINKS];
-  int wrong_lane_first;
-  int wrong_lane_last;
+  int missed_marker_first [LINKS] = '{default: 0};
+  int missed_marker_count [LINKS] = '{default: 0};
+  int wrong_lane_first            = 0;
+  int wrong_lane_last             = 0;
 
   function automatic int lane_symbol(int lane, int frame);
     if (plan == PLAN_MARKERS && lane == 3 && frame >= wrong_lane_first && frame <= wrong_lane_last)
@@ -290,7 +288,7 @@ module mangerton_fec_tb;
 
       PLAN_MIXED: begin
         if (frame >= plan_first_frame && frame <= plan_last_frame) begin
-          kind = (cw + 3 * frame + lane) % 9;
+          kind = (cw + 3 * frame + lane) % 10;
           if (cw == 0 && kind >= 3 && kind <= 5)
             kind = 0;
           case (kind)
@@ -307,6 +305,10 @@ module mangerton_fec_tb;
               if (cw == 0)
                 add_burst(lane, between(lane, 0, 4), 1);
               add_random_errors(lane, between(lane, 1, 6), low, CODE_SYMBOLS - 1);
+            end
+            9: begin
+              // five roots in one word, the rest in the next
+              add_burst(lane, 5 * between(lane, (cw == 0) ? 1 : 0, 102) + between(lane, 0, 2), between(lane, 5, 7));
             end
             default: ;
           endcase
@@ -382,11 +384,8 @@ module mangerton_fec_tb;
       decode_received();
 
       n = frame * FRAME_CODEWORDS + cw;
-      if (frame < HISTORY_FRAMES) begin
-        history_corrected[lane][n]     = decode_corrected;
-        history_uncorrectable[lane][n] = decode_uncorrectable;
-        history_errors[lane][n]        = error_count();
-      end
+      if (frame < HISTORY_FRAMES)
+        history_corrected[lane][n] = decode_corrected;
       total_corrected[lane]     += decode_corrected;
       total_uncorrectable[lane] += decode_uncorrectable;
       if (error_count() > T_CORRECT)
@@ -429,10 +428,10 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Lane k sends word p of its own stream at each phy_word_clk edge; the
   // stream position starts at -(LEAD_CYCLES + skew), which is the skew.
-  int stream_position [LINKS];
-  int link_edges;
-  int edge_source;
-  real link_edge_time;
+  int  stream_position [LINKS] = '{default: 0};
+  int  link_edges              = 0;
+  int  edge_source             = 0;
+  real link_edge_time          = 0.0;
 
   function automatic void set_skews(int s0, int s1, int s2, int s3);
     stream_position[0] = -(LEAD_CYCLES + s0);
@@ -466,18 +465,17 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Rate switch measurement
   // ===========================================================================
-  bit  switch_waiting;
-  int  switch_new_source;
-  real switch_change_time;
-  real switch_last_old_edge;
-  real switch_first_time;
-  real switch_new_period;
-  real switch_old_period;
-  int  first_new_position [LINKS];
-  bit  resume_waiting;
-  int  resume_worst;
-  int  resume_last;
-  real switch_gap_worst;
+  bit  switch_waiting             = 0;
+  int  switch_new_source          = 0;
+  real switch_last_old_edge       = 0.0;
+  real switch_first_time          = 0.0;
+  real switch_new_period          = 0.0;
+  real switch_old_period          = 0.0;
+  int  first_new_position [LINKS] = '{default: 0};
+  bit  resume_waiting             = 0;
+  int  resume_worst               = 0;
+  int  resume_last                = 0;
+  real switch_gap_worst           = 0.0;
 
   always @(posedge phy_word_clk) begin
     link_edges++;
@@ -512,11 +510,11 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Link clock phases
   // ===========================================================================
-  bit  pulse_watch;
+  bit  pulse_watch      = 0;
   real link_last_change = -1.0;
   real link_pulse_min   = 1.0e9;
   real reset_pulse_min  = 1.0e9;
-  int  reset_link_edges;
+  int  reset_link_edges = 0;
 
   always @(phy_word_clk) begin
     real phase;
@@ -543,7 +541,7 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Core-side outputs change only at rising clk_core edges
   // ===========================================================================
-  bit checks_on;
+  bit checks_on = 0;
 
   always @(cfg_req_ready or cfg_rsp_valid or bundle_out_valid) begin
     if (checks_on && $realtime != core_rise_time)
@@ -567,24 +565,24 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Scoreboard
   // ===========================================================================
-  bit  lane_active   [LINKS];
-  int  lane_frame    [LINKS];
-  int  lane_slot     [LINKS];
-  int  lane_word     [LINKS];
-  bit  allow_leave   [LINKS];
-  bit  leave_granted [LINKS];
-  int  lane_joins    [LINKS];
-  int  leaves_at_start [LINKS];
-  int  leaves_midframe [LINKS];
-  int  frames_checked [LINKS];
-  int  words_checked;
-  int  bundle_word_index;
-  int  bundle_frames;
-  int  full_markers;
-  int  expect_join_frame;      // first frame after a core reset, -1 for any
+  bit  lane_active   [LINKS]   = '{default: 0};
+  int  lane_frame    [LINKS]   = '{default: 0};
+  int  lane_slot     [LINKS]   = '{default: 0};
+  int  lane_word     [LINKS]   = '{default: 0};
+  bit  allow_leave   [LINKS]   = '{default: 0};
+  bit  leave_granted [LINKS]   = '{default: 0};
+  int  lane_joins    [LINKS]   = '{default: 0};
+  int  leaves_at_start [LINKS] = '{default: 0};
+  int  leaves_midframe [LINKS] = '{default: 0};
+  int  frames_checked [LINKS]  = '{default: 0};
+  int  words_checked           = 0;
+  int  bundle_word_index       = 0;
+  int  bundle_frames           = 0;
+  int  full_markers            = 0;
+  int  expect_join_frame       = -1;     // first frame after a core reset, -1 for any
   real marker_time [$];
   int  marker_lanes [$];
-  int  data_mismatches;
+  int  data_mismatches         = 0;
 
   function automatic int count_lanes(logic [3:0] lanes);
     return int'(lanes[0]) + int'(lanes[1]) + int'(lanes[2]) + int'(lanes[3]);
@@ -681,8 +679,8 @@ module mangerton_fec_tb;
         lane_active[k]   = 1;
         leave_granted[k] = 0;
         lane_frame[k]    = frame;
-        lane_slot[k]   = slot;
-        lane_word[k]   = 1;
+        lane_slot[k]     = slot;
+        lane_word[k]     = 1;
       end
 
       // frame body
@@ -731,16 +729,16 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Core-side monitor
   // ===========================================================================
-  bit          cfg_outstanding;
-  int          cfg_accept_edge;
-  logic [63:0] cfg_pending;
+  bit          cfg_outstanding    = 0;
+  int          cfg_accept_edge    = 0;
+  logic [63:0] cfg_pending        = '0;
   logic [63:0] response_queue [$];
-  int          responses;
+  int          responses          = 0;
 
-  bit          bundle_waiting;
-  logic [255:0] waiting_data;
-  logic [3:0]  waiting_lanes;
-  logic        waiting_marker;
+  bit           bundle_waiting = 0;
+  logic [255:0] waiting_data   = '0;
+  logic [3:0]   waiting_lanes  = '0;
+  logic         waiting_marker = '0;
 
   always @(posedge core_check) begin
     bit expected_ready;
@@ -775,9 +773,12 @@ module mangerton_fec_tb;
         // configuration
         expected_ready    = !cfg_outstanding;
         expected_response = cfg_outstanding && (core_edges + 1 >= cfg_accept_edge + 2);
-        if (cfg_req_ready !== expected_ready)
-          fail($sformatf("cfg_req_ready = %b with %s", cfg_req_ready,
-                         cfg_outstanding ? "a response waiting or in preparation" : "no request in hand"));
+        if (cfg_req_ready !== expected_ready) begin
+          if (cfg_outstanding)
+            fail($sformatf("cfg_req_ready = %b with a response waiting or in preparation", cfg_req_ready));
+          else
+            fail($sformatf("cfg_req_ready = %b with no request in hand", cfg_req_ready));
+        end
         if (cfg_rsp_valid !== expected_response)
           fail($sformatf("cfg_rsp_valid = %b, expected %b (request accepted at edge %0d, coming edge %0d)",
                          cfg_rsp_valid, expected_response, cfg_accept_edge, core_edges + 1));
@@ -827,12 +828,12 @@ module mangerton_fec_tb;
     READY_LOW
   } ready_mode_t;
 
-  ready_mode_t ready_mode;
-  int ready_low_percent;
-  int burst_left;
-  int burst_start_word = 1100;
-  int burst_frame = -1;
-  int bursts_made;
+  ready_mode_t ready_mode        = READY_ALWAYS;
+  int          ready_low_percent = 0;
+  int          burst_left        = 0;
+  int          burst_start_word  = 1100;
+  int          burst_frame       = -1;
+  int          bursts_made       = 0;
 
   always @(posedge core_drive) begin
     logic ready;
@@ -865,15 +866,11 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Configuration access
   // ===========================================================================
-  int cfg_tag;
-  bit cfg_busy;
+  int cfg_tag  = 0;
+  bit cfg_busy = 0;
 
   task automatic wait_drive(int cycles);
     repeat (cycles) @(posedge core_drive);
-  endtask
-
-  task automatic wait_check(int cycles);
-    repeat (cycles) @(posedge core_check);
   endtask
 
   // Request is presented from the next drive point, or so that it is accepted
@@ -958,6 +955,15 @@ module mangerton_fec_tb;
     read_register(address, value);
     if ((value & mask) !== (expected & mask))
       fail($sformatf("%s (%h) reads %h, expected %h under mask %h", name, address, value, expected, mask));
+  endtask
+
+  // Any write clears a counter; later events may add at most `slack`
+  task automatic expect_cleared(input int address, input logic [31:0] data, input int slack, input string name);
+    logic [31:0] value;
+    write_register(address, data);
+    read_register(address, value);
+    if (value > slack)
+      fail($sformatf("%s reads %0d after a write, expected at most %0d", name, value, slack));
   endtask
 
   task automatic expect_status(input int opcode, input int address, input logic [31:0] data, input int expected, input string name);
@@ -1057,7 +1063,7 @@ module mangerton_fec_tb;
     scan_en          = 1'b0;
     scan_in          = '0;
 
-    // judge nothing until the reset has had two edges
+    // judge nothing until the reset has acted
     wait_drive(6);
     checks_on = 1;
     #23.41;
@@ -1162,6 +1168,13 @@ module mangerton_fec_tb;
       if (leaves_at_start[k] + leaves_midframe[k] != 0)
         fail($sformatf("lane %0d left the bundle", k));
     end
+
+    // later frames are clean, so the cleared totals stay at zero
+    for (int k = 0; k < LINKS; k++) begin
+      expect_cleared(link_register(k, UNCORRECTABLE_TOTAL), 32'hFFFF_FFFF, 0, $sformatf("link %0d UNCORRECTABLE_TOTAL", k));
+      expect_cleared(link_register(k, CORRECTED_TOTAL), 32'h0000_0000, 0, $sformatf("link %0d CORRECTED_TOTAL", k));
+      expect_cleared(link_register(k, CODEWORD_TOTAL), 32'h8000_0001, 1, $sformatf("link %0d CODEWORD_TOTAL", k));
+    end
   endtask
 
   // ===========================================================================
@@ -1224,11 +1237,17 @@ module mangerton_fec_tb;
     for (int k = 0; k < LINKS; k++)
       if (k != 1 && leaves_at_start[k] != 0)
         fail($sformatf("lane %0d left at a frame start", k));
+    expect_cleared(link_register(0, DESKEW_EVENTS), 32'h0, 0, "link 0 DESKEW_EVENTS");
+    expect_cleared(link_register(1, DESKEW_EVENTS), 32'h0, 0, "link 1 DESKEW_EVENTS");
+    write_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0102);
+    expect_register(ADDRESS_DESKEW_FLAGS, 32'h0, 32'hFFFF_FFFF, "DESKEW_FLAGS after clearing");
   endtask
 
   // ===========================================================================
   // Run: rate_switch
   // ===========================================================================
+  bit switches_done = 0;
+
   task automatic run_rate_switch();
     real settle;
     real start;
@@ -1243,13 +1262,25 @@ module mangerton_fec_tb;
     wait_all_lanes(8000, "rate_switch");
     wait_link(300);
 
+    // every link keeps its lock through the switches
+    fork
+      begin
+        while (!switches_done) begin
+          @(posedge core_check);
+          if (link_mask !== 4'b0000) begin
+            fail($sformatf("link_mask = %b during rate switches", link_mask));
+            break;
+          end
+        end
+      end
+    join_none
+
     for (int i = 0; i < 20; i++) begin
       // change at an arbitrary instant
       #(0.01 * between(STREAM_TEST, 1, 199));
       switch_old_period    = rate_sel ? FAB_HI_PERIOD : FAB_LO_PERIOD;
       switch_new_period    = rate_sel ? FAB_LO_PERIOD : FAB_HI_PERIOD;
       switch_new_source    = rate_sel ? 0 : 1;
-      switch_change_time   = $realtime;
       switch_last_old_edge = link_edge_time;
       switch_waiting       = 1;
       rate_sel             = !rate_sel;
@@ -1262,7 +1293,7 @@ module mangerton_fec_tb;
         switch_waiting = 0;
         resume_waiting = 0;
       end else begin
-        note($sformatf("switch %0d to %s rate: resume after %0d link cycles", i + 1, rate_sel ? "high" : "low", resume_last));
+        note($sformatf("switch %0d to %0d ns link clock: resume after %0d link cycles", i + 1, int'(switch_new_period), resume_last));
       end
 
       // rate_sel holds at least 20 cycles of the slower clock
@@ -1270,6 +1301,7 @@ module mangerton_fec_tb;
       #(settle);
     end
     wait_link(600);
+    switches_done = 1;
 
     for (int k = 0; k < LINKS; k++) begin
       if (leaves_at_start[k] + leaves_midframe[k] != 0)
@@ -1321,7 +1353,7 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Run: link_reset
   // ===========================================================================
-  int link_reset_edges;
+  int link_reset_edges = 0;
 
   // link_mask follows a link reset within four clk_core edges and holds
   always @(posedge core_check) begin
@@ -1445,6 +1477,10 @@ module mangerton_fec_tb;
       expect_register(link_register(k, LINK_STATUS), 32'h11 | (k << 16), 32'h03FF_001F, $sformatf("link %0d LINK_STATUS", k));
     end
     expect_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0F00, 32'hFFFF_FFFF, "DESKEW_FLAGS after the link reset");
+    write_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0500);
+    expect_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0A00, 32'hFFFF_FFFF, "DESKEW_FLAGS after clearing left on links 0 and 2");
+    for (int k = 0; k < LINKS; k++)
+      expect_cleared(link_register(k, DESKEW_EVENTS), 32'h0, 0, $sformatf("link %0d DESKEW_EVENTS", k));
     note($sformatf("shortest phy_word_clk phase in link reset %0.0f ps", reset_pulse_min * 1000.0));
   endtask
 
@@ -1654,8 +1690,8 @@ module mangerton_fec_tb;
   } mask_change_t;
 
   mask_change_t mask_changes [$];
-  logic [3:0]   last_mask;
-  logic [3:0]   mask_history [64];
+  logic [3:0]   last_mask            = '0;
+  logic [3:0]   mask_history [64]    = '{default: 0};
   int           pulse_rises [$];
   int           pulse_falls [$];
   int           expected_starts [$];
@@ -1969,11 +2005,13 @@ module mangerton_fec_tb;
           fail($sformatf("threshold written %0d edges from a window end masked the link %0d edges after it", d, landed));
           outcome.push_back(2);
         end
+        expect_register(link_register(2, LINK_STATUS), 32'h0000_0019, 32'h0000_001F, "link 2 LINK_STATUS masked by health");
         write_register(link_register(2, THRESHOLD_CORRECTED), 32'd2);
         start = $realtime;
         while (link_mask[2] !== 1'b0 && $realtime - start < 400.0)
           @(posedge core_check);
         expect_register(link_register(2, THRESHOLD_CORRECTED), 32'd2, 32'hFFFF_FFFF, "link 2 THRESHOLD_CORRECTED");
+        expect_register(link_register(2, LINK_STATUS), 32'h0000_0011, 32'h0000_001F, "link 2 LINK_STATUS released");
         reference = next_period_edge(reference, 20);
       end
       switch_count = 0;
@@ -2054,8 +2092,8 @@ module mangerton_fec_tb;
     expect_register(link_register(3, DESKEW_EVENTS), 32'h0, 32'hFFFF_FFFF, "link 3 DESKEW_EVENTS after a write");
     write_register(link_register(3, UNCORRECTABLE_TOTAL), 32'h1234_5678);
     expect_register(link_register(3, UNCORRECTABLE_TOTAL), 32'h0, 32'hFFFF_FFFF, "link 3 UNCORRECTABLE_TOTAL after a write");
-    for (int k = 0; k < LINKS; k++)
-      expect_register(link_register(k, UNCORRECTABLE_TOTAL), 32'h0, (k == 3) ? 32'h0 : 32'hFFFF_FFFF, $sformatf("link %0d UNCORRECTABLE_TOTAL", k));
+    for (int k = 0; k < 3; k++)
+      expect_register(link_register(k, UNCORRECTABLE_TOTAL), 32'h0, 32'hFFFF_FFFF, $sformatf("link %0d UNCORRECTABLE_TOTAL", k));
   endtask
 
   // ===========================================================================
@@ -2145,6 +2183,8 @@ module mangerton_fec_tb;
       fail("lane 0 or 3 left the bundle");
     if (leaves_midframe[1] != 1 || leaves_midframe[2] != 1)
       fail($sformatf("lanes 1 and 2 left %0d and %0d times", leaves_midframe[1], leaves_midframe[2]));
+    expect_cleared(link_register(1, DESKEW_EVENTS), 32'h0, 0, "link 1 DESKEW_EVENTS");
+    expect_cleared(link_register(2, DESKEW_EVENTS), 32'h0, 0, "link 2 DESKEW_EVENTS");
   endtask
 
   // ===========================================================================
