@@ -76,8 +76,8 @@ and is now settled in the specification.
                                                                                                       does not mask
    ===== ========================================= ======== ========================================= ==========================================
 
-The fix of S3 changes the fix of R7. The core now enters reset on the second
-edge after ``rst_core_n`` is sampled low, so a transfer can still complete on
-the edge before, and is then discarded with the core's state. The statement
-of work asks only that no port accept a transfer while the logic behind it is
-in reset, and that holds.
+The fix of S3 changes the fix of R7. The core reset now asserts on the
+second edge at which ``rst_core_n`` is sampled low, so a transfer can still
+complete on that edge or before it, and is then discarded with the core's
+state. The statement of work asks only that no port accept a transfer while
+the logic behind it is in reset, and that holds.

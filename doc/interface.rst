@@ -100,14 +100,15 @@ cycles is required.
 
 ``rst_core_n`` is sampled by a two-flop synchronizer on ``clk_core`` for both
 assertion and release, so the core domain enters and leaves reset on a clock
-edge. The core is in reset from the second rising edge of ``clk_core`` at
-which ``rst_core_n`` is sampled low, and the three gated outputs fall after
-that edge. A transfer that completes on an earlier edge is accepted by logic
+edge. The core reset asserts on the second rising edge of ``clk_core`` at
+which ``rst_core_n`` is sampled low. The three gated outputs fall just after
+that edge, and the core logic is held in reset from the next edge on. A
+transfer that completes on that edge or an earlier one is accepted by logic
 that is not yet in reset, and is then discarded with the rest of the core's
 state: a configuration request accepted there gets no response. No port
-completes a transfer on an edge at which the core is in reset. The core
-leaves reset two edges after ``rst_core_n`` is sampled high, and a request or
-a bundle word can be transferred on the first edge after that.
+completes a transfer after the core reset has asserted. The core leaves reset
+two edges after ``rst_core_n`` is sampled high, and a request or a bundle word
+can be transferred on the first edge after that.
 
 4. Bundle output
 ================
