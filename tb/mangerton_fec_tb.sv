@@ -1012,7 +1012,7 @@ module mangerton_fec_tb;
   endfunction
 
   // ===========================================================================
-  // Sequencing helpers
+  // Sequencing
   // ===========================================================================
   task automatic wait_link(int cycles);
     repeat (cycles) @(posedge phy_word_clk);
@@ -1718,6 +1718,15 @@ module mangerton_fec_tb;
     return result;
   endfunction
 
+  task automatic wait_mask(input int link, input logic level);
+    real start;
+    start = $realtime;
+    while (link_mask[link] !== level && $realtime - start < 2.0 * FRAME_CYCLES)
+      @(posedge core_check);
+    if (link_mask[link] !== level)
+      fail($sformatf("link_mask[%0d] never went to %b", link, level));
+  endtask
+
   // Masked intervals of one link between two edges
   function automatic void mask_pulses(int link, int from_edge, int to_edge);
     logic level;
@@ -1966,6 +1975,21 @@ module mangerton_fec_tb;
       fail("health thresholds written too late for the health frame");
     wait_stream(2, health_frame * FRAME_CYCLES + 100);
     health_edge = core_edges;
+
+    // window counts of the window that has just masked its link
+    fork
+      begin
+        wait_mask(2, 1'b1);
+        expect_register(link_register(2, WINDOW_COUNTS), 32'h0000_0003, 32'hFFFF_FFFF, "link 2 WINDOW_COUNTS of a masking window");
+      end
+      begin
+        wait_mask(3, 1'b1);
+        expect_register(link_register(3, WINDOW_COUNTS), 32'h0001_0000, 32'hFFFF_FFFF, "link 3 WINDOW_COUNTS of the uncorrectable window");
+        wait_mask(3, 1'b0);
+        wait_mask(3, 1'b1);
+        expect_register(link_register(3, WINDOW_COUNTS), 32'h0000_0001, 32'hFFFF_FFFF, "link 3 WINDOW_COUNTS of the corrected window");
+      end
+    join
     wait_stream(3, (health_frame + 1) * FRAME_CYCLES + 100);
     end_edge = core_edges;
 
