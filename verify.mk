@@ -82,3 +82,8 @@ signoff:
 signoff-record:
 	$(MAKE) gds picture
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+
+# Feed points of the static drop check, from the routed supply straps
+.PHONY: power-sources
+power-sources: build/flow/final/final.def
+	python3 scripts/power_sources.py $< signoff/layout.toml

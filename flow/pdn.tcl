@@ -21,14 +21,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 follow the rows. M5 and M6 keep the platform's strap
 # sizes, and M7 carries the block's supply pins for the parent's grid to land
-# on. Vias from M6 to M7 are spread to a 78 nm cut pitch, since the stacked
+# on. M7 straps stand every 5.4 um, so that each chip strap above crosses one
+# pair per 5.4 um, because at 10.8 um the static drop near the link 0 macros
+# reached 4.1%. Vias from M6 to M7 are spread to a 78 nm cut pitch, since the stacked
 # default breaks the V6 spacing rule.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_TOP_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.400 -offset 2.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,10 +41,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # ------------------------------------------------------------------------------
 
 # The macros' supply pins are M4 bars across their full width. M5 straps over
-# each macro take them up to the core grid's M6.
+# each macro take them up to the core grid's M6, six pairs across a macro,
+# since each macro draws its whole current through its own bars.
 define_pdn_grid -name macros -macro -cells $::env(MACRO_MASTER) -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 1.000
+add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.500
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -17,9 +17,13 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
    r01  ``r01_first_synthesis.rst``          synthesis      -69.8   -181  \-     \-       \-    9,969.8
    r02  ``r02_first_placement.rst``          placement      +99.6   0     \-     \-       \-    9,185.4
+   r03  ``r03_first_full_signoff.rst``       sign-off       +65.1   0     +7.6   3        0     10,571.7
+   r04  ``r04_grid_and_signoff.rst``         sign-off       +45.8   0     +4.9   1        0     10,579.1
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
-Synthesis slack is the synthesis tool's own figure with ideal clocks and
+Sign-off rows give the worst slack over every mode and corner, and overflow is
+the global router's last figure, in gcell edges over capacity by a track,
+which detailed routing then cleared. Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement slack has placement parasitics,
 ideal clocks, scan flops and clock gates, 5% OCV derates and 3% setup
 uncertainty.
