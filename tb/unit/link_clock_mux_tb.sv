@@ -57,7 +57,7 @@ module link_clock_mux_tb;
   );
 
   // ---------------------------------------------------------------------------
-  // Helpers
+  // Random timing
   // ---------------------------------------------------------------------------
   function automatic realtime random_time(realtime low, realtime high);
     return low + (high - low) * real'($urandom_range(1000000)) / 1.0e6;
