@@ -238,6 +238,7 @@ module mangerton_fec_tb;
   plan_t plan             = PLAN_NONE;
   int    plan_first_frame = 0;
   int    plan_last_frame  = 0;
+  int    cluster_frame    = -1;
 
   // corrected symbols of link 2 per codeword in the health frame
   int health_pattern [FRAME_CODEWORDS] = '{2, 2, 3, 2, 0, 2, 3, 3, 2, 1, 2, 2, 4, 2, 2, 2};
@@ -287,6 +288,18 @@ module mangerton_fec_tb;
       end
 
       PLAN_MIXED: begin
+        // Roots packed at codeword boundaries. Seven errors fill the last two
+        // words of an even codeword and three to five hit word 0 of the next,
+        // so six to eight roots wait in a pooled root queue at once.
+        if (frame == cluster_frame) begin
+          if (cw % 2 == 0) begin
+            add_random_errors(lane, 7, CODE_SYMBOLS - 10, CODE_SYMBOLS - 1);
+          end else begin
+            add_random_errors(lane, between(lane, 3, 5), 0, 4);
+            add_random_errors(lane, between(lane, 0, 2), 5, 9);
+          end
+        end
+
         if (frame >= plan_first_frame && frame <= plan_last_frame) begin
           kind = (cw + 3 * frame + lane) % 10;
           if (cw == 0 && kind >= 3 && kind <= 5)
@@ -1135,6 +1148,55 @@ module mangerton_fec_tb;
 
     note($sformatf("%0d words checked, %0d corrected symbols on link 0", words_checked, total_corrected[0]));
     $display("FIGURE payload_gbps %0.2f", gbps);
+
+    scan_link_reset_check();
+  endtask
+
+  // ===========================================================================
+  // Link reset held off in scan mode
+  // ===========================================================================
+  // scan_clk then clocks both domains, so the core-side timing checks stop and
+  // the bundle stalls until scan_mode is 0 again. The locked links must carry
+  // on with the same frames.
+  task automatic scan_link_reset_check();
+    ready_mode = READY_LOW;
+    wait_drive(4);
+    checks_on   = 0;
+    pulse_watch = 0;
+
+    // Switch the clock multiplexers 0.1 ns after a scan_clk fall, where
+    // clk_fab_hi and clk_core are low as well, to avoid a glitch.
+    @(negedge scan_clk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    repeat (3) @(posedge scan_clk);
+    #(SCAN_PERIOD / 4);
+    rst_link_n = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    #(SCAN_PERIOD / 4);
+    rst_link_n = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    @(negedge scan_clk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+
+    link_last_change = -1.0;
+    pulse_watch      = 1;
+    wait_drive(4);
+    checks_on  = 1;
+    ready_mode = READY_ALWAYS;
+
+    wait_link(2 * FRAME_CYCLES);
+    if (link_mask !== 4'b0000)
+      fail($sformatf("link_mask = %b after a link reset in scan mode", link_mask));
+    for (int k = 0; k < LINKS; k++) begin
+      expect_register(link_register(k, LINK_STATUS), 32'h11 | (k << 16), 32'h03FF_001F,
+                      $sformatf("link %0d LINK_STATUS after a link reset in scan mode", k));
+      if (leaves_at_start[k] + leaves_midframe[k] != 0)
+        fail($sformatf("lane %0d left the bundle at a link reset in scan mode", k));
+      if (frames_checked[k] < 7)
+        fail($sformatf("lane %0d: only %0d whole frames checked after scan mode", k, frames_checked[k]));
+    end
   endtask
 
   // ===========================================================================
@@ -1144,13 +1206,14 @@ module mangerton_fec_tb;
     plan             = PLAN_MIXED;
     plan_first_frame = 2;
     plan_last_frame  = 5;
+    cluster_frame    = 6;
     set_skews(0, 5, 9, 2);
     ready_mode        = READY_RANDOM;
     ready_low_percent = 5;
     power_up();
     wait_all_lanes(6000, "errors");
 
-    wait_stream(3, 6 * FRAME_CYCLES + 700);
+    wait_stream(3, 7 * FRAME_CYCLES + 700);
     for (int k = 0; k < LINKS; k++) begin
       expect_register(link_register(k, UNCORRECTABLE_TOTAL), total_uncorrectable[k], 32'hFFFF_FFFF,
                       $sformatf("link %0d UNCORRECTABLE_TOTAL", k));
