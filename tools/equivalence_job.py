@@ -24,10 +24,14 @@ def main(arguments):
     if not clocks.split():
         sys.exit("equivalence_job.py: no clock given")
 
-    # Findings of undriven or unknown values let any netlist value pass there.
+    # Unknown values of the reference stay free: the netlist must agree
+    # whatever they hold. Undriven nets and case pragmas are refused, since
+    # they would need unknowns as don't-care.
     with open(os.path.join(folder, "findings.txt")) as handle:
-        kinds = {line.split()[0] for line in handle if line.strip()}
-    loose = kinds & {"x", "undriven", "full_case", "parallel_case"}
+        findings = [line.split() for line in handle if line.strip()]
+    refused = [" ".join(item) for item in findings if item[0] in ("undriven", "full_case", "parallel_case")]
+    if refused:
+        sys.exit("equivalence_job.py: the reference holds " + "; ".join(refused))
 
     held = [pair.split("=") for pair in constants.split()]
     lines = [
@@ -38,7 +42,7 @@ def main(arguments):
         f"verilog_design2_top: '{top}'",
         f"liberty_files: {quoted(libraries)}",
         "mode: replace",
-        f"golden_x: {'dont_care' if loose else 'free'}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: {quoted(clocks.split())}",
         f"hints: ['{inputs}/stages']",
