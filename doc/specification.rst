@@ -341,8 +341,21 @@ about 50,000 placed cells. The first synthesis measured the sizes below, and
    ================================== ============ ============
 
 The planned size is therefore corrected to about 64,000 synthesized cells and
-about 67,500 placed cells, taps and buffers included. The outline follows the
-measured area: 123.9 x 185.8 um at 54% starting utilization, with 4,494 um2 of
-macros and the 900 um2 keep-out outside the utilized area. The core domain
+about 67,500 placed cells, taps and buffers included.
+
+The outline was frozen with the netlist at 123.876 x 185.760 um
+(23,011.2 um2), and the sign-off limits hold the die area to at most
+23,012 um2. Its width W follows from the free core area, which is the core
+less the macros and the keep-out's part of the core, and which must hold the
+standard cells at 54% utilization:
+
+   (W - 2m) (1.5 W - 2m) - M - (K - m)^2 = C / 0.54
+
+Here m is the core margin of 1.08 um, M the macros' 4,494.3 um2, K the
+keep-out's 30 um side and C the synthesized cell area of 9,185.4 um2. This
+gives W = 123.84 um. The core is rounded up to 2,254 whole sites of 0.054 um
+and, at 1.5 times the die width, to 680 rows of 0.270 um. The floorplan stage
+repeats this for each netlist and stops when the result rounds to another
+outline, which happens outside a cell area of 9,181.8 to 9,192.4 um2. The core domain
 synthesizes to about 8,700 cells against the plan's 3,500, mostly its
 counters, flags and the inverters that the kit's QN-only flops need.

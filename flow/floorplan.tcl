@@ -73,6 +73,19 @@ set sites       [expr {int(ceil(($width - 2 * $margin) / $site_width))}]
 set die_width   [expr {$sites * $site_width + 2 * $margin}]
 set rows        [expr {int(round(($aspect * $die_width - 2 * $margin) / $row_height))}]
 set die_height  [expr {$rows * $row_height + 2 * $margin}]
+
+# The outline is frozen with the netlist. A netlist that rounds to another
+# outline at the same utilization stops here, because the macro, pin and grid
+# plans are drawn for the frozen one.
+set frozen_width  $::env(DIE_WIDTH)
+set frozen_height $::env(DIE_HEIGHT)
+set free_area [expr {($frozen_width - 2 * $margin) * ($frozen_height - 2 * $margin) - $macro_area - ($keepout - $margin) ** 2}]
+puts [format "floorplan: netlist needs %.3f x %.3f um at %.1f%%, %.2f%% in the frozen %.3f x %.3f um" \
+  $die_width $die_height $::env(CORE_UTILIZATION) [expr {100.0 * $cell_area / $free_area}] $frozen_width $frozen_height]
+if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+  error [format "floorplan: the netlist needs a %.3f x %.3f um outline, not the frozen %.3f x %.3f um" \
+    $die_width $die_height $frozen_width $frozen_height]
+}
 set core_box    [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $::env(PLACE_SITE)

@@ -70,6 +70,11 @@ export DONT_USE             = *_ASAP7_75t_SL *_ASAP7_75t_R DFFHQx4_ASAP7_75t_* \
 
 # Utilization is standard-cell area over the core less macros and keep-out.
 export CORE_UTILIZATION     = 54
+
+# Outline frozen with the netlist (um), which 54% gives it after rounding to
+# whole sites and rows. Its derivation is in the specification, section 9.
+export DIE_WIDTH            = 123.876
+export DIE_HEIGHT           = 185.760
 export ASPECT_RATIO         = 1.5
 export CORE_MARGIN          = 1.08
 export PLACE_SITE           = asap7sc7p5t

@@ -120,3 +120,12 @@ max    = 416
 [[goal]]
 figure = "bench_link_pulse_min_ps"
 min    = 450
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# 54% starting utilization of the frozen netlist, 1.5 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+max    = 23012
