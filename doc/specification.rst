@@ -312,6 +312,16 @@ Macro clock pins are balanced with the register leaves, and skew is measured
 over both. The macros' 50 ps hold is met by delay cells on their inputs, so
 room for about five cells per input is kept at each macro's pin edge.
 
+The macros' timing view is typical only, with a flat 50 ps hold at every
+slew. The kit's own flip-flops need up to 1.38 times their typical hold at SS
+(``DFFHQNx1``, 39.4 ps against 28.6 ps at the largest slews) and less at FF,
+so a macro at a corner that its view does not cover could need about 69 ps.
+Every macro input therefore keeps 20 ps of hold slack beyond what sign-off
+requires, in every mode at both corners. Repair, routing and the ECO stage
+see this margin as 20 ps more hold uncertainty at the macro clock pins, and
+the ECO stage reports the worst hold at the macro inputs before and after its
+repair.
+
 Signals route on M1 to M7. The grid's top straps carry the supply pins, and
 static drop must stay within 3% per rail with 2.0 mW per macro. Cells are LVT
 by default, with SLVT on at most 35% of cells.

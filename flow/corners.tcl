@@ -52,3 +52,29 @@ proc save_stage {name} {
   write_db $::env(STAGE_DIR)/$name.odb
   write_def $::env(STAGE_DIR)/$name.def
 }
+
+# ------------------------------------------------------------------------------
+# Hold margin at the macros
+# ------------------------------------------------------------------------------
+
+# Repair sees the macros' hold checks against a larger clock uncertainty, so
+# that every macro input keeps MACRO_HOLD_MARGIN over what sign-off asks.
+# Reports add the margin back to give the real slack.
+proc keep_macro_hold_margin {modes} {
+  set uncertainty [expr {$::env(CLOCK_HOLD_UNCERTAINTY) + $::env(MACRO_HOLD_MARGIN)}]
+  set macros [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *]
+  set clock_pins {}
+  foreach name $::env(MACRO_CLOCK_PINS) {
+    lappend clock_pins {*}[get_pins -of_objects $macros -filter "lib_pin_name == $name"]
+  }
+  if {[llength $clock_pins] == 0} {
+    error "keep_macro_hold_margin: no macro clock pins"
+  }
+  foreach mode $modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $uncertainty $clock_pins
+  }
+  set_mode [lindex $modes 0]
+  set ::macro_hold_margin $::env(MACRO_HOLD_MARGIN)
+}
+

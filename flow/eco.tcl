@@ -9,6 +9,7 @@ read_db $::env(FLOW_DIR)/route/routed.odb
 
 set ::clock_tree_built 1
 load_modes $::env(MODES)
+keep_macro_hold_margin $::env(MODES)
 
 set report $::env(STAGE_DIR)/slack.rpt
 close [open $report w]
@@ -23,8 +24,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # the router's patches from the database that this stage saves.
 read_spef $::env(FLOW_DIR)/route/routed.spef
 lassign [report_scene_slack $report routed] setup hold
+report_macro_hold $report routed
 # Hold is aimed a few ps past zero, since sign-off's own extraction reads
-# the shortest paths about a ps apart from this one.
+# the shortest paths about a ps apart from this one. At the macro inputs it is
+# aimed past MACRO_HOLD_MARGIN as well.
 set mend [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN)}]
 if {!$mend} {
   puts "eco: timing met on extracted wires with margin, nothing to mend"
@@ -62,4 +65,11 @@ if {$mend} {
   read_spef $::env(STAGE_DIR)/eco.spef
   report_scene_slack $report eco
   report_cells eco
+}
+
+set macro_hold [report_macro_hold $report eco]
+if {$macro_hold < $::env(MACRO_HOLD_MARGIN)} {
+  puts [format "eco: hold at the macro inputs %.1f ps, short of the %s ps target" $macro_hold $::env(MACRO_HOLD_MARGIN)]
+} else {
+  puts [format "eco: hold at the macro inputs %.1f ps, target %s ps met" $macro_hold $::env(MACRO_HOLD_MARGIN)]
 }

@@ -39,6 +39,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/final.spef
 read_spef $::env(STAGE_DIR)/final.spef
 report_scene_slack $report extracted
+report_macro_hold $report extracted
 report_clock_trees $::env(STAGE_DIR)/clocks.rpt [lmap scene [sta::scenes] { $scene name }]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/limits.rpt
 report_design_area

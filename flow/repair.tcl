@@ -10,6 +10,7 @@ read_db $::env(FLOW_DIR)/cts/cts.odb
 # Port budgets count from the mean register arrival once the trees stand.
 set ::clock_tree_built 1
 load_modes $::env(MODES)
+keep_macro_hold_margin $::env(MODES)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -52,6 +53,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_scene_slack $report repair
+report_macro_hold $report repair
 lassign [report_cells repair] cells area share
 if {$share > $::env(SLVT_SHARE_MAX)} {
   error [format "repair: SLVT share %.2f%% over %s%%" $share $::env(SLVT_SHARE_MAX)]

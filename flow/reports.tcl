@@ -209,3 +209,47 @@ proc count_markers {file} {
   close $channel
   return $count
 }
+
+# ------------------------------------------------------------------------------
+# Hold at the macro inputs
+# ------------------------------------------------------------------------------
+
+# Worst real hold slack over the macros' data, address and enable pins, a line
+# a scene. Returns the worst over all scenes.
+proc report_macro_hold {file stage} {
+  set margin [expr {[info exists ::macro_hold_margin] ? $::macro_hold_margin : 0}]
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(MACRO_MASTER)" *] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ni $::env(MACRO_CLOCK_PINS)} {
+      lappend pins $pin
+    }
+  }
+  set channel [open $file a]
+  puts $channel "$stage, hold at macro inputs"
+  set worst_all ""
+  foreach scene [sta::scenes] {
+    with_output_to_variable text {
+      report_checks -path_delay min -to $pins -scenes $scene -format end -group_path_count 1 -endpoint_path_count 1
+    }
+    set worst ""
+    set where ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> pin slack]} {
+        set slack [expr {$slack + $margin}]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set where $pin
+        }
+      }
+    }
+    if {$worst eq ""} {
+      error "report_macro_hold: no hold check at the macro inputs in [$scene name]"
+    }
+    puts $channel [format "  %-18s %8.1f ps  %s" [$scene name] $worst $where]
+    puts [format "macro hold: %-10s %-18s %8.1f ps at %s" $stage [$scene name] $worst $where]
+    if {$worst_all eq "" || $worst < $worst_all} { set worst_all $worst }
+  }
+  close $channel
+  return $worst_all
+}
+

@@ -9,6 +9,7 @@ read_db $::env(FLOW_DIR)/repair/repaired.odb
 
 set ::clock_tree_built 1
 load_modes $::env(MODES)
+keep_macro_hold_margin $::env(MODES)
 
 set report $::env(STAGE_DIR)/slack.rpt
 close [open $report w]
@@ -84,4 +85,5 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/routed.spef
 read_spef $::env(STAGE_DIR)/routed.spef
 report_scene_slack $report extracted
+report_macro_hold $report extracted
 report_cells routed

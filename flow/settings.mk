@@ -243,3 +243,10 @@ export GDS_ALLOW_EMPTY      = fakeregfile_.*
 
 # Hold slack (ps) that the ECO keeps in hand on extracted wires.
 export ECO_HOLD_MARGIN      = 3
+
+# Hold (ps) kept at every macro input over what sign-off asks, for the macro
+# view's missing corners (specification, section 8). Repair, routing and the
+# ECO see it as a larger hold uncertainty at the macro clock pins, on top of
+# the one that the constraints give every clock.
+export MACRO_HOLD_MARGIN      = 20
+export CLOCK_HOLD_UNCERTAINTY = 8
