@@ -46,7 +46,7 @@ PLACE_SETTINGS     = $(VIEW_SETTINGS) FLOW_SDC PLACE_DENSITY SCAN_CHAINS SCAN_FL
 TIMING_SETTINGS    = $(VIEW_SETTINGS) FLOW_SDC FLOW_MODE
 
 .PHONY: all synth floorplan macros pins pdn place timing flow-checks check-floorplan \
-        check-floorplan-selftest equivalence equivalence-placed ci-flow clean-flow FORCE
+        check-floorplan-selftest equivalence equivalence-placed equivalence-final ci-flow clean-flow FORCE
 FORCE:
 
 all: ci-flow
@@ -165,6 +165,10 @@ equivalence: $(NETLIST)
 
 equivalence-placed: $(PLACE_DIR)/placed.odb
 	$(call run_equivalence,$(FLOW_DIR)/equivalence/placed,$(PLACE_DIR)/$(DESIGN).v,$(SYNTH_DIR)/stages,scan_out,scan_en=0)
+
+# The routed netlist, scan held off, as make signoff checks it
+equivalence-final: $(FLOW_DIR)/final/final.odb
+	$(call run_equivalence,$(FLOW_DIR)/equivalence/final,$(FLOW_DIR)/final/final.v,$(SYNTH_DIR)/stages,scan_out,scan_en=0)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
