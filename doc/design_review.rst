@@ -79,5 +79,5 @@ and is now settled in the specification.
 The fix of S3 changes the fix of R7. The core reset now asserts on the
 second edge at which ``rst_core_n`` is sampled low, so a transfer can still
 complete on that edge or before it, and is then discarded with the core's
-state. The statement of work asks only that no port accept a transfer while
-the logic behind it is in reset, and that holds.
+state. The interface specification (section 3) requires that no port complete
+a transfer once the core reset has asserted, and that holds.
