@@ -293,8 +293,19 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/final.def flow/picture.tcl
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/picture.log; exit 1; }
 
+# Cells coloured by link, macros, keep-out, planned bands and the link trunk
+$(FINAL_DIR)/floorplan.png: $(FINAL_DIR)/final.def $(PLAN) flow/draw_floorplan.py
+	PICTURE_DEF=$< PICTURE_PLAN=$(PLAN) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=400 \
+	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  klayout -zz -r flow/draw_floorplan.py > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
+	  || { tail -20 $(FINAL_DIR)/floorplan_picture.log; exit 1; }
+	tail -1 $(FINAL_DIR)/floorplan_picture.log
+
 final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
-picture: $(FINAL_DIR)/layout.png
+# The README shows the floorplan view, and the routed view stands beside it.
+picture: $(FINAL_DIR)/layout.png $(FINAL_DIR)/floorplan.png
+	cp $(FINAL_DIR)/floorplan.png doc/floorplan.png
+	cp $(FINAL_DIR)/layout.png doc/layout_routed.png
 
 include checks.mk

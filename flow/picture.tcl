@@ -8,4 +8,4 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -width 600 $::env(PICTURE_PNG)
+save_image -width 400 $::env(PICTURE_PNG)
