@@ -309,3 +309,4 @@ picture: $(FINAL_DIR)/layout.png $(FINAL_DIR)/floorplan.png
 	cp $(FINAL_DIR)/layout.png doc/layout_routed.png
 
 include checks.mk
+include handoff.mk
