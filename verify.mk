@@ -62,6 +62,23 @@ unit-%: $(KIT_MODELS)/.done
 	$(UNIT_BUILD)/$*/bench >$(UNIT_BUILD)/$*.log 2>&1; status=$$?; grep -v '^- ' $(UNIT_BUILD)/$*.log | tail -3; \
 	  test $$status -eq 0 && grep -v '^- ' $(UNIT_BUILD)/$*.log | tail -1 | grep -qx 'BENCH PASS'
 
+# Each design assertion must fire on a planted fault and fail its bench:
+# bench, plusarg of the fault, assertion
+ASSERTION_PLANTS := rs_solver:plant_busy_start:start_when_idle rs_correct:plant_late_word:first_aligned
+
+.PHONY: assertions-selftest
+assertions-selftest: unit-rs_solver unit-rs_correct
+	@for plant in $(ASSERTION_PLANTS); do \
+	  IFS=: read -r bench plusarg assertion <<< "$$plant"; \
+	  log=$(UNIT_BUILD)/$$bench.$$plusarg.log; \
+	  if $(UNIT_BUILD)/$$bench/bench +$$plusarg > $$log 2>&1; then \
+	    echo "$$bench: +$$plusarg passed, but $$assertion should have fired"; exit 1; \
+	  fi; \
+	  grep -q "Assertion failed.*\.$$assertion" $$log \
+	    || { echo "$$bench: +$$plusarg failed without $$assertion firing"; tail -5 $$log; exit 1; }; \
+	  echo "$$bench: $$assertion fired on +$$plusarg"; \
+	done
+
 # ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
@@ -73,11 +90,16 @@ signoff-function:
 signoff-early: build/flow/place/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-# Layout to GDS, the whole sign-off run, then the project's own checks
+# Layout to GDS, the whole sign-off run, then the project's own checks, the
+# equivalence of the routed netlist, the hand-off views and timing reports
 signoff:
 	$(MAKE) gds picture
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) equivalence-final || status=1; \
+	  $(MAKE) assertions-selftest || status=1; \
+	  $(MAKE) handoff timing-reports || status=1; \
+	  exit $$status
 
 signoff-record:
 	$(MAKE) gds picture

@@ -320,10 +320,20 @@ module deskew_reader
   // Checks
   // ---------------------------------------------------------------------------
 
-  output_held: assert property (@(posedge clk) disable iff (reset)
+  // The state is arbitrary until the first reset, so checking starts there.
+  // The flag drives nothing, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  output_held: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     bundle_out_valid && !bundle_out_ready |=> bundle_out_valid && $stable(bundle_out_data) && $stable(bundle_out_lanes));
 
-  lanes_stay: assert property (@(posedge clk) disable iff (reset)
+  lanes_stay: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !switching |=> (active & ~$past(active)) == '0);
 
 endmodule

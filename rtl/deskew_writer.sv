@@ -153,13 +153,23 @@ module deskew_writer
   // Checks
   // ---------------------------------------------------------------------------
 
-  frame_ends_on_word: assert property (@(posedge clk) disable iff (reset)
+  // The state is arbitrary until the first reset, so checking starts there.
+  // The flag drives nothing, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  frame_ends_on_word: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     in_valid && in_frame_start && active |-> fill_pairs == '0);
 
-  first_matches_position: assert property (@(posedge clk) disable iff (reset)
+  first_matches_position: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     in_valid && active |-> in_first == (word_index == '0));
 
-  last_matches_position: assert property (@(posedge clk) disable iff (reset)
+  last_matches_position: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     in_valid && active |-> in_last == (word_index == 7'(LAST_WORD)));
 
 endmodule

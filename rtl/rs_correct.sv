@@ -373,8 +373,18 @@ module rs_correct #(
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The state is arbitrary until the first reset, so checking starts there.
+  // The flag drives nothing, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   first_aligned : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
     (in_valid && eval_valid) |-> (in_first == eval_first)
   );
 

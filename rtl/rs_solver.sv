@@ -337,8 +337,18 @@ module rs_solver
   // Assertions
   // ---------------------------------------------------------------------------
 
+  // The state is arbitrary until the first reset, so checking starts there.
+  // The flag drives nothing, and synthesis removes it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   start_when_idle : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
     start |-> (count == '0)
   );
 

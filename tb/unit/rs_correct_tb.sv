@@ -324,6 +324,9 @@ module rs_correct_tb;
     expect_frame_start[slot] = in_frame_start;
   endtask
 
+  // Planted fault for the assertion self-test: delayed words a cycle late
+  int plant_delay = $test$plusargs("plant_late_word") ? 1 : 0;
+
   // The delayed word of word w is presented CHIEN_LATENCY + w cycles after
   // its load, as in the link.
   initial begin
@@ -355,7 +358,7 @@ module rs_correct_tb;
       end
       drive_idle();
       if (pending.size() > 0) begin
-        word_cycle = load_cycle[pending[0]] + CHIEN_LATENCY;
+        word_cycle = load_cycle[pending[0]] + CHIEN_LATENCY + plant_delay;
         if (cycle >= word_cycle) begin
           w     = cycle - word_cycle;
           index = play_codeword[pending[0]] * CODEWORD_CYCLES + w;

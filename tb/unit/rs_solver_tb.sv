@@ -295,6 +295,12 @@ module rs_solver_tb;
     reset = 1'b0;
     repeat (3) @(negedge clk);
 
+    // Planted fault for the assertion self-test: a start while busy
+    if ($test$plusargs("plant_busy_start")) begin
+      launch(0, 10, 1'b0);
+      launch(0, 10, 1'b0);
+    end
+
     if (cases > 0) begin
       // Starts at the codeword rate
       for (int c = 0; c < cases; c++) begin
