@@ -73,7 +73,12 @@ both fabric clocks run, and are never reset afterwards. Asserting
 keeps running through a link reset.
 
 When ``scan_mode`` is 1, ``scan_clk`` clocks both the link and the core
-domain, and both synchronized resets are held inactive.
+domain, and both synchronized resets are held inactive. The configuration
+stream, the bundle output and ``link_mask`` then change and transfer on rising
+edges of ``scan_clk``, and ``phy_word_clk`` carries ``scan_clk``.
+``rst_core_n`` must be high for at least two ``scan_clk`` cycles before
+``scan_mode`` falls, because the core reset synchronizer changes clock with
+it.
 
 3. Resets
 =========
@@ -138,8 +143,8 @@ at once. The group stays open while its earliest lane has written at most 168
 words since its own frame-start word, and each eligible lane that writes a
 frame-start word meanwhile belongs to the group. When the group closes, or
 once every eligible lane belongs to it, the lanes of the group form the bundle
-from that frame start on. A participating lane that is not in the group is
-late: it leaves the bundle at that frame start, is counted in
+from that frame start on. A participating lane that is eligible but not in
+the group is late: it leaves the bundle at that frame start, is counted in
 ``DESKEW_EVENTS.late`` and can join a later group. The reader stops at each
 frame start until the group of that frame has closed.
 
@@ -160,7 +165,9 @@ symbols are compared with ``THRESHOLD_CORRECTED`` and its uncorrectable
 codewords with ``THRESHOLD_UNCORRECTABLE``. The link is masked when either
 count is greater than its threshold, and released when both counts are less
 than or equal to their thresholds. So a threshold of 0 masks a link on any
-event of that kind and releases it after one clean window. The window
+event of that kind and releases it after one clean window. A window ends at
+the ``clk_core`` edge after its last codeword is counted, and ``link_mask``
+shows its judgement from that edge. The window
 restarts when its link locks, and no codeword decoded while the link is in
 reset is counted.
 
@@ -207,7 +214,8 @@ Unused bits read as zero, and writes to them are ignored.
    0x0000        ``ID``                      RO     ``0x4D464543``
    0x0004        ``CONTROL``                 RW     [3:0] ``mask_force`` (0), [7:4]
                                                     ``lane_enable`` (0xF), [11:8] ``window``
-                                                    (10, values above 12 act as 12)
+                                                    (10, values above 12 act as 12 and
+                                                    read back as written)
    0x0008        ``BUNDLE_STATUS``           RO     [3:0] participating lanes, [7:4] eligible
                                                     lanes, [11:8] ``link_mask``
    0x000C        ``DESKEW_FLAGS``            RW1C   [3:0] late, [7:4] overflow, [11:8] left
@@ -256,8 +264,8 @@ outcome in each case is as follows.
                                                it is already past it
    ``mask_force`` write and a window end       Both apply. ``link_mask`` follows in the next
                                                cycle
-   ``lane_enable`` cleared for a               The lane leaves the bundle at the next frame
-   participating lane                          start
+   ``lane_enable`` cleared for a               The lane leaves the bundle at the first frame
+   participating lane                          start whose group closes after the write
    Request while a response waits              The request waits (``cfg_req_ready`` low)
    Two links' events in one cycle              Each link has its own counters, so both count
    =========================================== =================================================

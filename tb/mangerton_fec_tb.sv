@@ -138,6 +138,7 @@ module mangerton_fec_tb;
 
   real  hi_rise_time   = -1.0;
   real  lo_rise_time   = -1.0;
+  real  scan_rise_time = -1.0;
   real  core_rise_time = -1.0;
   int   core_edges     = 0;
   logic core_drive     = '0;
@@ -175,6 +176,7 @@ module mangerton_fec_tb;
     scan_clk = 1'b0;
     #2.9;
     forever begin
+      scan_rise_time = $realtime;
       scan_clk = 1'b1;
       #(SCAN_PERIOD / 2) scan_clk = 1'b0;
       #(SCAN_PERIOD / 2);
@@ -591,6 +593,7 @@ module mangerton_fec_tb;
   int  words_checked           = 0;
   int  bundle_word_index       = 0;
   int  bundle_frames           = 0;
+  int  marker_edge             = -1;     // transfer edge of the last frame start
   int  full_markers            = 0;
   int  expect_join_frame       = -1;     // first frame after a core reset, -1 for any
   real marker_time [$];
@@ -630,6 +633,7 @@ module mangerton_fec_tb;
       fail("valid bundle word with no lane");
     if (marker) begin
       bundle_frames++;
+      marker_edge = core_edges + 1;
       bundle_word_index = 1;
       marker_time.push_back(transfer_time);
       marker_lanes.push_back(count_lanes(lanes));
@@ -1149,16 +1153,79 @@ module mangerton_fec_tb;
     note($sformatf("%0d words checked, %0d corrected symbols on link 0", words_checked, total_corrected[0]));
     $display("FIGURE payload_gbps %0.2f", gbps);
 
-    scan_link_reset_check();
+    scan_mode_check();
   endtask
 
   // ===========================================================================
-  // Link reset held off in scan mode
+  // Scan mode
   // ===========================================================================
-  // scan_clk then clocks both domains, so the core-side timing checks stop and
-  // the bundle stalls until scan_mode is 0 again. The locked links must carry
-  // on with the same frames.
-  task automatic scan_link_reset_check();
+  // scan_clk then clocks both domains and both synchronized resets are held
+  // inactive. The checks on clk_core stop and the bundle stalls until
+  // scan_mode is 0 again, while the checks below follow scan_clk. The locked
+  // links must carry on with the same frames.
+  bit scan_watch      = 0;
+  int scan_link_edges = 0;
+
+  always @(posedge phy_word_clk) begin
+    if (scan_watch) begin
+      scan_link_edges++;
+      if ($realtime != scan_rise_time)
+        fail($sformatf("phy_word_clk rose %0.3f ns away from scan_clk in scan mode", $realtime - scan_rise_time));
+    end
+  end
+
+  always @(cfg_req_ready or cfg_rsp_valid or bundle_out_valid or link_mask) begin
+    if (scan_watch && $realtime != scan_rise_time)
+      fail($sformatf("a core-side output changed %0.3f ns after the scan_clk edge in scan mode", $realtime - scan_rise_time));
+  end
+
+  // resets held off
+  always @(posedge scan_clk) begin
+    if (scan_watch) begin
+      #(2 * DRIVE_DELAY);
+      if (link_mask !== 4'b0000)
+        fail($sformatf("link_mask = %b in scan mode", link_mask));
+    end
+  end
+
+  // one read clocked by scan_clk
+  task automatic scan_read(input int address, input logic [31:0] expected, input string what);
+    logic [7:0] tag;
+
+    tag = 8'(cfg_tag);
+    cfg_tag++;
+    @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    cfg_req_data  = {2'(OPCODE_READ), 6'd0, tag, 16'(address), 32'd0};
+    cfg_req_valid = 1'b1;
+    #(DRIVE_DELAY);
+    if (cfg_req_ready !== 1'b1 || cfg_rsp_valid !== 1'b0)
+      fail($sformatf("%s: cfg_req_ready/cfg_rsp_valid = %b%b before the request", what, cfg_req_ready, cfg_rsp_valid));
+
+    @(posedge scan_clk);
+    #(DRIVE_DELAY);
+    cfg_req_valid = 1'b0;
+    #(DRIVE_DELAY);
+    if (cfg_req_ready !== 1'b0 || cfg_rsp_valid !== 1'b0)
+      fail($sformatf("%s: cfg_req_ready/cfg_rsp_valid = %b%b in the execute cycle", what, cfg_req_ready, cfg_rsp_valid));
+
+    @(posedge scan_clk);
+    #(2 * DRIVE_DELAY);
+    if (cfg_rsp_valid !== 1'b1 || cfg_rsp_data !== {2'(STATUS_DONE), 6'd0, tag, 16'(address), expected})
+      fail($sformatf("%s: response %h valid %b, expected data %h", what, cfg_rsp_data, cfg_rsp_valid, expected));
+
+    @(posedge scan_clk);
+    #(2 * DRIVE_DELAY);
+    if (cfg_rsp_valid !== 1'b0 || cfg_req_ready !== 1'b1)
+      fail($sformatf("%s: cfg_req_ready/cfg_rsp_valid = %b%b after the response", what, cfg_req_ready, cfg_rsp_valid));
+  endtask
+
+  task automatic scan_mode_check();
+    logic [31:0] control;
+
+    // window 11 marks the core's own state
+    control = 32'h0000_0BF0;
+    write_register(ADDRESS_CONTROL, control);
     ready_mode = READY_LOW;
     wait_drive(4);
     checks_on   = 0;
@@ -1168,14 +1235,33 @@ module mangerton_fec_tb;
     // clk_fab_hi and clk_core are low as well, to avoid a glitch.
     @(negedge scan_clk);
     #(DRIVE_DELAY);
-    scan_mode = 1'b1;
+    scan_mode       = 1'b1;
+    scan_link_edges = 0;
+    scan_watch      = 1;
+
+    // link reset
     repeat (3) @(posedge scan_clk);
     #(SCAN_PERIOD / 4);
     rst_link_n = 1'b0;
     repeat (3) @(posedge scan_clk);
+    scan_read(link_register(0, LINK_STATUS), 32'h0000_0011, "link 0 LINK_STATUS in a link reset in scan mode");
     #(SCAN_PERIOD / 4);
     rst_link_n = 1'b1;
+
+    // core reset, released three scan_clk edges before scan_mode falls so
+    // that its synchronizer is high again by then
+    repeat (3) @(posedge scan_clk);
+    #(SCAN_PERIOD / 4);
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge scan_clk);
+    scan_read(ADDRESS_CONTROL, control, "CONTROL in a core reset in scan mode");
+    scan_read(link_register(3, LINK_STATUS), 32'h0003_0011, "link 3 LINK_STATUS in a core reset in scan mode");
+    #(SCAN_PERIOD / 4);
+    rst_core_n = 1'b1;
     repeat (4) @(posedge scan_clk);
+    scan_watch = 0;
+    if (scan_link_edges < 20)
+      fail($sformatf("phy_word_clk rose %0d times in scan mode", scan_link_edges));
     @(negedge scan_clk);
     #(DRIVE_DELAY);
     scan_mode = 1'b0;
@@ -1185,6 +1271,8 @@ module mangerton_fec_tb;
     wait_drive(4);
     checks_on  = 1;
     ready_mode = READY_ALWAYS;
+    expect_register(ADDRESS_CONTROL, control, 32'hFFFF_FFFF, "CONTROL after a core reset in scan mode");
+    write_register(ADDRESS_CONTROL, CONTROL_RESET);
 
     wait_link(2 * FRAME_CYCLES);
     if (link_mask !== 4'b0000)
@@ -1773,6 +1861,24 @@ module mangerton_fec_tb;
     return mask_history[edge_index % 64];
   endfunction
 
+  // First edge after after_edge at which link_mask[link] changed, -1 if none
+  function automatic int mask_change_after(int link, int after_edge);
+    logic level;
+    level = 1'bx;
+    foreach (mask_changes[i]) begin
+      if (mask_changes[i].edge_index <= after_edge)
+        level = mask_changes[i].value[link];
+      else if (mask_changes[i].value[link] !== level)
+        return mask_changes[i].edge_index;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_edge(int edge_index);
+    while (core_edges < edge_index)
+      @(posedge core_drive);
+  endtask
+
   function automatic int next_period_edge(int reference, int margin);
     int result;
     result = reference;
@@ -1874,8 +1980,7 @@ module mangerton_fec_tb;
   endtask
 
   // Clear one edge before, at and one edge after the increment, then read
-  task automatic clear_collision(input int address, input int step, input string name);
-    int          increment_edge;
+  task automatic clear_collision(input int address, input int step, input string name, output int increment_edge);
     int          target;
     int          outcome [3];
     logic [31:0] value;
@@ -1900,14 +2005,18 @@ module mangerton_fec_tb;
   task automatic run_registers();
     logic [31:0] value;
     int          accept;
-    int          outcome [$];
+    string       outcome;
     int          health_edge;
     int          end_edge;
-    int          switch_count;
     int          reference;
     int          landed;
     int          first_edge;
     int          second_edge;
+    int          taken_edge;
+    int          target;
+    int          window_end;
+    int          increment_edge [2];
+    int          frames;
     int          bad_addresses [10] = '{'h0002, 'h0006, 'h0010, 'h00FC, 'h0101, 'h0112, 'h0180, 'h0200, 'h1000, 'hFFFC};
     int          sum;
     real         start;
@@ -1976,20 +2085,23 @@ module mangerton_fec_tb;
     expect_status(2, link_register(1, CODEWORD_TOTAL), 32'h0, STATUS_OPCODE_ERROR, "opcode 2 on a counter");
     expect_register(ADDRESS_CONTROL, 32'h0000_04F0, 32'hFFFF_FFFF, "CONTROL after an opcode error");
 
-    // ----- request against response backpressure
+    // ----- request while a response waits
+    // The monitor checks cfg_req_ready low at every edge in between.
     cfg_busy = 1;
     @(posedge core_drive);
     cfg_rsp_ready = 1'b0;
     cfg_transfer_no_wait(OPCODE_READ, ADDRESS_ID, 32'd0, first_edge);
+    taken_edge = -1;
     fork
       begin
         wait_drive(12);
         cfg_rsp_ready = 1'b1;
+        taken_edge    = core_edges + 1;
       end
     join_none
     cfg_transfer_no_wait(OPCODE_READ, ADDRESS_CONTROL, 32'd0, second_edge);
-    if (second_edge < first_edge + 12)
-      fail($sformatf("request accepted at edge %0d while the response to edge %0d waited", second_edge, first_edge));
+    if (second_edge != taken_edge + 1)
+      fail($sformatf("request accepted at edge %0d, response to edge %0d taken at edge %0d", second_edge, first_edge, taken_edge));
     wait_drive(6);
     if (response_queue.size() != 2)
       fail($sformatf("%0d responses after backpressure, expected 2", response_queue.size()));
@@ -2071,27 +2183,24 @@ module mangerton_fec_tb;
     expect_register(link_register(2, WINDOW_COUNTS), 32'd2, 32'hFFFF_FFFF, "link 2 WINDOW_COUNTS");
 
     // ----- threshold write against a window end
-    // Every codeword of link 2 now has two corrections. A threshold of 1
-    // written near a window end applies to that window or to the next, and
-    // the outcome may switch only once as the write moves later.
+    // Every codeword of link 2 now has two corrections. A window ends at the
+    // edge after which link_mask shows its judgement. A threshold of 1 whose
+    // write is executed before that edge masks the link there, one executed
+    // at that edge or later masks it one window later.
     mask_pulses(2, health_edge, end_edge);
     if (pulse_rises.size() > 0) begin
       reference = next_period_edge(pulse_rises[0], 20);
-      outcome.delete();
-      for (int d = -8; d <= 1; d++) begin
+      outcome = "";
+      for (int d = -3; d <= 1; d++) begin
         write_register(link_register(2, THRESHOLD_CORRECTED), 32'd1, reference + d - 1);
         start = $realtime;
         while (link_mask[2] !== 1'b1 && $realtime - start < 400.0)
           @(posedge core_check);
         landed = core_edges - reference;
-        if (landed >= -3 && landed <= 3)
-          outcome.push_back(0);
-        else if (landed >= CODEWORD_CYCLES - 3 && landed <= CODEWORD_CYCLES + 3)
-          outcome.push_back(1);
-        else begin
-          fail($sformatf("threshold written %0d edges from a window end masked the link %0d edges after it", d, landed));
-          outcome.push_back(2);
-        end
+        outcome = {outcome, $sformatf(" %0d", landed)};
+        if (landed != ((d < 0) ? 0 : CODEWORD_CYCLES))
+          fail($sformatf("threshold written %0d edges from a window end masked the link %0d edges after it, expected %0d",
+                         d, landed, (d < 0) ? 0 : CODEWORD_CYCLES));
         expect_register(link_register(2, LINK_STATUS), 32'h0000_0019, 32'h0000_001F, "link 2 LINK_STATUS masked by health");
         write_register(link_register(2, THRESHOLD_CORRECTED), 32'd2);
         start = $realtime;
@@ -2101,14 +2210,25 @@ module mangerton_fec_tb;
         expect_register(link_register(2, LINK_STATUS), 32'h0000_0011, 32'h0000_001F, "link 2 LINK_STATUS released");
         reference = next_period_edge(reference, 20);
       end
-      switch_count = 0;
-      for (int i = 1; i < outcome.size(); i++)
-        if (outcome[i] != outcome[i - 1])
-          switch_count++;
-      if (switch_count != 1 || outcome[0] != 0 || outcome[outcome.size() - 1] != 1)
-        fail($sformatf("threshold writes from 8 edges before to 1 after the window end give %p (0 this window, 1 the next)", outcome));
-      else
-        note($sformatf("threshold writes from 8 edges before to 1 after the window end give %p", outcome));
+      note($sformatf("threshold writes from 3 edges before to 1 after a window end mask link 2 at%s edges after it", outcome));
+
+      // ----- mask_force write at a window end
+      // executed at a window end that masks link 2, then at one that releases it
+      target = next_period_edge(reference, 80);
+      write_register(link_register(2, THRESHOLD_CORRECTED), 32'd1, target - CODEWORD_CYCLES / 2 - 1);
+      write_register(ADDRESS_CONTROL, 32'h0000_00F1, target - 1);
+      wait_drive(2);
+      if (link_mask_at(target) !== 4'b0000 || link_mask_at(target + 1) !== 4'b0101)
+        fail($sformatf("link_mask = %b, %b around a mask_force write at a masking window end, expected 0000, 0101",
+                       link_mask_at(target), link_mask_at(target + 1)));
+      target += 2 * CODEWORD_CYCLES;
+      write_register(link_register(2, THRESHOLD_CORRECTED), 32'd2, target - CODEWORD_CYCLES / 2 - 1);
+      write_register(ADDRESS_CONTROL, 32'h0000_00F2, target - 1);
+      wait_drive(2);
+      if (link_mask_at(target) !== 4'b0101 || link_mask_at(target + 1) !== 4'b0010)
+        fail($sformatf("link_mask = %b, %b around a mask_force write at a releasing window end, expected 0101, 0010",
+                       link_mask_at(target), link_mask_at(target + 1)));
+      write_register(ADDRESS_CONTROL, 32'h0000_00F0);
     end else begin
       fail("no health mask seen on link 2");
     end
@@ -2119,18 +2239,63 @@ module mangerton_fec_tb;
     if (link_mask !== 4'b0000)
       fail($sformatf("link_mask = %b with thresholds restored", link_mask));
 
+    // ----- CONTROL.window write during a window
+    // Every codeword of link 0 has one correction, so a window's count is its
+    // length. A threshold of 0 masks link 0 at its next window end, which
+    // gives the edges at which its codewords are judged. Writes are executed
+    // half a codeword away from them.
+    write_register(link_register(0, THRESHOLD_CORRECTED), 32'd0);
+    wait_mask(0, 1'b1);
+    window_end = next_period_edge(core_edges, 40);
+
+    // eight-codeword window cut to four once six are in: it ends at the seventh
+    write_register(ADDRESS_CONTROL, 32'h0000_03F0, window_end + CODEWORD_CYCLES / 2 - 1);
+    write_register(link_register(0, THRESHOLD_CORRECTED), 32'd7, window_end + 3 * CODEWORD_CYCLES / 2 - 1);
+    write_register(ADDRESS_CONTROL, 32'h0000_02F0, window_end + 13 * CODEWORD_CYCLES / 2 - 1);
+    target = window_end + 7 * CODEWORD_CYCLES;
+    wait_edge(target + 2);
+    if (mask_change_after(0, window_end) != target)
+      fail($sformatf("link 0 released at edge %0d by a window cut short after six codewords, expected edge %0d",
+                     mask_change_after(0, window_end), target));
+    expect_register(link_register(0, WINDOW_COUNTS), 32'd7, 32'hFFFF_FFFF, "link 0 WINDOW_COUNTS of a window cut short after six codewords");
+
+    // eight-codeword window cut to four after two: it ends at the fourth
+    window_end = target;
+    write_register(ADDRESS_CONTROL, 32'h0000_03F0, window_end + CODEWORD_CYCLES / 2 - 1);
+    write_register(link_register(0, THRESHOLD_CORRECTED), 32'd3, window_end + 3 * CODEWORD_CYCLES / 2 - 1);
+    write_register(ADDRESS_CONTROL, 32'h0000_02F0, window_end + 5 * CODEWORD_CYCLES / 2 - 1);
+    target = window_end + 4 * CODEWORD_CYCLES;
+    wait_edge(target + 2);
+    if (mask_change_after(0, window_end) != target)
+      fail($sformatf("link 0 masked at edge %0d by a window cut short after two codewords, expected edge %0d",
+                     mask_change_after(0, window_end), target));
+    expect_register(link_register(0, WINDOW_COUNTS), 32'd4, 32'hFFFF_FFFF, "link 0 WINDOW_COUNTS of a window cut short after two codewords");
+    write_register(ADDRESS_CONTROL, 32'h0000_00F0);
+    write_register(link_register(0, THRESHOLD_CORRECTED), 32'h0000_FFFF);
+    wait_mask(0, 1'b0);
+
     // ----- counter read and clear against an increment
+    // A read returns the count from before the increment at the edge where
+    // it is executed, and a clear there leaves the increment alone.
     if (core_period != 1.0)
       fail("counter collisions are planned for the 1.0 ns clk_core period");
-    clear_collision(link_register(0, CODEWORD_TOTAL), 1, "link 0 CODEWORD_TOTAL");
-    clear_collision(link_register(1, CORRECTED_TOTAL), 2, "link 1 CORRECTED_TOTAL");
+    clear_collision(link_register(0, CODEWORD_TOTAL), 1, "link 0 CODEWORD_TOTAL", increment_edge[0]);
+    clear_collision(link_register(1, CORRECTED_TOTAL), 2, "link 1 CORRECTED_TOTAL", increment_edge[1]);
 
-    // links 0 and 1 have their events in the same cycle and both count
+    // ----- two links' events in one cycle
+    // Links 0 and 1 have no skew between them.
+    if (increment_edge[0] < 0 || increment_edge[1] < 0 || (increment_edge[1] - increment_edge[0]) % CODEWORD_CYCLES != 0)
+      fail($sformatf("links 0 and 1 count at edges %0d and %0d, not in one cycle", increment_edge[0], increment_edge[1]));
     frame_difference_check(0, 1, "links with events in one cycle");
 
     // ----- overflow under a long backpressure, then rejoin
+    // The backpressure starts at a frame start and ends long before the next
+    // one is written, so no lane can rejoin and overflow a second time.
     for (int k = 0; k < LINKS; k++)
       allow_leave[k] = 1;
+    frames = bundle_frames;
+    while (bundle_frames == frames)
+      @(posedge core_check);
     ready_mode = READY_LOW;
     wait_drive(700);
     ready_mode = READY_ALWAYS;
@@ -2143,14 +2308,18 @@ module mangerton_fec_tb;
     wait_all_lanes(4 * FRAME_CYCLES, "registers rejoin after overflow");
 
     // ----- lane_enable cleared for a participating lane
+    // The write is executed eight edges after a frame start, so lane 2 must
+    // carry the rest of that frame and leave at the next frame start.
     leaves_at_start[2] = 0;
-    write_register(ADDRESS_CONTROL, 32'h0000_00B0);
+    frames = bundle_frames;
+    write_register(ADDRESS_CONTROL, 32'h0000_00B0, marker_edge + 7);
     expect_register(ADDRESS_BUNDLE_STATUS, 32'h0000_00BF, 32'h0000_0FF0, "BUNDLE_STATUS eligible lanes");
     start = $realtime;
     while (leaves_at_start[2] == 0 && $realtime - start < 2.0 * FRAME_CYCLES)
       @(posedge core_check);
-    if (leaves_at_start[2] != 1)
-      fail("lane 2 did not leave at a frame start when lane_enable was cleared");
+    if (leaves_at_start[2] != 1 || bundle_frames != frames + 1)
+      fail($sformatf("lane 2 left at frame start %0d after its lane_enable was cleared, expected the first",
+                     bundle_frames - frames));
     write_register(ADDRESS_CONTROL, 32'h0000_00F0);
     wait_all_lanes(3 * FRAME_CYCLES, "registers rejoin after lane_enable");
 
@@ -2272,6 +2441,117 @@ module mangerton_fec_tb;
       fail($sformatf("lanes 1 and 2 left %0d and %0d times", leaves_midframe[1], leaves_midframe[2]));
     expect_cleared(link_register(1, DESKEW_EVENTS), 32'h0, 0, "link 1 DESKEW_EVENTS");
     expect_cleared(link_register(2, DESKEW_EVENTS), 32'h0, 0, "link 2 DESKEW_EVENTS");
+    write_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0600);
+
+    flag_clear_collision();
+  endtask
+
+  // ===========================================================================
+  // Flag clear against a new left event
+  // ===========================================================================
+  // Lanes 2, 3 and 1 lose lock at consecutive phy_word_clk edges after a
+  // planned clk_core edge. The link and core clocks share their period and
+  // phase in every loss, so each left event comes a fixed number of edges
+  // after the planned edge, and the three events come at consecutive edges.
+  localparam logic [31:0] LEFT_FLAGS = 32'h0000_0E00;
+
+  // About 60 words before lane 3's next marker, so the lanes relock one frame later
+  function automatic int next_loss_edge();
+    int ahead;
+    ahead = FRAME_CYCLES - 60 - stream_position[3] % FRAME_CYCLES;
+    if (ahead < 40)
+      ahead += FRAME_CYCLES;
+    return core_edges + ahead;
+  endfunction
+
+  task automatic lose_lock(input int loss_edge);
+    wait_edge(loss_edge);
+    for (int k = 1; k <= 3; k++)
+      allow_leave[k] = 1;
+    set_valid(2, 1'b0);
+    set_valid(3, 1'b0);
+    set_valid(1, 1'b0);
+    wait_link(8);
+    #(DRIVE_DELAY);
+    phy_rx_valid[3:1] = 3'b111;
+  endtask
+
+  task automatic rejoin_after_loss(input string what);
+    wait_all_lanes(4 * FRAME_CYCLES, what);
+    for (int k = 1; k <= 3; k++)
+      allow_leave[k] = 0;
+    write_register(ADDRESS_DESKEW_FLAGS, LEFT_FLAGS);
+    for (int k = 1; k <= 3; k++)
+      write_register(link_register(k, DESKEW_EVENTS), 32'h0);
+  endtask
+
+  // Offset from the planned edge to lane 3's left event, taken as the last
+  // edge at which a read of its DESKEW_EVENTS still returns the old count.
+  // Reads three edges apart bracket it in one loss, and one read in each
+  // later loss narrows it to one edge.
+  task automatic find_left_offset(output int offset);
+    int          loss_edge;
+    int          low;
+    int          high;
+    logic [31:0] value;
+
+    offset    = -1;
+    loss_edge = next_loss_edge();
+    fork
+      lose_lock(loss_edge);
+    join_none
+    low  = -1;
+    high = -1;
+    for (int i = 0; i < 20 && high < 0; i++) begin
+      read_register(link_register(3, DESKEW_EVENTS), value, loss_edge + 3 * i - 1);
+      if (value == 32'h0)
+        low = 3 * i;
+      else
+        high = 3 * i - 1;
+    end
+    rejoin_after_loss("rejoin after the first lock loss");
+    if (low < 0 || high < 0) begin
+      fail($sformatf("lane 3 DESKEW_EVENTS reads %h around its lock loss", value));
+      return;
+    end
+
+    while (low < high) begin
+      loss_edge = next_loss_edge();
+      fork
+        lose_lock(loss_edge);
+      join_none
+      read_register(link_register(3, DESKEW_EVENTS), value, loss_edge + low);
+      if (value == 32'h0)
+        low++;
+      else
+        high = low;
+      rejoin_after_loss("rejoin after a lock loss");
+    end
+    offset = low;
+  endtask
+
+  task automatic flag_clear_collision();
+    int loss_edge;
+    int offset;
+
+    find_left_offset(offset);
+    if (offset < 0)
+      return;
+
+    // The clear of lanes 1 to 3 is executed at lane 3's event: lane 2's
+    // event came one edge before and is cleared, lane 3's flag stays set
+    // and lane 1's is set one edge after.
+    loss_edge = next_loss_edge();
+    fork
+      lose_lock(loss_edge);
+    join_none
+    write_register(ADDRESS_DESKEW_FLAGS, LEFT_FLAGS, loss_edge + offset - 1);
+    expect_register(ADDRESS_DESKEW_FLAGS, 32'h0000_0A00, 32'hFFFF_FFFF, "DESKEW_FLAGS cleared in the cycle of lane 3's left event");
+    for (int k = 1; k <= 3; k++)
+      expect_register(link_register(k, DESKEW_EVENTS), 32'h0001_0000, 32'hFFFF_FFFF, $sformatf("link %0d DESKEW_EVENTS", k));
+    rejoin_after_loss("rejoin after the flag clear");
+    expect_register(ADDRESS_DESKEW_FLAGS, 32'h0, 32'hFFFF_FFFF, "DESKEW_FLAGS after the lock losses");
+    note($sformatf("lane 3 left event %0d edges after the planned edge", offset));
   endtask
 
   // ===========================================================================
@@ -2312,6 +2592,18 @@ module mangerton_fec_tb;
       fail("bench reference code failed its self test");
     $display("NOTE run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
 
+    // Runs, one per plusarg entry of the bench in design.json.
+    //
+    // No port sequence shows the reset value of word_last in marker_lock (1
+    // in place of 0). word_last is read only by rs_syndrome and delay_line,
+    // which share its link reset, and after the first edge out of reset it
+    // follows next_locked again. Until then word_valid (locked) is 0.
+    // rs_syndrome registers it as in_last beside in_valid 0, which leaves
+    // complete and intact at 0. delay_line writes it to address 0 with the
+    // valid bit 0 and reads it back once, when read_live rises, as out_last
+    // with out_valid 0. rs_correct passes it on with valid 0, and
+    // deskew_writer reads in_last only in an assertion gated by in_valid. The
+    // word stream is therefore the same as with a reset value of 0.
     case (test_name)
       "workload":    begin watchdog_ns = 40000.0;  run_workload();    end
       "errors":      begin watchdog_ns = 40000.0;  run_errors();      end

@@ -297,6 +297,82 @@ module config_regs_tb;
     end
   endtask
 
+  // Totals and window sums preset inside the health unit between clock
+  // edges, so that the next events reach the top of each range
+  task automatic preset_totals(input int link, input logic [31:0] corrected, input logic [31:0] uncorrectable,
+                               input logic [31:0] codewords);
+    @(negedge clk);
+    case (link)
+      0:       u_health.gen_link[0].total = {codewords, uncorrectable, corrected};
+      1:       u_health.gen_link[1].total = {codewords, uncorrectable, corrected};
+      2:       u_health.gen_link[2].total = {codewords, uncorrectable, corrected};
+      default: u_health.gen_link[3].total = {codewords, uncorrectable, corrected};
+    endcase
+  endtask
+
+  task automatic preset_window_sums(input logic [15:0] corrected, input logic [15:0] uncorrectable);
+    @(negedge clk);
+    u_health.gen_link[2].corrected_sum     = corrected;
+    u_health.gen_link[2].uncorrectable_sum = uncorrectable;
+  endtask
+
+  task automatic expect_totals(input int link, input string name, input logic [31:0] corrected,
+                               input logic [31:0] uncorrectable, input logic [31:0] codewords);
+    logic [1:0]  status;
+    logic [31:0] value;
+    transact(READ, link_register(link, CORRECTED_TOTAL), 32'h0, status, value);
+    if (value !== corrected) begin
+      fail($sformatf("link %0d %s: CORRECTED_TOTAL %h, expected %h", link, name, value, corrected));
+    end
+    transact(READ, link_register(link, UNCORRECTABLE_TOTAL), 32'h0, status, value);
+    if (value !== uncorrectable) begin
+      fail($sformatf("link %0d %s: UNCORRECTABLE_TOTAL %h, expected %h", link, name, value, uncorrectable));
+    end
+    transact(READ, link_register(link, CODEWORD_TOTAL), 32'h0, status, value);
+    if (value !== codewords) begin
+      fail($sformatf("link %0d %s: CODEWORD_TOTAL %h, expected %h", link, name, value, codewords));
+    end
+  endtask
+
+  task automatic total_saturation(input int link);
+    // Carries into the upper half, short of the top
+    preset_totals(link, 32'h0000_FFFA, 32'h0000_FFFF, 32'h0000_FFFF);
+    codeword(link, 7, 1'b1);
+    expect_totals(link, "carry into bit 16", 32'h0001_0001, 32'h0001_0000, 32'h0001_0000);
+    preset_totals(link, 32'h007F_FFFC, 32'h007F_FFFF, 32'h007F_FFFF);
+    codeword(link, 5, 1'b1);
+    expect_totals(link, "carry into bit 23", 32'h0080_0001, 32'h0080_0000, 32'h0080_0000);
+    preset_totals(link, 32'hFFFE_FFFC, 32'hFFFE_FFFF, 32'hFFFE_FFFF);
+    codeword(link, 7, 1'b1);
+    expect_totals(link, "carry into the top half", 32'hFFFF_0003, 32'hFFFF_0000, 32'hFFFF_0000);
+
+    // Exactly at the top, then past it
+    preset_totals(link, 32'hFFFF_FFF8, 32'hFFFF_FFFE, 32'hFFFF_FFFE);
+    codeword(link, 7, 1'b1);
+    expect_totals(link, "at the top", 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    codeword(link, 7, 1'b1);
+    expect_totals(link, "saturated", 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    preset_totals(link, 32'hFFFF_FFFA, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    codeword(link, 7, 1'b0);
+    codeword(link, 1, 1'b1);
+    expect_totals(link, "past the top", 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+
+    // Any write clears a saturated total, and one in the cycle of an
+    // increment leaves the increment alone
+    expect_write(link_register(link, CORRECTED_TOTAL), 32'hFFFF_FFFF, 2'd0);
+    expect_write(link_register(link, UNCORRECTABLE_TOTAL), 32'h0, 2'd0);
+    plan[1].done[link]      = 1'b1;
+    plan[1].corrected[link] = 3'd3;
+    expect_write(link_register(link, CODEWORD_TOTAL), 32'h0, 2'd0);
+    expect_totals(link, "cleared from the top", 32'd3, 32'd0, 32'd1);
+    preset_totals(link, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+    plan[1].done[link]          = 1'b1;
+    plan[1].corrected[link]     = 3'd6;
+    plan[1].uncorrectable[link] = 1'b1;
+    expect_write(link_register(link, CORRECTED_TOTAL), 32'h0, 2'd0);
+    expect_totals(link, "cleared at the top with an increment", 32'd6, 32'hFFFF_FFFF, 32'hFFFF_FFFF);
+  endtask
+
   task automatic restart_design();
     @(negedge clk);
     reset = 1'b1;
@@ -724,6 +800,24 @@ module config_regs_tb;
     expect_read(link_register(2, CORRECTED_TOTAL), 32'd0);
     expect_read(link_register(1, THRESHOLD_CORRECTED), 32'h0000_FFFF);
     expect_read(DESKEW_FLAGS, 32'h0);
+
+    // -------------------------------------------------------------------------
+    // Saturation of the totals and window counts
+    // -------------------------------------------------------------------------
+
+    for (int k = 0; k < LINKS; k++) begin
+      total_saturation(k);
+    end
+
+    // A two-codeword window whose sums are preset near the top after its
+    // first codeword reads 0xFFFF in both fields
+    expect_write(CONTROL, 32'h0000_01F0, 2'd0);
+    codeword(2, 0, 1'b0);
+    codeword(2, 0, 1'b0);
+    preset_window_sums(16'hFFFC, 16'hFFFF);
+    codeword(2, 7, 1'b1);
+    expect_read(link_register(2, WINDOW_COUNTS), 32'hFFFF_FFFF);
+    expect_mask("window counts at the top", 4'b1000);
 
     $display("%0d requests in %0t ps", requests, $time);
     if (errors == 0) begin
