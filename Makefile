@@ -140,7 +140,8 @@ check-floorplan: $(PLACE_DIR)/placed.odb
 	tail -1 $(CHECK_DIR)/check_floorplan.log
 
 # The same check must fail on a macro turned upside down and on a routing
-# layer above M7.
+# layer above M7, and the floorplan stage on an outline other than the one
+# that the netlist gives.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 
 check-floorplan-selftest: $(PLACE_DIR)/placed.odb
@@ -153,6 +154,9 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.odb
 	export PLACED_DEF=$(PLACE_DIR)/placed.def MAX_ROUTING_LAYER=M8; \
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/layers,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
 	grep '^FAIL routing layers' $(SELFTEST_DIR)/layers/check_floorplan.log
+	export DIE_WIDTH=124.092; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -m1 'the netlist needs a 123.876 x 185.760 um outline' $(SELFTEST_DIR)/outline/floorplan.log
 
 # ------------------------------------------------------------------------------
 # Equivalence
