@@ -96,6 +96,7 @@ over every mode at SS, TT and FF.
    Setup, ``high_rate``, SS                  +77.0 ps              +87.1 ps
    Hold, worst                               +4.9 ps (macro input) +5.8 ps (port)
    Hold at macro inputs, FF (flow)           +6.6 ps               +32.9 ps
+   Hold at macro inputs, FF (sign-off)       +4.9 ps               +31.9 ps
    Placed cells                              70,634                71,039
    Standard-cell area                        10,579.1 um2          10,618.6 um2
    Die area (goal at most 23,012 um2)        23,011.2 um2          23,011.2 um2
@@ -157,7 +158,7 @@ netlist with the RTL rests on random simulation for 383 of 38,674 compare
 points, which the project's equivalence job proves. Every comparison holds
 ``scan_en`` at 0. The hold margin at the macro inputs is judged by the flow's
 extraction, not by sign-off. Power is averaged over the whole workload run,
-whose last 3.6 us are scan-mode and reset checks. The macros have no layout
+whose last 3.7 us are scan-mode and reset checks. The macros have no layout
 and typical-only views, so their figures are estimates.
 
 The sign-off figures of r05 were first recorded by a whole run with

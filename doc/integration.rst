@@ -1,0 +1,642 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for the chip team
+.. ----------------------------------------------------------------------------
+
+===============================
+Mangerton-FEC integration notes
+===============================
+
+1. The block
+============
+
+Mangerton-FEC decodes and deskews one four-link fabric bundle. The PHY
+delivers five 10-bit symbols per link on every cycle of the forwarded word
+clock. Each link finds its markers, corrects up to seven symbols of each
+RS(520, 506) codeword and writes its payload into a two-clock deskew buffer.
+One reader on the core clock joins the four lanes into a 256-bit valid/ready
+word, and link health drives a 4-bit link mask to the transmit sprayer. The
+block is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 16
+register-file macros (``fakeregfile_128x64``), and three modes (``high_rate``,
+``low_rate`` and ``scan_shift``) share one layout. The decode latency is fixed
+at 181 link cycles in r05 (own latency check), and the bench carried
+194.62 Gb/s of payload at high rate in r05.
+
+Every figure in these notes names the layout run it was measured on. The
+last recorded run is r05, which built the block from a clean checkout and
+whose whole sign-off run ended in SIGNOFF PASS. The outline of the r05 layout
+is given below.
+
+.. table:: Outline
+
+   ================================ ======================================== =====
+   Item                             Value                                    Run
+   ================================ ======================================== =====
+   Die                              123.876 x 185.760 um                     r05
+   Die area                         23,011.2 um2                             r05
+   Aspect, height over width        1.4996                                   r05
+   Core                             121.716 x 183.600 um, 1.08 um margin     r05
+   Keep-out                         30 x 30 um at the southwest corner       r05
+   Macros                           16, 4,494.3 um2 in all                   r05
+   Standard cells                   71,039, 10,618.6 um2                     r05
+   Signal routing                   M2 to M7                                 r05
+   Layers free over the block       M8, M9 and Pad, except the keep-out      r05
+   ================================ ======================================== =====
+
+The outline is frozen with the netlist, and the sign-off limits hold the die
+area to at most 23,012 um2 (specification, section 9). The standard cells are
+counted without fill, decap and tap cells. The origin is the southwest corner
+of the die, and positions in these notes are in um from it.
+
+2. Pin map by edge
+==================
+
+Every signal pin is 0.024 um wide along its edge and 0.084 um deep. Pins on
+the west and east edges are on M4 and are placed by y, and pins on the south
+and north edges are on M5 and are placed by x. A position is the pin's
+centre, and a range gives the first and last pin of a group. Bits within a
+group do not follow bit order, so the abstract gives each bit's place. The
+hand-off abstract carries the same pins as the r05 layout.
+
+The west edge carries the PHY interface and the link reset.
+
+.. table:: West edge, M4
+
+   ========================== ===== ==================== =====
+   Port                       Dir   y (um)               Run
+   ========================== ===== ==================== =====
+   ``rst_link_n``             in    31.020               r05
+   ``phy_word_clk``           out   31.980               r05
+   ``phy_rx_data[49:0]``      in    34.092 to 38.796     r05
+   ``phy_rx_valid[0]``        in    39.468               r05
+   ``phy_rx_data[99:50]``     in    73.644 to 79.500     r05
+   ``phy_rx_valid[1]``        in    79.404               r05
+   ``phy_rx_data[149:100]``   in    97.356 to 105.900    r05
+   ``phy_rx_valid[2]``        in    100.428              r05
+   ``phy_rx_data[199:150]``   in    143.628 to 151.692   r05
+   ``phy_rx_valid[3]``        in    144.396              r05
+   ========================== ===== ==================== =====
+
+The south edge carries the two fabric clocks, just east of the keep-out.
+
+.. table:: South edge, M5
+
+   ========================== ===== ==================== =====
+   Port                       Dir   x (um)               Run
+   ========================== ===== ==================== =====
+   ``clk_fab_hi``             in    31.020               r05
+   ``clk_fab_lo``             in    31.980               r05
+   ========================== ===== ==================== =====
+
+The east edge carries the bundle output, the configuration streams and the
+core clock and reset.
+
+.. table:: East edge, M4
+
+   ================================== ===== ==================== =====
+   Port                               Dir   y (um)               Run
+   ================================== ===== ==================== =====
+   ``cfg_req_data[16]``               in    0.780                r05
+   ``bundle_out_data[63:0]``          out   22.764 to 50.220     r05
+   ``bundle_out_data[127:64]``        out   52.716 to 61.644     r05
+   ``bundle_out_lanes[3:0]``          out   65.484 to 66.540     r05
+   ``bundle_out_marker``              out   66.156               r05
+   ``bundle_out_ready``               in    66.828               r05
+   ``bundle_out_valid``               out   67.404               r05
+   ``cfg_rsp_data[63:0]``             out   86.028 to 133.452    r05
+   ``cfg_req_data[15:0]``,            in    87.468 to 130.188    r05
+   ``[55:32]`` and ``[63:62]``
+   ``bundle_out_data[191:128]``       out   110.988 to 126.156   r05
+   ``cfg_rsp_valid``                  out   119.820              r05
+   ``cfg_rsp_ready``                  in    119.916              r05
+   ``cfg_req_valid``                  in    120.012              r05
+   ``cfg_req_ready``                  out   120.300              r05
+   ``rst_core_n``                     in    126.828              r05
+   ``clk_core``                       in    140.652              r05
+   ``bundle_out_data[255:192]``       out   140.748 to 148.620   r05
+   ``cfg_req_data[31:17]`` and        in    182.124 to 184.908   r05
+   ``[61:56]``
+   ================================== ===== ==================== =====
+
+The block reads none of ``cfg_req_data[31:16]`` and ``cfg_req_data[61:56]``,
+which the interface ignores, so these 22 pins stand apart from the rest of
+the request.
+
+The north edge carries the link mask, the rate select and the scan ports.
+
+.. table:: North edge, M5
+
+   ================================== ===== ==================== =====
+   Port                               Dir   x (um)               Run
+   ================================== ===== ==================== =====
+   ``scan_in[9:5]``                   in    0.780 to 1.164       r05
+   ``scan_en``                        in    31.788               r05
+   ``rate_sel``                       in    32.748               r05
+   ``scan_out[15:0]``                 out   46.092 to 48.300     r05
+   ``scan_clk``                       in    46.668               r05
+   ``scan_mode``                      in    49.068               r05
+   ``link_mask[3:0]``                 out   119.244 to 120.780   r05
+   ``scan_in[4:0]`` and               in    121.068 to 123.084   r05
+   ``scan_in[15:10]``
+   ================================== ===== ==================== =====
+
+The supply pins are the block's M7 straps, which run south to north. Each
+strap is 0.544 um wide. VDD and VSS straps alternate, and each VDD strap
+stands 1.088 um east of a VSS strap. Straps west of x = 30.1 um start above
+the keep-out.
+
+.. table:: Supply pins on M7
+
+   ====== ======= ============================== ================================ =====
+   Rail   Straps  x of strap centres (um)        y extent (um)                    Run
+   ====== ======= ============================== ================================ =====
+   VDD    22      4.168 to 117.568, pitch 5.4    1.071 to 184.689, from 30.072    r05
+                                                 for x up to 25.768
+   VSS    23      3.080 to 121.880, pitch 5.4    1.071 to 184.689, from 30.072    r05
+                                                 for x up to 30.080
+   ====== ======= ============================== ================================ =====
+
+The port environment of the constraints is a BUFx4 driver on every input and
+a 5 fF load on every output, as the interface specification states in
+section 1.
+
+3. Clocks
+=========
+
+Four clocks enter the block, and the link clock leaves it again as
+``phy_word_clk``. Their pins are listed below.
+
+.. table:: Clocks
+
+   ================ ============ ============ ========== =========== ==================================== =====
+   Clock            Pin          Entry (um)   Period     Frequency   Use                                  Run
+   ================ ============ ============ ========== =========== ==================================== =====
+   ``clk_core``     east, M4     y = 140.652  1.000 ns   1.0 GHz     Core tree, macro read ports          r05
+   ``clk_fab_hi``   south, M5    x = 31.020   1.000 ns   1.0 GHz     Link tree at high rate               r05
+   ``clk_fab_lo``   south, M5    x = 31.980   2.000 ns   500 MHz     Link tree at low rate                r05
+   ``scan_clk``     north, M5    x = 46.668   10.000 ns  100 MHz     Both trees in ``scan_shift``         r05
+   ``phy_word_clk`` west, M4     y = 31.980   link       link        Output, generated from the mode's    r05
+                                                                     link clock, divide by 1
+   ================ ============ ============ ========== =========== ==================================== =====
+
+The four input clocks are primary clocks on their ports. Setup uncertainty is
+30 ps on ``clk_core`` and ``clk_fab_hi``, 60 ps on ``clk_fab_lo`` and 300 ps
+on ``scan_clk``, and hold uncertainty is 8 ps on every clock. Cell and wire
+delays carry 5% derates, and the macros 10%, because their timing view is
+typical only.
+
+The link tree is measured from the clock pin through the clock gates and
+multiplexers to every flop and macro clock pin, and the core tree from
+``clk_core`` to its flops and macro read clocks. The figures below come from
+the own clock-tree check on the r05 layout with its extracted wires and
+without derates.
+
+.. table:: Clock tree insertion and skew
+
+   ======== ================ =========== ======= ============ ======== ===========
+   Domain   Clock            Mode        Corner  Insertion    Skew     Run
+   ======== ================ =========== ======= ============ ======== ===========
+   link     ``clk_fab_hi``   high_rate   SS      282.9 ps     32.9 ps  r05
+   link     ``clk_fab_hi``   high_rate   FF      187.1 ps     23.4 ps  r05
+   link     ``clk_fab_lo``   low_rate    SS      281.3 ps     33.3 ps  r05
+   link     ``clk_fab_lo``   low_rate    FF      186.2 ps     23.7 ps  r05
+   core     ``clk_core``     both        SS      171.6 ps     29.0 ps  r05
+   core     ``clk_core``     both        FF      106.5 ps     17.6 ps  r05
+   ======== ================ =========== ======= ============ ======== ===========
+
+The limits at SS are 420 ps insertion for the link tree, 350 ps for the core
+tree and 80 ps skew for each. The link tree of r05 reaches 10,026 flops and
+24 macro clock pins through 346 clock cells, six levels deep, and the core
+tree reaches 1,971 flops and 8 macro clock pins through 48 cells, three
+levels deep. The own check does not measure ``scan_shift``. For that mode the
+r05 sign-off run gives a mean ``scan_clk`` arrival of 308.3 ps at SS.
+
+A 30 x 30 um keep-out at the southwest corner holds the chip's PLL loop
+filter. In the r05 layout and its abstract it is blocked for placement and
+on every layer from M1 to Pad. The fabric clocks enter on the south edge just
+east of it, and the link reset and ``phy_word_clk`` on the west edge just
+north of it. The two clock gates, their select synchronizers, the OR and the
+scan multiplexer of the link clock are fixed at x = 31.1 to 35.4 um,
+y = 2.2 to 2.4 um in r05, beside the fabric clock pins.
+
+The link clock multiplexer is glitch-free. Each fabric clock passes its own
+clock gate, whose enable is synchronized on that clock, the gated clocks are
+ORed, and the scan multiplexer then selects ``scan_clk`` when ``scan_mode``
+is 1. Its output is the root of the link tree. In r05 the delay from the
+``clk_fab_hi`` pin to that root is 78.2 ps at SS and 47.6 ps at FF
+(pulse-width check). A trunk of two large buffers (BUFx16f) carries the root
+from (36.5, 2.2) to (54.8, 96.4), in the middle of the link bands, where the
+balanced tree starts. The trunk runs north on M7 at about x = 38 to 45 um
+with short jogs on M6 in r05. The core tree starts at its scan multiplexer at
+(117.5, 140.9), beside the ``clk_core`` pin.
+
+The core ports are budgeted on ``clk_core`` from the mean arrival of the clock
+at the block's registers, which is 151.4 ps after the ``clk_core`` pin at SS
+in r05. A budget is the delay allowed outside the block, and every minimum
+is 0 ps. The worst slack at these ports is given below, with setup at SS
+and hold at FF in ``high_rate``, which ``low_rate`` repeats.
+
+.. table:: Core port budgets
+
+   ======================== ======== ========== =========== ========== =====
+   Ports                    Dir      Budget     Setup, SS   Hold, FF   Run
+   ======================== ======== ========== =========== ========== =====
+   ``bundle_out_*``         in, out  550 ps     +96.0 ps    +19.4 ps   r05
+   ``cfg_*``                in, out  500 ps     +100.5 ps   +5.8 ps    r05
+   ``link_mask[3:0]``       out      550 ps     +87.1 ps    +82.7 ps   r05
+   ======================== ======== ========== =========== ========== =====
+
+``rate_sel``, ``rst_link_n`` and ``rst_core_n`` have no port budget. Each is
+bounded by a 1.0 ns maximum delay from its pin to its first register.
+
+The worst slack of the whole block in each mode and corner, from the r05
+sign-off run, is as follows.
+
+.. table:: Worst slack by mode and corner
+
+   ============== ======== ============ ============ =====
+   Mode           Corner   Setup        Hold         Run
+   ============== ======== ============ ============ =====
+   ``high_rate``  SS       +87.1 ps     +20.8 ps     r05
+   ``high_rate``  TT       +190.0 ps    +12.6 ps     r05
+   ``high_rate``  FF       +239.4 ps    +5.8 ps      r05
+   ``low_rate``   SS       +87.1 ps     +20.8 ps     r05
+   ``low_rate``   TT       +190.0 ps    +12.6 ps     r05
+   ``low_rate``   FF       +239.4 ps    +5.8 ps      r05
+   ``scan_shift`` SS       +56.8 ps     +5.8 ps      r05
+   ``scan_shift`` TT       +160.9 ps    +6.8 ps      r05
+   ``scan_shift`` FF       +214.9 ps    +7.6 ps      r05
+   ============== ======== ============ ============ =====
+
+Paths that touch the macros rest on their typical-only views, so their slack
+is an estimate.
+
+Every macro input must keep 20 ps of hold slack beyond sign-off in every mode
+at both corners (specification, section 8). In the r05 sign-off run the worst
+hold slack at a macro input is +31.9 ps at FF, on ``raddr_in[1]`` of
+``gen_link[2].u_link.u_deskew_buffer.u_bank0.u_macro``. The layout flow's
+ECO stage reports +32.9 ps at FF as its worst at the macro inputs. Both are
+estimates, because the macros' hold comes from their typical-only view.
+
+4. The forwarded phy_word_clk
+=============================
+
+``phy_word_clk`` is a leaf of the link tree, driven out on the west edge at
+y = 31.980 um. It carries ``clk_fab_hi`` at high rate, ``clk_fab_lo`` at low
+rate and ``scan_clk`` in ``scan_shift``. In r05 its rising edge follows the
+``clk_fab_hi`` pin by 312.8 ps at SS (78.2 ps to the tree root and 234.6 ps
+on to the pin) and by 199.9 ps at FF (pulse-width check).
+
+The PHY launches one word on ``phy_rx_data`` and ``phy_rx_valid`` per rising
+edge of ``phy_word_clk``, and the block captures it on the next rising edge of
+the link clock. The input budget counts from the ``phy_word_clk`` pin, not from
+the mean register arrival. A word must reach the block's pins no later than
+40% of the link period after the rising edge at the ``phy_word_clk`` pin, and
+must not change before that edge. ``phy_rx_valid[k]`` is a level, not a word
+strobe. The budgets and the r05 slack on these inputs are given below.
+
+.. table:: PHY receive timing
+
+   ============================================ ============ ============ =====
+   Item                                         high_rate    low_rate     Run
+   ============================================ ============ ============ =====
+   Link period                                  1.000 ns     2.000 ns     \-
+   Latest arrival after ``phy_word_clk`` rise   400 ps       800 ps       \-
+   Earliest change after ``phy_word_clk`` rise  0 ps         0 ps         \-
+   Setup uncertainty of ``phy_word_clk``        30 ps        60 ps        \-
+   Hold uncertainty of ``phy_word_clk``         8 ps         8 ps         \-
+   Worst setup slack on ``phy_rx_*``, SS        +311.0 ps    +881.0 ps    r05
+   Worst hold slack on ``phy_rx_*``, SS         +114.2 ps    +114.2 ps    r05
+   Worst hold slack on ``phy_rx_*``, FF         +51.1 ps     +51.1 ps     r05
+   ============================================ ============ ============ =====
+
+In ``scan_shift`` the PHY inputs count from the mean arrival of ``scan_clk``
+and take 40% of its period, or 4,000 ps.
+
+The clock pauses at a rate switch and keeps running through a link reset.
+Section 5 gives the switch and section 6 the resets.
+
+5. Rate switching
+=================
+
+``rate_sel`` selects high rate when 1 and low rate when 0. It is asynchronous
+and is bounded by a 1.0 ns maximum delay from its pin to the select
+synchronizers. Both fabric clocks must run while a switch is made, because
+each gate's enable is synchronized on its own clock. A switch proceeds as
+follows:
+
+1. ``rate_sel`` changes at any instant.
+2. The running clock closes in its low phase, so ``phy_word_clk`` stays low.
+3. The other clock opens two to three of its own cycles later. No link-clock
+   phase is shorter than 450 ps.
+4. The PHY word stream pauses with the clock, so no word is lost or
+   repeated. Every link keeps its lock, its decoder state and its buffer.
+5. ``rate_sel`` must then stay stable for at least 20 cycles of
+   ``clk_fab_lo`` (40 ns) before it changes again.
+
+The bench switches the rate 20 times at arbitrary instants with lanes skewed
+by 0 to 200 link cycles. The resume time is counted in cycles of the new link
+clock, from its first edge until every lane of the bundle carries words sent
+after the switch. The pulse-width check simulates the cells of the link clock
+root and of ``phy_word_clk`` in the final netlist with layout delays over 20
+switches. Their figures are given below.
+
+.. table:: Rate switch figures
+
+   ============================================= =============== ==================== =====
+   Figure                                        Limit           Measured             Run
+   ============================================= =============== ==================== =====
+   Resume after a switch, RTL bench              416 link cycles 393 (382 to 393)     r05
+   Longest link-clock pause, RTL bench           \-              5.262 ns             r05
+   Shortest link-clock phase, RTL bench          450 ps          500 ps               r05
+   Shortest ``phy_word_clk`` phase, layout, SS   450 ps          478.1 ps (low)       r05
+   Shortest ``phy_word_clk`` phase, layout, FF   450 ps          487.6 ps (low)       r05
+   Shortest phase at the link tree root, SS      450 ps          487.2 ps (low)       r05
+   ============================================= =============== ==================== =====
+
+The ``rate_switch`` run also passed on the synthesized and the final netlist
+in the r05 sign-off run. The layout simulation and the bench are run by these
+commands:
+
+.. code-block:: text
+
+   make pulse-width
+   signoff run signoff/mangerton_fec.toml --only bench
+
+The first writes its report to ``build/checks/pulse_width/``. The second runs
+the nine bench tests, of which ``+test=rate_switch`` is the switch.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset, and either can be asserted alone at
+any time. What each does at the ports is given below, after the interface
+specification, section 3.
+
+.. table:: Resets at the ports
+
+   ============== ========================================== ===============================================
+   Reset          While asserted                             After release
+   ============== ========================================== ===============================================
+   ``rst_link_n`` Every link leaves lock and ignores PHY     Links search for markers, relock after two
+                  words. Buffers are not written.            markers and rejoin the bundle at a later frame
+                  ``link_mask`` is ``4'b1111``, and health   start. The reset itself counts no health
+                  events are ignored. ``phy_word_clk``       event
+                  keeps running
+   ``rst_core_n`` ``cfg_req_ready``, ``cfg_rsp_valid`` and   Registers hold their reset values. Lanes join
+                  ``bundle_out_valid`` are low, and          the bundle again at the next frame start
+                  ``link_mask`` is ``4'b1111``
+   ============== ========================================== ===============================================
+
+``rst_link_n`` is asserted asynchronously and released through a two-flop
+synchronizer on the link clock. It must be held low for at least two
+link-clock cycles. ``rst_core_n`` passes a two-flop synchronizer on
+``clk_core`` for assertion and release. The core reset asserts on the second
+rising edge of ``clk_core`` at which ``rst_core_n`` is sampled low, so the pin
+must be low over at least two rising edges. The three gated outputs fall just
+after that edge. A transfer that completes on that edge or before it is
+discarded with the core's state, so a request accepted there gets no
+response. The core leaves reset two edges after ``rst_core_n`` is sampled
+high, and a request or a bundle word can transfer on the first edge after
+that.
+
+The select synchronizers of the link clock multiplexer have no reset. At
+power-up the sequence is as follows:
+
+1. ``rst_link_n`` and ``rst_core_n`` are held low, with ``scan_mode`` and
+   ``scan_en`` at 0 and ``rate_sel`` at the wanted rate.
+2. ``clk_fab_hi``, ``clk_fab_lo`` and ``clk_core`` run. The select
+   synchronizers settle within three cycles of each fabric clock.
+3. Both resets are released once the select synchronizers have settled and
+   ``rst_core_n`` has been sampled low on at least two rising edges of
+   ``clk_core``.
+
+In ``scan_shift`` both synchronized resets are held inactive. The four-state
+check of r05 found no unknown value on the control outputs after power-up and
+after each reset alone, in the RTL and in the final netlist. The shortest
+``phy_word_clk`` phase seen by the bench during link resets was 500 ps in
+r05.
+
+7. Scan
+=======
+
+``scan_mode`` is static and is 1 for shift and capture. It makes ``scan_clk``
+clock both the link and the core domain and holds both synchronized resets
+inactive. ``scan_en`` is 1 to shift and 0 to capture, and it also drives the
+test enables of the clock gates. Shift runs on ``scan_clk`` at 100 MHz.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+The scan ports are timed in ``scan_shift`` from the mean arrival of
+``scan_clk``, as follows.
+
+.. table:: Scan ports
+
+   ======================== ===== ========================================== ========
+   Port                     Dir   Use                                        Budget
+   ======================== ===== ========================================== ========
+   ``scan_mode``            in    1 in shift and capture, static             \-
+   ``scan_clk``             in    Scan clock, 100 MHz                        \-
+   ``scan_en``              in    1 to shift, 0 to capture                   500 ps
+   ``scan_in[15:0]``        in    Chain inputs                               500 ps
+   ``scan_out[15:0]``       out   Chain outputs                              500 ps
+   ======================== ===== ========================================== ========
+
+In ``scan_shift`` the core ports keep their budgets on ``scan_clk``, and the
+configuration stream, the bundle output and ``link_mask`` transfer on its
+rising edges. In the functional modes the scan inputs and outputs are bounded
+as asynchronous pins with a 1.0 ns maximum delay. ``rst_core_n`` must be high
+for at least two ``scan_clk`` cycles before ``scan_mode`` falls, because the
+core reset synchronizer changes clock with it.
+
+The 16 chains are split between the domains in proportion to their flops, and
+no chain crosses a domain. Every scan flop has only an inverted output, so a
+chain of odd length delivers its input inverted. The chains of r05 are
+listed below, with their length from the placement chain report and the
+polarity that the scan-shift check found in the final netlist.
+
+.. table:: Scan chains
+
+   ========== ======== ============== ============== =====
+   Chains     Domain   Flops each     ``scan_out``   Run
+   ========== ======== ============== ============== =====
+   0, 1       core     656            true           r05
+   2          core     657            inverted       r05
+   3 to 14    link     771            inverted       r05
+   15         link     772            true           r05
+   ========== ======== ============== ============== =====
+
+The scan-shift check of r05 shifted a pattern through all 16 chains of the
+final netlist in 1,044 cycles with ``scan_mode`` and ``scan_en`` at 1, and
+every chain passed. In the r05 sign-off run the worst setup slack of
+``scan_shift`` is +56.8 ps at SS, on ``scan_en`` into the fabric clock gates'
+test enables under a 1.0 ns bound. This is the tightest setup path of the
+block. The worst hold slack on a scan input is +10.0 ps at FF.
+
+8. Power
+========
+
+The block has one supply domain with two rails, VDD and VSS. Both rails are
+pinned on the M7 straps listed in section 2, 22 for VDD and 23 for VSS at a
+pitch of 5.4 um.
+
+The static-drop figure assumes that the chip's M8 straps run east to west
+across the block every 36 um, at y = 18, 54, 90, 126 and 162 um, and land on
+every M7 supply strap they cross. Each crossing is a feed point. A crossing
+within 1 um of a strap's end is left out, so the row at y = 18 um is missing
+on the straps that start above the keep-out (VDD up to x = 25.768 um and VSS
+up to x = 30.080 um). The feed points are written into the sign-off
+configuration by ``make power-sources``, which runs
+``scripts/power_sources.py`` on the routed DEF. A chip grid with other strap
+heights, or fewer crossings, is not covered by the figures below.
+
+.. table:: Feed points
+
+   ====== ================== ================================== ======== =====
+   Rail   M7 straps (x um)   M8 rows (y um)                     Points   Run
+   ====== ================== ================================== ======== =====
+   VDD    4.168 to 117.568   18, 54, 90, 126, 162               105      r05
+   VSS    3.080 to 121.880   18, 54, 90, 126, 162               109      r05
+   ====== ================== ================================== ======== =====
+
+The drop is static, with ideal supplies at the feed points, on the activity
+of the bench's workload run in ``high_rate`` at TT. Each macro is taken to
+draw its Liberty power plus the 2.0 mW that the specification requires, about
+7.4 mW per macro in r05. The analysis supply is 0.70 V, and the limit is 3%
+per rail.
+
+.. table:: Static drop at the chip's feeds
+
+   ====== ========== ========== ============ ===================================================== =====
+   Rail   Worst      Average    Share        Worst node                                            Run
+   ====== ========== ========== ============ ===================================================== =====
+   VDD    16.0 mV    3.55 mV    2.29%        ``gen_link[0].u_link.u_delay_line.u_bank1.u_macro``   r05
+                                             at (46.14, 35.76)
+   VSS    13.3 mV    3.36 mV    1.90%        ``gen_link[0].u_link.u_delay_line.u_bank0.u_macro``   r05
+                                             at (37.78, 35.376)
+   ====== ========== ========== ============ ===================================================== =====
+
+The power of the workload run in ``high_rate`` at TT is given below. The run
+lasts 16,092 ns. Its first 12,437 ns carry traffic, and the rest is a check
+of scan mode and of both resets, after which the links lock again. The power
+is averaged over the whole run. The macros' share includes the 2.0 mW taken
+for each of the 16.
+
+.. table:: Power on the workload run
+
+   ============================= ============ =====
+   Group                         Power        Run
+   ============================= ============ =====
+   Macros                        118.9 mW     r05
+   Sequential cells              18.8 mW      r05
+   Combinational cells           7.3 mW       r05
+   Clock network                 6.3 mW       r05
+   Total                         151.4 mW     r05
+   ============================= ============ =====
+
+The power and the static drop are estimates, because the macros' power is
+only what their typical-only Liberty view and the 2.0 mW adder state. The
+activity comes from a run without cell delays, so glitch power is left out.
+Power was not measured at SS or FF, nor in ``low_rate`` or ``scan_shift``.
+Dynamic drop and electromigration were not judged.
+
+9. Hand-off views
+=================
+
+``make handoff`` writes every view afresh from the final layout into
+``build/handoff/``, reads each one back against the layout, and lists the
+views with their SHA-256 sums in ``build/handoff/MANIFEST``. It reruns no
+layout stage. The views are listed below with the modes and corners each
+covers.
+
+.. table:: Hand-off views
+
+   ================= ============================================ ======================== =========
+   View              File under ``build/handoff/``                Modes                    Corners
+   ================= ============================================ ======================== =========
+   GDS               ``gds/mangerton_fec.gds``                    all                      \-
+   Abstract (LEF)    ``lef/mangerton_fec.lef``                    all                      \-
+   Liberty           ``lib/mangerton_fec_high_rate_SS.lib`` and   ``high_rate``            SS, FF
+                     ``_FF.lib``
+   Liberty           ``lib/mangerton_fec_low_rate_SS.lib`` and    ``low_rate``             SS, FF
+                     ``_FF.lib``
+   Liberty           ``lib/mangerton_fec_scan_shift_SS.lib`` and  ``scan_shift``           SS, FF
+                     ``_FF.lib``
+   Netlist           ``verilog/mangerton_fec.v``                  all                      \-
+   Netlist, supplies ``verilog/mangerton_fec.pg.v``               all                      \-
+   SPEF              ``spef/mangerton_fec.spef``                  all                      every
+   SDC               ``sdc/mangerton_fec_<mode>.sdc``             one file per mode        \-
+   ================= ============================================ ======================== =========
+
+The GDS is the final layout's stream. The kit has no layout for the
+register-file macro, so the 16 macros are black boxes in it and must be
+merged at the chip. The abstract is a BLOCK with 645 signal pins and the
+VDD and VSS straps on M7. It closes M1 to M7 over the block but for a 1 um
+band at the edge, leaves M8, M9 and Pad free except over the keep-out, and
+blocks the keep-out on every layer. Both netlists leave out taps, fill and
+decap cells, and the second also connects VDD and VSS to every instance. The
+kit has one set of extraction rules, so one SPEF serves every corner. Each
+SDC file is flat, with propagated clocks, and its port budgets are resolved
+to the reference registers of the layout, so it reads no other file. Each
+Liberty model is a timing model of the whole block at one mode and corner,
+written without the BUFx4 outside driver, so the chip's own drivers apply.
+
+The read-backs of the views written from the r05 layout all passed, with the
+figures below.
+
+.. table:: Hand-off read-backs
+
+   ================================================== ====================================== =====
+   Check                                              Result                                 Run
+   ================================================== ====================================== =====
+   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r05
+   Supply netlist                                     71,055 instances, every supply pin     r05
+                                                      on its net
+   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r05
+   Liberty against the flat block, every port         within 0.7 ps (limit 10 ps)            r05
+   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r05
+   ``scan_en`` in the ``scan_shift`` models           up to 22.0 ps tighter                  r05
+   ================================================== ====================================== =====
+
+The Liberty models give up the clock's reconvergence credit on the
+``phy_rx_*`` inputs. They also leave out path exceptions that name a through
+or end point, so they can be tighter than the flat block, as on ``scan_en``.
+Arcs through the macros rest on their typical-only views and are estimates.
+No Liberty model covers TT.
+
+10. Known limits and open items
+===============================
+
+The r05 sign-off run passed 29 checks, and five checks did not apply
+(frozen, antenna, rebuilt, levels and faults). The items below stay open.
+
+- The kit has no layout for the register-file macro, so the 16 macros are
+  black boxes in the GDS. Their timing and power view is typical only, with a
+  flat 50 ps hold that serves SS and FF, so every figure that touches a macro
+  is an estimate.
+- The bench caught 29 of 30 mutants, and 18 of 20 in control logic, within
+  the bars of 85% and 70%. Two survivors lie in the saturation of the 32-bit
+  totals, which no run at the ports reaches. Saturation is checked in the
+  configuration unit bench from preset totals instead. The third survivor
+  changes the reset value of ``word_last`` in marker lock. It is an
+  equivalent mutant, because no port sequence shows that value, as argued in
+  the bench.
+- The placement keeps the logic of each link near its own macros, but not
+  inside its planned band. The logic of link 2 spreads over the middle of
+  bands 2 and 3. No fence holds a link to its band, and every limit is met.
+- The power in section 8 is averaged over the whole workload run, including
+  its closing check of scan mode and resets, and is not the power of
+  continuous traffic.
+- The Liberty models give up clock credit on ``phy_rx_*`` and are tighter
+  than the flat block on ``scan_en`` in ``scan_shift`` (section 9).
+- The tightest setup path of the block is ``scan_en`` into the fabric clock
+  gates' test enables in ``scan_shift`` (section 7).
+- Fault coverage of the scan chains has not been measured.
+- The DRC deck ran on 50 of the die's 247 windows, and 29,006 markers in 12
+  rules that stock blocks also break were not judged.
+- The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
+  pins, and no device was extracted. The kit has no antenna rules, so antenna
+  was not judged.
+- The sign-off run's own comparison of the final netlist with the RTL rests
+  on 20,000 random cycles for 383 of its 38,674 compare points. The layout
+  flow's equivalence job proves every point of the routed netlist against the
+  RTL. Both hold ``scan_en`` at 0 and leave out the scan outputs.
