@@ -2,6 +2,8 @@ name,figure,value
 mangerton_fec,bench_link_pulse_min_ps,500
 mangerton_fec,bench_payload_gbps,194.62
 mangerton_fec,bench_rate_switch_resume_cycles,393
+mangerton_fec,bench_traffic_end_ns,12437.2
+mangerton_fec,bench_traffic_start_ns,1968.34
 mangerton_fec,cell_area_um2,10618.6
 mangerton_fec,core_area_um2,22347.1
 mangerton_fec,die_area_um2,23011.2
@@ -10,7 +12,7 @@ mangerton_fec,exceptions,33
 mangerton_fec,hold_slack_ns,0.005795
 mangerton_fec,max_delays_ns,2.3
 mangerton_fec,period_ns,1
-mangerton_fec,power_mw,152.567
+mangerton_fec,power_mw,153.737
 mangerton_fec,setup_slack_ns,0.056799
 mangerton_fec,synth_cells,64015
 mangerton_fec,timed_endpoints,88627

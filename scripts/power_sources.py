@@ -29,13 +29,18 @@ HEADER = """\
 # Power
 # ------------------------------------------------------------------------------
 
-# Activity comes from the bench's workload run in the main mode. The chip's
+# Activity comes from the bench's workload run in the main mode, over the
+# window in which every lane is in the bundle and traffic is sustained: from
+# the bench's traffic_start_ns figure to its traffic_end_ns figure. The reset,
+# the lock search and the closing scan-mode check lie outside it. The chip's
 # M8 straps cross the block every 36 um (y = 18 to 162 um) and land on its M7
 # supply straps, so each crossing is a feed point. Straps west of x = 30 um
 # start above the keep-out, where the lowest row of feeds is left out.
 [power]
 mode     = "high_rate"
 workload = "test=workload"
+from_ns  = "traffic_start_ns"
+to_ns    = "traffic_end_ns"
 """
 
 

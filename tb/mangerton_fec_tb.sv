@@ -1109,6 +1109,8 @@ module mangerton_fec_tb;
     ready_mode = READY_ALWAYS;
     power_up();
     wait_all_lanes(6000, "workload");
+    // The power window opens here, with every lane in the bundle.
+    $display("FIGURE traffic_start_ns %0.3f", $realtime);
 
     // payload over four whole frames once every lane is in
     first_marker = -1;
@@ -1152,6 +1154,8 @@ module mangerton_fec_tb;
 
     note($sformatf("%0d words checked, %0d corrected symbols on link 0", words_checked, total_corrected[0]));
     $display("FIGURE payload_gbps %0.2f", gbps);
+    // The power window closes here, before the scan-mode check and its reset.
+    $display("FIGURE traffic_end_ns %0.3f", $realtime);
 
     scan_mode_check();
   endtask
