@@ -19,12 +19,12 @@ word, and link health drives a 4-bit link mask to the transmit sprayer. The
 block is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 16
 register-file macros (``fakeregfile_128x64``), and three modes (``high_rate``,
 ``low_rate`` and ``scan_shift``) share one layout. The decode latency is fixed
-at 181 link cycles in r05 (own latency check), and the bench carried
-194.62 Gb/s of payload at high rate in r05.
+at 181 link cycles in r06 (own latency check), and the bench carried
+194.62 Gb/s of payload at high rate in r06.
 
 Every figure in these notes names the layout run it was measured on. The
-last recorded run is r05, which built the block from a clean checkout and
-whose whole sign-off run ended in SIGNOFF PASS. The outline of the r05 layout
+last recorded run is r06, the run of release 1.0, which built the block from
+a clean checkout and whose whole sign-off run ended in SIGNOFF PASS. The outline of the r06 layout
 is given below.
 
 .. table:: Outline
@@ -32,15 +32,15 @@ is given below.
    ================================ ======================================== =====
    Item                             Value                                    Run
    ================================ ======================================== =====
-   Die                              123.876 x 185.760 um                     r05
-   Die area                         23,011.2 um2                             r05
-   Aspect, height over width        1.4996                                   r05
-   Core                             121.716 x 183.600 um, 1.08 um margin     r05
-   Keep-out                         30 x 30 um at the southwest corner       r05
-   Macros                           16, 4,494.3 um2 in all                   r05
-   Standard cells                   71,039, 10,618.6 um2                     r05
-   Signal routing                   M2 to M7                                 r05
-   Layers free over the block       M8, M9 and Pad, except the keep-out      r05
+   Die                              123.876 x 185.760 um                     r06
+   Die area                         23,011.2 um2                             r06
+   Aspect, height over width        1.4996                                   r06
+   Core                             121.716 x 183.600 um, 1.08 um margin     r06
+   Keep-out                         30 x 30 um at the southwest corner       r06
+   Macros                           16, 4,494.3 um2 in all                   r06
+   Standard cells                   71,039, 10,618.6 um2                     r06
+   Signal routing                   M2 to M7                                 r06
+   Layers free over the block       M8, M9 and Pad, except the keep-out      r06
    ================================ ======================================== =====
 
 The outline is frozen with the netlist, and the sign-off limits hold the die
@@ -56,7 +56,7 @@ the west and east edges are on M4 and are placed by y, and pins on the south
 and north edges are on M5 and are placed by x. A position is the pin's
 centre, and a range gives the first and last pin of a group. Bits within a
 group do not follow bit order, so the abstract gives each bit's place. The
-hand-off abstract carries the same pins as the r05 layout.
+hand-off abstract carries the same pins as the r06 layout.
 
 The west edge carries the PHY interface and the link reset.
 
@@ -65,16 +65,16 @@ The west edge carries the PHY interface and the link reset.
    ========================== ===== ==================== =====
    Port                       Dir   y (um)               Run
    ========================== ===== ==================== =====
-   ``rst_link_n``             in    31.020               r05
-   ``phy_word_clk``           out   31.980               r05
-   ``phy_rx_data[49:0]``      in    34.092 to 38.796     r05
-   ``phy_rx_valid[0]``        in    39.468               r05
-   ``phy_rx_data[99:50]``     in    73.644 to 79.500     r05
-   ``phy_rx_valid[1]``        in    79.404               r05
-   ``phy_rx_data[149:100]``   in    97.356 to 105.900    r05
-   ``phy_rx_valid[2]``        in    100.428              r05
-   ``phy_rx_data[199:150]``   in    143.628 to 151.692   r05
-   ``phy_rx_valid[3]``        in    144.396              r05
+   ``rst_link_n``             in    31.020               r06
+   ``phy_word_clk``           out   31.980               r06
+   ``phy_rx_data[49:0]``      in    34.092 to 38.796     r06
+   ``phy_rx_valid[0]``        in    39.468               r06
+   ``phy_rx_data[99:50]``     in    73.644 to 79.500     r06
+   ``phy_rx_valid[1]``        in    79.404               r06
+   ``phy_rx_data[149:100]``   in    97.356 to 105.900    r06
+   ``phy_rx_valid[2]``        in    100.428              r06
+   ``phy_rx_data[199:150]``   in    143.628 to 151.692   r06
+   ``phy_rx_valid[3]``        in    144.396              r06
    ========================== ===== ==================== =====
 
 The south edge carries the two fabric clocks, just east of the keep-out.
@@ -84,8 +84,8 @@ The south edge carries the two fabric clocks, just east of the keep-out.
    ========================== ===== ==================== =====
    Port                       Dir   x (um)               Run
    ========================== ===== ==================== =====
-   ``clk_fab_hi``             in    31.020               r05
-   ``clk_fab_lo``             in    31.980               r05
+   ``clk_fab_hi``             in    31.020               r06
+   ``clk_fab_lo``             in    31.980               r06
    ========================== ===== ==================== =====
 
 The east edge carries the bundle output, the configuration streams and the
@@ -96,25 +96,25 @@ core clock and reset.
    ================================== ===== ==================== =====
    Port                               Dir   y (um)               Run
    ================================== ===== ==================== =====
-   ``cfg_req_data[16]``               in    0.780                r05
-   ``bundle_out_data[63:0]``          out   22.764 to 50.220     r05
-   ``bundle_out_data[127:64]``        out   52.716 to 61.644     r05
-   ``bundle_out_lanes[3:0]``          out   65.484 to 66.540     r05
-   ``bundle_out_marker``              out   66.156               r05
-   ``bundle_out_ready``               in    66.828               r05
-   ``bundle_out_valid``               out   67.404               r05
-   ``cfg_rsp_data[63:0]``             out   86.028 to 133.452    r05
-   ``cfg_req_data[15:0]``,            in    87.468 to 130.188    r05
+   ``cfg_req_data[16]``               in    0.780                r06
+   ``bundle_out_data[63:0]``          out   22.764 to 50.220     r06
+   ``bundle_out_data[127:64]``        out   52.716 to 61.644     r06
+   ``bundle_out_lanes[3:0]``          out   65.484 to 66.540     r06
+   ``bundle_out_marker``              out   66.156               r06
+   ``bundle_out_ready``               in    66.828               r06
+   ``bundle_out_valid``               out   67.404               r06
+   ``cfg_rsp_data[63:0]``             out   86.028 to 133.452    r06
+   ``cfg_req_data[15:0]``,            in    87.468 to 130.188    r06
    ``[55:32]`` and ``[63:62]``
-   ``bundle_out_data[191:128]``       out   110.988 to 126.156   r05
-   ``cfg_rsp_valid``                  out   119.820              r05
-   ``cfg_rsp_ready``                  in    119.916              r05
-   ``cfg_req_valid``                  in    120.012              r05
-   ``cfg_req_ready``                  out   120.300              r05
-   ``rst_core_n``                     in    126.828              r05
-   ``clk_core``                       in    140.652              r05
-   ``bundle_out_data[255:192]``       out   140.748 to 148.620   r05
-   ``cfg_req_data[31:17]`` and        in    182.124 to 184.908   r05
+   ``bundle_out_data[191:128]``       out   110.988 to 126.156   r06
+   ``cfg_rsp_valid``                  out   119.820              r06
+   ``cfg_rsp_ready``                  in    119.916              r06
+   ``cfg_req_valid``                  in    120.012              r06
+   ``cfg_req_ready``                  out   120.300              r06
+   ``rst_core_n``                     in    126.828              r06
+   ``clk_core``                       in    140.652              r06
+   ``bundle_out_data[255:192]``       out   140.748 to 148.620   r06
+   ``cfg_req_data[31:17]`` and        in    182.124 to 184.908   r06
    ``[61:56]``
    ================================== ===== ==================== =====
 
@@ -129,14 +129,14 @@ The north edge carries the link mask, the rate select and the scan ports.
    ================================== ===== ==================== =====
    Port                               Dir   x (um)               Run
    ================================== ===== ==================== =====
-   ``scan_in[9:5]``                   in    0.780 to 1.164       r05
-   ``scan_en``                        in    31.788               r05
-   ``rate_sel``                       in    32.748               r05
-   ``scan_out[15:0]``                 out   46.092 to 48.300     r05
-   ``scan_clk``                       in    46.668               r05
-   ``scan_mode``                      in    49.068               r05
-   ``link_mask[3:0]``                 out   119.244 to 120.780   r05
-   ``scan_in[4:0]`` and               in    121.068 to 123.084   r05
+   ``scan_in[9:5]``                   in    0.780 to 1.164       r06
+   ``scan_en``                        in    31.788               r06
+   ``rate_sel``                       in    32.748               r06
+   ``scan_out[15:0]``                 out   46.092 to 48.300     r06
+   ``scan_clk``                       in    46.668               r06
+   ``scan_mode``                      in    49.068               r06
+   ``link_mask[3:0]``                 out   119.244 to 120.780   r06
+   ``scan_in[4:0]`` and               in    121.068 to 123.084   r06
    ``scan_in[15:10]``
    ================================== ===== ==================== =====
 
@@ -150,9 +150,9 @@ the keep-out.
    ====== ======= ============================== ================================ =====
    Rail   Straps  x of strap centres (um)        y extent (um)                    Run
    ====== ======= ============================== ================================ =====
-   VDD    22      4.168 to 117.568, pitch 5.4    1.071 to 184.689, from 30.072    r05
+   VDD    22      4.168 to 117.568, pitch 5.4    1.071 to 184.689, from 30.072    r06
                                                  for x up to 25.768
-   VSS    23      3.080 to 121.880, pitch 5.4    1.071 to 184.689, from 30.072    r05
+   VSS    23      3.080 to 121.880, pitch 5.4    1.071 to 184.689, from 30.072    r06
                                                  for x up to 30.080
    ====== ======= ============================== ================================ =====
 
@@ -171,11 +171,11 @@ Four clocks enter the block, and the link clock leaves it again as
    ================ ============ ============ ========== =========== ==================================== =====
    Clock            Pin          Entry (um)   Period     Frequency   Use                                  Run
    ================ ============ ============ ========== =========== ==================================== =====
-   ``clk_core``     east, M4     y = 140.652  1.000 ns   1.0 GHz     Core tree, macro read ports          r05
-   ``clk_fab_hi``   south, M5    x = 31.020   1.000 ns   1.0 GHz     Link tree at high rate               r05
-   ``clk_fab_lo``   south, M5    x = 31.980   2.000 ns   500 MHz     Link tree at low rate                r05
-   ``scan_clk``     north, M5    x = 46.668   10.000 ns  100 MHz     Both trees in ``scan_shift``         r05
-   ``phy_word_clk`` west, M4     y = 31.980   link       link        Output, generated from the mode's    r05
+   ``clk_core``     east, M4     y = 140.652  1.000 ns   1.0 GHz     Core tree, macro read ports          r06
+   ``clk_fab_hi``   south, M5    x = 31.020   1.000 ns   1.0 GHz     Link tree at high rate               r06
+   ``clk_fab_lo``   south, M5    x = 31.980   2.000 ns   500 MHz     Link tree at low rate                r06
+   ``scan_clk``     north, M5    x = 46.668   10.000 ns  100 MHz     Both trees in ``scan_shift``         r06
+   ``phy_word_clk`` west, M4     y = 31.980   link       link        Output, generated from the mode's    r06
                                                                      link clock, divide by 1
    ================ ============ ============ ========== =========== ==================================== =====
 
@@ -188,7 +188,7 @@ typical only.
 The link tree is measured from the clock pin through the clock gates and
 multiplexers to every flop and macro clock pin, and the core tree from
 ``clk_core`` to its flops and macro read clocks. The figures below come from
-the own clock-tree check on the r05 layout with its extracted wires and
+the own clock-tree check on the r06 layout with its extracted wires and
 without derates.
 
 .. table:: Clock tree insertion and skew
@@ -196,43 +196,43 @@ without derates.
    ======== ================ =========== ======= ============ ======== ===========
    Domain   Clock            Mode        Corner  Insertion    Skew     Run
    ======== ================ =========== ======= ============ ======== ===========
-   link     ``clk_fab_hi``   high_rate   SS      282.9 ps     32.9 ps  r05
-   link     ``clk_fab_hi``   high_rate   FF      187.1 ps     23.4 ps  r05
-   link     ``clk_fab_lo``   low_rate    SS      281.3 ps     33.3 ps  r05
-   link     ``clk_fab_lo``   low_rate    FF      186.2 ps     23.7 ps  r05
-   core     ``clk_core``     both        SS      171.6 ps     29.0 ps  r05
-   core     ``clk_core``     both        FF      106.5 ps     17.6 ps  r05
+   link     ``clk_fab_hi``   high_rate   SS      282.9 ps     32.9 ps  r06
+   link     ``clk_fab_hi``   high_rate   FF      187.1 ps     23.4 ps  r06
+   link     ``clk_fab_lo``   low_rate    SS      281.3 ps     33.3 ps  r06
+   link     ``clk_fab_lo``   low_rate    FF      186.2 ps     23.7 ps  r06
+   core     ``clk_core``     both        SS      171.6 ps     29.0 ps  r06
+   core     ``clk_core``     both        FF      106.5 ps     17.6 ps  r06
    ======== ================ =========== ======= ============ ======== ===========
 
 The limits at SS are 420 ps insertion for the link tree, 350 ps for the core
-tree and 80 ps skew for each. The link tree of r05 reaches 10,026 flops and
+tree and 80 ps skew for each. The link tree of r06 reaches 10,026 flops and
 24 macro clock pins through 346 clock cells, six levels deep, and the core
 tree reaches 1,971 flops and 8 macro clock pins through 48 cells, three
 levels deep. The own check does not measure ``scan_shift``. For that mode the
-r05 sign-off run gives a mean ``scan_clk`` arrival of 308.3 ps at SS.
+r06 sign-off run gives a mean ``scan_clk`` arrival of 308.3 ps at SS.
 
 A 30 x 30 um keep-out at the southwest corner holds the chip's PLL loop
-filter. In the r05 layout and its abstract it is blocked for placement and
+filter. In the r06 layout and its abstract it is blocked for placement and
 on every layer from M1 to Pad. The fabric clocks enter on the south edge just
 east of it, and the link reset and ``phy_word_clk`` on the west edge just
 north of it. The two clock gates, their select synchronizers, the OR and the
 scan multiplexer of the link clock are fixed at x = 31.1 to 35.4 um,
-y = 2.2 to 2.4 um in r05, beside the fabric clock pins.
+y = 2.2 to 2.4 um in r06, beside the fabric clock pins.
 
 The link clock multiplexer is glitch-free. Each fabric clock passes its own
 clock gate, whose enable is synchronized on that clock, the gated clocks are
 ORed, and the scan multiplexer then selects ``scan_clk`` when ``scan_mode``
-is 1. Its output is the root of the link tree. In r05 the delay from the
+is 1. Its output is the root of the link tree. In r06 the delay from the
 ``clk_fab_hi`` pin to that root is 78.2 ps at SS and 47.6 ps at FF
 (pulse-width check). A trunk of two large buffers (BUFx16f) carries the root
 from (36.5, 2.2) to (54.8, 96.4), in the middle of the link bands, where the
 balanced tree starts. The trunk runs north on M7 at about x = 38 to 45 um
-with short jogs on M6 in r05. The core tree starts at its scan multiplexer at
+with short jogs on M6 in r06. The core tree starts at its scan multiplexer at
 (117.5, 140.9), beside the ``clk_core`` pin.
 
 The core ports are budgeted on ``clk_core`` from the mean arrival of the clock
 at the block's registers, which is 151.4 ps after the ``clk_core`` pin at SS
-in r05. A budget is the delay allowed outside the block, and every minimum
+in r06. A budget is the delay allowed outside the block, and every minimum
 is 0 ps. The worst slack at these ports is given below, with setup at SS
 and hold at FF in ``high_rate``, which ``low_rate`` repeats.
 
@@ -241,15 +241,15 @@ and hold at FF in ``high_rate``, which ``low_rate`` repeats.
    ======================== ======== ========== =========== ========== =====
    Ports                    Dir      Budget     Setup, SS   Hold, FF   Run
    ======================== ======== ========== =========== ========== =====
-   ``bundle_out_*``         in, out  550 ps     +96.0 ps    +19.4 ps   r05
-   ``cfg_*``                in, out  500 ps     +100.5 ps   +5.8 ps    r05
-   ``link_mask[3:0]``       out      550 ps     +87.1 ps    +82.7 ps   r05
+   ``bundle_out_*``         in, out  550 ps     +96.0 ps    +19.4 ps   r06
+   ``cfg_*``                in, out  500 ps     +100.5 ps   +5.8 ps    r06
+   ``link_mask[3:0]``       out      550 ps     +87.1 ps    +82.7 ps   r06
    ======================== ======== ========== =========== ========== =====
 
 ``rate_sel``, ``rst_link_n`` and ``rst_core_n`` have no port budget. Each is
 bounded by a 1.0 ns maximum delay from its pin to its first register.
 
-The worst slack of the whole block in each mode and corner, from the r05
+The worst slack of the whole block in each mode and corner, from the r06
 sign-off run, is as follows.
 
 .. table:: Worst slack by mode and corner
@@ -257,22 +257,22 @@ sign-off run, is as follows.
    ============== ======== ============ ============ =====
    Mode           Corner   Setup        Hold         Run
    ============== ======== ============ ============ =====
-   ``high_rate``  SS       +87.1 ps     +20.8 ps     r05
-   ``high_rate``  TT       +190.0 ps    +12.6 ps     r05
-   ``high_rate``  FF       +239.4 ps    +5.8 ps      r05
-   ``low_rate``   SS       +87.1 ps     +20.8 ps     r05
-   ``low_rate``   TT       +190.0 ps    +12.6 ps     r05
-   ``low_rate``   FF       +239.4 ps    +5.8 ps      r05
-   ``scan_shift`` SS       +56.8 ps     +5.8 ps      r05
-   ``scan_shift`` TT       +160.9 ps    +6.8 ps      r05
-   ``scan_shift`` FF       +214.9 ps    +7.6 ps      r05
+   ``high_rate``  SS       +87.1 ps     +20.8 ps     r06
+   ``high_rate``  TT       +190.0 ps    +12.6 ps     r06
+   ``high_rate``  FF       +239.4 ps    +5.8 ps      r06
+   ``low_rate``   SS       +87.1 ps     +20.8 ps     r06
+   ``low_rate``   TT       +190.0 ps    +12.6 ps     r06
+   ``low_rate``   FF       +239.4 ps    +5.8 ps      r06
+   ``scan_shift`` SS       +56.8 ps     +5.8 ps      r06
+   ``scan_shift`` TT       +160.9 ps    +6.8 ps      r06
+   ``scan_shift`` FF       +214.9 ps    +7.6 ps      r06
    ============== ======== ============ ============ =====
 
 Paths that touch the macros rest on their typical-only views, so their slack
 is an estimate.
 
 Every macro input must keep 20 ps of hold slack beyond sign-off in every mode
-at both corners (specification, section 8). In the r05 sign-off run the worst
+at both corners (specification, section 8). In the r06 sign-off run the worst
 hold slack at a macro input is +31.9 ps at FF, on ``raddr_in[1]`` of
 ``gen_link[2].u_link.u_deskew_buffer.u_bank0.u_macro``. The layout flow's
 ECO stage reports +32.9 ps at FF as its worst at the macro inputs. Both are
@@ -283,7 +283,7 @@ estimates, because the macros' hold comes from their typical-only view.
 
 ``phy_word_clk`` is a leaf of the link tree, driven out on the west edge at
 y = 31.980 um. It carries ``clk_fab_hi`` at high rate, ``clk_fab_lo`` at low
-rate and ``scan_clk`` in ``scan_shift``. In r05 its rising edge follows the
+rate and ``scan_clk`` in ``scan_shift``. In r06 its rising edge follows the
 ``clk_fab_hi`` pin by 312.8 ps at SS (78.2 ps to the tree root and 234.6 ps
 on to the pin) and by 199.9 ps at FF (pulse-width check).
 
@@ -293,7 +293,7 @@ the link clock. The input budget counts from the ``phy_word_clk`` pin, not from
 the mean register arrival. A word must reach the block's pins no later than
 40% of the link period after the rising edge at the ``phy_word_clk`` pin, and
 must not change before that edge. ``phy_rx_valid[k]`` is a level, not a word
-strobe. The budgets and the r05 slack on these inputs are given below.
+strobe. The budgets and the r06 slack on these inputs are given below.
 
 .. table:: PHY receive timing
 
@@ -305,9 +305,9 @@ strobe. The budgets and the r05 slack on these inputs are given below.
    Earliest change after ``phy_word_clk`` rise  0 ps         0 ps         \-
    Setup uncertainty of ``phy_word_clk``        30 ps        60 ps        \-
    Hold uncertainty of ``phy_word_clk``         8 ps         8 ps         \-
-   Worst setup slack on ``phy_rx_*``, SS        +311.0 ps    +881.0 ps    r05
-   Worst hold slack on ``phy_rx_*``, SS         +114.2 ps    +114.2 ps    r05
-   Worst hold slack on ``phy_rx_*``, FF         +51.1 ps     +51.1 ps     r05
+   Worst setup slack on ``phy_rx_*``, SS        +311.0 ps    +881.0 ps    r06
+   Worst hold slack on ``phy_rx_*``, SS         +114.2 ps    +114.2 ps    r06
+   Worst hold slack on ``phy_rx_*``, FF         +51.1 ps     +51.1 ps     r06
    ============================================ ============ ============ =====
 
 In ``scan_shift`` the PHY inputs count from the mean arrival of ``scan_clk``
@@ -346,16 +346,16 @@ switches. Their figures are given below.
    ============================================= =============== ==================== =====
    Figure                                        Limit           Measured             Run
    ============================================= =============== ==================== =====
-   Resume after a switch, RTL bench              416 link cycles 393 (382 to 393)     r05
-   Longest link-clock pause, RTL bench           \-              5.262 ns             r05
-   Shortest link-clock phase, RTL bench          450 ps          500 ps               r05
-   Shortest ``phy_word_clk`` phase, layout, SS   450 ps          478.1 ps (low)       r05
-   Shortest ``phy_word_clk`` phase, layout, FF   450 ps          487.6 ps (low)       r05
-   Shortest phase at the link tree root, SS      450 ps          487.2 ps (low)       r05
+   Resume after a switch, RTL bench              416 link cycles 393 (382 to 393)     r06
+   Longest link-clock pause, RTL bench           \-              5.262 ns             r06
+   Shortest link-clock phase, RTL bench          450 ps          500 ps               r06
+   Shortest ``phy_word_clk`` phase, layout, SS   450 ps          478.1 ps (low)       r06
+   Shortest ``phy_word_clk`` phase, layout, FF   450 ps          487.6 ps (low)       r06
+   Shortest phase at the link tree root, SS      450 ps          487.2 ps (low)       r06
    ============================================= =============== ==================== =====
 
 The ``rate_switch`` run also passed on the synthesized and the final netlist
-in the r05 sign-off run. The layout simulation and the bench are run by these
+in the r06 sign-off run. The layout simulation and the bench are run by these
 commands:
 
 .. code-block:: text
@@ -412,10 +412,10 @@ power-up the sequence is as follows:
    ``clk_core``.
 
 In ``scan_shift`` both synchronized resets are held inactive. The four-state
-check of r05 found no unknown value on the control outputs after power-up and
+check of r06 found no unknown value on the control outputs after power-up and
 after each reset alone, in the RTL and in the final netlist. The shortest
 ``phy_word_clk`` phase seen by the bench during link resets was 500 ps in
-r05.
+r06.
 
 7. Scan
 =======
@@ -450,7 +450,7 @@ core reset synchronizer changes clock with it.
 
 The 16 chains are split between the domains in proportion to their flops, and
 no chain crosses a domain. Every scan flop has only an inverted output, so a
-chain of odd length delivers its input inverted. The chains of r05 are
+chain of odd length delivers its input inverted. The chains of r06 are
 listed below, with their length from the placement chain report and the
 polarity that the scan-shift check found in the final netlist.
 
@@ -459,15 +459,15 @@ polarity that the scan-shift check found in the final netlist.
    ========== ======== ============== ============== =====
    Chains     Domain   Flops each     ``scan_out``   Run
    ========== ======== ============== ============== =====
-   0, 1       core     656            true           r05
-   2          core     657            inverted       r05
-   3 to 14    link     771            inverted       r05
-   15         link     772            true           r05
+   0, 1       core     656            true           r06
+   2          core     657            inverted       r06
+   3 to 14    link     771            inverted       r06
+   15         link     772            true           r06
    ========== ======== ============== ============== =====
 
-The scan-shift check of r05 shifted a pattern through all 16 chains of the
+The scan-shift check of r06 shifted a pattern through all 16 chains of the
 final netlist in 1,044 cycles with ``scan_mode`` and ``scan_en`` at 1, and
-every chain passed. In the r05 sign-off run the worst setup slack of
+every chain passed. In the r06 sign-off run the worst setup slack of
 ``scan_shift`` is +56.8 ps at SS, on ``scan_en`` into the fabric clock gates'
 test enables under a 1.0 ns bound. This is the tightest setup path of the
 block. The worst hold slack on a scan input is +10.0 ps at FF.
@@ -494,14 +494,15 @@ heights, or fewer crossings, is not covered by the figures below.
    ====== ================== ================================== ======== =====
    Rail   M7 straps (x um)   M8 rows (y um)                     Points   Run
    ====== ================== ================================== ======== =====
-   VDD    4.168 to 117.568   18, 54, 90, 126, 162               105      r05
-   VSS    3.080 to 121.880   18, 54, 90, 126, 162               109      r05
+   VDD    4.168 to 117.568   18, 54, 90, 126, 162               105      r06
+   VSS    3.080 to 121.880   18, 54, 90, 126, 162               109      r06
    ====== ================== ================================== ======== =====
 
 The drop is static, with ideal supplies at the feed points, on the activity
-of the bench's workload run in ``high_rate`` at TT. Each macro is taken to
+of the bench's workload run in ``high_rate`` at TT over its traffic window
+(below). Each macro is taken to
 draw its Liberty power plus the 2.0 mW that the specification requires, about
-7.4 mW per macro in r05. The analysis supply is 0.70 V, and the limit is 3%
+7.5 mW per macro in r06. The analysis supply is 0.70 V, and the limit is 3%
 per rail.
 
 .. table:: Static drop at the chip's feeds
@@ -509,28 +510,31 @@ per rail.
    ====== ========== ========== ============ ===================================================== =====
    Rail   Worst      Average    Share        Worst node                                            Run
    ====== ========== ========== ============ ===================================================== =====
-   VDD    16.0 mV    3.55 mV    2.29%        ``gen_link[0].u_link.u_delay_line.u_bank1.u_macro``   r05
+   VDD    16.2 mV    3.63 mV    2.32%        ``gen_link[0].u_link.u_delay_line.u_bank1.u_macro``   r06
                                              at (46.14, 35.76)
-   VSS    13.3 mV    3.36 mV    1.90%        ``gen_link[0].u_link.u_delay_line.u_bank0.u_macro``   r05
+   VSS    13.4 mV    3.43 mV    1.92%        ``gen_link[0].u_link.u_delay_line.u_bank0.u_macro``   r06
                                              at (37.78, 35.376)
    ====== ========== ========== ============ ===================================================== =====
 
 The power of the workload run in ``high_rate`` at TT is given below. The run
-lasts 16,092 ns. Its first 12,437 ns carry traffic, and the rest is a check
-of scan mode and of both resets, after which the links lock again. The power
-is averaged over the whole run. The macros' share includes the 2.0 mW taken
-for each of the 16.
+lasts 16,092 ns. The bench marks the traffic window: it opens at 1,968.3 ns,
+when every lane has joined the bundle, and closes at 12,437.2 ns, after the
+last traffic check. Before it lie the resets and the marker search, and after
+it a check of scan mode and of both resets. The power is averaged over the
+window's 10,469 ns, so it is the power of sustained traffic at high rate
+with the light error pattern of the workload run. The macros' share includes
+the 2.0 mW taken for each of the 16.
 
 .. table:: Power on the workload run
 
    ============================= ============ =====
    Group                         Power        Run
    ============================= ============ =====
-   Macros                        118.9 mW     r05
-   Sequential cells              18.8 mW      r05
-   Combinational cells           7.3 mW       r05
-   Clock network                 6.3 mW       r05
-   Total                         151.4 mW     r05
+   Macros                        120.3 mW     r06
+   Sequential cells              19.2 mW      r06
+   Combinational cells           7.8 mW       r06
+   Clock network                 6.4 mW       r06
+   Total                         153.7 mW     r06
    ============================= ============ =====
 
 The power and the static drop are estimates, because the macros' power is
@@ -580,7 +584,7 @@ to the reference registers of the layout, so it reads no other file. Each
 Liberty model is a timing model of the whole block at one mode and corner,
 written without the BUFx4 outside driver, so the chip's own drivers apply.
 
-The read-backs of the views written from the r05 layout all passed, with the
+The read-backs of the views written from the r06 layout all passed, with the
 figures below.
 
 .. table:: Hand-off read-backs
@@ -588,13 +592,13 @@ figures below.
    ================================================== ====================================== =====
    Check                                              Result                                 Run
    ================================================== ====================================== =====
-   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r05
-   Supply netlist                                     71,055 instances, every supply pin     r05
+   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r06
+   Supply netlist                                     71,055 instances, every supply pin     r06
                                                       on its net
-   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r05
-   Liberty against the flat block, every port         within 0.7 ps (limit 10 ps)            r05
-   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r05
-   ``scan_en`` in the ``scan_shift`` models           up to 22.0 ps tighter                  r05
+   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r06
+   Liberty against the flat block, every port         within 0.7 ps (limit 10 ps)            r06
+   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r06
+   ``scan_en`` in the ``scan_shift`` models           up to 22.0 ps tighter                  r06
    ================================================== ====================================== =====
 
 The Liberty models give up the clock's reconvergence credit on the
@@ -606,7 +610,7 @@ No Liberty model covers TT.
 10. Known limits and open items
 ===============================
 
-The r05 sign-off run passed 29 checks, and five checks did not apply
+The r06 sign-off run passed 29 checks, and five checks did not apply
 (frozen, antenna, rebuilt, levels and faults). The items below stay open.
 
 - The kit has no layout for the register-file macro, so the 16 macros are
@@ -623,9 +627,9 @@ The r05 sign-off run passed 29 checks, and five checks did not apply
 - The placement keeps the logic of each link near its own macros, but not
   inside its planned band. The logic of link 2 spreads over the middle of
   bands 2 and 3. No fence holds a link to its band, and every limit is met.
-- The power in section 8 is averaged over the whole workload run, including
-  its closing check of scan mode and resets, and is not the power of
-  continuous traffic.
+- The power in section 8 is the power of the workload run's traffic at TT
+  in ``high_rate``, without glitches. The worst case of traffic, with every
+  codeword at seven errors, was not simulated for power.
 - The Liberty models give up clock credit on ``phy_rx_*`` and are tighter
   than the flat block on ``scan_en`` in ``scan_shift`` (section 9).
 - The tightest setup path of the block is ``scan_en`` into the fabric clock

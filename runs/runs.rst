@@ -20,6 +20,7 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r03  ``r03_first_full_signoff.rst``       sign-off       +65.1   0     +7.6   3        0     10,571.7
    r04  ``r04_grid_and_signoff.rst``         sign-off       +45.8   0     +4.9   1        0     10,579.1
    r05  ``r05_closure.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
+   r06  ``r06_release.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
 Sign-off rows give the worst slack over every mode and corner, and overflow is
