@@ -3,8 +3,8 @@
 # Hand-off views, their read-backs and timing reports
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR        = build/handoff
-HANDOFF_WORK       = build/handoff_work
+HANDOFF_DIR        = $(BUILD_DIR)/handoff
+HANDOFF_WORK       = $(BUILD_DIR)/handoff_work
 HANDOFF_CHECKS     = $(HANDOFF_DIR)/checks
 HANDOFF_ODB        = $(FLOW_DIR)/final/final.odb
 HANDOFF_SOURCE_GDS = $(FLOW_DIR)/final/final.gds
@@ -122,7 +122,7 @@ $(HANDOFF_LEF): $(HANDOFF_RAW_LEF)
 
 # Constraint sources without the outside driver, for the timing models
 $(HANDOFF_UNDRIVEN)/done: $(SDC_FILES)
-	rm -rf $(@D) && mkdir -p $(@D)/$(SDC_DIR)
+	rm -rf $(@D) && mkdir -p $(addprefix $(@D)/,$(sort $(dir $(SDC_FILES))))
 	for file in $(SDC_FILES); do sed '/^set_driving_cell /d' $$file > $(@D)/$$file; done
 	test $$(cat $(SDC_FILES) | grep -c '^set_driving_cell ') -gt 0
 	test $$(cat $(SDC_FILES) | wc -l) -eq $$(( $$(cat $(addprefix $(@D)/,$(SDC_FILES)) | wc -l) \

@@ -1,50 +1,7 @@
 # ------------------------------------------------------------------------------
 # clocks.sdc
-# Source clocks, margins and port environment
+# Source clocks alone, 1.0 GHz level
 # ------------------------------------------------------------------------------
-# Times in ps, capacitances in fF.
 
-# ------------------------------------------------------------------------------
-# Core clock
-# ------------------------------------------------------------------------------
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-set_clock_uncertainty -setup 30 [get_clocks clk_core]
-set_clock_uncertainty -hold  8  [get_clocks clk_core]
-
-# ------------------------------------------------------------------------------
-# Fabric clocks
-# ------------------------------------------------------------------------------
-# Both are defined in every mode, so that the select synchronizers are timed
-# in all three.
-create_clock -name clk_fab_hi -period 1000 [get_ports clk_fab_hi]
-set_clock_uncertainty -setup 30 [get_clocks clk_fab_hi]
-set_clock_uncertainty -hold  8  [get_clocks clk_fab_hi]
-
-create_clock -name clk_fab_lo -period 2000 [get_ports clk_fab_lo]
-set_clock_uncertainty -setup 60 [get_clocks clk_fab_lo]
-set_clock_uncertainty -hold  8  [get_clocks clk_fab_lo]
-
-# ------------------------------------------------------------------------------
-# Scan clock
-# ------------------------------------------------------------------------------
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold  8   [get_clocks scan_clk]
-
-# ------------------------------------------------------------------------------
-# On-chip variation
-# ------------------------------------------------------------------------------
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late  1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late  1.05 -net_delay
-
-# The register-file macros have a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-
-# ------------------------------------------------------------------------------
-# Port environment
-# ------------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+source constraints/periods.sdc
+source constraints/block/clocks.sdc

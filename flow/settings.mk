@@ -5,7 +5,11 @@
 
 export DESIGN               = mangerton_fec
 export PLATFORM_DIR         = $(FLOW_HOME)/platforms/asap7
-export FLOW_DIR             = build/flow
+BUILD_DIR                   = build
+LEVEL_SUFFIX                =
+export FLOW_DIR             = $(BUILD_DIR)/flow
+DOC_PICTURE_DIR             = doc
+POWER_CONFIG                = signoff/layout.toml
 
 # One big run at a time gets eight threads, every other run four.
 export THREADS              = 4
@@ -21,10 +25,17 @@ export RTL_FILES           ?= $(shell python3 -c 'import json; print(" ".join(js
 
 # Placement and its timing use the main mode.
 export FLOW_MODE            = high_rate
+# The level's folder holds its periods and the entry file of each mode, which
+# read the bodies in constraints/block.
 SDC_DIR                     = constraints
 export FLOW_SDC            ?= $(SDC_DIR)/$(FLOW_MODE).sdc
-SDC_FILES                  ?= $(sort $(wildcard $(SDC_DIR)/*))
+SDC_FILES                  ?= $(sort $(wildcard $(SDC_DIR)/*.sdc constraints/block/*.sdc))
 export SDC_HELPER_DIR       = /opt/signoff
+
+# The benches of the own checks run at their default periods, those of this
+# level, and the power workload is the bench's workload run.
+BENCH_PERIODS               =
+POWER_WORKLOAD              = test=workload
 
 # ------------------------------------------------------------------------------
 # Libraries, slow corner

@@ -10,10 +10,10 @@
 # Write pointers
 # ------------------------------------------------------------------------------
 # Gray write pointers. Successive values must not overlap at the reader, so the
-# spread of the bits has to stay under one link period (1000 ps at high rate).
-# 800 ps leaves room for the skew of both trees, which this bound ignores.
+# spread of the bits has to stay under one link period. The level's bound
+# leaves room for the skew of both trees, which this bound ignores.
 set gray_pointers [get_cells {gen_link[*].u_link.u_deskew_writer.write_pointer_gray[*]$*}]
-set_max_delay 800 -ignore_clock_latency -from $gray_pointers -to [get_clocks clk_core]
+set_max_delay $gray_bound -ignore_clock_latency -from $gray_pointers -to [get_clocks clk_core]
 set_false_path -hold -from $gray_pointers -to [get_clocks clk_core]
 
 # ------------------------------------------------------------------------------
@@ -28,7 +28,7 @@ set link_flags [get_cells [list \
   {gen_link[*].u_link.u_marker_lock.locked$*} \
   {gen_link[*].u_link.u_marker_lock.lane_mismatch$*} \
   {u_link_reset.second_stage$*}]]
-set_max_delay 1000 -ignore_clock_latency -from $link_flags -to [get_clocks clk_core]
+set_max_delay $flag_bound -ignore_clock_latency -from $link_flags -to [get_clocks clk_core]
 set_false_path -hold -from $link_flags -to [get_clocks clk_core]
 
 # ------------------------------------------------------------------------------
@@ -42,5 +42,5 @@ set link_held [get_cells [list \
   {gen_link[*].u_link.u_marker_lock.lane_seen[*]$*} \
   {gen_link[*].u_link.event_corrected[*]$*} \
   {gen_link[*].u_link.event_uncorrectable$*}]]
-set_max_delay 1000 -ignore_clock_latency -from $link_held -to [get_clocks clk_core]
+set_max_delay $held_bound -ignore_clock_latency -from $link_held -to [get_clocks clk_core]
 set_false_path -hold -from $link_held -to [get_clocks clk_core]

@@ -2,7 +2,9 @@
 # asynchronous.sdc
 # Rate select, select synchronizers and reset pins
 # ------------------------------------------------------------------------------
-# Read in every mode.
+# Read in every mode. The pins' bounds are the specification's crossing bound
+# at every level, since the pins are static or on the test clock. Only the
+# select enables take a period-bound value from the level.
 
 # ------------------------------------------------------------------------------
 # Rate select
@@ -24,11 +26,11 @@ set select_lo_second [get_cells {u_link_clock.u_select_lo.second_stage$*}]
 # Each enable reaches the other side's first stage through one gate, and the
 # two synchronizers sit together at the clock root. Half a fast period is ample
 # there, and it lengthens a switch by no more than that.
-set_max_delay 500 -ignore_clock_latency -from $select_lo_second -to $select_hi_first
+set_max_delay $select_bound -ignore_clock_latency -from $select_lo_second -to $select_hi_first
 set_false_path -hold -from $select_lo_second -to $select_hi_first
 
 # The same bound, in the other direction.
-set_max_delay 500 -ignore_clock_latency -from $select_hi_second -to $select_lo_first
+set_max_delay $select_bound -ignore_clock_latency -from $select_hi_second -to $select_lo_first
 set_false_path -hold -from $select_hi_second -to $select_lo_first
 
 # ------------------------------------------------------------------------------
