@@ -8,7 +8,15 @@ SHELL       := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-include flow/settings.mk
+# The 1.0 GHz block by default. LEVEL=mangerton_fec_1g25 builds the 1.25 GHz
+# grade in a folder and with settings of its own.
+LEVEL ?= mangerton_fec
+LEVEL_SETTINGS_mangerton_fec      = flow/settings.mk
+LEVEL_SETTINGS_mangerton_fec_1g25 = flow/settings_1g25.mk
+ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
+$(error unknown LEVEL '$(LEVEL)')
+endif
+include $(LEVEL_SETTINGS_$(LEVEL))
 include tools/tools.mk
 
 STAMP = python3 scripts/stamp.py
@@ -309,8 +317,10 @@ final: $(FINAL_DIR)/final.odb
 gds: $(FINAL_DIR)/final.gds
 # The README shows the floorplan view, and the routed view stands beside it.
 picture: $(FINAL_DIR)/layout.png $(FINAL_DIR)/floorplan.png
-	cp $(FINAL_DIR)/floorplan.png doc/floorplan.png
-	cp $(FINAL_DIR)/layout.png doc/layout_routed.png
+	mkdir -p $(DOC_PICTURE_DIR)
+	cp $(FINAL_DIR)/floorplan.png $(DOC_PICTURE_DIR)/floorplan.png
+	cp $(FINAL_DIR)/layout.png $(DOC_PICTURE_DIR)/layout_routed.png
 
 include checks.mk
 include handoff.mk
+include whatif.mk

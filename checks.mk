@@ -3,8 +3,8 @@
 # Own checks beyond the sign-off command
 # ------------------------------------------------------------------------------
 
-CHECKS_DIR     = build/checks
-CHECKS_SCRATCH = /var/cache/mangerton/checks
+CHECKS_DIR     = $(BUILD_DIR)/checks
+CHECKS_SCRATCH = /var/cache/mangerton/checks$(LEVEL_SUFFIX)
 MACRO_MODELS   = models/fakeregfile_128x64.sv
 
 .PHONY: own-checks own-checks-selftest \
@@ -63,7 +63,7 @@ define scan_shift
 $(call netlist_files,$(1),$(2)) \
   && echo tb/checks/scan_shift_tb.sv >> $(2)/files.f \
   && cycles=$$(python3 scripts/check_scan_shift.py --chains $(CHECK_CHAINS) --cycles) \
-  && $(call run_netlist_simulation,$(2)/files.f,scan_shift_tb,$(2)/shift.log,+cycles=$$cycles) \
+  && $(call run_netlist_simulation,$(2)/files.f,scan_shift_tb,$(2)/shift.log,+cycles=$$cycles $(BENCH_PERIODS)) \
   && python3 scripts/check_scan_shift.py --chains $(CHECK_CHAINS) --count $(SCAN_CHAINS) --log $(2)/shift.log \
        --status $(2)/shift.log.status --netlist $(1) --output $(3)
 endef
@@ -101,7 +101,7 @@ FOUR_STATE_RTL_SHIFT = 40
 define four_state_rtl
 rm -rf $(2) && mkdir -p $(2) \
   && printf '%s\n' $(1) $(KIT_MODELS)/*.v $(MACRO_MODELS) tb/checks/four_state_tb.sv > $(2)/files.f \
-  && $(call run_simulation,$(2)/files.f,four_state_tb,$(2)/rtl.log,+shift_cycles=$(FOUR_STATE_RTL_SHIFT))
+  && $(call run_simulation,$(2)/files.f,four_state_tb,$(2)/rtl.log,+shift_cycles=$(FOUR_STATE_RTL_SHIFT) $(BENCH_PERIODS))
 endef
 
 four-state: $(KIT_MODELS)/.done
@@ -112,7 +112,7 @@ four-state: $(KIT_MODELS)/.done
 	cycles=$$(python3 scripts/check_scan_shift.py --chains $(CHECK_CHAINS) --cycles) \
 	  && $(call netlist_files,$(CHECK_NETLIST),$(FOUR_STATE_RUN)/$(CHECK_STAGE)) \
 	  && echo tb/checks/four_state_tb.sv >> $(FOUR_STATE_RUN)/$(CHECK_STAGE)/files.f \
-	  && $(call run_netlist_simulation,$(FOUR_STATE_RUN)/$(CHECK_STAGE)/files.f,four_state_tb,$(FOUR_STATE_RUN)/$(CHECK_STAGE)/netlist.log,+shift_cycles=$$cycles) \
+	  && $(call run_netlist_simulation,$(FOUR_STATE_RUN)/$(CHECK_STAGE)/files.f,four_state_tb,$(FOUR_STATE_RUN)/$(CHECK_STAGE)/netlist.log,+shift_cycles=$$cycles $(BENCH_PERIODS)) \
 	  && python3 scripts/check_four_state.py --chains $(CHECK_CHAINS) \
 	       --run rtl $(FOUR_STATE_RUN)/rtl/rtl.log $(FOUR_STATE_RUN)/rtl/rtl.log.status $(FOUR_STATE_RTL_SHIFT) \
 	       --run $(CHECK_STAGE) $(FOUR_STATE_RUN)/$(CHECK_STAGE)/netlist.log $(FOUR_STATE_RUN)/$(CHECK_STAGE)/netlist.log.status $$cycles \
@@ -139,7 +139,7 @@ four-state-selftest: $(KIT_MODELS)/.done
 CLOCK_TREE_DIR     = $(CHECKS_DIR)/clock_tree
 CLOCK_TREE_MODES   = high_rate low_rate
 CLOCK_TREE_CORNERS = SS FF
-CLOCK_SKEW_LIMIT   = 80
+CLOCK_SKEW_LIMIT   ?= 80
 
 # Domain, root instance and insertion limit in ps
 CLOCK_DOMAINS = link:u_link_clock.u_scan_mux.u_cell:420 core:u_core_clock.u_cell:350
@@ -214,7 +214,7 @@ LATENCY_LIMIT = 224
 define latency_run
 rm -rf $(LATENCY_RUN) && mkdir -p $(LATENCY_RUN) \
   && printf '%s\n' $(wordlist 2,999,$(UNIT_fec_link)) > $(LATENCY_RUN)/files.f \
-  && $(call run_simulation,$(LATENCY_RUN)/files.f,$(firstword $(UNIT_fec_link)),$(LATENCY_RUN)/link.log,)
+  && $(call run_simulation,$(LATENCY_RUN)/files.f,$(firstword $(UNIT_fec_link)),$(LATENCY_RUN)/link.log,$(BENCH_PERIODS))
 endef
 
 # $(1) log, $(2) limit, $(3) report
@@ -243,7 +243,7 @@ latency-selftest:
 
 PULSE_DIR     = $(CHECKS_DIR)/pulse_width
 PULSE_RUN     = $(CHECKS_SCRATCH)/pulse_width
-PULSE_LIMIT   = 450
+PULSE_LIMIT   ?= 450
 PULSE_CORNERS = SS FF
 PULSE_ROOT    = u_link_clock.u_scan_mux.u_cell/Y
 
@@ -277,9 +277,9 @@ endef
 
 define pulse_runs
 $(pulse_cone) \
-  && $(call run_netlist_simulation,$(PULSE_RUN)/files.f,rate_switch_tb,$(PULSE_RUN)/zero.log,) \
+  && $(call run_netlist_simulation,$(PULSE_RUN)/files.f,rate_switch_tb,$(PULSE_RUN)/zero.log,$(BENCH_PERIODS)) \
   $(foreach corner,$(PULSE_CORNERS),&& $(call pulse_delays,$(corner)) \
-    && $(call run_timed_simulation,$(PULSE_RUN)/files.f,rate_switch_tb,$(PULSE_RUN)/$(corner).log,,$(PULSE_RUN)/cone_$(corner).sdf,rate_switch_tb.dut))
+    && $(call run_timed_simulation,$(PULSE_RUN)/files.f,rate_switch_tb,$(PULSE_RUN)/$(corner).log,$(BENCH_PERIODS),$(PULSE_RUN)/cone_$(corner).sdf,rate_switch_tb.dut))
 endef
 
 pulse-width: $(KIT_MODELS)/.done

@@ -6,7 +6,7 @@
 VERILATOR      ?= verilator
 VERILATOR_ARGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4
 UNIT_BUILD     := build/unit
-SIGNOFF_CONFIG := signoff/mangerton_fec.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS   ?= 12
 
 # ------------------------------------------------------------------------------
@@ -85,16 +85,16 @@ assertions-selftest: unit-rs_solver unit-rs_correct
 
 .PHONY: signoff-function signoff-early signoff signoff-record
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/function
 
-signoff-early: build/flow/place/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+signoff-early: $(FLOW_DIR)/place/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Layout to GDS, the whole sign-off run, then the project's own checks, the
 # equivalence of the routed netlist, the hand-off views and timing reports
 signoff:
 	$(MAKE) gds picture
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) equivalence-final || status=1; \
 	  $(MAKE) assertions-selftest || status=1; \
@@ -103,9 +103,9 @@ signoff:
 
 signoff-record:
 	$(MAKE) gds picture
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD_DIR)/signoff/full
 
 # Feed points of the static drop check, from the routed supply straps
 .PHONY: power-sources
-power-sources: build/flow/final/final.def
-	python3 scripts/power_sources.py $< signoff/layout.toml
+power-sources: $(FLOW_DIR)/final/final.def
+	python3 scripts/power_sources.py $< $(POWER_CONFIG) --workload $(POWER_WORKLOAD)

@@ -1,23 +1,7 @@
 # ------------------------------------------------------------------------------
 # timing.toml
-# Modes, crossings and inserted scan ports
+# Crossings and inserted scan ports of every level
 # ------------------------------------------------------------------------------
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "high_rate"
-sdc  = ["constraints/high_rate.sdc"]
-
-[[mode]]
-name = "low_rate"
-sdc  = ["constraints/low_rate.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets in scan shift

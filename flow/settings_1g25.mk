@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# settings_1g25.mk
+# Settings of the 1.25 GHz speed grade
+# ------------------------------------------------------------------------------
+# The grade is the same RTL in the same outline, pin map and grid plan. It
+# starts from the 1.0 GHz settings and changes only what follows the clocks.
+
+include flow/settings.mk
+
+# ------------------------------------------------------------------------------
+# Folders
+# ------------------------------------------------------------------------------
+
+BUILD_DIR                   = build/1g25
+LEVEL_SUFFIX                = _1g25
+SDC_DIR                     = constraints/1g25
+DOC_PICTURE_DIR             = doc/1g25
+POWER_CONFIG                = signoff/layout_1g25.toml
+
+# ------------------------------------------------------------------------------
+# Clocks of the benches
+# ------------------------------------------------------------------------------
+
+# Every simulation of the own checks runs at the grade's periods, in ns.
+BENCH_PERIODS               = +period_ns=0.8 +fab_hi_period_ns=0.8 +fab_lo_period_ns=1.6
+POWER_WORKLOAD              = test=workload,fab_hi_period_ns=0.8,fab_lo_period_ns=1.6
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# Skew is 8% of the 0.8 ns period, and the shortest link-clock phase 90% of
+# its half period. Insertion limits follow the chip's distribution, which
+# does not change.
+CLOCK_SKEW_LIMIT            = 64
+PULSE_LIMIT                 = 360
