@@ -444,9 +444,7 @@ The scan ports are timed in ``scan_shift`` from the mean arrival of
 In ``scan_shift`` the core ports keep their budgets on ``scan_clk``, and the
 configuration stream, the bundle output and ``link_mask`` transfer on its
 rising edges. In the functional modes the scan inputs and outputs are bounded
-as asynchronous pins with a 1.0 ns maximum delay. ``rst_core_n`` must be high
-for at least two ``scan_clk`` cycles before ``scan_mode`` falls, because the
-core reset synchronizer changes clock with it.
+as asynchronous pins with a 1.0 ns maximum delay.
 
 The 16 chains are split between the domains in proportion to their flops, and
 no chain crosses a domain. Every scan flop has only an inverted output, so a
@@ -471,6 +469,103 @@ every chain passed. In the r06 sign-off run the worst setup slack of
 ``scan_shift`` is +56.8 ps at SS, on ``scan_en`` into the fabric clock gates'
 test enables under a 1.0 ns bound. This is the tightest setup path of the
 block. The worst hold slack on a scan input is +10.0 ps at FF.
+
+7.1 Changing scan_mode
+----------------------
+
+Each scan multiplexer is one AND-OR cell. ``scan_mode`` enables the
+``scan_clk`` input directly and the functional input through an inverter, so
+a change reaches the two enables at different times. Between the two arrivals
+both inputs are enabled, or neither is. A clock input that is high at the
+multiplexer during that interval makes the output move when ``scan_mode``
+arrives rather than on a clock edge. The result is a shortened pulse or an
+extra edge, and a falling ``scan_mode`` with both inputs high gives a short
+low pulse followed by an extra rising edge. The link multiplexer passes such a
+pulse to every link flop, the link reset synchronizer, the 24 macro clock
+pins of the link tree and ``phy_word_clk``. The core multiplexer passes it to
+every core flop, the core reset synchronizer and the eight macro read clocks.
+
+In the r06 layout at SS, with its extracted wires, the enables are reached at
+the times below after the ``scan_mode`` pin. ``scan_clk`` itself reaches the
+core multiplexer up to 200 ps after its pin, behind the two delay cells that
+balance it with the link tree.
+
+.. table:: scan_mode at the scan multiplexers
+
+   ============= ===================== ===================== =====
+   Multiplexer   ``scan_clk`` enable   Functional enable     Run
+   ============= ===================== ===================== =====
+   Link          136.6 to 143.0 ps     145.6 to 158.7 ps     r06
+   Core          114.4 to 125.8 ps     179.0 to 190.9 ps     r06
+   ============= ===================== ===================== =====
+
+Each synchronized reset is its synchronizer's output gated by the inverted
+``scan_mode``, and the synchronizer is clocked through the same multiplexer.
+An extra edge moves a synchronizer only while its input differs from its
+output, that is within two cycles after its reset pin changed. A synchronizer
+caught in that state can give its domain a reset of up to a cycle when
+``scan_mode`` falls.
+
+``scan_mode`` may therefore fall in one of two ways only:
+
+1. With the clocks stopped low. ``clk_core``, ``clk_fab_hi``, ``clk_fab_lo``
+   and ``scan_clk`` are held low at their pins from at least 250 ps before
+   the change until at least 250 ps after it, and each reset pin has been
+   steady for at least two cycles of its synchronizer's clock before the
+   clocks stopped. No edge is added, and every flop keeps its value. With
+   both reset pins high neither domain is reset, and a domain whose pin is
+   low enters reset when ``scan_mode`` falls. Clocks stopped high are not
+   allowed, because two high inputs give the extra edge.
+2. With the clocks running. ``rst_link_n`` and ``rst_core_n`` are both held
+   low from at least two cycles of each domain's clock before the change,
+   and for the minimum of section 6 on the functional clocks after it. The
+   pulses can corrupt any flop and any macro word, the reset clears every
+   flop, and no buffer word is read before it has been written again.
+   ``phy_word_clk`` carries the same pulses to the PHY, which must ignore
+   them.
+
+A rise of ``scan_mode`` is safe in the first way. With the clocks running it
+needs no reset, because it loses only the functional state, which the shift
+that follows replaces in every chain flop. ``phy_word_clk`` then carries the
+pulses to the PHY as well.
+
+A simulation of the cells of both multiplexers and their fan-in, with the
+cell and wire delays of the r06 layout, gave the results below at the core
+tree root. Times of the change are at the pins.
+
+.. table:: Core tree root at a scan_mode change
+
+   ========================================== ====== ================================= =====
+   Change                                     Corner Core tree root                    Run
+   ========================================== ====== ================================= =====
+   Falling, all four clocks high              SS     69 ps low, then 119 ps high       r06
+   Falling, all four clocks high              FF     33 ps low, then 209 ps high       r06
+   Rising, 120 ps after a ``scan_clk`` fall   SS     70 ps high pulse                  r06
+   Rising, 100 ps after a ``scan_clk`` fall   SS     no pulse                          r06
+   Falling, 100 ps after a ``scan_clk`` fall  SS     no extra edge, 92 ps low phase    r06
+                                                     before the first ``clk_core``
+                                                     pulse
+   ========================================== ====== ================================= =====
+
+In the last three cases ``clk_fab_hi``, ``clk_fab_lo`` and ``clk_core`` are
+low at their pins as well, and ``clk_core`` rises 137 ps after a change at
+100 ps and 117 ps after one at 120 ps. Clocks that are low only at the
+instant of the change are therefore not enough. The link tree root showed no
+extra edge in these cases.
+
+The bench's workload run makes both changes with every clock running and both
+reset pins high, 100 ps after a falling edge of ``scan_clk``, the instant of
+the last two rows. Its clocks keep fixed phases, so the fabric and core clocks
+are low then as well. In ``scan_shift`` it pulses ``rst_link_n`` and then
+``rst_core_n``, and it releases ``rst_core_n`` four ``scan_clk`` edges before
+``scan_mode`` falls. It checks that both trees and ``phy_word_clk`` follow
+``scan_clk``, that both resets are held off, and that afterwards every link
+keeps its lock and frames and the registers keep their values. The run passed
+in r06. The bench has no cell delays, so each multiplexer switches at once and
+no extra edge can appear. With its falling change moved to an instant at which
+all four clocks are high, the same run passes and shows no pulse at all. The
+bench therefore shows the block's behaviour in and out of ``scan_shift``, but
+not the safety of the change, which rests on the rule above.
 
 8. Power
 ========
@@ -635,6 +730,10 @@ The r06 sign-off run passed 29 checks, and five checks did not apply
 - The tightest setup path of the block is ``scan_en`` into the fabric clock
   gates' test enables in ``scan_shift`` (section 7).
 - Fault coverage of the scan chains has not been measured.
+- A change of ``scan_mode`` can add clock edges in both trees unless it
+  follows section 7.1. The bench makes the change without cell delays at
+  one fixed instant, and the clock roots alone were simulated with layout
+  delays.
 - The DRC deck ran on 50 of the die's 247 windows, and 29,006 markers in 12
   rules that stock blocks also break were not judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
