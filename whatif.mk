@@ -1,0 +1,73 @@
+# ------------------------------------------------------------------------------
+# whatif.mk
+# Another level's layout under this level's constraints
+# ------------------------------------------------------------------------------
+
+# The 1.0 GHz routed layout by default, read with the constraints and clocks of
+# the level that make is given.
+WHATIF_FLOW_DIR ?= build/flow
+WHATIF_DIR       = $(BUILD_DIR)/whatif
+WHATIF_ODB       = $(WHATIF_FLOW_DIR)/final/final.odb
+WHATIF_SPEF      = $(WHATIF_FLOW_DIR)/final/final.spef
+
+.PHONY: whatif-timing
+
+# Timing reports of every mode and corner, and the failing endpoints sorted
+# into path classes
+whatif-timing:
+	@$(call need_layout,$(WHATIF_ODB))
+	@$(call need_layout,$(WHATIF_SPEF))
+	rm -rf $(WHATIF_DIR)/timing $(WHATIF_DIR)/endpoints $(WHATIF_DIR)/path_classes.csv $(HANDOFF_WORK)/whatif_*
+	mkdir -p $(WHATIF_DIR)/endpoints
+	$(MAKE) --no-print-directory timing-reports HANDOFF_ODB=$(WHATIF_ODB) TIMING_SPEF=$(WHATIF_SPEF) \
+	  TIMING_REPORT_DIR=$(WHATIF_DIR)/timing
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(addprefix $(WHATIF_DIR)/endpoints/,$(addsuffix .tsv,$(HANDOFF_PAIRS)))
+	python3 scripts/path_classes.py $(foreach pair,$(HANDOFF_PAIRS),--list $(pair) $(WHATIF_DIR)/endpoints/$(pair).tsv) \
+	  --output $(WHATIF_DIR)/path_classes.csv
+
+$(WHATIF_DIR)/endpoints/%.tsv:
+	mkdir -p $(@D)
+	export HANDOFF_DESIGN=$(WHATIF_ODB) HANDOFF_SPEF=$(WHATIF_SPEF) HANDOFF_CORNER=$(call corner_of,$*) \
+	  HANDOFF_MODE=$(call mode_of,$*) ENDPOINT_LIST=$@.part \
+	  && $(call run_judged,$(HANDOFF_WORK)/whatif_$*,scripts/failing_endpoints.tcl,$(THREADS),$(HANDOFF_WORK)/whatif_$*/log.rpt,whatif_$*)
+	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Cells on tight paths
+# ------------------------------------------------------------------------------
+
+# Combinational cells on the worst path of each setup endpoint under the
+# margin, at the slow corner of both functional modes: the cones that a Vt
+# plan would swap first. Each session then swaps them and times the mode
+# again.
+export CRITICAL_MARGIN_PS ?= 25
+WHATIF_CRITICAL_PAIRS      = high_rate_SS low_rate_SS
+
+.PHONY: whatif-critical
+whatif-critical:
+	@$(call need_layout,$(WHATIF_ODB))
+	@$(call need_layout,$(WHATIF_SPEF))
+	rm -rf $(WHATIF_DIR)/critical && mkdir -p $(WHATIF_DIR)/critical
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(addprefix $(WHATIF_DIR)/critical/,$(addsuffix .tsv,$(WHATIF_CRITICAL_PAIRS)))
+
+$(WHATIF_DIR)/critical/%.tsv:
+	mkdir -p $(@D)
+	export HANDOFF_DESIGN=$(WHATIF_ODB) HANDOFF_SPEF=$(WHATIF_SPEF) HANDOFF_CORNER=$(call corner_of,$*) \
+	  HANDOFF_MODE=$(call mode_of,$*) CRITICAL_LIST=$@.part CRITICAL_SWAP_REPORT=$(@:.tsv=_swapped.tsv) \
+	  && $(call run_judged,$(HANDOFF_WORK)/critical_$*,scripts/critical_cells.tcl,$(THREADS),$(HANDOFF_WORK)/critical_$*/log.rpt,critical_$*)
+	mv $@.part $@
+
+# Every mode at both corners with the union of the swaps above
+WHATIF_SWAP_LISTS = $(addprefix $(WHATIF_DIR)/critical/,$(addsuffix .tsv,$(WHATIF_CRITICAL_PAIRS)))
+
+.PHONY: whatif-swapped
+whatif-swapped:
+	rm -rf $(WHATIF_DIR)/swapped && mkdir -p $(WHATIF_DIR)/swapped
+	$(MAKE) --no-print-directory -k -j $(HANDOFF_JOBS) $(addprefix $(WHATIF_DIR)/swapped/,$(addsuffix .tsv,$(HANDOFF_PAIRS)))
+
+$(WHATIF_DIR)/swapped/%.tsv: $(WHATIF_SWAP_LISTS)
+	mkdir -p $(@D)
+	export HANDOFF_DESIGN=$(WHATIF_ODB) HANDOFF_SPEF=$(WHATIF_SPEF) HANDOFF_CORNER=$(call corner_of,$*) \
+	  HANDOFF_MODE=$(call mode_of,$*) SWAP_LISTS="$(WHATIF_SWAP_LISTS)" SWAP_REPORT=$@.part \
+	  && $(call run_judged,$(HANDOFF_WORK)/swapped_$*,scripts/swap_timing.tcl,$(THREADS),$(HANDOFF_WORK)/swapped_$*/log.rpt,swapped_$*)
+	mv $@.part $@
