@@ -103,9 +103,12 @@ module mangerton_fec_tb;
   // Run settings
   // ===========================================================================
   string       test_name;
-  int unsigned seed        = 0;
-  real         core_period = 0.0;
-  real         watchdog_ns = 0.0;
+  int unsigned seed          = 0;
+  real         core_period   = 0.0;
+  real         fab_hi_period = 0.0;
+  real         fab_lo_period = 0.0;
+  real         scan_period   = 0.0;
+  real         watchdog_ns   = 0.0;
 
   // ===========================================================================
   // Failures
@@ -129,12 +132,10 @@ module mangerton_fec_tb;
   // ===========================================================================
   // Clocks
   // ===========================================================================
-  // Periods are exact and the phases never meet, so every phy_word_clk edge
-  // can be traced to the fabric clock that made it.
-  localparam real FAB_HI_PERIOD = 1.0;
-  localparam real FAB_LO_PERIOD = 2.0;
-  localparam real SCAN_PERIOD   = 10.0;
-  localparam real DRIVE_DELAY   = 0.1;
+  // Periods come from plusargs and are read at time 0, before the first
+  // edge. Every phy_word_clk edge is traced to the fabric clock that made it
+  // by its time, so the periods given must keep the fabric edges apart.
+  localparam real DRIVE_DELAY = 0.1;
 
   real  hi_rise_time   = -1.0;
   real  lo_rise_time   = -1.0;
@@ -156,8 +157,8 @@ module mangerton_fec_tb;
     forever begin
       hi_rise_time = $realtime;
       clk_fab_hi = 1'b1;
-      #(FAB_HI_PERIOD / 2) clk_fab_hi = 1'b0;
-      #(FAB_HI_PERIOD / 2);
+      #(fab_hi_period / 2) clk_fab_hi = 1'b0;
+      #(fab_hi_period / 2);
     end
   end
 
@@ -167,8 +168,8 @@ module mangerton_fec_tb;
     forever begin
       lo_rise_time = $realtime;
       clk_fab_lo = 1'b1;
-      #(FAB_LO_PERIOD / 2) clk_fab_lo = 1'b0;
-      #(FAB_LO_PERIOD / 2);
+      #(fab_lo_period / 2) clk_fab_lo = 1'b0;
+      #(fab_lo_period / 2);
     end
   end
 
@@ -178,8 +179,8 @@ module mangerton_fec_tb;
     forever begin
       scan_rise_time = $realtime;
       scan_clk = 1'b1;
-      #(SCAN_PERIOD / 2) scan_clk = 1'b0;
-      #(SCAN_PERIOD / 2);
+      #(scan_period / 2) scan_clk = 1'b0;
+      #(scan_period / 2);
     end
   end
 
@@ -543,7 +544,7 @@ module mangerton_fec_tb;
             link_pulse_min = phase;
           if (!rst_link_n && phase < reset_pulse_min)
             reset_pulse_min = phase;
-          if (phase < 0.450 - 0.0005)
+          if (phase < 0.45 * fab_hi_period - 0.0005)
             fail($sformatf("phy_word_clk phase of %0.0f ps", phase * 1000.0));
         end
         if (!rst_link_n && phy_word_clk)
@@ -1035,21 +1036,28 @@ module mangerton_fec_tb;
     repeat (cycles) @(posedge phy_word_clk);
   endtask
 
+  function automatic real link_period();
+    return rate_sel ? fab_hi_period : fab_lo_period;
+  endfunction
+
   task automatic wait_stream(int lane, int position);
     while (stream_position[lane] < position)
       @(posedge phy_word_clk);
   endtask
 
-  // Waits for a frame start that carries every lane
-  task automatic wait_all_lanes(int limit_ns, string what);
+  // Waits up to `cycles` link clock periods for a frame start that carries
+  // every lane
+  task automatic wait_all_lanes(int cycles, string what);
     real start;
+    real limit;
     int  seen;
     start = $realtime;
+    limit = cycles * link_period();
     seen  = full_markers;
-    while (full_markers == seen && $realtime - start < limit_ns)
+    while (full_markers == seen && $realtime - start < limit)
       @(posedge core_check);
     if (full_markers == seen)
-      fail($sformatf("%s: not every lane in the bundle after %0d ns (active %b%b%b%b)", what, limit_ns,
+      fail($sformatf("%s: not every lane in the bundle after %0.0f ns (active %b%b%b%b)", what, limit,
                      lane_active[3], lane_active[2], lane_active[1], lane_active[0]));
   endtask
 
@@ -1083,13 +1091,13 @@ module mangerton_fec_tb;
     // judge nothing until the reset has acted
     wait_drive(6);
     checks_on = 1;
-    #23.41;
+    #(23.41 * fab_hi_period);
     rst_link_n = 1'b1;
     wait_drive(12);
     core_reset_level(1'b1, 0.43);
     while (core_in_reset)
       @(posedge core_drive);
-    #(30.0);
+    #(30.0 * fab_hi_period);
     pulse_watch = 1;
   endtask
 
@@ -1224,6 +1232,19 @@ module mangerton_fec_tb;
       fail($sformatf("%s: cfg_req_ready/cfg_rsp_valid = %b%b after the response", what, cfg_req_ready, cfg_rsp_valid));
   endtask
 
+  // The clock multiplexers switch 0.1 ns after a scan_clk fall, with
+  // clk_fab_hi and clk_core low as well to avoid a glitch. A scan period
+  // that is no whole number of their periods meets them at varying phases,
+  // so the switch waits past their next fall where needed.
+  task automatic wait_switch_point();
+    @(negedge scan_clk);
+    #(DRIVE_DELAY);
+    while (clk_fab_hi !== 1'b0 || clk_core !== 1'b0) begin
+      @(negedge clk_fab_hi or negedge clk_core);
+      #(DRIVE_DELAY);
+    end
+  endtask
+
   task automatic scan_mode_check();
     logic [31:0] control;
 
@@ -1235,39 +1256,35 @@ module mangerton_fec_tb;
     checks_on   = 0;
     pulse_watch = 0;
 
-    // Switch the clock multiplexers 0.1 ns after a scan_clk fall, where
-    // clk_fab_hi and clk_core are low as well, to avoid a glitch.
-    @(negedge scan_clk);
-    #(DRIVE_DELAY);
+    wait_switch_point();
     scan_mode       = 1'b1;
     scan_link_edges = 0;
     scan_watch      = 1;
 
     // link reset
     repeat (3) @(posedge scan_clk);
-    #(SCAN_PERIOD / 4);
+    #(scan_period / 4);
     rst_link_n = 1'b0;
     repeat (3) @(posedge scan_clk);
     scan_read(link_register(0, LINK_STATUS), 32'h0000_0011, "link 0 LINK_STATUS in a link reset in scan mode");
-    #(SCAN_PERIOD / 4);
+    #(scan_period / 4);
     rst_link_n = 1'b1;
 
     // core reset, released three scan_clk edges before scan_mode falls so
     // that its synchronizer is high again by then
     repeat (3) @(posedge scan_clk);
-    #(SCAN_PERIOD / 4);
+    #(scan_period / 4);
     rst_core_n = 1'b0;
     repeat (3) @(posedge scan_clk);
     scan_read(ADDRESS_CONTROL, control, "CONTROL in a core reset in scan mode");
     scan_read(link_register(3, LINK_STATUS), 32'h0003_0011, "link 3 LINK_STATUS in a core reset in scan mode");
-    #(SCAN_PERIOD / 4);
+    #(scan_period / 4);
     rst_core_n = 1'b1;
     repeat (4) @(posedge scan_clk);
     scan_watch = 0;
     if (scan_link_edges < 20)
       fail($sformatf("phy_word_clk rose %0d times in scan mode", scan_link_edges));
-    @(negedge scan_clk);
-    #(DRIVE_DELAY);
+    wait_switch_point();
     scan_mode = 1'b0;
 
     link_last_change = -1.0;
@@ -1373,7 +1390,7 @@ module mangerton_fec_tb;
     begin
       real start;
       start = $realtime;
-      while ((leaves_at_start[1] == 0 || !lane_active[0]) && $realtime - start < 6 * FRAME_CYCLES)
+      while ((leaves_at_start[1] == 0 || !lane_active[0]) && $realtime - start < 6 * FRAME_CYCLES * link_period())
         @(posedge core_check);
     end
     if (leaves_at_start[1] != 1)
@@ -1431,10 +1448,10 @@ module mangerton_fec_tb;
     join_none
 
     for (int i = 0; i < 20; i++) begin
-      // change at an arbitrary instant
-      #(0.01 * between(STREAM_TEST, 1, 199));
-      switch_old_period    = rate_sel ? FAB_HI_PERIOD : FAB_LO_PERIOD;
-      switch_new_period    = rate_sel ? FAB_LO_PERIOD : FAB_HI_PERIOD;
+      // change at an arbitrary instant within one clk_fab_lo period
+      #(0.005 * fab_lo_period * between(STREAM_TEST, 1, 199));
+      switch_old_period    = rate_sel ? fab_hi_period : fab_lo_period;
+      switch_new_period    = rate_sel ? fab_lo_period : fab_hi_period;
       switch_new_source    = rate_sel ? 0 : 1;
       switch_last_old_edge = link_edge_time;
       switch_waiting       = 1;
@@ -1448,11 +1465,11 @@ module mangerton_fec_tb;
         switch_waiting = 0;
         resume_waiting = 0;
       end else begin
-        note($sformatf("switch %0d to %0d ns link clock: resume after %0d link cycles", i + 1, int'(switch_new_period), resume_last));
+        note($sformatf("switch %0d to %0g ns link clock: resume after %0d link cycles", i + 1, switch_new_period, resume_last));
       end
 
       // rate_sel holds at least 20 cycles of the slower clock
-      settle = 20.0 * FAB_LO_PERIOD + switch_new_period * between(STREAM_TEST, 10, 120);
+      settle = 20.0 * fab_lo_period + switch_new_period * between(STREAM_TEST, 10, 120);
       #(settle);
     end
     wait_link(600);
@@ -1486,7 +1503,7 @@ module mangerton_fec_tb;
     ready_low_percent = 10;
     rate_sel          = 1'b0;
     power_up();
-    wait_all_lanes(12000, "low_rate");
+    wait_all_lanes(6000, "low_rate");
 
     wait_stream(3, 5 * FRAME_CYCLES + 600);
     for (int k = 0; k < LINKS; k++) begin
@@ -1501,7 +1518,7 @@ module mangerton_fec_tb;
       if (leaves_at_start[k] + leaves_midframe[k] != 0)
         fail($sformatf("lane %0d left the bundle", k));
     end
-    if (link_pulse_min < 0.95)
+    if (link_pulse_min < 0.475 * fab_lo_period)
       fail($sformatf("phy_word_clk phase of %0.0f ps at low rate", link_pulse_min * 1000.0));
   endtask
 
@@ -1568,19 +1585,19 @@ module mangerton_fec_tb;
       allow_leave[k] = 1;
     for (int k = 0; k < LINKS; k++)
       last_full[k] = (stream_position[k] - 1) / CODEWORD_CYCLES - 1;
-    link_reset_pulse(FAB_HI_PERIOD - 0.005, 3, 0.37);
+    link_reset_pulse(fab_hi_period - 0.005, 3, 0.37 * fab_hi_period);
     wait_link(9);
-    link_reset_pulse(0.003, 4, FAB_HI_PERIOD - 0.004);
+    link_reset_pulse(0.003, 4, fab_hi_period - 0.004);
     wait_link(7);
-    link_reset_pulse(0.5, 3, 0.5);
+    link_reset_pulse(0.5 * fab_hi_period, 3, 0.5 * fab_hi_period);
     wait_link(5);
-    link_reset_pulse(0.5 + 0.001 * between(STREAM_TEST, 1, 490), 3, 0.2);
+    link_reset_pulse((0.5 + 0.001 * between(STREAM_TEST, 1, 490)) * fab_hi_period, 3, 0.2 * fab_hi_period);
     wait_link(6);
 
     // long reset
     reset_link_edges = 0;
     @(posedge phy_word_clk);
-    #(FAB_HI_PERIOD - 0.002);
+    #(fab_hi_period - 0.002);
     rst_link_n = 1'b0;
     wait_drive(20);
     for (int k = 0; k < LINKS; k++)
@@ -1595,8 +1612,8 @@ module mangerton_fec_tb;
     end
     ready_mode = READY_ALWAYS;
     wait_drive(300);
-    if (reset_link_edges < 250)
-      fail($sformatf("phy_word_clk gave %0d rising edges in a 400 ns link reset", reset_link_edges));
+    if (reset_link_edges < 250.0 * core_period / fab_hi_period)
+      fail($sformatf("phy_word_clk gave %0d rising edges in a link reset of over 320 clk_core cycles", reset_link_edges));
 
     // release, with an access and ready output in the first clk_core cycle
     @(posedge core_drive);
@@ -1646,13 +1663,21 @@ module mangerton_fec_tb;
   // one link are planned one frame apart to the edge.
   task automatic frame_difference_check(input int first_link, input int last_link, input string what);
     int          first [LINKS];
+    real         frame_edges;
+    real         nearest;
+    bit          whole_frame;
     int          edges;
     int          base;
     int          difference;
     logic [31:0] value;
 
-    edges = int'(real'(FRAME_CYCLES) * (rate_sel ? FAB_HI_PERIOD : FAB_LO_PERIOD) / core_period + 0.5);
-    base  = core_edges + 4;
+    // The count is exact when one frame time is a whole number of clk_core
+    // periods, and may be one off otherwise.
+    frame_edges = real'(FRAME_CYCLES) * link_period() / core_period;
+    nearest     = $floor(frame_edges + 0.5);
+    whole_frame = frame_edges > nearest - 1.0e-6 && frame_edges < nearest + 1.0e-6;
+    edges       = int'(frame_edges + 0.5);
+    base        = core_edges + 4;
     for (int k = first_link; k <= last_link; k++) begin
       read_register(link_register(k, CODEWORD_TOTAL), value, base + 4 * (k - first_link));
       first[k] = int'(value);
@@ -1660,7 +1685,7 @@ module mangerton_fec_tb;
     for (int k = first_link; k <= last_link; k++) begin
       read_register(link_register(k, CODEWORD_TOTAL), value, base + edges + 4 * (k - first_link));
       difference = int'(value) - first[k];
-      if (core_period == 1.0 ? difference != FRAME_CODEWORDS : (difference < FRAME_CODEWORDS - 1 || difference > FRAME_CODEWORDS + 1))
+      if (whole_frame ? difference != FRAME_CODEWORDS : (difference < FRAME_CODEWORDS - 1 || difference > FRAME_CODEWORDS + 1))
         fail($sformatf("%s: link %0d counted %0d codewords in one frame time", what, k, difference));
     end
   endtask
@@ -1894,7 +1919,7 @@ module mangerton_fec_tb;
   task automatic wait_mask(input int link, input logic level);
     real start;
     start = $realtime;
-    while (link_mask[link] !== level && $realtime - start < 2.0 * FRAME_CYCLES)
+    while (link_mask[link] !== level && $realtime - start < 2.0 * FRAME_CYCLES * link_period())
       @(posedge core_check);
     if (link_mask[link] !== level)
       fail($sformatf("link_mask[%0d] never went to %b", link, level));
@@ -2198,7 +2223,7 @@ module mangerton_fec_tb;
       for (int d = -3; d <= 1; d++) begin
         write_register(link_register(2, THRESHOLD_CORRECTED), 32'd1, reference + d - 1);
         start = $realtime;
-        while (link_mask[2] !== 1'b1 && $realtime - start < 400.0)
+        while (link_mask[2] !== 1'b1 && $realtime - start < 400.0 * core_period)
           @(posedge core_check);
         landed = core_edges - reference;
         outcome = {outcome, $sformatf(" %0d", landed)};
@@ -2208,7 +2233,7 @@ module mangerton_fec_tb;
         expect_register(link_register(2, LINK_STATUS), 32'h0000_0019, 32'h0000_001F, "link 2 LINK_STATUS masked by health");
         write_register(link_register(2, THRESHOLD_CORRECTED), 32'd2);
         start = $realtime;
-        while (link_mask[2] !== 1'b0 && $realtime - start < 400.0)
+        while (link_mask[2] !== 1'b0 && $realtime - start < 400.0 * core_period)
           @(posedge core_check);
         expect_register(link_register(2, THRESHOLD_CORRECTED), 32'd2, 32'hFFFF_FFFF, "link 2 THRESHOLD_CORRECTED");
         expect_register(link_register(2, LINK_STATUS), 32'h0000_0011, 32'h0000_001F, "link 2 LINK_STATUS released");
@@ -2280,9 +2305,11 @@ module mangerton_fec_tb;
 
     // ----- counter read and clear against an increment
     // A read returns the count from before the increment at the edge where
-    // it is executed, and a clear there leaves the increment alone.
-    if (core_period != 1.0)
-      fail("counter collisions are planned for the 1.0 ns clk_core period");
+    // it is executed, and a clear there leaves the increment alone. The plan
+    // needs clk_core at the clk_fab_hi period, so that the increment keeps
+    // its edge in every codeword.
+    if (core_period != fab_hi_period)
+      fail("counter collisions are planned for clk_core at the clk_fab_hi period");
     clear_collision(link_register(0, CODEWORD_TOTAL), 1, "link 0 CODEWORD_TOTAL", increment_edge[0]);
     clear_collision(link_register(1, CORRECTED_TOTAL), 2, "link 1 CORRECTED_TOTAL", increment_edge[1]);
 
@@ -2319,7 +2346,7 @@ module mangerton_fec_tb;
     write_register(ADDRESS_CONTROL, 32'h0000_00B0, marker_edge + 7);
     expect_register(ADDRESS_BUNDLE_STATUS, 32'h0000_00BF, 32'h0000_0FF0, "BUNDLE_STATUS eligible lanes");
     start = $realtime;
-    while (leaves_at_start[2] == 0 && $realtime - start < 2.0 * FRAME_CYCLES)
+    while (leaves_at_start[2] == 0 && $realtime - start < 2.0 * FRAME_CYCLES * link_period())
       @(posedge core_check);
     if (leaves_at_start[2] != 1 || bundle_frames != frames + 1)
       fail($sformatf("lane 2 left at frame start %0d after its lane_enable was cleared, expected the first",
@@ -2382,7 +2409,7 @@ module mangerton_fec_tb;
     fork
       // link 0 misses two markers in a row and keeps its lock
       begin
-        watch_end = $realtime + 5.0 * FRAME_CYCLES;
+        watch_end = $realtime + 5.0 * FRAME_CYCLES * link_period();
         while ($realtime < watch_end) begin
           @(posedge core_check);
           if (link_mask[0] !== 1'b0) begin
@@ -2402,7 +2429,7 @@ module mangerton_fec_tb;
           end
         end
         allow_leave[2] = 1;
-        expect_mask_high(2, $realtime + 40.0, "link 2 at its third missed marker");
+        expect_mask_high(2, $realtime + 40.0 * link_period(), "link 2 at its third missed marker");
       end
 
       // receiver 1 goes down for 150 cycles
@@ -2410,7 +2437,7 @@ module mangerton_fec_tb;
         wait_stream(1, 3 * FRAME_CYCLES + 900);
         allow_leave[1] = 1;
         set_valid(1, 1'b0);
-        expect_mask_high(1, $realtime + 40.0, "receiver 1 down");
+        expect_mask_high(1, $realtime + 40.0 * link_period(), "receiver 1 down");
         expect_register(link_register(1, LINK_STATUS), 32'h0, 32'h0000_0001, "link 1 LINK_STATUS with its receiver down");
         wait_link(150);
         set_valid(1, 1'b1);
@@ -2538,6 +2565,8 @@ module mangerton_fec_tb;
     int loss_edge;
     int offset;
 
+    if (core_period != fab_hi_period)
+      fail("the flag clear collision is planned for clk_core at the clk_fab_hi period");
     find_left_offset(offset);
     if (offset < 0)
       return;
@@ -2571,6 +2600,12 @@ module mangerton_fec_tb;
       core_period = 1.0;
     if (core_period < 0.5)
       core_period = 0.5;
+    if (!$value$plusargs("fab_hi_period_ns=%f", fab_hi_period))
+      fab_hi_period = 1.0;
+    if (!$value$plusargs("fab_lo_period_ns=%f", fab_lo_period))
+      fab_lo_period = 2.0;
+    if (!$value$plusargs("scan_period_ns=%f", scan_period))
+      scan_period = 10.0;
 
     rate_sel         = 1'b1;
     rst_core_n       = 1'b0;
@@ -2608,16 +2643,18 @@ module mangerton_fec_tb;
     // with out_valid 0. rs_correct passes it on with valid 0, and
     // deskew_writer reads in_last only in an assertion gated by in_valid. The
     // word stream is therefore the same as with a reset value of 0.
+    //
+    // The watchdogs count periods of each run's link clock.
     case (test_name)
-      "workload":    begin watchdog_ns = 40000.0;  run_workload();    end
-      "errors":      begin watchdog_ns = 40000.0;  run_errors();      end
-      "skew":        begin watchdog_ns = 60000.0;  run_skew();        end
-      "rate_switch": begin watchdog_ns = 90000.0;  run_rate_switch(); end
-      "low_rate":    begin watchdog_ns = 60000.0;  run_low_rate();    end
-      "link_reset":  begin watchdog_ns = 40000.0;  run_link_reset();  end
-      "core_reset":  begin watchdog_ns = 40000.0;  run_core_reset();  end
-      "registers":   begin watchdog_ns = 80000.0;  run_registers();   end
-      "lock":        begin watchdog_ns = 60000.0;  run_lock();        end
+      "workload":    begin watchdog_ns = 40000.0 * fab_hi_period;  run_workload();    end
+      "errors":      begin watchdog_ns = 40000.0 * fab_hi_period;  run_errors();      end
+      "skew":        begin watchdog_ns = 60000.0 * fab_hi_period;  run_skew();        end
+      "rate_switch": begin watchdog_ns = 90000.0 * fab_hi_period;  run_rate_switch(); end
+      "low_rate":    begin watchdog_ns = 30000.0 * fab_lo_period;  run_low_rate();    end
+      "link_reset":  begin watchdog_ns = 40000.0 * fab_hi_period;  run_link_reset();  end
+      "core_reset":  begin watchdog_ns = 40000.0 * fab_hi_period;  run_core_reset();  end
+      "registers":   begin watchdog_ns = 80000.0 * fab_hi_period;  run_registers();   end
+      "lock":        begin watchdog_ns = 60000.0 * fab_hi_period;  run_lock();        end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 

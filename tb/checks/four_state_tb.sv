@@ -7,10 +7,18 @@
 
 module four_state_tb;
 
-  localparam real FAB_HI_PERIOD = 1.0;
-  localparam real FAB_LO_PERIOD = 2.0;
-  localparam real CORE_PERIOD   = 1.0;
-  localparam real SCAN_PERIOD   = 10.0;
+  // Periods in ns from plusargs, set before any process starts
+  function automatic real period_arg(string name, real default_period);
+    real period;
+    if (!$value$plusargs({name, "=%f"}, period))
+      period = default_period;
+    return period;
+  endfunction
+
+  real fab_hi_period = period_arg("fab_hi_period_ns", 1.0);
+  real fab_lo_period = period_arg("fab_lo_period_ns", 2.0);
+  real core_period   = period_arg("period_ns", 1.0);
+  real scan_period   = period_arg("scan_period_ns", 10.0);
 
   // Cycles of clk_core that a reset is given to act, and that the select
   // synchronizers are given to settle from power-up
@@ -81,22 +89,22 @@ module four_state_tb;
   // Offsets keep the edges of the four clocks apart.
   initial begin
     #0.131;
-    forever #(FAB_HI_PERIOD / 2) clk_fab_hi = ~clk_fab_hi;
+    forever #(fab_hi_period / 2) clk_fab_hi = ~clk_fab_hi;
   end
 
   initial begin
     #0.377;
-    forever #(FAB_LO_PERIOD / 2) clk_fab_lo = ~clk_fab_lo;
+    forever #(fab_lo_period / 2) clk_fab_lo = ~clk_fab_lo;
   end
 
   initial begin
     #0.250;
-    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
 
   initial begin
     #1.613;
-    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    forever #(scan_period / 2) scan_clk = ~scan_clk;
   end
 
   // ---------------------------------------------------------------------------

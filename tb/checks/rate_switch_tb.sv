@@ -12,15 +12,25 @@
 
 module rate_switch_tb;
 
-  localparam realtime HI_PERIOD    = 1000.0;
-  localparam realtime LO_PERIOD    = 2000.0;
-  localparam realtime CORE_PERIOD  = 1000.0;
-  localparam realtime SCAN_PERIOD  = 10000.0;
-  localparam realtime SETTLE_TIME  = 60000.0;
-  localparam realtime DWELL_TIME   = 40000.0;
-  localparam realtime STALL_TIME   = 20000.0;
-  localparam realtime TIME_LIMIT   = 2.0e6;
-  localparam int      SWITCHES     = 20;
+  // Periods in ps from plusargs in ns, set before any process starts
+  function automatic realtime period_arg(string name, real default_period);
+    real period;
+    if (!$value$plusargs({name, "=%f"}, period))
+      period = default_period;
+    return 1000.0 * period;
+  endfunction
+
+  realtime hi_period   = period_arg("fab_hi_period_ns", 1.0);
+  realtime lo_period   = period_arg("fab_lo_period_ns", 2.0);
+  realtime core_period = period_arg("period_ns", 1.0);
+  realtime scan_period = period_arg("scan_period_ns", 10.0);
+
+  // Times in periods of clk_fab_hi
+  localparam int SETTLE_CYCLES = 60;
+  localparam int DWELL_CYCLES  = 40;
+  localparam int STALL_CYCLES  = 20;
+  localparam int LIMIT_CYCLES  = 2000;
+  localparam int SWITCHES      = 20;
 
   logic         clk_fab_hi = 1'b0;
   logic         clk_fab_lo = 1'b0;
@@ -79,28 +89,28 @@ module rate_switch_tb;
   realtime lo_slip = 0.0;
 
   initial forever begin
-    #(HI_PERIOD / 2) clk_fab_hi = ~clk_fab_hi;
+    #(hi_period / 2) clk_fab_hi = ~clk_fab_hi;
   end
 
   initial begin
     #(137.0);
     forever begin
       clk_fab_lo = 1'b1;
-      #(LO_PERIOD / 2);
+      #(lo_period / 2);
       clk_fab_lo = 1'b0;
-      #(LO_PERIOD / 2 + lo_slip);
+      #(lo_period / 2 + lo_slip);
       lo_slip = 0.0;
     end
   end
 
   initial begin
     #(250.0);
-    forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+    forever #(core_period / 2) clk_core = ~clk_core;
   end
 
   initial begin
     #(1613.0);
-    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    forever #(scan_period / 2) scan_clk = ~scan_clk;
   end
 
   // ---------------------------------------------------------------------------
@@ -159,13 +169,14 @@ module rate_switch_tb;
     started = $realtime;
     settled = 1'b0;
     previous = -1.0;
-    while (!settled && $realtime - started < STALL_TIME) begin
+    while (!settled && $realtime - started < STALL_CYCLES * hi_period) begin
       fork
         @(posedge phy_word_clk);
-        #(STALL_TIME);
+        #(STALL_CYCLES * hi_period);
       join_any
       disable fork;
-      if (previous >= 0.0 && $realtime - previous > period - 1.0 && $realtime - previous < period + 1.0) settled = 1'b1;
+      if (previous >= 0.0 && $realtime - previous > period - hi_period / 1000.0 &&
+          $realtime - previous < period + hi_period / 1000.0) settled = 1'b1;
       previous = $realtime;
     end
     if (!settled) begin
@@ -194,33 +205,33 @@ module rate_switch_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
 
-    #(SETTLE_TIME);
+    #(SETTLE_CYCLES * hi_period);
     watching = 1'b1;
-    settle_at(HI_PERIOD, 0);
+    settle_at(hi_period, 0);
 
     // Delays through the structure at high rate, to show that the cells
     // carry their delays
     fork
       @(posedge phy_word_clk);
-      #(STALL_TIME);
+      #(STALL_CYCLES * hi_period);
     join_any
     disable fork;
     root_to_port = $realtime - root_rise;
     source_to_root = root_after_source;
 
     for (int number = 1; number <= SWITCHES; number++) begin
-      lo_slip = real'($urandom_range(999));
-      #(real'($urandom_range(DWELL_TIME / 2)) + DWELL_TIME / 2);
+      lo_slip = real'($urandom_range(999)) * lo_period / 2000.0;
+      #(real'($urandom_range(DWELL_CYCLES * hi_period / 2)) + DWELL_CYCLES * hi_period / 2);
       rate_sel = ~rate_sel;
-      settle_at(rate_sel ? HI_PERIOD : LO_PERIOD, number);
+      settle_at(rate_sel ? hi_period : lo_period, number);
       done_switches++;
     end
-    #(DWELL_TIME / 4);
+    #(DWELL_CYCLES * hi_period / 4);
     finish(0);
   end
 
   initial begin
-    #(TIME_LIMIT);
+    #(LIMIT_CYCLES * hi_period);
     finish(1);
   end
 

@@ -7,10 +7,18 @@
 
 module scan_shift_tb;
 
-  localparam real SCAN_PERIOD   = 10.0;
-  localparam real FAB_HI_PERIOD = 1.0;
-  localparam real FAB_LO_PERIOD = 2.0;
-  localparam real CORE_PERIOD   = 1.0;
+  // Periods in ns from plusargs, set before any process starts
+  function automatic real period_arg(string name, real default_period);
+    real period;
+    if (!$value$plusargs({name, "=%f"}, period))
+      period = default_period;
+    return period;
+  endfunction
+
+  real scan_period   = period_arg("scan_period_ns", 10.0);
+  real fab_hi_period = period_arg("fab_hi_period_ns", 1.0);
+  real fab_lo_period = period_arg("fab_lo_period_ns", 2.0);
+  real core_period   = period_arg("period_ns", 1.0);
 
   logic         clk_fab_hi = 1'b0;
   logic         clk_fab_lo = 1'b0;
@@ -63,13 +71,13 @@ module scan_shift_tb;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  initial forever #(FAB_HI_PERIOD / 2) clk_fab_hi = ~clk_fab_hi;
-  initial forever #(FAB_LO_PERIOD / 2) clk_fab_lo = ~clk_fab_lo;
-  initial forever #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  initial forever #(fab_hi_period / 2) clk_fab_hi = ~clk_fab_hi;
+  initial forever #(fab_lo_period / 2) clk_fab_lo = ~clk_fab_lo;
+  initial forever #(core_period / 2) clk_core = ~clk_core;
 
   initial begin
-    #(SCAN_PERIOD / 4);
-    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+    #(scan_period / 4);
+    forever #(scan_period / 2) scan_clk = ~scan_clk;
   end
 
   // ---------------------------------------------------------------------------
@@ -87,7 +95,7 @@ module scan_shift_tb;
     void'($urandom(seed));
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge scan_clk);
-      #(SCAN_PERIOD / 8);
+      #(scan_period / 8);
       scan_in = $urandom;
       $display("SHIFT %0d %b %b", cycle, scan_out, scan_in);
     end

@@ -10,8 +10,6 @@ module fec_link_tb;
   import mangerton_pkg::*;
 
   localparam int LANE          = 1;
-  localparam int LINK_PERIOD   = 1000;
-  localparam int CORE_PERIOD   = 970;
   localparam int LATENCY_LIMIT = 224;
   localparam int RESET_CYCLES  = 10;
   localparam int STREAM_START  = 20;
@@ -45,12 +43,22 @@ module fec_link_tb;
   // Clocks and device
   // ---------------------------------------------------------------------------
 
-  logic link_clk = 1'b0;
-  logic core_clk = 1'b0;
+  // Periods in ps from plusargs in ns, set before any process starts
+  function automatic int period_arg(string name, real default_period);
+    real period;
+    if (!$value$plusargs({name, "=%f"}, period))
+      period = default_period;
+    return int'(1000.0 * period);
+  endfunction
+
+  int   link_period = period_arg("link_period_ns", 1.0);
+  int   core_period = period_arg("period_ns", 0.97);
+  logic link_clk    = 1'b0;
+  logic core_clk    = 1'b0;
   int   cycle;
 
-  always #(LINK_PERIOD / 2) link_clk = !link_clk;
-  always #(CORE_PERIOD / 2) core_clk = !core_clk;
+  always #(link_period / 2) link_clk = !link_clk;
+  always #(core_period / 2) core_clk = !core_clk;
 
   always @(posedge link_clk) begin
     cycle <= cycle + 1;
