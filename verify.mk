@@ -84,10 +84,12 @@ assertions-selftest: unit-rs_solver unit-rs_correct
 # ------------------------------------------------------------------------------
 
 .PHONY: signoff-function signoff-early signoff signoff-record
-signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/function
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
-signoff-early: $(FLOW_DIR)/place/placed.def
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/function
+
+signoff-early: $(EARLY_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Layout to GDS, the whole sign-off run, then the project's own checks, the

@@ -10,6 +10,7 @@ LEVEL_SUFFIX                =
 export FLOW_DIR             = $(BUILD_DIR)/flow
 DOC_PICTURE_DIR             = doc
 POWER_CONFIG                = signoff/layout.toml
+EARLY_LAYOUT                = $(FLOW_DIR)/place/placed.def
 
 # One big run at a time gets eight threads, every other run four.
 export THREADS              = 4

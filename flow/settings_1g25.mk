@@ -17,6 +17,10 @@ SDC_DIR                     = constraints/1g25
 DOC_PICTURE_DIR             = doc/1g25
 POWER_CONFIG                = signoff/layout_1g25.toml
 
+# Until the grade is placed, its constraints are checked early on the 1.0 GHz
+# placement, which has the same netlist and scan ports.
+EARLY_LAYOUT                = build/flow/place/placed.def
+
 # ------------------------------------------------------------------------------
 # Clocks of the benches
 # ------------------------------------------------------------------------------
