@@ -71,3 +71,25 @@ $(WHATIF_DIR)/swapped/%.tsv: $(WHATIF_SWAP_LISTS)
 	  HANDOFF_MODE=$(call mode_of,$*) SWAP_LISTS="$(WHATIF_SWAP_LISTS)" SWAP_REPORT=$@.part \
 	  && $(call run_judged,$(HANDOFF_WORK)/swapped_$*,scripts/swap_timing.tcl,$(THREADS),$(HANDOFF_WORK)/swapped_$*/log.rpt,swapped_$*)
 	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The level's power grid drawn on the other level's pin database, and spliced
+# into its routed DEF in place of the supply nets, for sign-off's power and
+# drop checks alone:
+#   signoff run signoff/LEVEL.toml -D layout=$(WHATIF_DIR)/grid/flow --only power,ir
+# The new straps are not routed around, so the DEF is for the drop only.
+WHATIF_GRID = $(WHATIF_DIR)/grid
+
+.PHONY: whatif-grid
+whatif-grid:
+	@$(call need_layout,$(WHATIF_FLOW_DIR)/pins/pins.odb)
+	@$(call need_layout,$(WHATIF_FLOW_DIR)/final/final.def)
+	rm -rf $(WHATIF_GRID) && mkdir -p $(WHATIF_GRID)/pdn $(WHATIF_GRID)/flow/final $(WHATIF_GRID)/flow/synth
+	FLOW_DIR=$(WHATIF_FLOW_DIR) && $(call run_layout,$(WHATIF_GRID)/pdn,flow/pdn.tcl,$(THREADS))
+	python3 scripts/splice_supplies.py --routed $(WHATIF_FLOW_DIR)/final/final.def --grid $(WHATIF_GRID)/pdn/pdn.def \
+	  --output $(WHATIF_GRID)/flow/final/final.def
+	cp $(WHATIF_FLOW_DIR)/final/final.gds $(WHATIF_GRID)/flow/final/final.gds
+	cp $(WHATIF_FLOW_DIR)/synth/$(DESIGN).v $(WHATIF_GRID)/flow/synth/$(DESIGN).v

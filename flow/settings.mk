@@ -135,6 +135,9 @@ export PIN_LAYER_VERTICAL   = M5
 
 export SUPPLY_TOP_LAYER     = M7
 
+# Pitch of the core grid's M6 straps, which cross the macros, in um
+export CORE_M6_PITCH        = 5.400
+
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------

@@ -38,3 +38,13 @@ POWER_WORKLOAD              = test=workload,fab_hi_period_ns=0.8,fab_lo_period_n
 # does not change.
 CLOCK_SKEW_LIMIT            = 64
 PULSE_LIMIT                 = 360
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# M6 straps at half the 1.0 GHz pitch, since the macros draw a quarter more
+# current at 1.25 GHz. The M7 pin straps and the chip's feed points are those
+# of the 1.0 GHz block.
+export CORE_M6_PITCH        = 2.700
+
