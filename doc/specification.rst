@@ -369,3 +369,193 @@ repeats this for each netlist and stops when the result rounds to another
 outline, which happens outside a cell area of 9,181.8 to 9,192.4 um2. The core domain
 synthesizes to about 8,700 cells against the plan's 3,500, mostly its
 counters, flags and the inverters that the kit's QN-only flops need.
+
+10. Speed grade at 1.25 GHz
+===========================
+
+A faster bin of the block runs its links at 62.5 Gb/s, or 31.25 Gb/s toward
+legacy cards, and its core at 1.25 GHz. It is the same RTL, implemented
+again in the same slot: the outline of section 9, the same pin map, keep-out
+and fabric clock entry, and the chip's M8 feeds of section 8. It is signed
+off as a second level, ``mangerton_fec_1g25``, with its own build folder,
+settings and constraints. Release 1.0 stays buildable and signed off as
+released.
+
+10.1 Targets
+------------
+
+The grade changes the targets below. Every other target of the block,
+latency and resume included, is unchanged.
+
+.. table:: Targets of the grade
+
+   ===================================== ================ ================
+   Item                                  1.0 GHz          1.25 GHz
+   ===================================== ================ ================
+   ``clk_core``, ``clk_fab_hi``          1.0 ns           0.8 ns
+   ``clk_fab_lo``                        2.0 ns           1.6 ns
+   ``scan_clk``                          10 ns            10 ns
+   Setup uncertainty, 3% of the period   30 / 60 ps       24 / 48 ps
+   PHY input at high rate, 40%           400 ps           320 ps
+   ``bundle_out_*``, ``link_mask``       550 ps           440 ps
+   ``cfg_*``                             500 ps           400 ps
+   Skew per domain                       80 ps            64 ps
+   Shortest link-clock phase             450 ps           360 ps
+   Payload at high rate                  194 Gb/s         242.5 Gb/s
+   Macro power for the drop              2.0 mW           2.5 mW
+   ===================================== ================ ================
+
+10.2 Exceptions
+---------------
+
+Each bound that follows a period is derived again at 0.8 ns. Bounds on
+static and test pins keep 1000 ps at both levels, because the scan clock and
+those pins do not change: ``rate_sel``, both resets, ``scan_en`` into the
+fabric clock gates' test enables, and the scan ports in the functional
+modes. The table gives the period-bound exceptions.
+
+.. table:: Period-bound exceptions
+
+   ======================== ======== ======== ==========================================
+   Exception                1.0 GHz  1.25 GHz Derivation
+   ======================== ======== ======== ==========================================
+   Gray write pointers      800 ps   640 ps   link period less twice the skew limit
+                                              (800 - 2 x 64 = 672), rounded down
+   Flags and held data      1000 ps  800 ps   one core period
+   Select synchronizers     500 ps   400 ps   half the fast fabric period
+   ======================== ======== ======== ==========================================
+
+10.3 Timing on the 1.0 layout
+-----------------------------
+
+Run r07 timed the routed and extracted layout of release 1.0 with the
+grade's constraints in every mode at SS, TT and FF. Only setup at SS fails:
+sign-off gives -89.2 ps in ``high_rate`` (227 endpoints) and -69.8 ps in
+``low_rate`` (39), and hold keeps +5.8 ps. The failing endpoints fall into
+the classes below, counted at SS in ``high_rate`` with sign-off's parasitics.
+The project's session reads the macro paths about 11 ps more pessimistically
+than sign-off does.
+
+.. table:: Failing setup endpoints on the 1.0 layout at 0.8 ns (run r07)
+
+   ================================ ========= =========== ===========================================
+   Class                            Endpoints Worst       Worst path
+   ================================ ========= =========== ===========================================
+   Macro write, deskew buffers      131       -100.2 ps   deskew writer ``word_index`` to ``wdata_in``
+   Solver                           125       -42.0 ps    ``phase`` and ``count`` to ``delta`` and
+                                                          ``omega_sum``
+   Link health                      29        -40.7 ps    window totals and their saturation
+   Deskew reader                    7         -71.7 ps    link receiver's ``frame_start_count`` to
+                                                          ``member``
+   Configuration                    4         -23.1 ps    ``address`` decode to the link counters
+   Marker lock                      2         -41.7 ps    ``previous_data`` to ``lane_mismatch``
+   Forney                           1         -1.6 ps     ``power_15`` to ``power_255``
+   Ports, ``link_mask``             2         -6.0 ps     core reset synchronizer to ``link_mask``
+   Ports, configuration streams     1         -0.6 ps     core reset synchronizer to ``cfg_req_ready``
+   ================================ ========= =========== ===========================================
+
+Syndromes, Chien search, macro reads, the crossings, the scan and clock-gate
+enables and hold have no failing endpoint. The worst macro write path spends
+239 ps of its 817 ps in five delay cells ahead of the macro pin, which the
+macro's 50 ps hold and the 20 ps margin of section 8 put there. Sign-off
+gives the ``link_mask`` output +3.1 ps against its 440 ps budget, where the
+project's session gives -6.0 ps, and the plan takes the worse figure.
+
+10.4 Timing budget and Vt plan
+------------------------------
+
+The grade is budgeted by path class, with 25 ps of setup margin at SS for
+what routing and the layout's own repair change. Logic cells take their
+SLVT twin, which has the same footprint, on the worst path of every endpoint
+under that margin. Registers, clock cells, macros and hold cells keep their
+Vt. In run r07 this swap, made in place on the 1.0 layout in five rounds,
+touched 3,910 cells and gave the results below.
+
+.. table:: Vt swap on the 1.0 layout at 0.8 ns (run r07)
+
+   ======================================== =================== ===================
+   Item                                     Before              After
+   ======================================== =================== ===================
+   Setup, ``clk_core`` paths, SS            -71.7 ps            +22.2 ps
+   Setup, ``clk_fab_hi`` paths, SS          -100.2 ps           -7.7 ps (2 endpoints)
+   Hold, every mode, FF                     +6.0 ps             +6.0 ps
+   Hold at the macro inputs, FF             +32.3 ps            +32.3 ps
+   SLVT cells                               407 (0.57%)         4,317 (6.08%)
+   Leakage of the swapped cells, TT         0.005 mW            0.051 mW
+   Leakage of the swapped cells, SS         0.049 mW            0.313 mW
+   ======================================== =================== ===================
+
+The swap closes every class but the deskew buffers' write data, which the
+hold cells slow. The grade's budget is therefore set as follows.
+
+- Solver, link health, reader, configuration, marker lock, Forney and
+  syndromes close by SLVT on their cones, with upsizing where the swap is
+  not enough.
+- The deskew and delay-line macros' clock pins are hung nearer the tree's
+  root, so that the macros are clocked 40 to 60 ps before the registers that
+  feed them. The macro hold then needs that much less delay on the data
+  inputs at FF. The kit's delay cell is about 1.8 times slower at SS than at
+  FF, so a write path gains about 0.8 times the offset at SS, some 30 to
+  50 ps, against the 7.7 ps that the swap leaves.
+- The plan allows up to 15% of cells at SLVT, twice the share that the swap
+  needed, against the limit of 35%. Scaled from the swap, the leakage
+  that it adds is about 0.12 mW at TT and 0.7 mW at SS, under 0.5% of the
+  block's power.
+
+10.5 Hold
+---------
+
+Hold keeps 8 ps of uncertainty, and every macro input keeps 20 ps beyond
+sign-off, in every mode at both corners, as in section 8. SLVT cells are
+faster at FF as well, so the swap is judged at FF before it is kept: in run
+r07 it left the worst hold of every mode and the worst hold at the macro
+inputs unchanged at FF. The hold cells at the macro inputs stay LVT. An earlier macro clock costs hold at the macro
+outputs, whose read data paths then need the 20 ps margin checked again.
+
+10.6 Reset-gated ports
+----------------------
+
+``cfg_req_ready``, ``cfg_rsp_valid``, ``bundle_out_valid`` and ``link_mask``
+are gated by the core reset synchronizer's second stage, whose fan-out tree
+took 270 ps at 1.0 GHz. Against the 440 and 400 ps budgets the ``link_mask``
+path misses by up to 6 ps and ``cfg_req_ready`` by under 1 ps on the 1.0
+layout. The time is found inside that fan-out tree: its buffers take SLVT
+and larger sizes, and the synchronizer is placed at the middle of the east
+edge, between the ports that it gates. In run r07 the swap alone closed both
+ports. The single second stage stays. Copies of it placed near the ports
+could leave reset on different edges, so that ``cfg_req_ready`` could rise
+before the configuration unit leaves reset and a request would be accepted
+and dropped.
+
+10.7 Power grid
+---------------
+
+At the grade's clocks the workload draws 191.6 mW at TT, a quarter more than
+at 1.0 GHz, with 2.5 mW taken for each macro. On the 1.0 grid the static
+drop reaches 2.89% on VDD and 2.39% on VSS (run r07), at the supply pins of
+link 0's macros, which leaves too little margin for the grade's own repair
+and SLVT leakage. The grade's core grid therefore places its M6 straps at
+2.7 um, half the 1.0 pitch, and keeps the M7 pin straps and the chip's feed
+points as they are. Drawn on the 1.0 layout, this grid gave the drop below.
+
+.. table:: Static drop at the grade's power (run r07)
+
+   =============================== ========== ==========
+   Grid                            VDD        VSS
+   =============================== ========== ==========
+   1.0 grid, M6 at 5.4 um          2.89%      2.39%
+   Grade's grid, M6 at 2.7 um      2.17%      2.12%
+   =============================== ========== ==========
+
+The worst node then lies beside the keep-out's northeast corner, where the
+lowest row of feeds is left out. The supply straps take 21% of M6 instead of
+11%. M6 straps added to the macro grid instead were tried and rejected,
+because they cut the core grid's straps at every macro and raised the drop
+to 3.4%.
+
+10.8 Clock root
+---------------
+
+The link clock root is kept as it is. Its shortest phase with layout delays
+was 478.1 ps at 1.0 GHz, 21.9 ps under the ideal half period, and the same
+loss at 0.8 ns leaves about 378 ps against the 360 ps limit.
