@@ -21,9 +21,13 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r04  ``r04_grid_and_signoff.rst``         sign-off       +45.8   0     +4.9   1        0     10,579.1
    r05  ``r05_closure.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
    r06  ``r06_release.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
+   r07  ``r07_grade_whatif.rst``             what-if        -89.2   -3265 +5.8   \-       \-    10,618.6
+   r08  ``r08_release.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
-Sign-off rows give the worst slack over every mode and corner, and overflow is
+r07 is the 1.25 GHz grade's constraints and clocks on the r06 layout, with
+nothing laid out: its slack is sign-off's in ``high_rate`` at SS. Sign-off
+rows give the worst slack over every mode and corner, and overflow is
 the global router's last figure, in gcell edges over capacity by a track,
 which detailed routing then cleared. Synthesis slack is the synthesis tool's own figure with ideal clocks and
 fan-out wires, before any repair. Placement slack has placement parasitics,
