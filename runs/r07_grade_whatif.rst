@@ -24,6 +24,7 @@ these commands:
    make LEVEL=mangerton_fec_1g25 whatif-grid
    signoff run signoff/mangerton_fec_1g25.toml -D layout=build/1g25/whatif/grid/flow --only power,ir
    make LEVEL=mangerton_fec_1g25 signoff-function
+   make LEVEL=mangerton_fec_1g25 FLOW_DIR=build/flow pulse-width clock-tree scan-shift four-state latency slvt-share
 
 .. code-block:: text
 
@@ -218,7 +219,32 @@ below, the same as 1.0's in cycles.
 The grade's goals on payload (242.5 Gb/s), resume (416 cycles) and phase
 (360 ps) are met by these runs. The same mutants survive as at 1.0 GHz.
 
-5. Not checked
+5. Own checks at the grade's clocks
+===================================
+
+The own checks ran on the 1.0 final netlist and layout with the grade's
+settings (``make LEVEL=mangerton_fec_1g25 FLOW_DIR=build/flow``), so that
+their benches ran at 0.8, 0.8 and 1.6 ns and their limits were the grade's.
+Every one passed.
+
+.. table:: Own checks on the 1.0 layout at the grade's clocks (r07)
+
+   ============ ========================================== ======================
+   Check        Result                                     Limit
+   ============ ========================================== ======================
+   pulse-width  shortest link-clock phase 378.1 ps         360 ps
+   clock-tree   link 282.9 / 32.9 ps, core 171.6 / 29.0 ps 420 and 350 ps, 64 ps
+                at SS
+   scan-shift   16 chains                                  chain report
+   four-state   2 runs, no control output unknown          no unknown
+   latency      181 cycles                                 224 cycles
+   slvt-share   0.57%                                      35%
+   ============ ========================================== ======================
+
+The shortest phase is 21.9 ps under the ideal 400 ps, the same loss as at
+1.0 GHz, as the plan expected.
+
+6. Not checked
 ==============
 
 Nothing was laid out, so the grade's own placement, tree, repair and routing
