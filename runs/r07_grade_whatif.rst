@@ -83,8 +83,8 @@ hold.
                                                           ``u_bank0.u_macro/wdata_in[58]``
    Deskew reader                    7         -71.7 ps    ``gen_link[1].u_receiver.frame_start_count[0]`` to
                                                           ``u_reader.member[1]``
-   Solver                           125       -42.0 ps    ``phase`` to ``delta`` (62), ``count`` to
-                                                          ``omega_sum`` (63 and more)
+   Solver                           125       -42.0 ps    ``count`` to ``omega_sum`` (85), ``phase``
+                                                          to ``delta`` (40)
    Marker lock                      2         -41.7 ps    ``previous_data[45]`` to ``lane_mismatch``
    Link health                      29        -40.7 ps    ``total`` and its saturation
    Configuration                    4         -23.1 ps    ``address[7]`` to the link counters
