@@ -11,10 +11,12 @@ EQUIVALENCE_TOOL = eqcheck
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# $(1) netlist, $(2) folder of reports and stages
+# $(1) netlist, $(2) folder of reports and stages. An SDC file may read only
+# below its own folder and DESIGN_HOME, and a level's entry files read the
+# bodies in constraints/block.
 define run_synthesis
 	mkdir -p $(2)/stages
-	SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(2)/stages \
+	DESIGN_HOME=$(CURDIR) SYNTH_NETLIST=$(1) SYNTH_REPORTS=$(2) SYNTH_STAGES=$(2)/stages \
 	  SYNTH_SDC=$(FLOW_SDC) SYNTH_DONT_USE="$(DONT_USE)" \
 	  $(SYNTHESIS_TOOL) --run-record $(2)/run.json tools/synthesis.tcl 2>&1 | tee $(2)/synthesis.log
 endef
