@@ -82,7 +82,17 @@ set frozen_height $::env(DIE_HEIGHT)
 set free_area [expr {($frozen_width - 2 * $margin) * ($frozen_height - 2 * $margin) - $macro_area - ($keepout - $margin) ** 2}]
 puts [format "floorplan: netlist needs %.3f x %.3f um at %.1f%%, %.2f%% in the frozen %.3f x %.3f um" \
   $die_width $die_height $::env(CORE_UTILIZATION) [expr {100.0 * $cell_area / $free_area}] $frozen_width $frozen_height]
-if {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
+if {$::env(OUTLINE_RULE) eq "slot"} {
+  # A level laid out in another level's slot takes that outline as it is, and
+  # its netlist must fit there under the slot's utilization limit.
+  set slot_utilization [expr {100.0 * $cell_area / $free_area}]
+  if {$slot_utilization > $::env(SLOT_UTILIZATION_MAX)} {
+    error [format "floorplan: the netlist fills %.2f%% of the slot, over %s%%" \
+      $slot_utilization $::env(SLOT_UTILIZATION_MAX)]
+  }
+  set die_width  $frozen_width
+  set die_height $frozen_height
+} elseif {abs($die_width - $frozen_width) > 0.001 || abs($die_height - $frozen_height) > 0.001} {
   error [format "floorplan: the netlist needs a %.3f x %.3f um outline, not the frozen %.3f x %.3f um" \
     $die_width $die_height $frozen_width $frozen_height]
 }

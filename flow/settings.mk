@@ -91,6 +91,12 @@ export ASPECT_RATIO         = 1.5
 export CORE_MARGIN          = 1.08
 export PLACE_SITE           = asap7sc7p5t
 export KEEPOUT_SIZE         = 30
+
+# The netlist must round to the frozen outline. A level laid out in this
+# level's slot sets "slot": it takes the outline as frozen here, and its cells
+# must fill at most SLOT_UTILIZATION_MAX percent of the free area.
+export OUTLINE_RULE         = netlist
+export SLOT_UTILIZATION_MAX = 54
 export LINKS                = 4
 
 # Instance names of the flat netlist that place a cell in a link, or in the

@@ -22,6 +22,17 @@ POWER_CONFIG                = signoff/layout_1g25.toml
 EARLY_LAYOUT                = build/flow/place/placed.def
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The grade takes the 1.0 GHz outline as frozen. Its netlist, synthesized for
+# 0.8 ns, is larger than the 1.0 GHz one and must fill at most 60% of the free
+# area, which leaves room below the placement density for scan, buffers and
+# the hold cells.
+export OUTLINE_RULE         = slot
+export SLOT_UTILIZATION_MAX = 60
+
+# ------------------------------------------------------------------------------
 # Clocks of the benches
 # ------------------------------------------------------------------------------
 
