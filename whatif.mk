@@ -93,3 +93,41 @@ whatif-grid:
 	  --output $(WHATIF_GRID)/flow/final/final.def
 	cp $(WHATIF_FLOW_DIR)/final/final.gds $(WHATIF_GRID)/flow/final/final.gds
 	cp $(WHATIF_FLOW_DIR)/synth/$(DESIGN).v $(WHATIF_GRID)/flow/synth/$(DESIGN).v
+
+# ------------------------------------------------------------------------------
+# Macro write paths
+# ------------------------------------------------------------------------------
+
+# The worst write path into a deskew buffer macro and its hold path, with the
+# clock paths, in high_rate at SS and FF: the data for timing an earlier macro
+# clock against the delay cells that it would save.
+WRITE_PIN ?= gen_link[1].u_link.u_deskew_buffer.u_bank0.u_macro/wdata_in[58]
+WRITE_PAIRS = high_rate_SS high_rate_FF
+
+.PHONY: whatif-writes
+whatif-writes:
+	@$(call need_layout,$(WHATIF_ODB))
+	@$(call need_layout,$(WHATIF_SPEF))
+	rm -rf $(WHATIF_DIR)/writes && mkdir -p $(WHATIF_DIR)/writes
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix $(WHATIF_DIR)/writes/,$(addsuffix .rpt,$(WRITE_PAIRS)))
+
+$(WHATIF_DIR)/writes/%.rpt:
+	mkdir -p $(@D)
+	export HANDOFF_DESIGN=$(WHATIF_ODB) HANDOFF_SPEF=$(WHATIF_SPEF) HANDOFF_CORNER=$(call corner_of,$*) \
+	  HANDOFF_MODE=$(call mode_of,$*) WRITE_PIN='$(WRITE_PIN)' WRITE_PATH_REPORT=$@.part \
+	  && $(call run_judged,$(HANDOFF_WORK)/writes_$*,scripts/write_paths.tcl,$(THREADS),$(HANDOFF_WORK)/writes_$*/log.rpt,writes_$*)
+	mv $@.part $@
+
+# ------------------------------------------------------------------------------
+# Probe sessions
+# ------------------------------------------------------------------------------
+
+# A script of one's own on a stage's database, with the level's settings, for
+# reading paths between runs: make probe PROBE_ODB=... PROBE_SCRIPT=...
+PROBE_DIR ?= $(BUILD_DIR)/probe
+
+.PHONY: probe
+probe:
+	@$(call need_layout,$(PROBE_ODB))
+	export PROBE_ODB=$(PROBE_ODB) && $(call run_layout,$(PROBE_DIR),$(PROBE_SCRIPT),$(THREADS))
+	@echo "log: $(PROBE_DIR)/$(basename $(notdir $(PROBE_SCRIPT))).log"
