@@ -1,0 +1,681 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# check_slot.py
+# Block abstract against the released block's slot
+# ------------------------------------------------------------------------------
+"""A level may be placed in the released block's slot only if its abstract
+has the same outline, signal pins, obstructions and M7 supply straps. Supply
+shapes below M7 may differ between levels and are counted, not compared."""
+
+import argparse
+import collections
+import decimal
+import hashlib
+import os
+import re
+import sys
+
+SHOWN = 10
+UNITS = 1000
+SUPPLY_LAYER = "M7"
+STACK = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5",
+         "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+SUPPLY_USES = ("POWER", "GROUND")
+FEEDS = {"VDD": "POWER", "VSS": "GROUND"}
+SELFTEST_SHIFT = 192
+GROUPS = ("die", "pins", "keep-out", "power feeds")
+
+
+class SlotError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Numbers and shapes
+# ------------------------------------------------------------------------------
+
+NUMBER = re.compile(r"-?[0-9]+(\.[0-9]+)?")
+
+
+def to_units(text, where):
+    if not NUMBER.fullmatch(text):
+        raise SlotError(f"{where}: '{text}' is not a number")
+    value = decimal.Decimal(text) * UNITS
+    if value != value.to_integral_value():
+        raise SlotError(f"{where}: {text} is off the {1 / UNITS} um grid")
+    return int(value)
+
+
+def to_text(value):
+    sign = "-" if value < 0 else ""
+    whole, part = divmod(abs(value), UNITS)
+    return f"{sign}{whole}.{part:03d}"
+
+
+def rectangle(words, where):
+    x1, y1, x2, y2 = [to_units(word, where) for word in words]
+    return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
+
+def rectangle_text(box):
+    return " ".join(to_text(value) for value in box)
+
+
+def plural(number, noun):
+    return f"{number} {noun}" if number == 1 else f"{number} {noun}s"
+
+
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"([0-9]+)", text)]
+
+
+def shape_order(shape):
+    layer, box = shape
+    return (natural(layer), box)
+
+
+def below_supply(layer):
+    return layer in STACK and STACK.index(layer) < STACK.index(SUPPLY_LAYER)
+
+
+class Pin:
+    def __init__(self, name):
+        self.name = name
+        self.direction = None
+        self.use = None
+        self.shapes = collections.Counter()
+
+    def supply(self):
+        return self.use in SUPPLY_USES
+
+
+class Block:
+    def __init__(self):
+        self.macro = None
+        self.macro_class = None
+        self.foreign = None
+        self.origin = "0.000 0.000"
+        self.symmetry = None
+        self.size = None
+        self.pins = {}
+        self.obstructions = collections.Counter()
+        self.ignored = 0
+
+    def signal_pins(self):
+        return {name: pin for name, pin in self.pins.items() if not pin.supply()}
+
+    def supply_pins(self):
+        return {name: pin for name, pin in self.pins.items() if pin.supply()}
+
+    def die(self):
+        return [("macro", self.macro), ("class", self.macro_class), ("foreign", self.foreign),
+                ("origin", self.origin), ("symmetry", self.symmetry), ("size", self.size)]
+
+    def add_pin(self, name, where):
+        if name in self.pins:
+            raise SlotError(f"{where}: pin {name} appears twice")
+        self.pins[name] = Pin(name)
+        return self.pins[name]
+
+    def complete(self, source):
+        for key, value in self.die():
+            if value is None and key not in ("foreign", "symmetry"):
+                raise SlotError(f"{source}: no {key}")
+        if not self.signal_pins():
+            raise SlotError(f"{source}: no signal pins")
+        if not self.obstructions:
+            raise SlotError(f"{source}: no obstructions (OBS)")
+        for pin in self.pins.values():
+            if pin.direction is None or pin.use is None:
+                raise SlotError(f"{source}: pin {pin.name} has no DIRECTION or USE")
+            if not pin.shapes and not pin.supply():
+                raise SlotError(f"{source}: pin {pin.name} has no shapes")
+
+    def feeds(self, source):
+        for name, use in FEEDS.items():
+            pin = self.pins.get(name)
+            if pin is None or pin.use != use or not pin.shapes:
+                raise SlotError(f"{source}: no {name} of use {use} with shapes on {SUPPLY_LAYER}")
+
+
+# ------------------------------------------------------------------------------
+# LEF reader
+# ------------------------------------------------------------------------------
+
+def statement(words, length, where):
+    if len(words) != length or words[-1] != ";":
+        raise SlotError(f"{where}: not understood")
+    return words[1:-1]
+
+
+def read_lef(path):
+    if not os.path.isfile(path):
+        raise SlotError(f"no LEF {path}")
+    block = Block()
+    section = "top"
+    pin = None
+    layer = None
+    macros = 0
+    for number, raw in enumerate(open(path), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        where = f"{path}:{number}: {line}"
+        words = line.replace(";", " ; ").split()
+        key = words[0]
+
+        if section == "top":
+            if key == "VERSION":
+                statement(words, 3, where)
+            elif key == "BUSBITCHARS" and words[1:] == ['"[]"', ";"]:
+                pass
+            elif key == "DIVIDERCHAR" and words[1:] == ['"/"', ";"]:
+                pass
+            elif words == ["UNITS"]:
+                section = "units"
+            elif key == "MACRO" and len(words) == 2:
+                macros += 1
+                if macros > 1:
+                    raise SlotError(f"{where}: a second macro")
+                block.macro = words[1]
+                section = "macro"
+            elif words == ["END", "LIBRARY"]:
+                section = "end"
+            else:
+                raise SlotError(f"{where}: not understood")
+
+        elif section == "units":
+            if words == ["DATABASE", "MICRONS", str(UNITS), ";"]:
+                pass
+            elif words == ["END", "UNITS"]:
+                section = "top"
+            else:
+                raise SlotError(f"{where}: not understood (the check reads {UNITS} units a micron)")
+
+        elif section == "macro":
+            if key == "CLASS" and len(words) >= 3 and words[-1] == ";":
+                block.macro_class = " ".join(words[1:-1])
+            elif key == "FOREIGN" and len(words) in (3, 5):
+                values = statement(words, len(words), where)
+                block.foreign = " ".join([values[0]] + [to_text(to_units(value, where)) for value in values[1:]])
+            elif key == "ORIGIN":
+                block.origin = " ".join(to_text(to_units(value, where)) for value in statement(words, 4, where))
+            elif key == "SYMMETRY" and len(words) >= 3 and words[-1] == ";":
+                block.symmetry = " ".join(sorted(words[1:-1]))
+            elif key == "SIZE" and len(words) == 5 and words[2] == "BY":
+                block.size = f"{to_text(to_units(words[1], where))} by {to_text(to_units(words[3], where))}"
+                statement(words, 5, where)
+            elif key == "PIN" and len(words) == 2:
+                pin = block.add_pin(words[1], where)
+                section = "pin"
+            elif words == ["OBS"]:
+                layer = None
+                section = "obs"
+            elif words == ["END", block.macro]:
+                section = "top"
+            else:
+                raise SlotError(f"{where}: not understood")
+
+        elif section == "pin":
+            if key == "DIRECTION" and len(words) >= 3 and words[-1] == ";":
+                pin.direction = " ".join(words[1:-1])
+            elif key == "USE":
+                pin.use = statement(words, 3, where)[0]
+            elif words == ["PORT"]:
+                layer = None
+                section = "port"
+            elif words == ["END", pin.name]:
+                section = "macro"
+            else:
+                raise SlotError(f"{where}: not understood")
+
+        elif section in ("port", "obs"):
+            if key == "LAYER":
+                layer = statement(words, 3, where)[0]
+            elif key == "RECT" and layer is not None:
+                box = rectangle(statement(words, 6, where), where)
+                if section == "obs":
+                    block.obstructions[(layer, box)] += 1
+                else:
+                    pin.shapes[(layer, box)] += 1
+            elif words == ["END"]:
+                section = "pin" if section == "port" else "macro"
+            else:
+                raise SlotError(f"{where}: not understood")
+
+        else:
+            raise SlotError(f"{where}: after END LIBRARY")
+
+    if section != "end":
+        raise SlotError(f"{path}: ends without END LIBRARY")
+    if block.macro is None:
+        raise SlotError(f"{path}: no MACRO")
+
+    # Supply shapes below M7
+    for pin in block.supply_pins().values():
+        for shape in list(pin.shapes):
+            if below_supply(shape[0]):
+                block.ignored += pin.shapes.pop(shape)
+    block.complete(path)
+    return block
+
+
+# ------------------------------------------------------------------------------
+# Slot file
+# ------------------------------------------------------------------------------
+
+def slot_lines(block):
+    lines = [f"die {key} {value}" for key, value in block.die() if value is not None]
+    for name in sorted(block.pins, key=lambda name: (block.pins[name].supply(), natural(name))):
+        pin = block.pins[name]
+        kind = "power" if pin.supply() else "pin"
+        lines.append(f"{kind} {name} direction {pin.direction}")
+        lines.append(f"{kind} {name} use {pin.use}")
+        for shape in sorted(pin.shapes.elements(), key=shape_order):
+            lines.append(f"{kind} {name} shape {shape[0]} {rectangle_text(shape[1])}")
+    for shape in sorted(block.obstructions.elements(), key=shape_order):
+        lines.append(f"obs {shape[0]} {rectangle_text(shape[1])}")
+    return lines
+
+
+def write_slot(lef, output):
+    block = read_lef(lef)
+    block.feeds(lef)
+    digest = hashlib.sha256(open(lef, "rb").read()).hexdigest()
+    with open(output, "w") as handle:
+        handle.write("# Slot of the released block, generated by scripts/check_slot.py from its hand-off LEF\n")
+        handle.write(f"# source {os.path.basename(lef)}, sha256 {digest}\n")
+        handle.write("\n".join(slot_lines(block)) + "\n")
+    return block
+
+
+def read_slot(path):
+    if not os.path.isfile(path):
+        raise SlotError(f"no slot file {path}")
+    block = Block()
+    block.origin = None
+    for number, raw in enumerate(open(path), 1):
+        line = raw.strip()
+        if not line or line.startswith("#"):
+            continue
+        where = f"{path}:{number}: {line}"
+        words = line.split()
+        if words[0] == "die" and len(words) >= 3 and words[1] in dict(block.die()):
+            if getattr(block, attribute(words[1])) is not None:
+                raise SlotError(f"{where}: {words[1]} given twice")
+            setattr(block, attribute(words[1]), " ".join(words[2:]))
+        elif words[0] in ("pin", "power") and len(words) >= 4:
+            pin = block.pins.get(words[1]) or block.add_pin(words[1], where)
+            if words[2] == "direction":
+                pin.direction = " ".join(words[3:])
+            elif words[2] == "use" and len(words) == 4:
+                pin.use = words[3]
+            elif words[2] == "shape" and len(words) == 8:
+                pin.shapes[(words[3], rectangle(words[4:], where))] += 1
+            else:
+                raise SlotError(f"{where}: not understood")
+            if (words[0] == "power") != pin.supply() and pin.use is not None:
+                raise SlotError(f"{where}: {words[0]} line for a pin of use {pin.use}")
+        elif words[0] == "obs" and len(words) == 6:
+            block.obstructions[(words[1], rectangle(words[2:], where))] += 1
+        else:
+            raise SlotError(f"{where}: not understood")
+    block.complete(path)
+    block.feeds(path)
+    return block
+
+
+def attribute(key):
+    return "macro_class" if key == "class" else key
+
+
+# ------------------------------------------------------------------------------
+# LEF writer for the self-test
+# ------------------------------------------------------------------------------
+
+def write_lef(block, path):
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;',
+             "UNITS", f"    DATABASE MICRONS {UNITS} ;", "END UNITS", "",
+             f"MACRO {block.macro}", f"  CLASS {block.macro_class} ;"]
+    if block.foreign:
+        lines.append(f"  FOREIGN {block.foreign} ;")
+    lines.append(f"  ORIGIN {block.origin} ;")
+    if block.symmetry:
+        lines.append(f"  SYMMETRY {block.symmetry} ;")
+    width, height = block.size.split(" by ")
+    lines.append(f"  SIZE {width} BY {height} ;")
+    for name in sorted(block.pins, key=natural):
+        pin = block.pins[name]
+        lines += [f"  PIN {name}", f"    DIRECTION {pin.direction} ;", f"    USE {pin.use} ;", "    PORT"]
+        lines += layered(pin.shapes, "      ")
+        lines += ["    END", f"  END {name}"]
+    lines.append("  OBS")
+    lines += layered(block.obstructions, "    ")
+    lines += ["  END", f"END {block.macro}", "END LIBRARY"]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def layered(shapes, indent):
+    lines = []
+    layer = None
+    for shape in sorted(shapes.elements(), key=shape_order):
+        if shape[0] != layer:
+            layer = shape[0]
+            lines.append(f"{indent}LAYER {layer} ;")
+        lines.append(f"{indent}  RECT  {rectangle_text(shape[1])} ;")
+    return lines
+
+
+# ------------------------------------------------------------------------------
+# Comparison
+# ------------------------------------------------------------------------------
+
+def shape_changes(name, expected, found):
+    """One line a layer: the shapes of the slot that are missing, and those added."""
+    lines = []
+    all_missing = sorted((expected - found).elements(), key=shape_order)
+    all_added = sorted((found - expected).elements(), key=shape_order)
+    for layer in sorted({shape[0] for shape in all_missing + all_added}, key=natural):
+        missing = [rectangle_text(box) for shape_layer, box in all_missing if shape_layer == layer]
+        added = [rectangle_text(box) for shape_layer, box in all_added if shape_layer == layer]
+        if missing or added:
+            noun = "shapes" if max(len(missing), len(added)) > 1 else "shape"
+            lines.append(f"{name} {layer} {noun} {', '.join(missing) or 'none'} missing, "
+                         f"{', '.join(added) or 'none'} added")
+    return lines
+
+
+def compare_pins(expected, found):
+    changes = []
+    differing = set()
+    for name in sorted(set(expected) | set(found), key=natural):
+        before = len(changes)
+        if name not in found:
+            changes.append(f"{name} missing")
+        elif name not in expected:
+            changes.append(f"{name} added")
+        else:
+            slot, level = expected[name], found[name]
+            for key in ("direction", "use"):
+                if getattr(slot, key) != getattr(level, key):
+                    changes.append(f"{name} {key} {getattr(level, key)}, slot {getattr(slot, key)}")
+            changes += shape_changes(name, slot.shapes, level.shapes)
+        if len(changes) > before:
+            differing.add(name)
+    return changes, differing
+
+
+def compare(slot, level):
+    results = []
+
+    # Die
+    expected = dict(slot.die())
+    changes = [f"{key} {value or 'none'}, slot {expected[key] or 'none'}" for key, value in level.die()
+               if value != expected[key]]
+    summary = f"{slot.macro} {slot.macro_class}, {slot.size} um"
+    if changes:
+        summary = f"{len(changes)} of {len(slot.die())} items differ"
+    results.append(("die", changes, summary))
+
+    # Signal pins
+    expected, found = slot.signal_pins(), level.signal_pins()
+    changes, differing = compare_pins(expected, found)
+    shapes = sum(sum(pin.shapes.values()) for pin in expected.values())
+    summary = f"{len(expected)} signal pins with {shapes} shapes"
+    if changes:
+        summary = f"{len(differing)} of {len(expected)} signal pins differ"
+    results.append(("pins", changes, summary))
+
+    # Obstructions
+    missing = slot.obstructions - level.obstructions
+    added = level.obstructions - slot.obstructions
+    changes = [f"{layer} rectangle {rectangle_text(box)} missing"
+               for layer, box in sorted(missing.elements(), key=shape_order)]
+    changes += [f"{layer} rectangle {rectangle_text(box)} added"
+                for layer, box in sorted(added.elements(), key=shape_order)]
+    layers = sorted({layer for layer, box in slot.obstructions}, key=natural)
+    summary = f"{sum(slot.obstructions.values())} rectangles on {len(layers)} layers"
+    if changes:
+        counts = ", ".join(f"{layer} {sum(1 for shape in missing.elements() if shape[0] == layer)}"
+                           f"/{sum(1 for shape in added.elements() if shape[0] == layer)}"
+                           for layer in sorted({shape[0] for shape in missing + added}, key=natural))
+        summary = (f"{plural(sum(missing.values()), 'rectangle')} missing and {sum(added.values())} added "
+                   f"(missing/added by layer: {counts})")
+    results.append(("keep-out", changes, summary))
+
+    # Supply straps
+    expected, found = slot.supply_pins(), level.supply_pins()
+    changes, differing = compare_pins(expected, found)
+    counts = ", ".join(f"{name} {sum(pin.shapes.values())}" for name, pin in sorted(expected.items()))
+    summary = f"{counts} shapes on {SUPPLY_LAYER} and above"
+    if changes:
+        summary = f"{len(differing)} of {len(expected)} supply pins differ"
+    summary += f", {plural(level.ignored, 'supply shape')} below {SUPPLY_LAYER} ignored"
+    results.append(("power feeds", changes, summary))
+    return results
+
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+class Report:
+    def __init__(self, path, quiet=False):
+        self.lines = []
+        self.path = path
+        self.quiet = quiet
+
+    def say(self, line):
+        if not self.quiet:
+            print(line)
+        self.lines.append(line)
+
+    def close(self):
+        with open(self.path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+
+
+def check(lef, slot_path, report_path, quiet=False):
+    report = Report(report_path, quiet)
+    report.say(f"slot: {lef} against {slot_path}")
+    try:
+        slot = read_slot(slot_path)
+        level = read_lef(lef)
+    except SlotError as error:
+        report.say(f"FAIL read: {error}")
+        report.say("FAIL slot")
+        report.close()
+        return False
+
+    failed = False
+    for group, changes, summary in compare(slot, level):
+        verdict = "FAIL" if changes else "PASS"
+        report.say(f"{verdict} {group}: {summary}")
+        for change in changes[:SHOWN]:
+            report.say(f"FAIL {group}: {change}")
+        if len(changes) > SHOWN:
+            report.say(f"FAIL {group}: {len(changes) - SHOWN} more differences")
+        failed = failed or bool(changes)
+    report.say("FAIL slot" if failed else "PASS slot")
+    report.close()
+    return not failed
+
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+def moved_pin(block, name):
+    """Moves every shape of the pin along the edge that it sits on."""
+    if name not in block.signal_pins():
+        raise SlotError(f"no signal pin {name} in the slot")
+    width, height = [to_units(value, "size") for value in block.size.split(" by ")]
+    pin = block.pins[name]
+    moved = collections.Counter()
+    edges = set()
+    for (layer, (x1, y1, x2, y2)), count in pin.shapes.items():
+        if y1 == 0 or y2 == height:
+            edges.add("south" if y1 == 0 else "north")
+            moved[(layer, (x1 + SELFTEST_SHIFT, y1, x2 + SELFTEST_SHIFT, y2))] += count
+        elif x1 == 0 or x2 == width:
+            edges.add("west" if x1 == 0 else "east")
+            moved[(layer, (x1, y1 + SELFTEST_SHIFT, x2, y2 + SELFTEST_SHIFT))] += count
+        else:
+            raise SlotError(f"pin {name} has a shape off the outline")
+    pin.shapes = moved
+    return "/".join(sorted(edges))
+
+
+def moved_strap(block):
+    pin = block.pins["VDD"]
+    straps = sorted(shape for shape in pin.shapes if shape[0] == SUPPLY_LAYER)
+    if not straps:
+        raise SlotError(f"no VDD strap on {SUPPLY_LAYER} in the slot")
+    layer, (x1, y1, x2, y2) = straps[0]
+    pin.shapes[straps[0]] -= 1
+    pin.shapes += collections.Counter()
+    pin.shapes[(layer, (x1 + SELFTEST_SHIFT, y1, x2 + SELFTEST_SHIFT, y2))] += 1
+    return to_text(x1)
+
+
+def dropped_keepout(block):
+    """Drops the keep-out's corner rectangle on M8, where the chip routes."""
+    corners = sorted(shape for shape in block.obstructions if shape[0] == "M8")
+    if not corners:
+        raise SlotError("no obstruction on M8 in the slot")
+    block.obstructions[corners[0]] -= 1
+    block.obstructions += collections.Counter()
+    return rectangle_text(corners[0][1])
+
+
+def denser_grid(block):
+    """Adds M6 straps across the core at the grade's 2.7 um pitch, VDD and VSS
+    in turn."""
+    width, height = [to_units(value, "size") for value in block.size.split(" by ")]
+    names = sorted(FEEDS)
+    added = 0
+    for index, bottom in enumerate(range(30000, height - 1000, 2700)):
+        pin = block.pins[names[index % 2]]
+        pin.shapes[("M6", (1000, bottom, width - 1000, bottom + 288))] += 1
+        added += 1
+    return added
+
+
+def selftest(slot_path, report_path, pin_name):
+    folder = os.path.dirname(os.path.abspath(report_path))
+    os.makedirs(folder, exist_ok=True)
+    report = Report(report_path)
+    try:
+        read_slot(slot_path)
+    except SlotError as error:
+        report.say(f"FAIL selftest: {error}")
+        report.say("FAIL slot selftest")
+        report.close()
+        return False
+
+    try:
+        results = planted_cases(slot_path, folder, pin_name)
+    except SlotError as error:
+        results = [(False, f"could not plant a fault: {error}")]
+    for ok, text in results:
+        report.say(f"{'PASS' if ok else 'FAIL'} selftest {text}")
+    passed = all(ok for ok, text in results)
+    report.say("PASS slot selftest" if passed else "FAIL slot selftest")
+    report.close()
+    return passed
+
+
+def planted_cases(slot_path, folder, pin_name):
+    def case(name, plant):
+        block = read_slot(slot_path)
+        detail = plant(block)
+        lef = os.path.join(folder, f"{name}.lef")
+        write_lef(block, lef)
+        passed = check(lef, slot_path, os.path.join(folder, f"{name}.rpt"), quiet=True)
+        lines = open(os.path.join(folder, f"{name}.rpt")).read().splitlines()
+        return detail, passed, lines
+
+    results = []
+
+    # Written from the slot
+    detail, passed, lines = case("good", lambda block: None)
+    ok = passed and all(f"PASS {group}: " in "\n".join(lines) for group in GROUPS)
+    results.append((ok, "good: abstract written from the slot passes every group"))
+
+    # Grade's M6 grid
+    detail, passed, lines = case("grid", denser_grid)
+    ok = passed and any(line.startswith("PASS power feeds: ") and f", {detail} supply shapes below" in line
+                        for line in lines)
+    results.append((ok, f"grid: {detail} M6 supply shapes added, passes with {detail} ignored"))
+
+    # Pin one track along its edge
+    detail, passed, lines = case("moved_pin", lambda block: moved_pin(block, pin_name))
+    named = [line for line in lines if line.startswith(f"FAIL pins: {pin_name} ")]
+    ok = not passed and bool(named) and only_failing(lines, "pins")
+    results.append((ok, f"moved pin: {pin_name} {to_text(SELFTEST_SHIFT)} um along the {detail} edge, "
+                        f"{named[0] if named else 'no FAIL line names it'}"))
+
+    # VDD strap moved
+    detail, passed, lines = case("moved_strap", moved_strap)
+    named = [line for line in lines if line.startswith(f"FAIL power feeds: VDD {SUPPLY_LAYER} ")]
+    ok = not passed and bool(named) and only_failing(lines, "power feeds")
+    results.append((ok, f"moved strap: VDD {SUPPLY_LAYER} strap at x {detail} moved {to_text(SELFTEST_SHIFT)} um, "
+                        f"{named[0] if named else 'no FAIL line names VDD'}"))
+
+    # Keep-out rectangle dropped
+    detail, passed, lines = case("dropped_keepout", dropped_keepout)
+    named = [line for line in lines if line.startswith(f"FAIL keep-out: M8 rectangle {detail} missing")]
+    ok = not passed and bool(named) and only_failing(lines, "keep-out")
+    results.append((ok, f"dropped keep-out: M8 rectangle {detail}, "
+                        f"{named[0] if named else 'no FAIL line names it'}"))
+    return results
+
+
+def only_failing(lines, group):
+    """The planted fault must fail its own group and no other."""
+    return (all(f"PASS {other}: " in "\n".join(lines) for other in GROUPS if other != group)
+            and lines[-1] == "FAIL slot")
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--write-slot", metavar="LEF", help="hand-off LEF of the released block")
+    mode.add_argument("--check", metavar="LEF", help="hand-off LEF of the level under check")
+    mode.add_argument("--selftest", action="store_true")
+    parser.add_argument("--output", help="slot file to write")
+    parser.add_argument("--slot", help="slot file to check against")
+    parser.add_argument("--report")
+    parser.add_argument("--pin", default="link_mask[0]", help="signal pin that the self-test moves")
+    options = parser.parse_args()
+
+    if options.write_slot:
+        if not options.output:
+            parser.error("--write-slot needs --output")
+        try:
+            block = write_slot(options.write_slot, options.output)
+        except SlotError as error:
+            print(f"FAIL slot-write: {error}")
+            return 1
+        signals = block.signal_pins()
+        print(f"slot-write: {len(signals)} signal pins with "
+              f"{sum(sum(pin.shapes.values()) for pin in signals.values())} shapes, "
+              f"{sum(block.obstructions.values())} obstructions, "
+              + ", ".join(f"{name} {sum(pin.shapes.values())}" for name, pin in sorted(block.supply_pins().items()))
+              + f" supply shapes on {SUPPLY_LAYER}, {block.ignored} below it left out, written to {options.output}")
+        return 0
+
+    if not options.slot or not options.report:
+        parser.error("--check and --selftest need --slot and --report")
+    if options.check:
+        return 0 if check(options.check, options.slot, options.report) else 1
+    return 0 if selftest(options.slot, options.report, options.pin) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
