@@ -324,3 +324,4 @@ picture: $(FINAL_DIR)/layout.png $(FINAL_DIR)/floorplan.png
 include checks.mk
 include handoff.mk
 include whatif.mk
+include slot.mk
