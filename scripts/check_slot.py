@@ -4,8 +4,10 @@
 # Block abstract against the released block's slot
 # ------------------------------------------------------------------------------
 """A level may be placed in the released block's slot only if its abstract
-has the same outline, signal pins, obstructions and M7 supply straps. Supply
-shapes below M7 may differ between levels and are counted, not compared."""
+has the same outline, signal pins and M7 supply straps, and obstructs at least
+what the slot obstructs in the keep-out square at the southwest corner. Supply
+shapes below M7 and obstructions outside the square may differ between levels
+and are counted, not compared."""
 
 import argparse
 import collections
@@ -20,10 +22,13 @@ UNITS = 1000
 SUPPLY_LAYER = "M7"
 STACK = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5",
          "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+IMPLANTS = ("LVTN", "LVTP", "SLVTN", "SLVTP")
 SUPPLY_USES = ("POWER", "GROUND")
 FEEDS = {"VDD": "POWER", "VSS": "GROUND"}
 SELFTEST_SHIFT = 192
 GROUPS = ("die", "pins", "keep-out", "power feeds")
+KEEPOUT = "30"
+LISTED = 3
 
 
 class SlotError(Exception):
@@ -76,6 +81,85 @@ def shape_order(shape):
 
 def below_supply(layer):
     return layer in STACK and STACK.index(layer) < STACK.index(SUPPLY_LAYER)
+
+
+def layer_class(layer):
+    if layer in IMPLANTS:
+        return "implant"
+    if layer in STACK:
+        return "cut" if layer.startswith("V") else "routing"
+    raise SlotError(f"obstruction layer {layer} is neither a routing, cut nor implant layer")
+
+
+def area_text(value):
+    whole, part = divmod(value, UNITS * UNITS)
+    return f"{whole}.{part:06d}".rstrip("0").ljust(len(str(whole)) + 4, "0")
+
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+def merged(spans):
+    result = []
+    for low, high in sorted(spans):
+        if result and low <= result[-1][1]:
+            result[-1] = (result[-1][0], max(result[-1][1], high))
+        else:
+            result.append((low, high))
+    return result
+
+
+def subtracted(spans, cuts):
+    result = []
+    for low, high in spans:
+        for cut_low, cut_high in cuts:
+            if cut_high <= low or cut_low >= high:
+                continue
+            if cut_low > low:
+                result.append((low, cut_low))
+            low = max(low, cut_high)
+            if low >= high:
+                break
+        if low < high:
+            result.append((low, high))
+    return result
+
+
+def spans_over(boxes, left, right):
+    return merged([(y1, y2) for x1, y1, x2, y2 in boxes if x1 <= left and x2 >= right])
+
+
+def region(boxes, removed=()):
+    """Covered area as vertical slabs merged where they match, so that two
+    splits of the same area give the same rectangles."""
+    edges = sorted({x for box in list(boxes) + list(removed) for x in (box[0], box[2])})
+    slabs = []
+    for left, right in zip(edges, edges[1:]):
+        spans = subtracted(spans_over(boxes, left, right), spans_over(removed, left, right))
+        if slabs and slabs[-1][1] == left and slabs[-1][2] == spans:
+            slabs[-1][1] = right
+        elif spans:
+            slabs.append([left, right, spans])
+    return [(left, low, right, high) for left, right, spans in slabs for low, high in spans]
+
+
+def area(boxes):
+    return sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+
+
+def clipped(box, side):
+    x1, y1, x2, y2 = box
+    if x1 >= side or y1 >= side or x2 <= 0 or y2 <= 0:
+        return None
+    return (max(x1, 0), max(y1, 0), min(x2, side), min(y2, side))
+
+
+def boxes_text(boxes):
+    shown = ", ".join(rectangle_text(box) for box in boxes[:LISTED])
+    if len(boxes) > LISTED:
+        shown += f" and {plural(len(boxes) - LISTED, 'more rectangle')}"
+    return shown
 
 
 class Pin:
@@ -406,7 +490,82 @@ def compare_pins(expected, found):
     return changes, differing
 
 
-def compare(slot, level):
+def in_square(block, side):
+    inside = collections.defaultdict(list)
+    outside = collections.Counter()
+    for (layer, box), count in block.obstructions.items():
+        part = clipped(box, side)
+        if part is None:
+            outside[layer] += count
+        else:
+            inside[layer] += [part] * count
+    return inside, outside
+
+
+def slot_keepout(slot, side):
+    """The slot must cover the whole square on every routing layer that it
+    obstructs there, and on one layer at least obstruct the square and nothing
+    else. Otherwise the side given does not match the slot."""
+    width, height = [to_units(value, "size") for value in slot.size.split(" by ")]
+    if not 0 < side <= min(width, height):
+        return [f"a {to_text(side)} um keep-out does not fit the {slot.size} um die"]
+    square = [(0, 0, side, side)]
+    inside = in_square(slot, side)[0]
+    routing = [layer for layer in inside if layer_class(layer) == "routing"]
+    faults = [f"the slot's {layer} obstructions cover {area_text(area(region(inside[layer])))} of "
+              f"{area_text(area(square))} um2 of the {to_text(side)} um square"
+              for layer in sorted(routing, key=natural) if region(inside[layer]) != square]
+    exact = [layer for layer in routing
+             if region([box for name, box in slot.obstructions if name == layer]) == square]
+    if not faults and not exact:
+        faults.append(f"no routing layer of the slot is obstructed over exactly the {to_text(side)} um square")
+    return faults
+
+
+def compare_keepout(slot, level, side):
+    faults = slot_keepout(slot, side)
+    if faults:
+        return faults, f"the slot has no {to_text(side)} um keep-out at the origin", []
+
+    expected = in_square(slot, side)[0]
+    found, outside = in_square(level, side)
+    changes = []
+    notes = []
+    lacking = 0
+    for layer in sorted(set(expected) | set(found), key=natural):
+        missing = region(expected.get(layer, []), found.get(layer, []))
+        extra = region(found.get(layer, []), expected.get(layer, []))
+        if missing:
+            lacking += area(missing)
+            changes.append(f"{layer} {area_text(area(missing))} of {area_text(area(region(expected[layer])))} um2 "
+                           f"missing in the square, at {boxes_text(missing)}")
+        if extra:
+            notes.append(f"note: {layer} obstructs {area_text(area(extra))} um2 of the square beyond the slot, "
+                         f"at {boxes_text(extra)}")
+
+    # Obstructions outside
+    classes = collections.defaultdict(collections.Counter)
+    for layer, count in outside.items():
+        classes[layer_class(layer)][layer] += count
+    if classes:
+        counts = ", ".join(f"{sum(layers.values())} on {name} layers {' '.join(sorted(layers, key=natural))}"
+                           for name, layers in sorted(classes.items()))
+        notes.append(f"note: {sum(outside.values())} obstructions outside the keep-out square were not compared "
+                     f"({counts}), because they follow the level's own cell Vt and routing, not the slot.")
+
+    covered = collections.defaultdict(list)
+    for layer in sorted(expected, key=natural):
+        covered[area(region(expected[layer]))].append(layer)
+    summary = (f"{to_text(side)} um square at the origin, "
+               + " and ".join(f"{area_text(value)} um2 on {' '.join(layers)}"
+                              for value, layers in sorted(covered.items(), reverse=True)))
+    if changes:
+        summary = (f"{area_text(lacking)} um2 missing on {len(changes)} of {len(expected)} layers "
+                   f"in the {to_text(side)} um square")
+    return changes, summary, notes
+
+
+def compare(slot, level, side):
     results = []
 
     # Die
@@ -416,7 +575,7 @@ def compare(slot, level):
     summary = f"{slot.macro} {slot.macro_class}, {slot.size} um"
     if changes:
         summary = f"{len(changes)} of {len(slot.die())} items differ"
-    results.append(("die", changes, summary))
+    results.append(("die", changes, summary, []))
 
     # Signal pins
     expected, found = slot.signal_pins(), level.signal_pins()
@@ -425,24 +584,11 @@ def compare(slot, level):
     summary = f"{len(expected)} signal pins with {shapes} shapes"
     if changes:
         summary = f"{len(differing)} of {len(expected)} signal pins differ"
-    results.append(("pins", changes, summary))
+    results.append(("pins", changes, summary, []))
 
-    # Obstructions
-    missing = slot.obstructions - level.obstructions
-    added = level.obstructions - slot.obstructions
-    changes = [f"{layer} rectangle {rectangle_text(box)} missing"
-               for layer, box in sorted(missing.elements(), key=shape_order)]
-    changes += [f"{layer} rectangle {rectangle_text(box)} added"
-                for layer, box in sorted(added.elements(), key=shape_order)]
-    layers = sorted({layer for layer, box in slot.obstructions}, key=natural)
-    summary = f"{sum(slot.obstructions.values())} rectangles on {len(layers)} layers"
-    if changes:
-        counts = ", ".join(f"{layer} {sum(1 for shape in missing.elements() if shape[0] == layer)}"
-                           f"/{sum(1 for shape in added.elements() if shape[0] == layer)}"
-                           for layer in sorted({shape[0] for shape in missing + added}, key=natural))
-        summary = (f"{plural(sum(missing.values()), 'rectangle')} missing and {sum(added.values())} added "
-                   f"(missing/added by layer: {counts})")
-    results.append(("keep-out", changes, summary))
+    # Keep-out square
+    changes, summary, notes = compare_keepout(slot, level, side)
+    results.append(("keep-out", changes, summary, notes))
 
     # Supply straps
     expected, found = slot.supply_pins(), level.supply_pins()
@@ -452,7 +598,7 @@ def compare(slot, level):
     if changes:
         summary = f"{len(differing)} of {len(expected)} supply pins differ"
     summary += f", {plural(level.ignored, 'supply shape')} below {SUPPLY_LAYER} ignored"
-    results.append(("power feeds", changes, summary))
+    results.append(("power feeds", changes, summary, []))
     return results
 
 
@@ -476,12 +622,14 @@ class Report:
             handle.write("\n".join(self.lines) + "\n")
 
 
-def check(lef, slot_path, report_path, quiet=False):
+def check(lef, slot_path, report_path, quiet=False, keepout=KEEPOUT):
     report = Report(report_path, quiet)
     report.say(f"slot: {lef} against {slot_path}")
     try:
+        side = to_units(keepout, "keep-out")
         slot = read_slot(slot_path)
         level = read_lef(lef)
+        results = compare(slot, level, side)
     except SlotError as error:
         report.say(f"FAIL read: {error}")
         report.say("FAIL slot")
@@ -489,13 +637,15 @@ def check(lef, slot_path, report_path, quiet=False):
         return False
 
     failed = False
-    for group, changes, summary in compare(slot, level):
+    for group, changes, summary, notes in results:
         verdict = "FAIL" if changes else "PASS"
         report.say(f"{verdict} {group}: {summary}")
         for change in changes[:SHOWN]:
             report.say(f"FAIL {group}: {change}")
         if len(changes) > SHOWN:
             report.say(f"FAIL {group}: {len(changes) - SHOWN} more differences")
+        for note in notes:
+            report.say(note)
         failed = failed or bool(changes)
     report.say("FAIL slot" if failed else "PASS slot")
     report.close()
@@ -541,9 +691,9 @@ def moved_strap(block):
 
 def dropped_keepout(block):
     """Drops the keep-out's corner rectangle on M8, where the chip routes."""
-    corners = sorted(shape for shape in block.obstructions if shape[0] == "M8")
+    corners = sorted(shape for shape in block.obstructions if shape[0] == "M8" and shape[1][:2] == (0, 0))
     if not corners:
-        raise SlotError("no obstruction on M8 in the slot")
+        raise SlotError("no obstruction on M8 at the origin in the slot")
     block.obstructions[corners[0]] -= 1
     block.obstructions += collections.Counter()
     return rectangle_text(corners[0][1])
@@ -562,7 +712,7 @@ def denser_grid(block):
     return added
 
 
-def selftest(slot_path, report_path, pin_name):
+def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT):
     folder = os.path.dirname(os.path.abspath(report_path))
     os.makedirs(folder, exist_ok=True)
     report = Report(report_path)
@@ -575,7 +725,7 @@ def selftest(slot_path, report_path, pin_name):
         return False
 
     try:
-        results = planted_cases(slot_path, folder, pin_name)
+        results = planted_cases(slot_path, folder, pin_name, keepout)
     except SlotError as error:
         results = [(False, f"could not plant a fault: {error}")]
     for ok, text in results:
@@ -586,13 +736,13 @@ def selftest(slot_path, report_path, pin_name):
     return passed
 
 
-def planted_cases(slot_path, folder, pin_name):
+def planted_cases(slot_path, folder, pin_name, keepout):
     def case(name, plant):
         block = read_slot(slot_path)
         detail = plant(block)
         lef = os.path.join(folder, f"{name}.lef")
         write_lef(block, lef)
-        passed = check(lef, slot_path, os.path.join(folder, f"{name}.rpt"), quiet=True)
+        passed = check(lef, slot_path, os.path.join(folder, f"{name}.rpt"), quiet=True, keepout=keepout)
         lines = open(os.path.join(folder, f"{name}.rpt")).read().splitlines()
         return detail, passed, lines
 
@@ -625,7 +775,7 @@ def planted_cases(slot_path, folder, pin_name):
 
     # Keep-out rectangle dropped
     detail, passed, lines = case("dropped_keepout", dropped_keepout)
-    named = [line for line in lines if line.startswith(f"FAIL keep-out: M8 rectangle {detail} missing")]
+    named = [line for line in lines if line.startswith("FAIL keep-out: M8 ") and line.endswith(f" at {detail}")]
     ok = not passed and bool(named) and only_failing(lines, "keep-out")
     results.append((ok, f"dropped keep-out: M8 rectangle {detail}, "
                         f"{named[0] if named else 'no FAIL line names it'}"))
@@ -652,6 +802,7 @@ def main():
     parser.add_argument("--slot", help="slot file to check against")
     parser.add_argument("--report")
     parser.add_argument("--pin", default="link_mask[0]", help="signal pin that the self-test moves")
+    parser.add_argument("--keepout", default=KEEPOUT, help="side of the southwest keep-out square, um")
     options = parser.parse_args()
 
     if options.write_slot:
@@ -673,8 +824,8 @@ def main():
     if not options.slot or not options.report:
         parser.error("--check and --selftest need --slot and --report")
     if options.check:
-        return 0 if check(options.check, options.slot, options.report) else 1
-    return 0 if selftest(options.slot, options.report, options.pin) else 1
+        return 0 if check(options.check, options.slot, options.report, keepout=options.keepout) else 1
+    return 0 if selftest(options.slot, options.report, options.pin, options.keepout) else 1
 
 
 if __name__ == "__main__":
