@@ -699,6 +699,30 @@ def dropped_keepout(block):
     return rectangle_text(corners[0][1])
 
 
+def moved_implant(block, side):
+    """Moves an implant rectangle outside the square east, as a grade's own
+    Vt cells would."""
+    implants = sorted(shape for shape in block.obstructions
+                      if layer_class(shape[0]) == "implant" and clipped(shape[1], side) is None)
+    if not implants:
+        raise SlotError("no implant obstruction outside the keep-out in the slot")
+    layer, (x1, y1, x2, y2) = implants[0]
+    block.obstructions[implants[0]] -= 1
+    block.obstructions += collections.Counter()
+    block.obstructions[(layer, (x1 + SELFTEST_SHIFT, y1, x2 + SELFTEST_SHIFT, y2))] += 1
+    return f"{layer} rectangle {rectangle_text(implants[0][1])}"
+
+
+def dropped_inside(block, side, layer):
+    inside = sorted(shape for shape in block.obstructions
+                    if shape[0] == layer and clipped(shape[1], side) == shape[1])
+    if not inside:
+        raise SlotError(f"no obstruction on {layer} within the keep-out in the slot")
+    block.obstructions[inside[0]] -= 1
+    block.obstructions += collections.Counter()
+    return rectangle_text(inside[0][1])
+
+
 def denser_grid(block):
     """Adds M6 straps across the core at the grade's 2.7 um pitch, VDD and VSS
     in turn."""
@@ -737,6 +761,8 @@ def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT):
 
 
 def planted_cases(slot_path, folder, pin_name, keepout):
+    side = to_units(keepout, "keep-out")
+
     def case(name, plant):
         block = read_slot(slot_path)
         detail = plant(block)
@@ -779,6 +805,20 @@ def planted_cases(slot_path, folder, pin_name, keepout):
     ok = not passed and bool(named) and only_failing(lines, "keep-out")
     results.append((ok, f"dropped keep-out: M8 rectangle {detail}, "
                         f"{named[0] if named else 'no FAIL line names it'}"))
+
+    # M2 rectangle inside the square dropped
+    detail, passed, lines = case("dropped_m2", lambda block: dropped_inside(block, side, "M2"))
+    named = [line for line in lines if line.startswith("FAIL keep-out: M2 ") and line.endswith(f" at {detail}")]
+    ok = not passed and bool(named) and only_failing(lines, "keep-out")
+    results.append((ok, f"dropped M2: rectangle {detail} inside the square, "
+                        f"{named[0] if named else 'no FAIL line names it'}"))
+
+    # Implant outside the square moved
+    detail, passed, lines = case("moved_implant", lambda block: moved_implant(block, side))
+    noted = [line for line in lines if line.startswith("note: ") and " were not compared " in line]
+    ok = passed and bool(noted) and all(f"PASS {group}: " in "\n".join(lines) for group in GROUPS)
+    results.append((ok, f"moved implant: {detail} moved {to_text(SELFTEST_SHIFT)} um outside the square, "
+                        f"{'passes, counted and not compared' if noted else 'no note counts it'}"))
     return results
 
 
