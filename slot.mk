@@ -21,7 +21,7 @@ SLOT_SOURCE    ?= build/handoff/lef/mangerton_fec.lef
 check-slot:
 	@test -f $(HANDOFF_LEF) || { echo "FAIL check-slot: no $(HANDOFF_LEF). Run make handoff for this level first."; exit 1; }
 	mkdir -p $(dir $(SLOT_REPORT)) && rm -f $(SLOT_REPORT)
-	$(SLOT_CHECK) --check $(HANDOFF_LEF) --slot $(SLOT_FILE) --report $(SLOT_REPORT)
+	$(SLOT_CHECK) --check $(HANDOFF_LEF) --slot $(SLOT_FILE) --keepout $(KEEPOUT_SIZE) --report $(SLOT_REPORT)
 
 # ------------------------------------------------------------------------------
 # Self-test
@@ -31,7 +31,7 @@ check-slot:
 # a planted fault, so no layout is needed.
 check-slot-selftest:
 	rm -rf $(SLOT_SELFTEST) && mkdir -p $(SLOT_SELFTEST)
-	$(SLOT_CHECK) --selftest --slot $(SLOT_FILE) --report $(SLOT_SELFTEST)/selftest.rpt
+	$(SLOT_CHECK) --selftest --slot $(SLOT_FILE) --keepout $(KEEPOUT_SIZE) --report $(SLOT_SELFTEST)/selftest.rpt
 
 # ------------------------------------------------------------------------------
 # Slot file
