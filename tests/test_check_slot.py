@@ -23,9 +23,9 @@ def good_lef(tmp_path):
     return path
 
 
-def run_check(lef, tmp_path):
+def run_check(lef, tmp_path, keepout="30"):
     report = tmp_path / "check.rpt"
-    passed = check_slot.check(str(lef), SLOT, str(report), quiet=True)
+    passed = check_slot.check(str(lef), SLOT, str(report), quiet=True, keepout=keepout)
     return passed, report.read_text().splitlines()
 
 
@@ -47,6 +47,8 @@ def test_selftest_passes(tmp_path):
     lines = report.read_text().splitlines()
     assert lines[-1] == "PASS slot selftest"
     assert not [line for line in lines if line.startswith("FAIL")]
+    for case in ("dropped keep-out: M8", "dropped M2: ", "moved implant: SLVTN"):
+        assert any(line.startswith(f"PASS selftest {case}") for line in lines)
 
 
 def test_slot_round_trip(good_lef, tmp_path):
@@ -92,6 +94,103 @@ def test_lower_supply_shapes_ignored(good_lef, tmp_path):
     assert any(line.startswith("PASS power feeds: ") and ", 1 supply shape below M7 ignored" in line
                for line in lines)
 
+
+# ------------------------------------------------------------------------------
+# Keep-out square
+# ------------------------------------------------------------------------------
+
+M8_SQUARE = "    LAYER M8 ;\n      RECT  0.000 0.000 30.000 30.000 ;\n"
+M2_EDGE = "    LAYER M2 ;\n      RECT  0.000 0.000 1.000 30.000 ;\n"
+SLVTN_FIRST = "    LAYER SLVTN ;\n      RECT  2.538 144.720 3.078 144.855 ;\n"
+
+
+def test_keepout_figures(good_lef, tmp_path):
+    passed, lines = run_check(good_lef, tmp_path)
+    assert passed
+    assert ("PASS keep-out: 30.000 um square at the origin, 900.000 um2 on M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad "
+            "and 841.000 um2 on LVTN LVTP") in lines
+    assert ("note: 1771 obstructions outside the keep-out square were not compared (799 on implant layers "
+            "SLVTN SLVTP, 972 on routing layers M1 M2 M3 M4 M5 M6 M7), because they follow the level's own "
+            "cell Vt and routing, not the slot.") in lines
+
+
+def test_keepout_split_passes(good_lef, tmp_path):
+    split = "    LAYER M8 ;\n      RECT  0.000 0.000 30.000 12.000 ;\n      RECT  0.000 12.000 30.000 30.000 ;\n"
+    passed, lines = run_check(edited(good_lef, M8_SQUARE, split, tmp_path), tmp_path)
+    assert passed
+    assert not [line for line in lines if line.startswith("note: M8")]
+
+
+def test_keepout_enlarged_passes(good_lef, tmp_path):
+    enlarged = M8_SQUARE.replace("30.000 30.000", "40.000 40.000")
+    passed, lines = run_check(edited(good_lef, M8_SQUARE, enlarged, tmp_path), tmp_path)
+    assert passed
+    assert not [line for line in lines if line.startswith("note: M8")]
+
+
+def test_keepout_shrunk(good_lef, tmp_path):
+    shrunk = M8_SQUARE.replace("30.000 30.000", "30.000 29.000")
+    passed, lines = run_check(edited(good_lef, M8_SQUARE, shrunk, tmp_path), tmp_path)
+    assert not passed
+    assert "FAIL keep-out: M8 30.000 of 900.000 um2 missing in the square, at 0.000 29.000 30.000 30.000" in lines
+
+
+def test_keepout_m2_dropped(good_lef, tmp_path):
+    passed, lines = run_check(edited(good_lef, M2_EDGE, "    LAYER M2 ;\n", tmp_path), tmp_path)
+    assert not passed
+    assert [line for line in lines if line.startswith("FAIL keep-out: M")] == [
+        "FAIL keep-out: M2 30.000 of 900.000 um2 missing in the square, at 0.000 0.000 1.000 30.000"]
+
+
+def test_keepout_extra_noted(good_lef, tmp_path):
+    extra = M8_SQUARE + "    LAYER V7 ;\n      RECT  0.000 0.000 10.000 10.000 ;\n"
+    passed, lines = run_check(edited(good_lef, M8_SQUARE, extra, tmp_path), tmp_path)
+    assert passed
+    assert "note: V7 obstructs 100.000 um2 of the square beyond the slot, at 0.000 0.000 10.000 10.000" in lines
+
+
+@pytest.mark.parametrize("old, new", [
+    (SLVTN_FIRST, SLVTN_FIRST.replace("2.538 144.720 3.078", "2.730 144.720 3.270")),
+    (SLVTN_FIRST, "    LAYER SLVTN ;\n"),
+    (M2_EDGE, M2_EDGE + "      RECT  0.031 30.500 1.000 30.600 ;\n"),
+])
+def test_outside_square_not_compared(good_lef, tmp_path, old, new):
+    passed, lines = run_check(edited(good_lef, old, new, tmp_path), tmp_path)
+    assert passed
+    assert any(line.startswith("note: ") and " were not compared " in line for line in lines)
+
+
+def test_grade_implants_not_compared(good_lef, tmp_path):
+    added = "".join(f"      RECT  {40 + index * 0.540:.3f} 60.000 {40.540 + index * 0.540:.3f} 60.135 ;\n"
+                    for index in range(100))
+    passed, lines = run_check(edited(good_lef, SLVTN_FIRST, SLVTN_FIRST + added, tmp_path), tmp_path)
+    assert passed
+    assert any(line.startswith("note: 1871 obstructions outside") and "899 on implant layers" in line
+               for line in lines)
+
+
+@pytest.mark.parametrize("keepout, message", [
+    ("31", "FAIL keep-out: the slot's M8 obstructions cover 900.000 of 961.000 um2 of the 31.000 um square"),
+    ("20", "FAIL keep-out: no routing layer of the slot is obstructed over exactly the 20.000 um square"),
+    ("200", "FAIL keep-out: a 200.000 um keep-out does not fit the 123.876 by 185.760 um die"),
+])
+def test_keepout_side_must_match_slot(good_lef, tmp_path, keepout, message):
+    passed, lines = run_check(good_lef, tmp_path, keepout)
+    assert not passed
+    assert message in lines
+
+
+def test_unknown_obstruction_layer(good_lef, tmp_path):
+    path = edited(good_lef, SLVTN_FIRST, SLVTN_FIRST + "    LAYER NWELL ;\n      RECT  40.000 40.000 50.000 50.000 ;\n",
+                  tmp_path)
+    passed, lines = run_check(path, tmp_path)
+    assert not passed
+    assert lines[1].startswith("FAIL read: ") and "NWELL" in lines[1]
+
+
+# ------------------------------------------------------------------------------
+# Unparsed and missing
+# ------------------------------------------------------------------------------
 
 @pytest.mark.parametrize("old, new, message", [
     ("    USE SIGNAL ;\n", "    USE SIGNAL ;\n    ANTENNADIFFAREA 0.1 ;\n", "not understood"),
