@@ -93,7 +93,8 @@ signoff-early: $(EARLY_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Layout to GDS, the whole sign-off run, then the project's own checks, the
-# equivalence of the routed netlist, the hand-off views and timing reports
+# equivalence of the routed netlist, the hand-off views and timing reports, and
+# the abstract against the release's slot
 signoff:
 	$(MAKE) gds picture
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=$$?; \
@@ -101,6 +102,7 @@ signoff:
 	  $(MAKE) equivalence-final || status=1; \
 	  $(MAKE) assertions-selftest || status=1; \
 	  $(MAKE) handoff timing-reports || status=1; \
+	  $(MAKE) check-slot || status=1; \
 	  exit $$status
 
 signoff-record:
