@@ -49,37 +49,69 @@ for {set link 0} {$link < $::env(LINKS)} {incr link} {
 }
 
 # ------------------------------------------------------------------------------
-# Clock and reset pins beside the keep-out
+# Pins of a level laid out in the release's slot
 # ------------------------------------------------------------------------------
 
-# The fabric clocks come up the south edge just east of the keep-out, and the
-# forwarded clock leaves on the west edge just north of it.
-set x [expr {$clear}]
-foreach name [lsort $group(south,keepout)] {
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list $x $die_bottom] -force_to_die_boundary
-  set x [expr {$x + 1.0}]
-}
-set y [expr {$clear}]
-foreach name [lsort -decreasing $group(west,keepout)] {
-  place_pin -pin_name $name -layer $::env(PIN_LAYER_HORIZONTAL) -location [list $die_left $y] -force_to_die_boundary
-  set y [expr {$y + 1.0}]
-}
+# Such a level takes every signal pin's layer and shape from the slot, since
+# the pin placer's choice follows the netlist and would move pins between
+# levels.
+if {$::env(PIN_MAP) ne ""} {
+  set shapes {}
+  set channel [open $::env(PIN_MAP)]
+  while {[gets $channel line] >= 0} {
+    if {[lindex $line 0] eq "pin" && [lindex $line 2] eq "shape"} {
+      if {[dict exists $shapes [lindex $line 1]]} {
+        error "pins: [lindex $line 1] has more than one shape in $::env(PIN_MAP)"
+      }
+      dict set shapes [lindex $line 1] [lrange $line 3 end]
+    }
+  }
+  close $channel
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $shapes $name]} {
+      error "pins: port $name is not in $::env(PIN_MAP)"
+    }
+    lassign [dict get $shapes $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    dict unset shapes $name
+  }
+  if {[dict size $shapes] > 0} {
+    error "pins: [dict size $shapes] pins of $::env(PIN_MAP) are not ports, such as [lindex [dict keys $shapes] 0]"
+  }
+} else {
 
-# ------------------------------------------------------------------------------
-# Bus and control pins
-# ------------------------------------------------------------------------------
+  # Clock and reset pins beside the keep-out
 
-for {set link 0} {$link < $::env(LINKS)} {incr link} {
-  set low  [lindex $plan_band_edges $link]
-  set high [lindex $plan_band_edges [expr {$link + 1}]]
-  set west_low [expr {$link == 0 ? $clear + 3.0 : $low}]
-  set_io_pin_constraint -pin_names $group(west,$link) -region left:$west_low-$high
-  set_io_pin_constraint -pin_names $group(east,$link) -region right:$low-$high
+  # The fabric clocks come up the south edge just east of the keep-out, and the
+  # forwarded clock leaves on the west edge just north of it.
+  set x [expr {$clear}]
+  foreach name [lsort $group(south,keepout)] {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_VERTICAL) -location [list $x $die_bottom] -force_to_die_boundary
+    set x [expr {$x + 1.0}]
+  }
+  set y [expr {$clear}]
+  foreach name [lsort -decreasing $group(west,keepout)] {
+    place_pin -pin_name $name -layer $::env(PIN_LAYER_HORIZONTAL) -location [list $die_left $y] -force_to_die_boundary
+    set y [expr {$y + 1.0}]
+  }
+
+  # Bus and control pins
+
+  for {set link 0} {$link < $::env(LINKS)} {incr link} {
+    set low  [lindex $plan_band_edges $link]
+    set high [lindex $plan_band_edges [expr {$link + 1}]]
+    set west_low [expr {$link == 0 ? $clear + 3.0 : $low}]
+    set_io_pin_constraint -pin_names $group(west,$link) -region left:$west_low-$high
+    set_io_pin_constraint -pin_names $group(east,$link) -region right:$low-$high
+  }
+  set_io_pin_constraint -pin_names $group(east,all) -region right:*
+  set_io_pin_constraint -pin_names $group(north,all) -region top:*
+
+  place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
+    -exclude left:0-$clear -exclude bottom:0-$clear
 }
-set_io_pin_constraint -pin_names $group(east,all) -region right:*
-set_io_pin_constraint -pin_names $group(north,all) -region top:*
-
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) \
-  -exclude left:0-$clear -exclude bottom:0-$clear
 
 save_stage pins

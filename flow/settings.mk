@@ -135,6 +135,10 @@ export HOLD_ROOM_DENSITY    = 0.5
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
 
+# A level laid out in this level's slot names the slot file here, and takes
+# every signal pin from it.
+export PIN_MAP              =
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

@@ -32,6 +32,9 @@ EARLY_LAYOUT                = build/flow/place/placed.def
 export OUTLINE_RULE         = slot
 export SLOT_UTILIZATION_MAX = 60
 
+# Every signal pin where the release has it
+export PIN_MAP              = flow/slot.txt
+
 # ------------------------------------------------------------------------------
 # Clocks of the benches
 # ------------------------------------------------------------------------------
