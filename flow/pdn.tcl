@@ -42,9 +42,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
 # The macros' supply pins are M4 bars across their full width. M5 straps over
 # each macro take them up to the core grid's M6, six pairs across a macro,
-# since each macro draws its whole current through its own bars.
+# since each macro draws its whole current through its own bars. The core
+# grid's straps stop at the halo, so the rail next to each halo keeps its via
+# stacks only where the halo leaves room for them (MACRO_PDN_HALO).
+set halo $::env(MACRO_PDN_HALO)
 define_pdn_grid -name macros -macro -cells $::env(MACRO_MASTER) -voltage_domains CORE \
-  -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+  -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.120 -spacing 0.072 -pitch 1.350 -offset 0.500
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

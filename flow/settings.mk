@@ -148,6 +148,11 @@ export SUPPLY_TOP_LAYER     = M7
 # Pitch of the core grid's M6 straps, which cross the macros, in um
 export CORE_M6_PITCH        = 5.400
 
+# Distance from each macro's edge at which the core grid's straps stop, in um.
+# At 2.0 um the rail next to the halo above or below each macro column keeps
+# no via stack across the column, and is fed along its M2 alone.
+export MACRO_PDN_HALO       = 2.0
+
 # ------------------------------------------------------------------------------
 # Placement and scan
 # ------------------------------------------------------------------------------

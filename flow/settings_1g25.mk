@@ -62,3 +62,8 @@ PULSE_LIMIT                 = 360
 # of the 1.0 GHz block.
 export CORE_M6_PITCH        = 2.700
 
+# At a 2.0 um halo four rails, one at each edge of the macro columns, had no
+# via stack for 20 um or more, and sign-off's drop on the rail under link 0's
+# delay-line macros reached 5.05% on VSS. At 1.9 um every rail has its stacks.
+export MACRO_PDN_HALO       = 1.9
+
