@@ -17,3 +17,21 @@ mangerton_fec,setup_slack_ns,0.056799
 mangerton_fec,synth_cells,64015
 mangerton_fec,timed_endpoints,88627
 mangerton_fec,wire_length_um,371650
+mangerton_fec_1g25,bench_link_pulse_min_ps,400
+mangerton_fec_1g25,bench_payload_gbps,243.27
+mangerton_fec_1g25,bench_rate_switch_resume_cycles,393
+mangerton_fec_1g25,bench_traffic_end_ns,9949.84
+mangerton_fec_1g25,bench_traffic_start_ns,1574.74
+mangerton_fec_1g25,cell_area_um2,10850.5
+mangerton_fec_1g25,core_area_um2,22347.1
+mangerton_fec_1g25,die_area_um2,23011.2
+mangerton_fec_1g25,excepted_endpoints,786
+mangerton_fec_1g25,exceptions,33
+mangerton_fec_1g25,hold_slack_ns,0.004484
+mangerton_fec_1g25,max_delays_ns,2.84
+mangerton_fec_1g25,period_ns,0.8
+mangerton_fec_1g25,power_mw,192.071
+mangerton_fec_1g25,setup_slack_ns,0.029421
+mangerton_fec_1g25,synth_cells,65847
+mangerton_fec_1g25,timed_endpoints,88627
+mangerton_fec_1g25,wire_length_um,390588
