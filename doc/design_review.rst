@@ -81,3 +81,43 @@ second edge at which ``rst_core_n`` is sampled low, so a transfer can still
 complete on that edge or before it, and is then discarded with the core's
 state. The interface specification (section 3) requires that no port complete
 a transfer once the core reset has asserted, and that holds.
+
+The speed grade of specification section 10 was reviewed the same way
+before its layout. The table gives the findings.
+
+.. table:: Speed grade review
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   G1    The bench fixes the fabric periods at     high     Every bench takes each clock's period by  Run r08: 1.0 record unchanged. Run r07:
+         1.0 and 2.0 ns, so the grade's power,              plusarg, with the 1.0 periods as          grade bench 9 of 9 at 0.8, 0.8 and
+         drop and clock checks run at 1.0 GHz               defaults; the grade's design file runs    1.6 ns. The grade's power and drop
+         activity                                           it at 0.8, 0.8 and 1.6 ns                 checks at its own clocks
+   G2    A 0.8 ns cap on every crossing bound      high     Bounds on static and test pins keep       The grade's exceptions table
+         gives ``scan_en`` into the fabric gates            1000 ps; only the period-bound            (specification 10.2) and its sign-off
+         -140 ps on a path whose clock does not             exceptions are derived again              timing in ``scan_shift``
+         change
+   G3    Copies of the core reset synchronizer's   high     The single second stage stays, and the    The grade's timing reports hold the worst
+         second stage near the ports can leave              gated ports' time comes from its fan-out  ``link_mask`` and ``cfg_req_ready``
+         reset on different edges, so a request             tree                                      paths; integration rules unchanged
+         is accepted and dropped
+   G4    Bench figures scaled by 0.8 judge         medium   The grade's limits bound payload and the  The grade's sign-off goals and the own
+         nothing at 1.0 ns and fail at 0.8 ns               RTL phase directly, and the own pulse     pulse-width check at 360 ps
+                                                            check is held to 360 ps
+   G5    An earlier macro clock for the deskew     high     Time the offset at SS and FF on the       Run r09: offset and delay cells timed on
+         writes is made of clock cells that also            worst write path before relying on it.    the worst write path, and the grade's
+         slow at SS, so it wins far less than the           Closing attempts in order: the grade's    write class and macro-input hold at FF
+         30 to 50 ps that section 10.4 expects              own netlist, hold delay on the short      from its own layout
+                                                            branches, the writer at its macros, a
+                                                            write-port register by parameter
+   ===== ========================================= ======== ========================================= ==========================================
+
+For G5, the kit's Liberty at the middle of each table gives the LVT delay
+cells 1.77 to 1.83 times the FF delay at SS, and the SLVT clock buffers 1.62
+to 1.65 times. That puts the net gain of a 40 to 60 ps offset at 5 to 7 ps.
+Timed on the worst write path of the 1.0 layout at the grade's clocks, the
+ratios are 2.24 for the five delay cells, which are loaded and slow, and 1.69
+for the macro's clock buffer. The gain is then 0.55 times the offset at FF,
+or 13 to 20 ps for 40 to 60 ps at SS. Either way it is short of what the plan
+expected, and the offset was not used. Run r09 records the figures.

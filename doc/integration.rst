@@ -743,3 +743,98 @@ The r06 sign-off run passed 29 checks, and five checks did not apply
   on 20,000 random cycles for 383 of its 38,674 compare points. The layout
   flow's equivalence job proves every point of the routed netlist against the
   RTL. Both hold ``scan_en`` at 0 and leave out the scan outputs.
+
+11. The 1.25 GHz grade
+======================
+
+The grade ``mangerton_fec_1g25`` is the same RTL laid out again for
+1.25 GHz in the same slot (specification, section 10). It was laid out and
+signed off in run r09 and built again on a fresh clone in run r11. Its
+hand-off views have the same names, cell name and form as those of section
+9, and lie under ``build/1g25/handoff/``. This section gives what differs
+from the sections above and what is identical. Every figure of the grade
+comes from r09.
+
+11.1 What is identical
+----------------------
+
+- The outline of section 1: die, core, keep-out, macro count and routing
+  layers, with the same die area of 23,011.2 um2.
+- The pin map of section 2: every signal pin's name, direction, layer and
+  shape. ``make check-slot`` compares the grade's abstract with the 1.0
+  slot and passed in r09: die, 645 signal pins, the keep-out and the M7
+  supply straps that the chip feeds.
+- The feed points of section 8: the VDD and VSS straps on M7, and the chip's
+  M8 straps every 36 um.
+- The clock entries, the forwarded ``phy_word_clk`` (section 4), rate
+  switching (section 5), the reset rules (section 6) and the scan rules,
+  including when ``scan_mode`` may change (section 7.1).
+- The hand-off views and their read-backs (section 9).
+
+11.2 What differs
+-----------------
+
+.. table:: The grade against release 1.0.1
+
+   ==================================== =================== ===================
+   Item                                 1.0 GHz             1.25 GHz (r09)
+   ==================================== =================== ===================
+   ``clk_core``, ``clk_fab_hi``         1.000 ns            0.800 ns
+   ``clk_fab_lo``                       2.000 ns            1.600 ns
+   ``scan_clk``                         10.000 ns           10.000 ns
+   Setup uncertainty                    30 / 60 / 300 ps    24 / 48 / 300 ps
+   PHY input budget, 40% of the period  400 ps              320 ps
+   ``bundle_out_*``, ``link_mask``      550 ps              440 ps
+   ``cfg_*``                            500 ps              400 ps
+   Gray write pointers                  800 ps              640 ps
+   Flags and held data                  1000 ps             800 ps
+   Select synchronizers                 500 ps              400 ps
+   Static and test pins                 1000 ps             1000 ps
+   Payload at high rate (bench)         194.62 Gb/s         243.27 Gb/s
+   Power, ``high_rate`` at TT           153.7 mW            192.07 mW
+   Power taken for each macro           2.0 mW              2.5 mW
+   Static drop, VDD                     2.32%               1.86%
+   Static drop, VSS                     1.92%               1.93%
+   Worst drop node                      link 0's            clock buffer at
+                                        delay-line macros   (30.73, 37.53)
+   Core grid M6 pitch                   5.4 um              2.7 um
+   Macro grid halo                      2.0 um              1.9 um
+   SLVT share                           0.57%               0.57%
+   Standard cells                       71,039              73,160
+   Shortest link-clock phase, layout    478.1 ps            379.0 ps
+   ==================================== =================== ===================
+
+The grade's port budgets are resolved in its flat SDC files in the same way
+as in section 9, at its own periods. Its setup uncertainty is 3% of each
+period, and hold keeps 8 ps on every clock. The skew limit per domain is
+64 ps, and the grade's trees gave 31.2 ps at worst at SS.
+
+The reset-gated ports (``cfg_req_ready``, ``cfg_rsp_valid``,
+``bundle_out_valid`` and ``link_mask``) keep the single second stage of the
+core reset synchronizer, as at 1.0 GHz. At SS in ``high_rate`` the flow's
+timing reports give ``cfg_req_ready`` +42.6 ps against its 400 ps budget and
+``link_mask`` +45.9 ps at worst against 440 ps. The reset rules of section 6
+are unchanged.
+
+The grade's Liberty models of ``scan_shift`` are 636.8 ps (SS) and 640.1 ps
+(FF) tighter on ``scan_en`` than the flat block, against 22.0 ps at 1.0 GHz.
+The models leave out the 1000 ps bound from ``scan_en`` to the fabric clock
+gates' test enables, so they time that path from a ``scan_clk`` edge to the
+next ``clk_fab_hi`` edge. At 0.8 ns, 10 ns is not a whole number of periods,
+and the nearest edges are 0.4 ns apart, against a full period at 1.0 GHz.
+This reason was worked out from the clocks and not traced in the models'
+arcs. The models hold setup arcs from ``scan_en`` to ``clk_fab_hi`` and
+``clk_fab_lo`` of 89 to 142 ps at SS, so with the 500 ps input budget of the
+grade's flat SDC that port fails in the models at 0.4 ns; no chip-level run
+was made to show it. A chip that times the grade in ``scan_shift`` from
+these models should take the path from ``scan_clk``
+through the block's ``scan_en`` pin to ``clk_fab_hi`` and ``clk_fab_lo`` out
+of the models' timing, since the block's own sign-off bounds it at 1000 ps
+with the 500 ps input budget of its flat SDC, or time ``scan_en`` with the
+flat SDC and SPEF of the grade. The models give up up to
+38.2 ps of clock credit on ``phy_rx_*``, as at 1.0 GHz.
+
+The grade's DRC markers, in rules that stock blocks also break, are 39,047
+in 15 rules on the deck's 50 windows, against 29,006 in 12. Most of the
+rise lies in the vias between M5, M6 and M7 under the denser M6 straps. None
+is judged.

@@ -491,12 +491,14 @@ hold cells slow. The grade's budget is therefore set as follows.
 - Solver, link health, reader, configuration, marker lock, Forney and
   syndromes close by SLVT on their cones, with upsizing where the swap is
   not enough.
-- The deskew and delay-line macros' clock pins are hung nearer the tree's
-  root, so that the macros are clocked 40 to 60 ps before the registers that
-  feed them. The macro hold then needs that much less delay on the data
-  inputs at FF. The kit's delay cell is about 1.8 times slower at SS than at
-  FF, so a write path gains about 0.8 times the offset at SS, some 30 to
-  50 ps, against the 7.7 ps that the swap leaves.
+- The deskew and delay-line macros were to be clocked 40 to 60 ps before
+  the registers that feed them, so that their hold needs fewer delay cells
+  at FF. The offset is made of clock buffers, which also slow at SS. Timed
+  on the worst write path of the 1.0 layout at the grade's clocks, the five
+  delay cells take 2.24 times their FF delay at SS and the macro's clock
+  buffer 1.69 times, so the net gain is 0.55 times the offset at FF, or 13
+  to 20 ps for 40 to 60 ps at SS, not the 30 to 50 ps first expected. The
+  offset was therefore not used (section 10.9).
 - The plan allows up to 15% of cells at SLVT, twice the share that the swap
   needed, against the limit of 35%. Scaled from the swap, the leakage
   that it adds is about 0.12 mW at TT and 0.7 mW at SS, under 0.5% of the
@@ -553,6 +555,14 @@ lowest row of feeds is left out. The supply straps take 21% of M6 instead of
 because they cut the core grid's straps at every macro and raised the drop
 to 3.4%.
 
+The macro grid's halo is 1.9 um in the grade, against 2.0 um at 1.0 GHz.
+At 2.0 um the core grid's M5 straps stop 12 nm past the rail beside each
+macro column's north or south edge, the via stacks to that rail do not fit,
+and the rail is fed along its M2 alone for 25 to 27 um. On the grade's
+second layout that gave 5.05% drop on VSS at a clock buffer on such a rail
+under link 0's delay-line macros (run r09). At 1.9 um every rail keeps its
+stacks.
+
 10.8 Clock root
 ---------------
 
@@ -560,3 +570,57 @@ The link clock root is kept as it is. Its shortest phase with layout delays
 was 478.1 ps at 1.0 GHz, 21.9 ps under the ideal half period. The own check
 at the grade's clocks on the same layout gave 378.1 ps against the 360 ps
 limit (run r07).
+
+10.9 Layout of the grade
+------------------------
+
+The grade was laid out from the frozen RTL in run r09, in three layouts, and
+built and signed off again on a fresh clone in run r11. It keeps the 1.0
+outline (``die_area_um2`` 23,011.2), takes every signal pin's layer and
+shape from the 1.0 slot, and keeps the keep-out, the fabric clock entry, the
+M7 supply straps and the chip's M8 feed points. The macros stay where the
+1.0 floorplan puts them, since no path gave a reason to move them.
+
+- Synthesized for 0.8 ns, the netlist has 65,847 cells and 13,785.9 um2,
+  1.5% above 1.0's. It fills 55.14% of the slot's free area, under the
+  grade's cap of 60%.
+- The netlist closes every class that failed on the 1.0 layout, the deskew
+  writes included, in LVT. The SLVT cells are the clock cells of the trees
+  and wrappers, 417 of 73,160 placed cells (0.57%), against the 15% that the
+  plan allowed and the limit of 35%. No cone needed a swap, and no macro
+  clock offset was used (section 10.4).
+- The reset-gated ports close inside the single second stage's fan-out
+  tree: at SS in ``high_rate`` the flow gives ``cfg_req_ready`` +42.6 ps
+  against 400 ps and ``link_mask`` +45.9 ps at worst against 440 ps. The
+  reset rules of the integration notes are unchanged.
+- The M6 straps at 2.7 um take 36.08% of M6's routing resource at global
+  route, against 33.63% at 1.0 GHz. Routing ended with no violation. The
+  DRC deck finds 39,047 markers in 15 rules that stock blocks also break,
+  against 29,006 in 12; most of the rise is in the M5 to M7 vias of the
+  denser straps.
+- The macro clocks did not move, so the hold at the macro outputs is not
+  changed by an offset. Hold at the macro inputs keeps +26.6 ps at FF in
+  every mode.
+
+.. table:: Sign-off of the grade's layout (run r09)
+
+   ======================================== ================ =================
+   Item                                     Limit            Measured
+   ======================================== ================ =================
+   Setup, every mode, SS                    0 ps             +29.4 ps
+   Setup, flow's own timing reports, SS     0 ps             +12.1 ps
+   Hold, every mode, SS and FF              0 ps             +4.5 ps
+   Hold at the macro inputs, FF             20 ps            +26.6 ps
+   Payload at high rate (bench)             242.5 Gb/s       243.27 Gb/s
+   Rate-switch resume (bench)               416 cycles       393
+   Shortest link-clock phase, RTL bench     360 ps           400 ps
+   Shortest link-clock phase, layout        360 ps           379.0 ps
+   Clock skew per domain, SS and FF         64 ps            31.2 ps
+   Insertion, ``clk_core``                  350 ps           164.4 ps
+   Insertion through the link multiplexers  420 ps           276.2 ps
+   Power, ``high_rate`` at TT               none             192.07 mW
+   Static drop, VDD and VSS                 3%               1.86%, 1.93%
+   SLVT share                               35%              0.57%
+   Decode latency                           224 cycles       181
+   Die area                                 23,012 um2       23,011.2 um2
+   ======================================== ================ =================
