@@ -23,10 +23,15 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r06  ``r06_release.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
    r07  ``r07_grade_whatif.rst``             what-if        -89.2   -3265 +5.8   \-       \-    10,618.6
    r08  ``r08_release.rst``                  sign-off       +56.8   0     +5.8   3        0     10,618.6
+   r09  ``r09_grade_layout.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
+   r10  ``r10_release_1g0.rst``              sign-off       +56.8   0     +5.8   3        0     10,618.6
+   r11  ``r11_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
 r07 is the 1.25 GHz grade's constraints and clocks on the r06 layout, with
-nothing laid out: its slack is sign-off's in ``high_rate`` at SS. Sign-off
+nothing laid out: its slack is sign-off's in ``high_rate`` at SS. r09 and
+r11 are the grade's own layout at its 0.8 ns clocks; r09's row is its third
+and signed-off layout. Sign-off
 rows give the worst slack over every mode and corner, and overflow is
 the global router's last figure, in gcell edges over capacity by a track,
 which detailed routing then cleared. Synthesis slack is the synthesis tool's own figure with ideal clocks and
