@@ -93,8 +93,8 @@ westward to the keep-out's edge at x = 30 um, so that stretch of rail had no
 via stack up to the grid and was fed along its 18 nm M2 alone. The core
 grid's M5 straps stop at the macro grid's 2.0 um halo, 12 nm past that rail,
 and the stack's M5 enclosure does not fit, so the grid generator removes the
-stacks (the PDN-0195 and PDN-0257 warnings, listed for 1.0 in
-``tools/README.rst``). The same holds for three other rails, one at each
+stacks, with a warning for each, as listed for 1.0 in
+``tools/README.rst``. The same holds for three other rails, one at each
 edge of the macro columns. The first layout had the same hole at 2.73%, and
 the second placed a clock leaf buffer at the rail's far end.
 
@@ -104,8 +104,8 @@ without a stack. At 2.0 um four rails had stretches of 20 um or more. At
 1.9 and 1.5 um no rail had a stretch over 8 um, which the 5.4 um pitch of
 the M5 straps allows. The halo became a setting, ``MACRO_PDN_HALO``: 2.0 um
 for 1.0, whose grid stayed byte-identical, and 1.9 um for the grade. The
-grade's third layout took it, and its grid generator printed no PDN-0195 or
-PDN-0257 warning.
+grade's third layout took it, and its grid generator warned of no removed
+stack and of no rail without one.
 
 .. table:: The three layouts of the grade (flow figures, ``high_rate`` at SS)
 

@@ -90,7 +90,7 @@ blocks also break, as in r08.
 The checks that judged nothing, the partial DRC and LVS, and the estimates
 that rest on the macros' views are those of r06 (``runs/r06_release.rst``,
 section 5). The four supply rails beside the macro columns that have no via
-stacks over 25 to 27 um (``tools/README.rst``, PDN-0195 and PDN-0257) stay in
+stacks over 25 to 27 um (``tools/README.rst``, section 5) stay in
 the 1.0 GHz grid, since its layout is not changed; its drop includes them.
 The own checks ran at the 1.0 GHz periods only. The grade is signed off in
 r09 and r11.
