@@ -171,6 +171,35 @@ shows its judgement from that edge. The window
 restarts when its link locks, and no codeword decoded while the link is in
 reset is counted.
 
+The block after ECO 1 (level ``mangerton_fec_eco1``) adds a release hold.
+Releases 1.0.1 and 1.1 (levels ``mangerton_fec`` and
+``mangerton_fec_1g25``) do not have it. Their ``CONTROL[15:12]`` and
+``LINK_STATUS[11:8]`` read as zero and writes to them are ignored.
+
+With a hold H from ``CONTROL.release_hold``, a link that its health window
+has masked is released at the end of the (H + 1)-th clean window in a row. A
+clean window is one in which both counts are less than or equal to their
+thresholds. ``LINK_STATUS.clean_windows`` counts the clean windows judged in
+a row while the link is masked by health, without the window that releases
+it, so it counts from 0 up to H. With H = 0 one clean window releases the
+link, as in release 1.0.1, and the count stays 0.
+
+.. table:: Release hold
+
+   ============================================ ==================================================
+   Event                                        Effect on the count and the mask
+   ============================================ ==================================================
+   Clean window, link masked by health, count   Count steps by one. The link stays masked
+   below H
+   Clean window, link masked by health, count   The link is released and the count returns to 0
+   H or above
+   Window over either threshold                 Count returns to 0. The link is masked, or stays
+                                                masked
+   Link loses lock or its link is in reset      Count returns to 0. The mask stays as judged, and
+   (the window restarts)                        a window judged in that cycle still applies
+   Core reset                                   Count returns to 0, with every other register
+   ============================================ ==================================================
+
 6. Configuration stream
 =======================
 
@@ -215,7 +244,8 @@ Unused bits read as zero, and writes to them are ignored.
    0x0004        ``CONTROL``                 RW     [3:0] ``mask_force`` (0), [7:4]
                                                     ``lane_enable`` (0xF), [11:8] ``window``
                                                     (10, values above 12 act as 12 and
-                                                    read back as written)
+                                                    read back as written), [15:12]
+                                                    ``release_hold`` (0, ECO 1 only)
    0x0008        ``BUNDLE_STATUS``           RO     [3:0] participating lanes, [7:4] eligible
                                                     lanes, [11:8] ``link_mask``
    0x000C        ``DESKEW_FLAGS``            RW1C   [3:0] late, [7:4] overflow, [11:8] left
@@ -223,8 +253,9 @@ Unused bits read as zero, and writes to them are ignored.
                                                     participating), sticky, one bit per lane
    +0x00         ``LINK_STATUS``             RO     [0] locked, [1] in reset, [2] lane
                                                     mismatch, [3] masked by health, [4]
-                                                    participating, [25:16] lane symbol of the
-                                                    last marker
+                                                    participating, [11:8] ``clean_windows``
+                                                    (0, ECO 1 only), [25:16] lane symbol of
+                                                    the last marker
    +0x04         ``THRESHOLD_CORRECTED``     RW     [15:0] (0xFFFF)
    +0x08         ``THRESHOLD_UNCORRECTABLE`` RW     [15:0] (0xFFFF)
    +0x0C         ``WINDOW_COUNTS``           RO     [15:0] corrected symbols and [31:16]
@@ -268,4 +299,12 @@ outcome in each case is as follows.
    participating lane                          start whose group closes after the write
    Request while a response waits              The request waits (``cfg_req_ready`` low)
    Two links' events in one cycle              Each link has its own counters, so both count
+   ``release_hold`` write and the end of a     The window is judged with the old hold. The new
+   window (ECO 1)                              one applies from the next window
+   ``release_hold`` lowered to the count or    The link is released at the next clean window
+   below (ECO 1)
+   ``mask_force`` set during a hold (ECO 1)    ``link_mask`` is 1 for either cause. The hold
+                                               counts on, and clearing ``mask_force`` leaves the
+                                               link masked until the hold releases it
+   ``release_hold`` of 15 (ECO 1)              Sixteen clean windows in a row release the link
    =========================================== =================================================

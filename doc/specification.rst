@@ -271,6 +271,12 @@ on any event and releases after one clean window. The other causes of
 ``link_mask`` and the collision rules are given in the interface
 specification, sections 5 and 8.
 
+After ECO 1 (section 11) a masked link is released only after
+``CONTROL.release_hold`` + 1 clean windows in a row, so that a link whose
+counts sit at a threshold is no longer masked and released on alternate
+windows. At W = 10 and high rate a window lasts about 106 us, during which
+the sprayer would otherwise move traffic on and off the link.
+
 8. Floorplan and clocking
 =========================
 
