@@ -9,10 +9,12 @@ SHELL       := bash
 .SUFFIXES:
 
 # The 1.0 GHz block by default. LEVEL=mangerton_fec_1g25 builds the 1.25 GHz
-# grade in a folder and with settings of its own.
+# grade, and LEVEL=mangerton_fec_eco1 the block after ECO 1, each in a folder
+# and with settings of its own.
 LEVEL ?= mangerton_fec
 LEVEL_SETTINGS_mangerton_fec      = flow/settings.mk
 LEVEL_SETTINGS_mangerton_fec_1g25 = flow/settings_1g25.mk
+LEVEL_SETTINGS_mangerton_fec_eco1 = flow/settings_eco1.mk
 ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
 $(error unknown LEVEL '$(LEVEL)')
 endif
@@ -31,7 +33,7 @@ TIMING_DIR    = $(FLOW_DIR)/timing
 CHECK_DIR     = $(FLOW_DIR)/checks
 
 export NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-export PLAN    = $(FLOORPLAN_DIR)/plan.tcl
+export PLAN    ?= $(FLOORPLAN_DIR)/plan.tcl
 
 # Each stage keeps a stamp of its inputs' content: files, and the values of the
 # settings that it reads. A stamp is rewritten only when that content changes,
@@ -326,3 +328,4 @@ include checks.mk
 include handoff.mk
 include whatif.mk
 include slot.mk
+include eco.mk

@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------------------
+# eco.mk
+# Patched sources and the ECO stage of a level after release
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-source eco-patch
+
+# Only a level after release has an ECO.
+ifneq ($(ECO_NAME),)
+
+# ------------------------------------------------------------------------------
+# Patched copy
+# ------------------------------------------------------------------------------
+
+# The released RTL and benches are copied, and the ECO's patches applied to the
+# copy. The stamp holds the content of every input, so the copy is remade only
+# when one of them changes.
+ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)) $(ECO_PATCHES)
+
+$(ECO_SOURCE_DIR)/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_SOURCE_INPUTS) --
+
+$(ECO_SOURCE_DIR)/done: $(ECO_SOURCE_DIR)/inputs.sha
+	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE_DIR) < $$patch || { echo "FAIL eco-source: $$patch"; exit 1; }; \
+	done
+	touch $@
+
+eco-source: $(ECO_SOURCE_DIR)/done
+
+# The level's synthesis reads the patched copy.
+$(SYNTH_DIR)/inputs.sha: $(ECO_SOURCE_DIR)/done
+
+# ------------------------------------------------------------------------------
+# Patch logic
+# ------------------------------------------------------------------------------
+
+# The ECO's logic at the changed registers' D pins, mapped to kit cells from
+# its short description with the block's synthesis script and barred cells.
+ECO_PATCH_DIR_BUILD = $(FLOW_DIR)/patch
+ECO_PATCH_NETLIST   = $(ECO_PATCH_DIR_BUILD)/netlist_patch.v
+
+$(ECO_PATCH_DIR_BUILD)/inputs.sha: FORCE
+	@$(STAMP) $@ $(ECO_PATCH_DIR)/netlist_patch.sv $(ECO_PATCH_DIR)/netlist_patch.sdc tools/synthesis.tcl \
+	  -- $(call settings,VIEW_SETTINGS DONT_USE)
+
+$(ECO_PATCH_NETLIST): DESIGN    = netlist_patch
+$(ECO_PATCH_NETLIST): RTL_FILES = $(ECO_PATCH_DIR)/netlist_patch.sv
+$(ECO_PATCH_NETLIST): FLOW_SDC  = $(ECO_PATCH_DIR)/netlist_patch.sdc
+$(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR_BUILD)/inputs.sha
+	$(call run_synthesis,$@,$(ECO_PATCH_DIR_BUILD)) > /dev/null
+	grep -i 'cells\|area' $(ECO_PATCH_DIR_BUILD)/area.rpt | head -3
+
+eco-patch: $(ECO_PATCH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Start database
+# ------------------------------------------------------------------------------
+
+# Release 1.0.1's final database and its parasitics, rebuilt by the frozen
+# scripts in the 1.0 GHz level's own folder, and that level's chain report.
+# The level's exported file list and routed database are not passed on.
+ECO_START_LEVEL  = mangerton_fec
+ECO_START_ODB    = $(ECO_START_DIR)/final.odb
+ECO_START_SPEF   = $(ECO_START_DIR)/final.spef
+ECO_START_DEF    = $(ECO_START_DIR)/final.def
+ECO_START_CHAINS = build/flow/place/scan_chains.rpt
+
+.PHONY: eco-start
+eco-start:
+	env -u RTL_FILES -u ROUTED_ODB $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
+
+# ------------------------------------------------------------------------------
+# ECO stage
+# ------------------------------------------------------------------------------
+
+ECO_STAGE_DIR = $(FLOW_DIR)/$(ECO_NAME)
+ECO_PATCH_TCL = $(ECO_STAGE_DIR)/patch.tcl
+ECO_CONNECTIONS = $(ECO_PATCH_DIR)/connections.txt
+
+# Start registers whose clock and scan enable a new flop may share
+export ECO_NEIGHBOUR_PATTERN = ^(u_health|u_config)\.
+
+# New flops that one clock leaf may take, and the hold slack in ps that its
+# sinks must have at the start. Each sink added to a leaf delays it.
+export ECO_LEAF_SINKS     = 2
+export ECO_LEAF_HOLD_ROOM = 8
+
+ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_NAME
+
+.PHONY: eco-stage
+$(ECO_PATCH_TCL): $(ECO_PATCH_NETLIST) scripts/eco_netlist.py
+	mkdir -p $(@D)
+	python3 scripts/eco_netlist.py $< $@
+
+$(ECO_STAGE_DIR)/inputs.sha: $(ECO_PATCH_TCL) eco-start FORCE
+	@$(STAMP) $@ $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_CHAINS) $(ECO_PATCH_TCL) $(ECO_CONNECTIONS) \
+	  $(SDC_FILES) flow/eco_patch.tcl flow/reports.tcl flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_STAGE_SETTINGS))
+
+$(ROUTED_ODB): $(ECO_STAGE_DIR)/inputs.sha
+	export ECO_START_ODB=$(ECO_START_ODB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_START_CHAINS=$(ECO_START_CHAINS) \
+	  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_NAME=$(ECO_NAME) \
+	  && $(call run_layout,$(ECO_STAGE_DIR),flow/eco_patch.tcl,$(THREADS_BIG))
+
+eco-stage: $(ROUTED_ODB)
+
+endif

@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# settings_eco1.mk
+# Settings of the level after ECO 1
+# ------------------------------------------------------------------------------
+# The level is release 1.0.1's routed block with ECO 1 applied to its final
+# database. It keeps the 1.0 GHz settings, and builds from a patched copy of
+# the RTL and benches in a folder of its own.
+
+include flow/settings.mk
+
+# ------------------------------------------------------------------------------
+# Folders
+# ------------------------------------------------------------------------------
+
+BUILD_DIR                   = build/eco1
+LEVEL_SUFFIX                = _eco1
+DOC_PICTURE_DIR             = doc/eco1
+ECO_NAME                    = eco1
+ECO_PATCH_DIR               = eco/$(ECO_NAME)
+ECO_SOURCE_DIR              = $(BUILD_DIR)/source
+
+# The design's file list, patched copies in place of the released RTL
+export RTL_FILES           := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mangerton_fec_eco1.json"))["files"]))')
+
+# Until the ECO is laid out, its constraints are checked early on the
+# synthesized netlist of the patched RTL.
+EARLY_LAYOUT                = $(BUILD_DIR)/flow/synth/mangerton_fec.v
+
+# ------------------------------------------------------------------------------
+# Start and ECO stage
+# ------------------------------------------------------------------------------
+
+# Release 1.0.1's final database, rebuilt by make from the frozen scripts
+ECO_START_DIR               = build/flow/final
+export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1/eco1.odb
+
+# The scan chains after the ECO, as the stage writes them
+CHECK_CHAINS                = $(BUILD_DIR)/flow/eco1/scan_chains.rpt
+
+# The floorplan picture draws the start's planned bands.
+PLAN                        = build/flow/floorplan/plan.tcl
