@@ -210,16 +210,21 @@ $(HANDOFF_CHECKS)/lib_%.pass: $(HANDOFF_DIR)/lib/$(DESIGN)_%.lib $(HANDOFF_LEF) 
 
 # Each read-back must fail on a faulty copy of its view: a moved pin and a
 # renamed pin in the abstract, a net left out of the parasitics, a pin that
-# does not exist in the constraints, and in the model a renamed pin and a
-# setup arc made 50 ps later.
+# does not exist in the constraints, and in the model a renamed pin, a setup
+# arc made 50 ps later, and a scan_en setup arc of 100 ps related to a fabric
+# clock, which times scan_en to the next fabric edge in place of its 1000 ps
+# bound.
 HANDOFF_SELFTEST  = $(HANDOFF_WORK)/selftest
 HANDOFF_PLANT     = python3 scripts/check_handoff_plant.py
 SELFTEST_MODE     = high_rate
 SELFTEST_PAIR     = high_rate_SS
 SELFTEST_PIN      = cfg_req_valid
+SELFTEST_BOUNDED  = scan_shift_SS
+SELFTEST_FABRIC   = clk_fab_hi
 
 handoff-selftest:
-	@for file in $(HANDOFF_LEF) $(HANDOFF_SPEF) $(call handoff_sdc,$(SELFTEST_MODE)) $(call handoff_lib,$(SELFTEST_PAIR)); do \
+	@for file in $(HANDOFF_LEF) $(HANDOFF_SPEF) $(call handoff_sdc,$(SELFTEST_MODE)) $(call handoff_lib,$(SELFTEST_PAIR)) \
+	  $(call handoff_lib,$(SELFTEST_BOUNDED)); do \
 	  test -f $$file || { echo "FAIL handoff-selftest: no $$file. Run make handoff first."; exit 1; }; done
 	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
 	$(HANDOFF_PLANT) lef-move --pin $(SELFTEST_PIN) --value 0.048 --input $(HANDOFF_LEF) --output $(HANDOFF_SELFTEST)/moved.lef
@@ -243,6 +248,11 @@ handoff-selftest:
 	  --output $(HANDOFF_SELFTEST)/skewed.lib
 	! ( $(call check_lib,$(SELFTEST_PAIR),$(HANDOFF_SELFTEST)/skewed.lib,$(HANDOFF_SELFTEST)/skewed_lib,$(HANDOFF_SELFTEST)/skewed_lib.rpt) ) > /dev/null
 	grep -A1 '^FAIL ports' $(HANDOFF_SELFTEST)/skewed_lib.rpt
+	$(HANDOFF_PLANT) lib-arc --pin scan_en --related $(SELFTEST_FABRIC) --value 100 \
+	  --input $(call handoff_lib,$(SELFTEST_BOUNDED)) --output $(HANDOFF_SELFTEST)/tight.lib
+	! ( $(call check_lib,$(SELFTEST_BOUNDED),$(HANDOFF_SELFTEST)/tight.lib,$(HANDOFF_SELFTEST)/tight_lib,$(HANDOFF_SELFTEST)/tight_lib.rpt) ) > /dev/null
+	grep -A2 '^FAIL ports' $(HANDOFF_SELFTEST)/tight_lib.rpt
+	grep -q '^     scan_en latest rise: .*, tighter$$' $(HANDOFF_SELFTEST)/tight_lib.rpt
 	@echo "PASS handoff-selftest"
 
 # ------------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source flow/handoff_load.tcl
 source flow/handoff_reports.tcl
+source flow/handoff_bounds.tcl
 
 # The constraints are read from a copy without set_driving_cell, because the
 # model would count the outside driver into every arc. The copy sources its
@@ -18,7 +19,25 @@ puts "handoff: read"
 cd $root
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN)_${mode}_$corner -cell_name $::env(DESIGN) $::env(HANDOFF_LIB)
+# ------------------------------------------------------------------------------
+# Model
+# ------------------------------------------------------------------------------
+
+# The model would time a set_max_delay from a port by the plain checks at its
+# ends, against the ends' own clocks (scan_en into the fabric clock gates' test
+# enables, against clk_fab_hi and clk_fab_lo). Those checks are cut while the
+# model is written, and each bound is then put into the port's setup arc.
+set bounds [bounded_ends]
+set written $::env(HANDOFF_LIB)
+if {[dict size $bounds]} {
+  set written $::env(STAGE_DIR)/unbounded.lib
+}
+cut_bounded_checks $bounds set_disable_timing
+write_timing_model -library_name $::env(DESIGN)_${mode}_$corner -cell_name $::env(DESIGN) $written
+cut_bounded_checks $bounds unset_disable_timing
+if {[dict size $bounds]} {
+  carry_bounds $written $::env(HANDOFF_LIB) $bounds
+}
 
 # ------------------------------------------------------------------------------
 # Port figures

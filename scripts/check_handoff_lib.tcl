@@ -73,18 +73,6 @@ foreach line [split $text "\n"] {
 }
 say "     $applied constraint lines applied, $left on inner objects or exceptions left out"
 
-# The model leaves out exceptions that name an end or a through point. Where
-# one starts at an input, the model keeps the plain check instead, which may
-# be tighter than the flat block there but never looser.
-set narrowed {}
-foreach line [split $text "\n"] {
-  if {![regexp {^set_(max_delay|min_delay|false_path|multicycle_path) } $line]} continue
-  if {![regexp { -from (.*?) -(?:rise_|fall_)?(?:to|through) } $line -> from]} continue
-  foreach {match port} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
-    dict set narrowed $port 1
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
@@ -114,12 +102,14 @@ set flat [read_figures $::env(HANDOFF_FIGURES)]
 set credit [read_figures $::env(HANDOFF_FIGURES).credit]
 
 # Inputs without an input delay (clocks, and pins bounded only by
-# set_max_delay) have no check that a Liberty arc could hold.
+# set_max_delay) have no check that a Liberty arc could hold. A model tighter
+# than the flat block fails like a looser one, also at a port where an
+# exception starts, because a chip cannot take views that fail where the block
+# passes.
 set compared 0
 set untimed 0
 set skipped {}
 set differences {}
-set tighter {}
 set worst 0.0
 foreach key [lsort [dict keys $flat]] {
   lassign $key port figure
@@ -143,16 +133,13 @@ foreach key [lsort [dict keys $flat]] {
       continue
     }
     set difference [expr {$found - $expected}]
-    set pessimistic [expr {$figure eq "latest" ? $difference < 0 : $figure eq "earliest" ? $difference > 0 : 0}]
-    if {[dict exists $narrowed $port] && $pessimistic && abs($difference) > $tolerance} {
-      lappend tighter [format "%s %s %s by %.1f ps" $port $figure $edge [expr {abs($difference)}]]
-      continue
-    }
     if {abs($difference) > abs($worst)} {
       set worst $difference
     }
     if {abs($difference) > $tolerance} {
-      lappend differences [format "%s %s %s: flat %.1f, model %.1f ps" $port $figure $edge $expected $found]
+      set tighter [expr {$figure in {latest early} ? $difference < 0 : $difference > 0}]
+      lappend differences [format "%s %s %s: flat %.1f, model %.1f ps, %s" $port $figure $edge $expected $found \
+        [expr {$tighter ? "tighter" : "looser"}]]
     }
   }
 }
@@ -160,9 +147,6 @@ verdict [expr {$compared > 0 && ![llength $differences]}] "ports" \
   [format "%d figures within %s ps, largest difference %+.1f ps; %d with no path in either" \
     $compared $tolerance $worst $untimed] $differences
 say "     not compared, no input delay: [join [dict keys $skipped]]"
-if {[llength $tighter]} {
-  say "     tighter in the model, where an exception with an end point starts: [join $tighter {, }]"
-}
 
 # The credit for shared clock paths that the model gives up
 set given_up 0.0

@@ -70,6 +70,42 @@ def lib_skew(text, pin, add):
     return text[:arc.end()] + block + text[end:], f"setup arc of {pin} later by {add} ps"
 
 
+def group_end(text, start):
+    """Index just past the brace that closes the group opening after start."""
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if not depth:
+                return at + 1
+    fail(f"group at {start} does not close")
+
+
+def lib_arc(text, pin, related, value):
+    """A copy of the pin's first setup arc, related to another clock, every table at value."""
+    start = re.search(rf'\bpin\("{re.escape(pin)}"\)', text)
+    if not start:
+        fail(f"no pin {pin} in the Liberty file")
+    pin_end = group_end(text, start.start())
+    for found in re.compile(r"\btiming\s*\(\s*\)").finditer(text, start.end(), pin_end):
+        arc_end = group_end(text, found.start())
+        arc = text[found.start():arc_end]
+        if re.search(r"timing_type\s*:\s*setup_rising\s*;", arc):
+            break
+    else:
+        fail(f"pin {pin} has no setup arc")
+    copy = re.sub(r'related_pin\s*:\s*"[^"]*"', f'related_pin : "{related}"', arc)
+
+    def constant(found):
+        return re.sub(r"-?[0-9.]+(?:e-?[0-9]+)?", f"{value:g}", found.group(0))
+
+    copy = re.sub(r"values\((.*?)\);", constant, copy, flags=re.S)
+    planted = text[:arc_end] + "\n      " + copy + text[arc_end:]
+    return planted, f"setup arc of {pin} related to {related} at {value:g} ps"
+
+
 def spef_drop(text):
     """The first net with a driver and a load loses its parasitics."""
     names = dict(re.findall(r"^(\*\d+) (\S+)$", text, re.M))
@@ -96,15 +132,20 @@ def sdc_bad(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=["lef-move", "lef-rename", "lib-rename", "lib-skew", "spef-drop", "sdc-bad"])
+    parser.add_argument("fault", choices=["lef-move", "lef-rename", "lib-rename", "lib-skew", "lib-arc", "spef-drop",
+                                          "sdc-bad"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--pin")
     parser.add_argument("--value")
+    parser.add_argument("--related")
     options = parser.parse_args()
     text = open(options.input).read()
-    if options.fault in ("lef-move", "lef-rename", "lib-rename", "lib-skew") and not (options.pin and options.value):
+    if options.fault in ("lef-move", "lef-rename", "lib-rename", "lib-skew", "lib-arc") \
+            and not (options.pin and options.value):
         fail(f"{options.fault} needs --pin and --value")
+    if options.fault == "lib-arc" and not options.related:
+        fail("lib-arc needs --related")
     if options.fault == "lef-move":
         planted, what = lef_move(text, options.pin, float(options.value))
     elif options.fault == "lef-rename":
@@ -113,6 +154,8 @@ def main():
         planted, what = lib_rename(text, options.pin, options.value)
     elif options.fault == "lib-skew":
         planted, what = lib_skew(text, options.pin, float(options.value))
+    elif options.fault == "lib-arc":
+        planted, what = lib_arc(text, options.pin, options.related, float(options.value))
     elif options.fault == "spef-drop":
         planted, what = spef_drop(text)
     else:
