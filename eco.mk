@@ -62,7 +62,8 @@ eco-patch: $(ECO_PATCH_NETLIST)
 
 # Release 1.0.1's final database and its parasitics, rebuilt by the frozen
 # scripts in the 1.0 GHz level's own folder, and that level's chain report.
-# The level's exported file list and routed database are not passed on.
+# The level's exported file list and routed database, and any variable set
+# on the command line, are not passed on.
 ECO_START_LEVEL  = mangerton_fec
 ECO_START_ODB    = $(ECO_START_DIR)/final.odb
 ECO_START_SPEF   = $(ECO_START_DIR)/final.spef
@@ -71,7 +72,7 @@ ECO_START_CHAINS = build/flow/place/scan_chains.rpt
 
 .PHONY: eco-start
 eco-start:
-	env -u RTL_FILES -u ROUTED_ODB $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
+	env -u RTL_FILES -u ROUTED_ODB -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
 
 # ------------------------------------------------------------------------------
 # ECO stage
@@ -89,7 +90,7 @@ export ECO_NEIGHBOUR_PATTERN = ^(u_health|u_config)\.
 export ECO_LEAF_SINKS     = 2
 export ECO_LEAF_HOLD_ROOM = 8
 
-ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_NAME
+ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_HOLD_MARGIN ECO_NAME
 
 .PHONY: eco-stage
 $(ECO_PATCH_TCL): $(ECO_PATCH_NETLIST) scripts/eco_netlist.py
@@ -108,3 +109,28 @@ $(ROUTED_ODB): $(ECO_STAGE_DIR)/inputs.sha
 eco-stage: $(ROUTED_ODB)
 
 endif
+
+# ------------------------------------------------------------------------------
+# Timing before and after
+# ------------------------------------------------------------------------------
+
+# The start's timing reports, written by the same script as the ECO's, and
+# the named paths of both side by side.
+ECO_TIMING_START = $(HANDOFF_DIR)/timing_start
+
+.PHONY: eco-timing-start eco-paths
+eco-timing-start:
+	$(MAKE) --no-print-directory timing-reports HANDOFF_ODB=$(ECO_START_ODB) TIMING_SPEF=$(ECO_START_SPEF) \
+	  TIMING_REPORT_DIR=$(ECO_TIMING_START) HANDOFF_WORK=$(BUILD_DIR)/handoff_work_start
+
+eco-paths:
+	@for dir in $(ECO_TIMING_START) $(TIMING_REPORT_DIR); do \
+	  ls $$dir/*.named.csv > /dev/null || { echo "FAIL eco-paths: no named paths in $$dir"; exit 1; }; done
+	@printf '%-18s %-11s %-6s %10s %10s %8s\n' path mode corner before after change
+	@cat $(ECO_TIMING_START)/*.named.csv | sort > $(HANDOFF_DIR)/named_start.csv
+	@cat $(TIMING_REPORT_DIR)/*.named.csv | sort > $(HANDOFF_DIR)/named_eco.csv
+	@join -t, -j1 <(awk -F, '{ print $$1"/"$$2"/"$$3","$$4 }' $(HANDOFF_DIR)/named_start.csv | sort) \
+	  <(awk -F, '{ print $$1"/"$$2"/"$$3","$$4 }' $(HANDOFF_DIR)/named_eco.csv | sort) \
+	  | awk -F, '{ split($$1, key, "/"); printf "%-18s %-11s %-6s %10.1f %10.1f %+8.1f\n", key[1], key[2], key[3], $$2, $$3, $$3 - $$2 }' \
+	  | tee $(HANDOFF_DIR)/named_paths.txt
+	@test $$(wc -l < $(HANDOFF_DIR)/named_paths.txt) -eq $$(wc -l < $(HANDOFF_DIR)/named_eco.csv)

@@ -632,7 +632,86 @@ save_stage $prefix
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(STAGE_DIR)/$prefix.spef
 read_spef $::env(STAGE_DIR)/$prefix.spef
-report_scene_slack $report extracted
+lassign [report_scene_slack $report extracted] setup hold
 report_macro_hold $report extracted
 report_worst $paths extracted
 report_cells $prefix
+
+# ------------------------------------------------------------------------------
+# Repair on the touched nets
+# ------------------------------------------------------------------------------
+
+# Where the patch misses setup, or hold by ECO_HOLD_MARGIN, repair may buffer
+# and size only the new cells and the nets that the patch touched. Every other
+# net and start cell is held, and the repaired nets are routed again.
+if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN)} {
+  puts [format "eco_patch: setup %.1f ps, hold %.1f ps, repair on the touched nets" $setup $hold]
+  set held_nets 0
+  foreach net [$block getNets] {
+    if {![dict exists $touched [$net getName]]} {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $added $inst] < 0} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set before [lmap inst [$block getInsts] { $inst getName }]
+  remove_fillers
+  unset_dont_use $::env(HOLD_CELLS)
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_dont_use $::env(DONT_USE)
+  set repaired {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $before [$inst getName]] < 0} {
+      lappend repaired $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repaired $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst [concat $repaired $added] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
+  puts "eco_patch: repair added [llength $repaired] cells, $held_nets nets held"
+  set guards [guard_macro_pins]
+  detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -verbose 1
+  release_macro_pins $guards
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  save_stage $prefix
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(STAGE_DIR)/$prefix.spef
+  read_spef $::env(STAGE_DIR)/$prefix.spef
+  report_scene_slack $report repaired
+  report_macro_hold $report repaired
+  report_worst $paths repaired
+  report_cells repaired
+} else {
+  puts [format "eco_patch: setup %.1f ps, hold %.1f ps, no repair needed" $setup $hold]
+}

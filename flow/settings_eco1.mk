@@ -39,3 +39,6 @@ CHECK_CHAINS                = $(BUILD_DIR)/flow/eco1/scan_chains.rpt
 
 # The floorplan picture draws the start's planned bands.
 PLAN                        = build/flow/floorplan/plan.tcl
+
+# The timing reports follow release 1.0.1's two tightest paths.
+export TIMING_NAMED_PATHS   = flow/eco1_paths.txt

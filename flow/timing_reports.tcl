@@ -148,6 +148,47 @@ foreach name $names {
 close $report
 
 # ------------------------------------------------------------------------------
+# Named paths
+# ------------------------------------------------------------------------------
+
+# A level may name paths to follow from one layout to the next, each as a
+# label, its mode and the ends: ports or pins. Each one's worst setup slack
+# is reported and kept for comparison.
+if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""} {
+  set channel [open $::env(TIMING_NAMED_PATHS)]
+  set named [split [read $channel] "\n"]
+  close $channel
+  set report [open $file a]
+  title "Named paths"
+  close $report
+  set csv [open $::env(TIMING_REPORT_DIR)/$label.named.csv w]
+  foreach line $named {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line name path_mode from to
+    if {$path_mode ne $mode} continue
+    set from_objects [concat [get_ports -quiet $from] [get_pins -quiet $from]]
+    set to_objects [concat [get_ports -quiet $to] [get_pins -quiet $to]]
+    if {![llength $from_objects] || ![llength $to_objects]} {
+      error "timing_reports: named path $name matches nothing"
+    }
+    set path_end [lindex [sta::find_timing_paths -from $from_objects -to $to_objects -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    if {$path_end eq ""} {
+      error "timing_reports: named path $name has no timed path"
+    }
+    set slack [in_ps [$path_end slack]]
+    set report [open $file a]
+    puts $report [format "%-24s %10.1f  %s -> %s" $name $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
+    close $report
+    report_checks -from $from_objects -to $to_objects -path_delay max -format full_clock_expanded \
+      -fields {slew capacitance fanout} -digits 1 >> $file
+    puts $csv [join [list $name $mode $corner [format %.1f $slack] [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]] ,]
+  }
+  close $csv
+}
+
+# ------------------------------------------------------------------------------
 # Summary line
 # ------------------------------------------------------------------------------
 
