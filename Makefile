@@ -329,3 +329,4 @@ include handoff.mk
 include whatif.mk
 include slot.mk
 include eco.mk
+include eco_tests.mk

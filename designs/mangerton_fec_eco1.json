@@ -51,7 +51,9 @@
       "+test=link_reset",
       "+test=core_reset",
       "+test=registers",
-      "+test=lock"
+      "+test=lock",
+      "+test=hold",
+      "+test=hold_reset"
     ]
   },
   "spec": "doc/specification.rst",
