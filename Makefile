@@ -310,7 +310,7 @@ $(FINAL_DIR)/layout.png: $(FINAL_DIR)/final.def flow/picture.tcl
 
 # Cells coloured by link, macros, keep-out, planned bands and the link trunk
 $(FINAL_DIR)/floorplan.png: $(FINAL_DIR)/final.def $(PLAN) flow/draw_floorplan.py
-	PICTURE_DEF=$< PICTURE_PLAN=$(PLAN) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=400 \
+	PICTURE_DEF=$< PICTURE_PLAN=$(PLAN) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=400 PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	  PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	  klayout -zz -r flow/draw_floorplan.py > $(FINAL_DIR)/floorplan_picture.log 2>&1 \
 	  || { tail -20 $(FINAL_DIR)/floorplan_picture.log; exit 1; }

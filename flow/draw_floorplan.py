@@ -167,6 +167,11 @@ def main():
 
     groups = assign_groups(components, nets, link_pattern, root_pattern)
 
+    # An ECO's cells, where a level names them, are drawn in black on top.
+    highlight = re.compile(os.environ["PICTURE_HIGHLIGHT"]) if os.environ.get("PICTURE_HIGHLIGHT") else None
+    if highlight:
+        STYLES["eco"] = (12, 0x000000, 0x000000, 0, 3)
+
     layout = pya.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("floorplan")
@@ -186,6 +191,8 @@ def main():
             width, height = height, width
         if master == os.environ["MACRO_MASTER"]:
             key = "macro"
+        elif highlight and highlight.search(name):
+            key = "eco"
         else:
             key = groups.get(name, "core")
         top.shapes(layers[key]).insert(box(x, y, x + width, y + height))
@@ -214,7 +221,7 @@ def main():
     top.shapes(layers["plan"]).insert(pya.DPath([pya.DPoint(column, die[1]), pya.DPoint(column, die[3])], 0.6))
 
     top.shapes(layers["die"]).insert(box(*die))
-    for key in ("link0", "link1", "link2", "link3", "core", "root", "macro", "keepout", "trunk", "plan"):
+    for key in ("link0", "link1", "link2", "link3", "core", "root", "macro", "keepout", "trunk", "plan") + (("eco",) if highlight else ()):
         if counts[key] == 0:
             fail(f"nothing drawn for {key}")
 

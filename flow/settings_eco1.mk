@@ -42,3 +42,6 @@ PLAN                        = build/flow/floorplan/plan.tcl
 
 # The timing reports follow release 1.0.1's two tightest paths.
 export TIMING_NAMED_PATHS   = flow/eco1_paths.txt
+
+# The picture draws the ECO's cells in black.
+PICTURE_HIGHLIGHT           = ^($(ECO_NAME)_|u_config\.release_hold|u_health\.clean_windows)
