@@ -108,11 +108,18 @@ $(ROUTED_ODB): $(ECO_STAGE_DIR)/inputs.sha
 
 eco-stage: $(ROUTED_ODB)
 
+$(ECO_STAGE_DIR)/patched.def: $(ROUTED_ODB) ;
+
 endif
 
 # ------------------------------------------------------------------------------
 # Timing before and after
 # ------------------------------------------------------------------------------
+
+# make signoff adds these to the checks of every level: the released top
+# bench's expected failures on the routed netlist, and the named paths before
+# and after the ECO.
+LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths
 
 # The start's timing reports, written by the same script as the ECO's, and
 # the named paths of both side by side.

@@ -93,8 +93,8 @@ signoff-early: $(EARLY_LAYOUT)
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD_DIR)/signoff/early
 
 # Layout to GDS, the whole sign-off run, then the project's own checks, the
-# equivalence of the routed netlist, the hand-off views and timing reports, and
-# the abstract against the release's slot
+# equivalence of the routed netlist, the hand-off views and timing reports, the
+# abstract against the release's slot, and the level's own checks
 signoff:
 	$(MAKE) gds picture
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=$$?; \
@@ -103,6 +103,7 @@ signoff:
 	  $(MAKE) assertions-selftest || status=1; \
 	  $(MAKE) handoff timing-reports || status=1; \
 	  $(MAKE) check-slot || status=1; \
+	  $(if $(LEVEL_SIGNOFF_CHECKS),$(MAKE) $(LEVEL_SIGNOFF_CHECKS) || status=1;) \
 	  exit $$status
 
 signoff-record:

@@ -22,9 +22,10 @@ ECO_SOURCE_DIR              = $(BUILD_DIR)/source
 # The design's file list, patched copies in place of the released RTL
 export RTL_FILES           := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mangerton_fec_eco1.json"))["files"]))')
 
-# Until the ECO is laid out, its constraints are checked early on the
-# synthesized netlist of the patched RTL.
-EARLY_LAYOUT                = $(BUILD_DIR)/flow/synth/mangerton_fec.v
+# The early check reads the ECO's database after placement and global route.
+# The synthesized netlist has no scan chains yet, so the scan ports'
+# exceptions would match no path there.
+EARLY_LAYOUT                = $(BUILD_DIR)/flow/eco1/patched.def
 
 # ------------------------------------------------------------------------------
 # Start and ECO stage
