@@ -31,8 +31,12 @@ $(ECO_SOURCE_DIR)/done: $(ECO_SOURCE_DIR)/inputs.sha
 
 eco-source: $(ECO_SOURCE_DIR)/done
 
-# The level's synthesis reads the patched copy.
+# The level's synthesis reads the patched copy. The layout does not use its
+# netlist, but the sign-off and equivalence checks compare with it, so it is
+# built with the GDS.
 $(SYNTH_DIR)/inputs.sha: $(ECO_SOURCE_DIR)/done
+
+gds: $(NETLIST)
 
 # ------------------------------------------------------------------------------
 # Patch logic
