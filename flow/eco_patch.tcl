@@ -294,7 +294,6 @@ foreach inst $added {
 foreach inst [concat {*}[lmap inst $added { set neighbour_list($inst) }]] {
   if {![info exists position($inst)]} {
     set position($inst) [$inst getLocation]
-    set fixed($inst) 1
   }
 }
 for {set round 0} {$round < 30} {incr round} {
@@ -325,20 +324,7 @@ foreach inst [$block getInsts] {
     lappend core_flops $inst
   }
 }
-proc nearest {point candidates} {
-  lassign $point x y
-  set best ""
-  set distance 1e30
-  foreach inst $candidates {
-    lassign [$inst getLocation] cx cy
-    set d [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set best $inst
-    }
-  }
-  return $best
-}
+
 # A leaf takes at most ECO_LEAF_SINKS new flops, and only where its sinks keep
 # ECO_LEAF_HOLD_ROOM of hold slack at the start, since each added sink delays
 # the leaf. A flop goes to the nearest register whose leaf qualifies.
