@@ -121,3 +121,38 @@ ratios are 2.24 for the five delay cells, which are loaded and slow, and 1.69
 for the macro's clock buffer. The gain is then 0.55 times the offset at FF,
 or 13 to 20 ps for 40 to 60 ps at SS. Either way it is short of what the plan
 expected, and the offset was not used. Run r09 records the figures.
+
+Functional ECO 1 (specification section 11) was reviewed the same way
+before its layout, with the released design at hand. The release rule
+itself was worked through the window pipeline, resets, lock loss and
+``mask_force`` without a fault. The table gives the findings.
+
+.. table:: ECO 1 review
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   E1    Copying the changed registers' whole      high     The patch is made at the changed          The ECO stage prints the patch's 168
+         fan-in cones adds about 1,000 cells,               registers' D pins and their old cones     cells before placement. Runs r13 and r14:
+         about twice the bound that the plan's              stay. Only gates left without a load are  frozen figures ``cells_added`` 168 and
+         estimate allows, and removing them would           removed, and the goals are set from the   ``cells_removed`` 0 within the goals of
+         remove the shared CONTROL write decode             patch's count                             336 and 0
+   E2    20 more flops make every core chain 663   medium   The ECO states the new polarity and       Run r14: scan-shift check on the routed
+         long, so chains 0 and 1 deliver their              writes its own chain report, and the      netlist with the ECO's chain report,
+         input inverted, and the scan check would           integration notes give each chain's       three core chains of 663, inverted, as
+         hold the ECO to the old lengths                    length and polarity                       integration notes section 12 gives them
+   E3    The new flops' scan enable and reset,     medium   Each new flop takes its clock and scan    Runs r13 and r14: sign-off timing and
+         matched by name, would load the roots of           enable from a leaf beside it, and the     electrical checks in every mode, and the
+         the two tightest paths: ``scan_en`` into           reset from the nearest leaf of the core   named paths of the timing reports before
+         the fabric clock gates and the core reset          reset tree. The timing reports give the   and after the change
+         into ``link_mask``                                 worst setup of each mode
+   E4    The locked unit bench of the              medium   The patch covers the unit bench. With     ``make eco-expected`` (CI): exactly the
+         configuration and health units was left            only the new ports connected it fails     ``0xFFFF_F3A5`` readback fails. ``make
+         out: it reads ``0xFFFF_F3A5`` back as              exactly that readback, and the cycle-     eco-unit`` (CI): the full patch passes
+         ``0x0000_03A5`` and sees X on the new              exact cases are added there
+         fields with its ports unconnected
+   E5    Software that writes ones to the unused   low      The claim covers sequences that write     Top bench run ``test=hold``: ``0x10F0``
+         CONTROL bits 15:12 gets a hold that it             zeros there, and the integration notes    releases one window later than with a
+         never asked for                                    tell software to write zeros unless it    hold of 0
+                                                            wants the hold
+   ===== ========================================= ======== ========================================= ==========================================

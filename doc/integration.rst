@@ -680,7 +680,8 @@ Liberty model is a timing model of the whole block at one mode and corner,
 written without the BUFx4 outside driver, so the chip's own drivers apply.
 
 The read-backs of the views written from the r06 layout all passed, with the
-figures below.
+figures below. The Liberty rows are those of run r12, which wrote the views
+again from the same layout after the models' change.
 
 .. table:: Hand-off read-backs
 
@@ -691,16 +692,45 @@ figures below.
    Supply netlist                                     71,055 instances, every supply pin     r06
                                                       on its net
    SDC, worst and total slack against the sources     within 0.01 ps in every mode           r06
-   Liberty against the flat block, every port         within 0.7 ps (limit 10 ps)            r06
-   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r06
-   ``scan_en`` in the ``scan_shift`` models           up to 22.0 ps tighter                  r06
+   Liberty against the flat block, every port         within 0.7 ps either way (limit 10 ps) r12
+   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r12
+   ``scan_en`` in the ``scan_shift`` models           within 0.01 ps, 1000 ps bound kept     r12
    ================================================== ====================================== =====
 
-The Liberty models give up the clock's reconvergence credit on the
-``phy_rx_*`` inputs. They also leave out path exceptions that name a through
-or end point, so they can be tighter than the flat block, as on ``scan_en``.
-Arcs through the macros rest on their typical-only views and are estimates.
-No Liberty model covers TT.
+The read-back fails wherever a model is more than 10 ps tighter or looser
+than the flat block at a port, also where an exception starts at the port.
+The one allowance is the clock's reconvergence credit on the ``phy_rx_*``
+inputs, which the models give up, so they are pessimistic there.
+
+A Liberty cell cannot hold a ``set_max_delay``. The flat constraints of
+``scan_shift`` bound ``scan_en`` into the test enables of the fabric clock
+gates (``u_link_clock.u_gate_hi.u_cell/SE`` and
+``u_link_clock.u_gate_lo.u_cell/SE``) at 1000 ps and leave out its hold
+there, because those gates feed the deselected side of the link scan mux.
+The models therefore hold no check of ``scan_en`` against ``clk_fab_hi`` or
+``clk_fab_lo``. The bound is carried instead by the setup arc of ``scan_en``
+related to ``scan_clk``, which is the ``scan_clk`` period less its setup
+uncertainty less the flat block's latest ``scan_en`` arrival that meets the
+bound, at each ``scan_en`` transition of the table. The arcs are given below
+at zero transitions.
+
+.. table:: ``scan_en`` in the ``scan_shift`` models, rise / fall
+
+   ========== ====== ======================= ======================= =======================
+   Level      Corner Setup arc to scan_clk   Latest arrival, flat    Latest arrival, model
+   ========== ====== ======================= ======================= =======================
+   1.0 GHz    SS     8782.7 / 8777.7 ps      917.27 / 922.35 ps      917.27 / 922.35 ps
+   1.0 GHz    FF     8755.1 / 8753.7 ps      944.86 / 946.30 ps      944.86 / 946.30 ps
+   1.25 GHz   SS     8804.8 / 8801.2 ps      895.16 / 898.80 ps      895.16 / 898.80 ps
+   1.25 GHz   FF     8768.4 / 8765.7 ps      931.56 / 934.32 ps      931.56 / 934.32 ps
+   ========== ====== ======================= ======================= =======================
+
+The arc holds the bound for the ``scan_clk`` of the flat constraints, a
+10 ns period with 300 ps of setup uncertainty. A chip that times
+``scan_clk`` with less setup uncertainty gets the bound later by the
+difference. Like every arc of the models, it counts from the block's
+``scan_clk`` pin. Arcs through the macros rest on their typical-only views
+and are estimates. No Liberty model covers TT.
 
 10. Known limits and open items
 ===============================
@@ -725,8 +755,9 @@ The r06 sign-off run passed 29 checks, and five checks did not apply
 - The power in section 8 is the power of the workload run's traffic at TT
   in ``high_rate``, without glitches. The worst case of traffic, with every
   codeword at seven errors, was not simulated for power.
-- The Liberty models give up clock credit on ``phy_rx_*`` and are tighter
-  than the flat block on ``scan_en`` in ``scan_shift`` (section 9).
+- The Liberty models give up clock credit on ``phy_rx_*``, and their
+  ``scan_en`` arc in ``scan_shift`` holds the 1000 ps bound only for a
+  10 ns ``scan_clk`` with 300 ps of setup uncertainty (section 9).
 - The tightest setup path of the block is ``scan_en`` into the fabric clock
   gates' test enables in ``scan_shift`` (section 7).
 - Fault coverage of the scan chains has not been measured.
@@ -816,25 +847,137 @@ timing reports give ``cfg_req_ready`` +42.6 ps against its 400 ps budget and
 ``link_mask`` +45.9 ps at worst against 440 ps. The reset rules of section 6
 are unchanged.
 
-The grade's Liberty models of ``scan_shift`` are 636.8 ps (SS) and 640.1 ps
-(FF) tighter on ``scan_en`` than the flat block, against 22.0 ps at 1.0 GHz.
-The models leave out the 1000 ps bound from ``scan_en`` to the fabric clock
-gates' test enables, so they time that path from a ``scan_clk`` edge to the
-next ``clk_fab_hi`` edge. At 0.8 ns, 10 ns is not a whole number of periods,
-and the nearest edges are 0.4 ns apart, against a full period at 1.0 GHz.
-This reason was worked out from the clocks and not traced in the models'
-arcs. The models hold setup arcs from ``scan_en`` to ``clk_fab_hi`` and
-``clk_fab_lo`` of 89 to 142 ps at SS, so with the 500 ps input budget of the
-grade's flat SDC that port fails in the models at 0.4 ns; no chip-level run
-was made to show it. A chip that times the grade in ``scan_shift`` from
-these models should take the path from ``scan_clk``
-through the block's ``scan_en`` pin to ``clk_fab_hi`` and ``clk_fab_lo`` out
-of the models' timing, since the block's own sign-off bounds it at 1000 ps
-with the 500 ps input budget of its flat SDC, or time ``scan_en`` with the
-flat SDC and SPEF of the grade. The models give up up to
-38.2 ps of clock credit on ``phy_rx_*``, as at 1.0 GHz.
+The grade's Liberty models of ``scan_shift`` (run r12) carry the 1000 ps
+bound from ``scan_en`` to the fabric clock gates' test enables as at
+1.0 GHz (section 9), and the read-back gives ``scan_en`` within 0.01 ps of
+the flat block at SS and FF. Every port of every model of the grade is
+within 0.8 ps of the flat block. A check of ``scan_en`` against
+``clk_fab_hi`` would be far tighter in the grade, because 10 ns is not a
+whole number of 0.8 ns periods and the nearest ``clk_fab_hi`` edge follows a
+``scan_clk`` edge by 0.4 ns. The models give up up to 38.2 ps of clock
+credit on ``phy_rx_*``, as at 1.0 GHz.
 
 The grade's DRC markers, in rules that stock blocks also break, are 39,047
 in 15 rules on the deck's 50 windows, against 29,006 in 12. Most of the
 rise lies in the vias between M5, M6 and M7 under the denser M6 straps. None
 is judged.
+
+12. The block after ECO 1
+=========================
+
+The level ``mangerton_fec_eco1`` is release 1.0.1 with functional ECO 1,
+made on release 1.0.1's routed database (specification, section 11). It is
+release 1.2 of the block. Its hand-off views have the same names, cell name
+and form as those of section 9, and lie under ``build/eco1/handoff/``. Every
+figure of this section comes from run r14 unless another run is named.
+
+12.1 Register change and software rule
+--------------------------------------
+
+ECO 1 adds a release hold to the link mask (interface specification,
+sections 5, 7 and 8). A link that its health window has masked is released
+only after ``CONTROL.release_hold`` + 1 clean windows in a row, and
+``LINK_STATUS[11:8]`` shows the clean windows counted so far.
+
+.. table:: Registers changed by ECO 1
+
+   ======================== ====== ========= ==================================================
+   Field                    Access Reset     Meaning
+   ======================== ====== ========= ==================================================
+   ``CONTROL[15:12]``       RW     0         ``release_hold``: clean windows in a row, beyond
+                                             the first, that a masked link waits for
+   ``LINK_STATUS[11:8]``    RO     0         ``clean_windows``: clean windows counted while the
+                                             link is masked by health
+   ======================== ====== ========= ==================================================
+
+Release 1.0.1 ignores writes to ``CONTROL[15:12]``, so software written for
+it may write ones there, which the ECO takes as a hold of up to 15 windows.
+Software must write zeros to ``CONTROL[15:12]`` unless it wants the hold.
+With zeros there, every port sequence of release 1.0.1 gives the same
+outputs after the ECO, except reads of ``CONTROL`` after ones were written
+to bits 15:12. The released top bench, run unchanged on the ECO's RTL and
+routed netlist, fails exactly its two checks that read ``CONTROL`` back after
+writing all ones or ``0x12345A5A``, and nothing else (``make eco-expected``
+and ``make eco-expected-netlist``).
+
+12.2 Scan chains
+----------------
+
+The 20 new flops are scan flops at the ends of the three core chains, which
+stay balanced within one flop. A chain of odd length delivers its input
+inverted, since every scan flop has only an inverted output, so chains 0 and
+1 change polarity. Chip patterns must take the lengths and polarities below
+from the ECO's chain report (``build/eco1/flow/eco1/scan_chains.rpt``).
+
+.. table:: Scan chains after ECO 1
+
+   ========== ======== ============== ============== ====================
+   Chains     Domain   Flops each     ``scan_out``   Release 1.0.1
+   ========== ======== ============== ============== ====================
+   0, 1       core     663            inverted       656, true
+   2          core     663            inverted       657, inverted
+   3 to 14    link     771            inverted       unchanged
+   15         link     772            true           unchanged
+   ========== ======== ============== ============== ====================
+
+The scan-shift check shifted a pattern through all 16 chains of the routed
+netlist in 1,044 cycles, and every chain gave the length and polarity above.
+
+12.3 What is identical
+----------------------
+
+- The outline, pins and pin order, placement of every release 1.0.1 cell
+  and the clock tree's cells, places and sinks, as the sign-off's frozen
+  check compares them with release 1.0.1's final layout. Only the 20 new
+  flops are added sinks of the core tree.
+- The pin map of section 2. ``make check-slot`` passed on the ECO's
+  abstract against the 1.0 slot.
+- The feed points of section 8, the clocks and their entries (section 3),
+  the forwarded ``phy_word_clk`` (section 4), rate switching (section 5),
+  the port budgets, the reset rules (section 6) and the scan rules,
+  including when ``scan_mode`` may change (section 7.1).
+- The constraints: the ECO adds no port, clock, crossing or exception.
+
+12.4 Figures that moved
+-----------------------
+
+The table gives the figures of the ECO's layout against release 1.0.1's.
+
+.. table:: ECO 1 against release 1.0.1 (sign-off figures of r14 and r10)
+
+   ========================================== =============== ===============
+   Figure                                     Release 1.0.1   ECO 1
+   ========================================== =============== ===============
+   Setup, ``high_rate``, SS                   +87.1 ps        +86.6 ps
+   Setup, ``scan_shift``, SS                  +56.8 ps        +55.6 ps
+   Hold, worst over modes and corners         +5.8 ps         +4.1 ps
+                                                              (``scan_shift``, SS)
+   Hold, ``high_rate``, FF                    +5.8 ps         +6.0 ps
+   Power, ``high_rate`` at TT                 153.74 mW       153.78 mW
+   Static drop, worst rail                    2.32%           2.32%
+   Placed cells                               71,039          71,207
+   Cell area                                  10,618.6 um2    10,639.5 um2
+   Wire length                                371,650 um      373,704 um
+   Core tree insertion and skew, SS           171.6, 29.0 ps  172.2, 29.0 ps
+   Link tree insertion and skew, SS           282.9, 32.9 ps  282.9, 32.9 ps
+   ========================================== =============== ===============
+
+The flow's timing reports follow release 1.0.1's two tightest paths through
+the change. Each moved by at most 1.1 ps.
+
+.. table:: Tightest paths of release 1.0.1, the flow's timing reports at SS
+
+   ======================================================= ============ ============
+   Path                                                    Before       After
+   ======================================================= ============ ============
+   ``scan_en`` into the fabric clock gates, ``scan_shift`` +59.9 ps     +59.1 ps
+   Core reset into ``link_mask``, ``high_rate``            +76.9 ps     +75.8 ps
+   Core reset into ``cfg_req_ready``, ``high_rate``        +91.2 ps     +90.4 ps
+   ======================================================= ============ ============
+
+The Liberty models of the ECO read back within 0.7 ps of the flat block on
+every port in every mode and corner, with ``scan_en`` in ``scan_shift``
+within 0.01 ps, as in section 9. The chip must write zeros to
+``CONTROL[15:12]`` (section 12.1) and take the new chain lengths and
+polarities (section 12.2). Everything else of sections 1 to 10 holds for
+the ECO's views.

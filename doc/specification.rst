@@ -630,3 +630,149 @@ M7 supply straps and the chip's M8 feed points. The macros stay where the
    Decode latency                           224 cycles       181
    Die area                                 23,012 um2       23,011.2 um2
    ======================================== ================ =================
+
+11. Functional ECO 1
+====================
+
+ECO 1 adds the release hold of section 7 to release 1.0.1 after its
+release. The change is made on release 1.0.1's routed database, so its RTL,
+benches, scripts and layout stay as released, and make still rebuilds them
+unchanged. The block after the change is a third level,
+``mangerton_fec_eco1``, with the 1.0 limits, its own build folder
+(``build/eco1/``) and its own sign-off configuration. The grade keeps release
+1.1's function.
+
+.. table:: Levels and their function
+
+   ====================== ============= ======================= ===============================
+   Level                  Release       Built from              Release hold
+   ====================== ============= ======================= ===============================
+   ``mangerton_fec``      1.0.1         RTL, full flow          no, ``CONTROL[15:12]`` reads 0
+   ``mangerton_fec_1g25`` 1.1           RTL, full flow          no
+   ``mangerton_fec_eco1`` 1.2           1.0.1's final database  yes
+   ====================== ============= ======================= ===============================
+
+11.1 The change
+---------------
+
+``eco/eco1/`` holds the change as patches, which make applies to a copy of
+the RTL and benches under ``build/eco1/source/``: the RTL of the health and
+configuration units and of the top, the top bench, and the unit bench of the
+configuration and health units. The RTL change adds ``release_hold`` to
+``CONTROL[15:12]`` and ``clean_windows`` to ``LINK_STATUS[11:8]`` (interface
+specification, sections 5, 7 and 8). The patched copy is synthesized for the
+equivalence and sign-off checks, but the layout does not use that netlist.
+
+The changed registers are the health and mask flops of each link and
+response bits 15:8. Their fan-in cones hold both 16-bit threshold compares of
+every link and the read multiplexer, and gate names differ between two
+syntheses, so copying the cones would add about 1,000 cells. The patch is
+made at those registers' D pins instead, and their old cones stay. It takes
+each old next state and adds the new rule:
+
+- the health and mask flops of link k take their old next state ORed with
+  the hold, which is true in a judging cycle while the link is masked by
+  health and its count is below ``release_hold``;
+- response bits 15:12 OR in ``release_hold`` on a read of ``CONTROL``, and
+  bits 11:8 the addressed link's count on a read of ``LINK_STATUS``, both
+  decoded again from the request registers;
+- 20 new flops hold ``release_hold`` and the four 4-bit counts.
+
+The patch is written as a short RTL description (``netlist_patch.sv``),
+mapped to kit cells by the block's synthesis script with the same barred
+cells, and placed on the database by the ECO stage
+(``flow/eco_patch.tcl``), with its ports tied to the database's pins as
+``connections.txt`` gives them. Every D pin that it moves keeps its old
+driver as a load of the patch, so no gate is left without a load and none
+is removed.
+
+11.2 Goals
+----------
+
+The ECO's goals were set from the patch's count before the first layout.
+The patch maps to 168 cells, 20 flops and 148 gates, of which 44 are the
+inverters that the kit's QN-only flops need at its inputs. That is 0.24% of
+the 71,039 placed cells, against the plan's estimate of 120 to 270.
+
+.. table:: Goals of the ECO
+
+   ===================== ======== ===============================================
+   Figure                Goal     Reason
+   ===================== ======== ===============================================
+   ``cells_added``       336      twice the patch's 168 cells, room for repair
+   ``cells_removed``     0        no moved pin leaves a gate without a load
+   ``cells_resized``     0        start cells are held, only new cells are sized
+   ``cells_moved``       0        every start cell is locked during placement
+   ``nets_rerouted``     486      twice the 243 nets whose pins the patch changes
+   ===================== ======== ===============================================
+
+The bound on rerouted nets was added after the first layout, from the ECO
+stage's count of nets with a new or moved pin. The router also rerouted
+about 50 neighbouring nets.
+
+11.3 Layout of the ECO
+----------------------
+
+The start is release 1.0.1's final database, rebuilt by make in the 1.0
+level's folder. Its database, DEF, netlist and parasitics are byte-identical
+to those of run r10. The ECO stage then runs these steps on it:
+
+1. Fill is removed and the router starts its incremental mode.
+2. The patch's cells and nets are created, its flops as the block's scan
+   flops under the patched RTL's register names, and the 16 D pins move to
+   the patch's outputs.
+3. Each new cell is aimed at the mean place of the cells that it shares a
+   net with. Every start cell is locked, and legalization puts the new
+   cells on free sites, at most 17.3 um from their aims.
+4. Each new flop takes its clock and scan enable from the nearest core
+   register of the health and configuration units whose clock leaf keeps
+   8 ps of hold slack, at most two new flops a leaf, and its reset from the
+   nearest active-high leaf of the core reset tree. No new flop loads a
+   port net or a tree's root.
+5. The new flops are stitched at the ends of the three core chains (7, 7
+   and 6), which then hold 663 flops each, and the stage writes its own
+   chain report.
+6. Every net with a new or moved pin loses its wires, and the router routes
+   them globally and in detail. Fill goes back and the supplies are
+   connected.
+7. If the extracted timing misses setup, or hold by 3 ps, only the new cells
+   and touched nets are repaired and routed again. ECO 1 needed no repair.
+
+With 663 flops, an odd length, each core chain delivers its input inverted,
+since every scan flop has only an inverted output. Chains 0 and 1 change from
+true to inverted, and chain 2 stays inverted (integration notes, section 12).
+
+11.4 Results
+------------
+
+The ECO's layout was signed off with SIGNOFF PASS (run r14) and built and
+signed off again from a clean checkout (run r16). Its start cells kept their
+places, the 20 new flops are the only changes to the clock tree, and its
+timing is within 1.7 ps of release 1.0.1's in every mode.
+
+.. table:: Sign-off of the ECO's layout (run r14)
+
+   ======================================== ================ =================
+   Item                                     Limit            Measured
+   ======================================== ================ =================
+   Setup, every mode, SS                    0 ps             +55.6 ps
+   Setup, ``high_rate``, SS                 0 ps             +86.6 ps
+   Hold, every mode, SS and FF              0 ps             +4.1 ps
+   Cells added, removed, resized, moved     336, 0, 0, 0     168, 0, 0, 0
+   Nets rerouted                            486              295
+   Clock skew per domain, SS and FF         80 ps            32.9 ps
+   Insertion, ``clk_core``                  350 ps           172.2 ps
+   Insertion through the link multiplexers  420 ps           282.9 ps
+   Shortest link-clock phase, layout        450 ps           478.1 ps
+   Power, ``high_rate`` at TT               none             153.78 mW
+   Static drop, VDD and VSS                 3%               2.32%, 1.92%
+   SLVT share                               35%              0.57%
+   Decode latency                           224 cycles       181
+   Mutants caught, all and control          85%, 70%         96.7%, 90%
+   Line and branch coverage                 90%, 90%         98.8%, 97.5%
+   ======================================== ================ =================
+
+Every line and branch of the new logic is covered. The eight lines and
+branches that the bench leaves uncovered are release 1.0.1's, as are the
+three surviving mutants (the saturation of the 32-bit totals, and the reset
+value of ``word_last``, which no port sequence shows).
