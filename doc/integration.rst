@@ -893,9 +893,10 @@ only after ``CONTROL.release_hold`` + 1 clean windows in a row, and
 Release 1.0.1 ignores writes to ``CONTROL[15:12]``, so software written for
 it may write ones there, which the ECO takes as a hold of up to 15 windows.
 Software must write zeros to ``CONTROL[15:12]`` unless it wants the hold.
-With zeros there, every port sequence of release 1.0.1 gives the same
-outputs after the ECO, except reads of ``CONTROL`` after ones were written
-to bits 15:12. The released top bench, run unchanged on the ECO's RTL and
+A port sequence of release 1.0.1 that writes zeros there gives the same
+outputs after the ECO, since the count then never leaves 0. One that writes
+ones there reads them back from ``CONTROL`` and may see a masked link
+released later. The released top bench, run unchanged on the ECO's RTL and
 routed netlist, fails exactly its two checks that read ``CONTROL`` back after
 writing all ones or ``0x12345A5A``, and nothing else (``make eco-expected``
 and ``make eco-expected-netlist``).

@@ -703,12 +703,13 @@ the 71,039 placed cells, against the plan's estimate of 120 to 270.
    ``cells_removed``     0        no moved pin leaves a gate without a load
    ``cells_resized``     0        start cells are held, only new cells are sized
    ``cells_moved``       0        every start cell is locked during placement
-   ``nets_rerouted``     486      twice the 243 nets whose pins the patch changes
+   ``nets_rerouted``     486      twice the 243 nets with a changed pin (layout 1)
    ===================== ======== ===============================================
 
 The bound on rerouted nets was added after the first layout, from the ECO
-stage's count of nets with a new or moved pin. The router also rerouted
-about 50 neighbouring nets.
+stage's count there of nets with a new or moved pin. The final layout
+changed 244, and the router also rerouted about 50 neighbouring nets
+(295 in all, run r14).
 
 11.3 Layout of the ECO
 ----------------------

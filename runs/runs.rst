@@ -26,7 +26,17 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r09  ``r09_grade_layout.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
    r10  ``r10_release_1g0.rst``              sign-off       +56.8   0     +5.8   3        0     10,618.6
    r11  ``r11_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
+   r12  ``r12_models_handoff.rst``           hand-off       \-      \-    \-     \-       \-    \-
+   r13  ``r13_eco1_layout.rst``              sign-off, part +55.6   0     +4.1   \-       0     10,639.5
+   r14  ``r14_eco1_signoff.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
+   r15  ``r15_eco1_fresh_clone.rst``         sign-off       +55.6   0     +4.1   \-       0     10,639.5
+   r16  ``r16_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+
+r12 wrote the hand-off views of both released levels again, with no layout
+change. r13 to r16 are ECO 1 on release 1.0.1's routed database: r13's row
+is its third layout, judged by the sign-off groups logic, timing and layout
+alone. The ECO's incremental global route prints no overflow figure.
 
 r07 is the 1.25 GHz grade's constraints and clocks on the r06 layout, with
 nothing laid out: its slack is sign-off's in ``high_rate`` at SS. r09 and

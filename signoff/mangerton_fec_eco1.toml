@@ -44,10 +44,10 @@ reason = "ECO 1 adds the 20 flops of release_hold and clean_windows as sinks of 
 # Goals of the ECO
 # ------------------------------------------------------------------------------
 
-# From the patch's count of 168 cells (20 flops, 148 gates) and the 243 nets
-# whose pins it changes, before the first layout: no start cell moved,
-# removed or resized, at most twice the cells added, and at most twice the
-# nets rerouted.
+# From the patch's count of 168 cells (20 flops, 148 gates), before the first
+# layout: no start cell moved, removed or resized, and at most twice the cells
+# added. The bound on rerouted nets is twice the 243 nets with a changed pin
+# that the first layout counted.
 [[goal]]
 figure = "cells_added"
 max    = 336
