@@ -43,17 +43,19 @@ gds: $(NETLIST)
 # ------------------------------------------------------------------------------
 
 # The ECO's logic at the changed registers' D pins, mapped to kit cells from
-# its short description with the block's synthesis script and barred cells.
+# its short description with the block's synthesis script and barred cells,
+# under the level's patch constraints (ECO_PATCH_SDC: its core clock and its
+# inputs' arrival).
 ECO_PATCH_DIR_BUILD = $(FLOW_DIR)/patch
 ECO_PATCH_NETLIST   = $(ECO_PATCH_DIR_BUILD)/netlist_patch.v
 
 $(ECO_PATCH_DIR_BUILD)/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCH_DIR)/netlist_patch.sv $(ECO_PATCH_DIR)/netlist_patch.sdc tools/synthesis.tcl \
+	@$(STAMP) $@ $(ECO_PATCH_DIR)/netlist_patch.sv $(ECO_PATCH_SDC) tools/synthesis.tcl \
 	  -- $(call settings,VIEW_SETTINGS DONT_USE)
 
 $(ECO_PATCH_NETLIST): DESIGN    = netlist_patch
 $(ECO_PATCH_NETLIST): RTL_FILES = $(ECO_PATCH_DIR)/netlist_patch.sv
-$(ECO_PATCH_NETLIST): FLOW_SDC  = $(ECO_PATCH_DIR)/netlist_patch.sdc
+$(ECO_PATCH_NETLIST): FLOW_SDC  = $(ECO_PATCH_SDC)
 $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR_BUILD)/inputs.sha
 	$(call run_synthesis,$@,$(ECO_PATCH_DIR_BUILD)) > /dev/null
 	grep -i 'cells\|area' $(ECO_PATCH_DIR_BUILD)/area.rpt | head -3
@@ -64,15 +66,14 @@ eco-patch: $(ECO_PATCH_NETLIST)
 # Start database
 # ------------------------------------------------------------------------------
 
-# Release 1.0.1's final database and its parasitics, rebuilt by the frozen
-# scripts in the 1.0 GHz level's own folder, and that level's chain report.
-# The level's exported file list and routed database, and any variable set
-# on the command line, are not passed on.
-ECO_START_LEVEL  = mangerton_fec
+# The released level's final database and its parasitics, rebuilt by the
+# frozen scripts in that level's own folder, and that level's chain report.
+# The level's settings name the start (ECO_START_LEVEL, ECO_START_DIR,
+# ECO_START_CHAINS). The level's exported file list and routed database, and
+# any variable set on the command line, are not passed on.
 ECO_START_ODB    = $(ECO_START_DIR)/final.odb
 ECO_START_SPEF   = $(ECO_START_DIR)/final.spef
 ECO_START_DEF    = $(ECO_START_DIR)/final.def
-ECO_START_CHAINS = build/flow/place/scan_chains.rpt
 
 .PHONY: eco-start
 eco-start:
@@ -84,15 +85,14 @@ eco-start:
 
 ECO_STAGE_DIR = $(FLOW_DIR)/$(ECO_NAME)
 ECO_PATCH_TCL = $(ECO_STAGE_DIR)/patch.tcl
-ECO_CONNECTIONS = $(ECO_PATCH_DIR)/connections.txt
-
 # Start registers whose clock and scan enable a new flop may share
-export ECO_NEIGHBOUR_PATTERN = ^(u_health|u_config)\.
+export ECO_NEIGHBOUR_PATTERN ?= ^(u_health|u_config)\.
 
 # New flops that one clock leaf may take, and the hold slack in ps that its
-# sinks must have at the start. Each sink added to a leaf delays it.
-export ECO_LEAF_SINKS     = 2
-export ECO_LEAF_HOLD_ROOM = 8
+# sinks must have at the start. Each sink added to a leaf delays it. A level
+# may set its own.
+export ECO_LEAF_SINKS     ?= 2
+export ECO_LEAF_HOLD_ROOM ?= 8
 
 ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_HOLD_MARGIN ECO_NAME
 
@@ -114,16 +114,17 @@ eco-stage: $(ROUTED_ODB)
 
 $(ECO_STAGE_DIR)/patched.def: $(ROUTED_ODB) ;
 
+# make signoff adds these to the checks of an ECO level only: the released
+# top bench's expected failures on the routed netlist, and the named paths
+# before and after the ECO. A level without an ECO has no release hold, so
+# the expected failures would be missing there.
+LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths
+
 endif
 
 # ------------------------------------------------------------------------------
 # Timing before and after
 # ------------------------------------------------------------------------------
-
-# make signoff adds these to the checks of every level: the released top
-# bench's expected failures on the routed netlist, and the named paths before
-# and after the ECO.
-LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths
 
 # The start's timing reports, written by the same script as the ECO's, and
 # the named paths of both side by side.

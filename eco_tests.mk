@@ -5,10 +5,11 @@
 
 .PHONY: eco-expected eco-expected-netlist eco-expected-selftest eco-unit eco-benches-see-change
 
+# RELEASED_DESIGN, the start level's own design file, is a setting of the ECO
+# level, so that the released benches run at the start level's clocks.
 ECO_TESTS_DIR   = $(BUILD_DIR)/tests
 ECO_RTL_DIR     = $(ECO_SOURCE_DIR)/rtl
 ECO_CHECK       = python3 scripts/check_expected_failures.py
-RELEASED_DESIGN = design.json
 LEVEL_DESIGN    = designs/$(LEVEL).json
 
 TOP_BENCH      = tb/fec_tb_pkg.sv tb/mangerton_fec_tb.sv

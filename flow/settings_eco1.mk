@@ -31,8 +31,20 @@ EARLY_LAYOUT                = $(BUILD_DIR)/flow/eco1/patched.def
 # Start and ECO stage
 # ------------------------------------------------------------------------------
 
-# Release 1.0.1's final database, rebuilt by make from the frozen scripts
+# Release 1.0.1's final database, rebuilt by make from the frozen scripts in
+# the 1.0 GHz level's folder, and that level's chain report
+ECO_START_LEVEL             = mangerton_fec
 ECO_START_DIR               = build/flow/final
+ECO_START_CHAINS            = build/flow/place/scan_chains.rpt
+
+# The released design file, whose bench runs show the expected failures at
+# release 1.0.1's clocks
+RELEASED_DESIGN             = design.json
+
+# The patch's connections, written by hand against release 1.0.1's register
+# names and pins, and its logic mapped at the 1.0 ns core period
+ECO_CONNECTIONS             = $(ECO_PATCH_DIR)/connections.txt
+ECO_PATCH_SDC               = $(ECO_PATCH_DIR)/netlist_patch.sdc
 export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1/eco1.odb
 
 # The scan chains after the ECO, as the stage writes them
