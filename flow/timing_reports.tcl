@@ -152,8 +152,9 @@ close $report
 # ------------------------------------------------------------------------------
 
 # A level may name paths to follow from one layout to the next, each as a
-# label, its mode and the ends: ports or pins. Each one's worst setup slack
-# is reported and kept for comparison.
+# label, its mode and the ends: ports or pins, or '*' for any. An
+# optional fifth field 'min' follows hold instead of setup. Each one's worst
+# slack is reported and kept for comparison.
 if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""} {
   set channel [open $::env(TIMING_NAMED_PATHS)]
   set named [split [read $channel] "\n"]
@@ -165,14 +166,29 @@ if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""}
   foreach line $named {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line name path_mode from to
+    lassign $line name path_mode from to delay
     if {$path_mode ne $mode} continue
-    set from_objects [concat [get_ports -quiet $from] [get_pins -quiet $from]]
-    set to_objects [concat [get_ports -quiet $to] [get_pins -quiet $to]]
-    if {![llength $from_objects] || ![llength $to_objects]} {
-      error "timing_reports: named path $name matches nothing"
+    if {$delay eq ""} {
+      set delay max
+    } elseif {$delay ni {max min}} {
+      error "timing_reports: named path $name has delay '$delay', not max or min"
     }
-    set path_end [lindex [sta::find_timing_paths -from $from_objects -to $to_objects -path_delay max \
+    set ends {}
+    if {$from ne "*"} {
+      set from_objects [concat [get_ports -quiet $from] [get_pins -quiet $from]]
+      if {![llength $from_objects]} {
+        error "timing_reports: named path $name matches nothing"
+      }
+      lappend ends -from $from_objects
+    }
+    if {$to ne "*"} {
+      set to_objects [concat [get_ports -quiet $to] [get_pins -quiet $to]]
+      if {![llength $to_objects]} {
+        error "timing_reports: named path $name matches nothing"
+      }
+      lappend ends -to $to_objects
+    }
+    set path_end [lindex [sta::find_timing_paths {*}$ends -path_delay $delay \
       -group_path_count 1 -endpoint_path_count 1] 0]
     if {$path_end eq ""} {
       error "timing_reports: named path $name has no timed path"
@@ -181,7 +197,7 @@ if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""}
     set report [open $file a]
     puts $report [format "%-24s %10.1f  %s -> %s" $name $slack [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]]
     close $report
-    report_checks -from $from_objects -to $to_objects -path_delay max -format full_clock_expanded \
+    report_checks {*}$ends -path_delay $delay -format full_clock_expanded \
       -fields {slew capacitance fanout} -digits 1 >> $file
     puts $csv [join [list $name $mode $corner [format %.1f $slack] [get_full_name [$path_end startpoint]] [get_full_name [$path_end pin]]] ,]
   }
