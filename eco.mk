@@ -45,16 +45,16 @@ gds: $(NETLIST)
 # The ECO's logic at the changed registers' D pins, mapped to kit cells from
 # its short description with the block's synthesis script and barred cells,
 # under the level's patch constraints (ECO_PATCH_SDC: its core clock and its
-# inputs' arrival).
+# inputs' arrival). ECO_PATCH_LOGIC names the description.
 ECO_PATCH_DIR_BUILD = $(FLOW_DIR)/patch
 ECO_PATCH_NETLIST   = $(ECO_PATCH_DIR_BUILD)/netlist_patch.v
 
 $(ECO_PATCH_DIR_BUILD)/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_PATCH_DIR)/netlist_patch.sv $(ECO_PATCH_SDC) tools/synthesis.tcl \
+	@$(STAMP) $@ $(ECO_PATCH_LOGIC) $(ECO_PATCH_SDC) tools/synthesis.tcl \
 	  -- $(call settings,VIEW_SETTINGS DONT_USE)
 
 $(ECO_PATCH_NETLIST): DESIGN    = netlist_patch
-$(ECO_PATCH_NETLIST): RTL_FILES = $(ECO_PATCH_DIR)/netlist_patch.sv
+$(ECO_PATCH_NETLIST): RTL_FILES = $(ECO_PATCH_LOGIC)
 $(ECO_PATCH_NETLIST): FLOW_SDC  = $(ECO_PATCH_SDC)
 $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR_BUILD)/inputs.sha
 	$(call run_synthesis,$@,$(ECO_PATCH_DIR_BUILD)) > /dev/null
@@ -85,6 +85,8 @@ eco-start:
 
 ECO_STAGE_DIR = $(FLOW_DIR)/$(ECO_NAME)
 ECO_PATCH_TCL = $(ECO_STAGE_DIR)/patch.tcl
+ECO_STAGE_ODB = $(ECO_STAGE_DIR)/$(ECO_NAME).odb
+
 # Start registers whose clock and scan enable a new flop may share
 export ECO_NEIGHBOUR_PATTERN ?= ^(u_health|u_config)\.
 
@@ -94,25 +96,90 @@ export ECO_NEIGHBOUR_PATTERN ?= ^(u_health|u_config)\.
 export ECO_LEAF_SINKS     ?= 2
 export ECO_LEAF_HOLD_ROOM ?= 8
 
-ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_HOLD_MARGIN ECO_NAME
+# A new flop that reads the late net of a changed register: patch register,
+# the patch output that drives that register, and new flops per output bit.
+# Under 'enforce' its clock leaf is no earlier than that register's; under
+# 'report' the stage only reports the two arrivals.
+export ECO_LEAF_AFTER      ?= clean_windows health_next_eco 4
+export ECO_LEAF_AFTER_RULE ?= enforce
 
-.PHONY: eco-stage
+ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_HOLD_MARGIN ECO_NAME \
+                     ECO_LEAF_AFTER ECO_LEAF_AFTER_RULE
+ECO_STAGE_SCRIPTS  = flow/eco_patch.tcl flow/eco_endpoints.tcl flow/reports.tcl flow/pin_access.tcl
+
+.PHONY: eco-stage eco-count eco-connections eco-connections-check eco-hold eco-hold-check
 $(ECO_PATCH_TCL): $(ECO_PATCH_NETLIST) scripts/eco_netlist.py
 	mkdir -p $(@D)
-	python3 scripts/eco_netlist.py $< $@
+	python3 scripts/eco_netlist.py $< $@ $(ECO_PATCH_LATE)
 
-$(ECO_STAGE_DIR)/inputs.sha: $(ECO_PATCH_TCL) eco-start FORCE
+# A level whose connections are generated writes them from its start's DEF by
+# register name and pin, from ECO 1's list, and takes the patch's register
+# suffixes from its own synthesized netlist of the patched RTL.
+ECO_CONNECTIONS_TEMPLATE = $(ECO_PATCH_DIR)/connections.txt
+ECO_CONNECTIONS_WRITTEN  = $(FLOW_DIR)/connections.txt
+
+$(ECO_CONNECTIONS_WRITTEN): $(ECO_CONNECTIONS_TEMPLATE) scripts/eco_connections.py $(NETLIST) eco-start
+	python3 scripts/eco_connections.py $(ECO_CONNECTIONS_TEMPLATE) $(ECO_START_DEF) --patched $(NETLIST) --output $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco-connections: $(ECO_CONNECTIONS)
+
+# The generator gives the level's connection list back from its start, which
+# shows it on ECO 1's hand-written list.
+eco-connections-check: $(NETLIST) eco-start
+	python3 scripts/eco_connections.py $(ECO_CONNECTIONS_TEMPLATE) $(ECO_START_DEF) --patched $(NETLIST) \
+	  --compare $(ECO_CONNECTIONS)
+
+$(ECO_STAGE_DIR)/inputs.sha: $(ECO_PATCH_TCL) eco-start $(ECO_CONNECTIONS) FORCE
 	@$(STAMP) $@ $(ECO_START_ODB) $(ECO_START_SPEF) $(ECO_START_CHAINS) $(ECO_PATCH_TCL) $(ECO_CONNECTIONS) \
-	  $(SDC_FILES) flow/eco_patch.tcl flow/reports.tcl flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_STAGE_SETTINGS))
+	  $(SDC_FILES) $(ECO_STAGE_SCRIPTS) $(CORNER_FILES) -- $(call settings,$(ECO_STAGE_SETTINGS))
 
-$(ROUTED_ODB): $(ECO_STAGE_DIR)/inputs.sha
-	export ECO_START_ODB=$(ECO_START_ODB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_START_CHAINS=$(ECO_START_CHAINS) \
-	  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_NAME=$(ECO_NAME) \
-	  && $(call run_layout,$(ECO_STAGE_DIR),flow/eco_patch.tcl,$(THREADS_BIG))
+ECO_STAGE_ENV = ECO_START_ODB=$(ECO_START_ODB) ECO_START_SPEF=$(ECO_START_SPEF) ECO_START_CHAINS=$(ECO_START_CHAINS) \
+  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_CONNECTIONS=$(ECO_CONNECTIONS) ECO_NAME=$(ECO_NAME)
 
-eco-stage: $(ROUTED_ODB)
+$(ECO_STAGE_ODB): $(ECO_STAGE_DIR)/inputs.sha
+	export $(ECO_STAGE_ENV) && $(call run_layout,$(ECO_STAGE_DIR),flow/eco_patch.tcl,$(THREADS_BIG))
 
-$(ECO_STAGE_DIR)/patched.def: $(ROUTED_ODB) ;
+eco-stage: $(ECO_STAGE_ODB)
+
+$(ECO_STAGE_DIR)/patched.def: $(ECO_STAGE_ODB) ;
+
+# The patch's cell count and the stage's count of nets with a changed pin,
+# printed before any layout: the stage stops once the patch is connected.
+ECO_COUNT_DIR = $(FLOW_DIR)/$(ECO_NAME)_count
+
+eco-count: $(ECO_PATCH_TCL) eco-start $(ECO_CONNECTIONS)
+	export $(ECO_STAGE_ENV) ECO_COUNT_ONLY=1 && $(call run_layout,$(ECO_COUNT_DIR),flow/eco_patch.tcl,$(THREADS_BIG))
+	cat $(ECO_COUNT_DIR)/counts.txt
+
+# ------------------------------------------------------------------------------
+# Touched endpoints in a fresh session
+# ------------------------------------------------------------------------------
+
+# The saved database and its extracted parasitics, read afresh: the touched
+# endpoints' hold in every scene, repaired on the touched nets below the
+# level's ECO_TOUCHED_HOLD_MARGIN. The level's routed database is this
+# stage's.
+ECO_HOLD_DIR      = $(FLOW_DIR)/$(ECO_NAME)_hold
+ECO_HOLD_SETTINGS = $(ROUTE_SETTINGS) ECO_NAME ECO_TOUCHED_HOLD_MARGIN
+
+$(ECO_HOLD_DIR)/inputs.sha: $(ECO_STAGE_ODB) FORCE
+	@$(STAMP) $@ $(ECO_STAGE_ODB) $(ECO_STAGE_DIR)/$(ECO_NAME).spef $(ECO_STAGE_DIR)/touched_nets.txt \
+	  $(ECO_STAGE_DIR)/new_cells.txt $(SDC_FILES) flow/eco_hold.tcl flow/eco_endpoints.tcl flow/reports.tcl \
+	  flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_HOLD_SETTINGS))
+
+$(ROUTED_ODB): $(ECO_HOLD_DIR)/inputs.sha
+	export ECO_NAME=$(ECO_NAME) ECO_STAGE_DIR=$(ECO_STAGE_DIR) ECO_TOUCHED_HOLD_MARGIN=$(ECO_TOUCHED_HOLD_MARGIN) \
+	  && $(call run_layout,$(ECO_HOLD_DIR),flow/eco_hold.tcl,$(THREADS_BIG))
+
+eco-hold: $(ROUTED_ODB)
+
+# The level's routed database read once more in a fresh session, without
+# repair: the touched endpoints after the repair.
+eco-hold-check: $(ROUTED_ODB)
+	export ECO_NAME=$(ECO_NAME) ECO_STAGE_DIR=$(ECO_HOLD_DIR) ECO_TOUCHED_HOLD_MARGIN= \
+	  && $(call run_layout,$(FLOW_DIR)/$(ECO_NAME)_hold_check,flow/eco_hold.tcl,$(THREADS_BIG))
+	cat $(FLOW_DIR)/$(ECO_NAME)_hold_check/touched_slack.rpt
 
 # make signoff adds these to the checks of an ECO level only: the released
 # top bench's expected failures on the routed netlist, and the named paths

@@ -5,6 +5,7 @@
 
 source flow/corners.tcl
 source flow/reports.tcl
+source flow/eco_endpoints.tcl
 
 read_db $::env(ECO_START_ODB)
 set block [ord::get_db_block]
@@ -84,12 +85,73 @@ foreach entry $patch_ports {
 }
 
 # ------------------------------------------------------------------------------
+# Slack before the patch
+# ------------------------------------------------------------------------------
+
+# Setup slack at each changed D pin on the start database, before any edit,
+# and the late clock arrival of its register. A new flop that reads the same
+# late net as a changed register and is clocked no earlier (ECO_LEAF_AFTER)
+# starts from the same slack.
+set slack_report $::env(STAGE_DIR)/patch_slack.rpt
+close [open $slack_report w]
+set arrival_scene "[lindex $::env(MODES) 0]_slow"
+proc late_clock_arrival {inst} {
+  set late ""
+  foreach entry [rising_arrival [get_pins "[$inst getName]/CLK"] $::arrival_scene] {
+    lassign $entry clock mid value
+    if {$late eq "" || $value > $late} { set late $value }
+  }
+  if {$late eq ""} {
+    error "eco_patch: no clock arrival at [$inst getName]/CLK"
+  }
+  return $late
+}
+set changed_pins {}
+dict for {port iterms} $drives {
+  foreach iterm $iterms {
+    lappend changed_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+eco_report_pin_setup $slack_report "start: setup at the changed D pins" $changed_pins
+set channel [open $slack_report a]
+puts $channel "start: late clock arrival in $arrival_scene"
+dict for {port iterms} $drives {
+  foreach iterm $iterms {
+    puts $channel [format "  %-48s %8.1f ps" [[$iterm getInst] getName] [late_clock_arrival [$iterm getInst]]]
+  }
+}
+close $channel
+
+# Each clock leaf of the registers that new flops may share is timed now,
+# before any edit: its latest arrival over its sinks. Once a net is edited the
+# timer estimates its wires afresh and reads it later than it is.
+set leaf_arrival {}
+if {$::env(ECO_LEAF_AFTER) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] eq "NULL" || ![regexp $::env(ECO_NEIGHBOUR_PATTERN) [$inst getName]]} continue
+    set leaf_name [[[$inst findITerm CLK] getNet] getName]
+    set arrival [late_clock_arrival $inst]
+    if {![dict exists $leaf_arrival $leaf_name] || $arrival > [dict get $leaf_arrival $leaf_name]} {
+      dict set leaf_arrival $leaf_name $arrival
+    }
+  }
+  set channel [open $slack_report a]
+  puts $channel "start: latest clock arrival of each leaf in $arrival_scene"
+  foreach leaf_name [lsort [dict keys $leaf_arrival]] {
+    puts $channel [format "  %-48s %8.1f ps" $leaf_name [dict get $leaf_arrival $leaf_name]]
+  }
+  close $channel
+}
+
+# ------------------------------------------------------------------------------
 # Reset leaf
 # ------------------------------------------------------------------------------
 
 # The reset port takes the leaf of the core reset tree with the port's
 # polarity nearest the changed registers, never the tree's root, whose paths
-# to the reset-gated outputs are among the block's tightest.
+# to the reset-gated outputs are among the block's tightest. The root's first
+# gate joins the reset with another input: a NAND2 (1.0 GHz block) inverts
+# it, an AND2 (the grade) passes it.
 proc tree_leaves {root polarity} {
   set leaves {}
   set queue [list [list $root $polarity 0]]
@@ -101,7 +163,7 @@ proc tree_leaves {root polarity} {
       if {![$iterm isInputSignal]} continue
       set master [[[$iterm getInst] getMaster] getName]
       set output [[$iterm getInst] findITerm Y]
-      if {[regexp {^(BUF|HB)} $master]} {
+      if {[regexp {^(BUF|HB)} $master] || ($depth == 0 && [regexp {^AND2} $master])} {
         lappend queue [list [$output getNet] $sign [expr {$depth + 1}]]
       } elseif {[regexp {^INV} $master] || ($depth == 0 && [regexp {^NAND2} $master])} {
         lappend queue [list [$output getNet] [expr {1 - $sign}] [expr {$depth + 1}]]
@@ -213,6 +275,7 @@ foreach entry $patch_instances {
     error "eco_patch: instance $name exists already"
   }
   set inst [odb::dbInst_create $block $master $name]
+  set patch_name($inst) [lindex $entry 1]
   foreach {pin net} $pins {
     if {[info exists clock_port] && $net eq $clock_port} continue
     [$inst findITerm $pin] connect [patch_net $net]
@@ -352,9 +415,30 @@ proc hold_room {net} {
   }
   return $worst
 }
+# ECO_LEAF_AFTER pairs a new flop with a changed register that reads the same
+# late net (patch register, patch output, new flops per output bit): a
+# clean_windows flop reads the health compare that its link's health flop
+# reads. With ECO_LEAF_AFTER_RULE 'enforce' its leaf must be clocked no
+# earlier than that register; with 'report' the choice is only reported.
+proc reference_register {flop} {
+  global drives patch_name
+  if {$::env(ECO_LEAF_AFTER) eq ""} { return "" }
+  lassign $::env(ECO_LEAF_AFTER) register output per
+  if {![regexp {^([^\[]+)\[(\d+)\]} $patch_name($flop) -> base bit] || $base ne $register} { return "" }
+  set port "$output\[[expr {$bit / $per}]\]"
+  if {![dict exists $drives $port]} {
+    error "eco_patch: ECO_LEAF_AFTER names $port, which drives nothing"
+  }
+  return [[lindex [dict get $drives $port] 0] getInst]
+}
 set leaf_sinks {}
 foreach flop $flops {
   set neighbour ""
+  set reference [reference_register $flop]
+  if {$reference ne ""} {
+    set reference_leaf [[[$reference findITerm CLK] getNet] getName]
+    set reference_arrival [dict get $leaf_arrival $reference_leaf]
+  }
   foreach candidate [by_distance $position($flop) $core_flops] {
     set leaf [[$candidate findITerm CLK] getNet]
     set leaf_name [$leaf getName]
@@ -362,6 +446,9 @@ foreach flop $flops {
       set leaf_room($leaf_name) [hold_room $leaf]
     }
     if {$leaf_room($leaf_name) < $::env(ECO_LEAF_HOLD_ROOM)} continue
+    if {$reference ne "" && $::env(ECO_LEAF_AFTER_RULE) eq "enforce"} {
+      if {[dict get $leaf_arrival $leaf_name] < $reference_arrival} continue
+    }
     if {![dict exists $leaf_sinks $leaf_name] || [dict get $leaf_sinks $leaf_name] < $::env(ECO_LEAF_SINKS)} {
       set neighbour $candidate
       dict incr leaf_sinks $leaf_name
@@ -370,6 +457,14 @@ foreach flop $flops {
   }
   if {$neighbour eq ""} {
     error "eco_patch: no clock leaf with room for [$flop getName]"
+  }
+  if {$reference ne ""} {
+    set leaf_name [[[$neighbour findITerm CLK] getNet] getName]
+    set arrival [dict get $leaf_arrival $leaf_name]
+    set channel [open $slack_report a]
+    puts $channel [format "leaf: %-40s %-26s %8.1f ps, %+6.1f ps from %s's leaf %s (%s)" [$flop getName] $leaf_name \
+      $arrival [expr {$arrival - $reference_arrival}] [$reference getName] $reference_leaf $::env(ECO_LEAF_AFTER_RULE)]
+    close $channel
   }
   foreach pin {CLK SE} {
     [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
@@ -505,6 +600,42 @@ foreach index [lsort -integer [dict keys $chains]] {
 close $report_chains
 
 # ------------------------------------------------------------------------------
+# Touched nets
+# ------------------------------------------------------------------------------
+
+# Every net of a new cell, and every net that lost a pin, has a changed pin.
+# Their names and the new cells' go to files for the fresh session that times
+# the touched endpoints again.
+set touched {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $old_nets] {
+  catch { dict set touched [$net getName] $net }
+}
+puts "eco_patch: [llength $added] cells added, [dict size $touched] nets with a changed pin"
+set channel [open $::env(STAGE_DIR)/touched_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] "\n"]
+close $channel
+set channel [open $::env(STAGE_DIR)/new_cells.txt w]
+puts $channel [join [lsort [lmap inst $added { $inst getName }]] "\n"]
+close $channel
+if {[info exists ::env(ECO_COUNT_ONLY)] && $::env(ECO_COUNT_ONLY)} {
+  set channel [open $::env(STAGE_DIR)/counts.txt w]
+  puts $channel "cells_added [llength $added]"
+  puts $channel "flops_added $flop_count"
+  puts $channel "nets_changed [dict size $touched]"
+  close $channel
+  puts "eco_patch: counted before layout, stopping"
+  exit
+}
+
+# ------------------------------------------------------------------------------
 # Legal places
 # ------------------------------------------------------------------------------
 
@@ -555,18 +686,6 @@ if {$moved_cells} {
 
 # Every net with a new or moved pin loses its wires, so that the router takes
 # it up again. Other nets keep theirs.
-set touched {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $old_nets] {
-  catch { dict set touched [$net getName] $net }
-}
 set rerouted 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -622,6 +741,17 @@ lassign [report_scene_slack $report extracted] setup hold
 report_macro_hold $report extracted
 report_worst $paths extracted
 report_cells $prefix
+
+# The stage's own reading at the touched endpoints, and at every changed and
+# new D pin, beside which the fresh session's reading is recorded.
+set touched_report $::env(STAGE_DIR)/touched_slack.rpt
+close [open $touched_report w]
+set endpoint_objects [eco_endpoint_objects [eco_touched_endpoints $block [dict keys $touched] \
+  [lmap inst $added { $inst getName }]]]
+eco_report_endpoint_slack $touched_report "stage, extracted" $endpoint_objects
+eco_report_pin_setup $slack_report "stage, extracted: setup at the changed D pins" $changed_pins
+eco_report_pin_setup $slack_report "stage, extracted: setup at the new flops' D pins" \
+  [lmap flop $flops { expr {"[$flop getName]/D"} }]
 
 # ------------------------------------------------------------------------------
 # Repair on the touched nets

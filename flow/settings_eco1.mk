@@ -44,8 +44,16 @@ RELEASED_DESIGN             = design.json
 # The patch's connections, written by hand against release 1.0.1's register
 # names and pins, and its logic mapped at the 1.0 ns core period
 ECO_CONNECTIONS             = $(ECO_PATCH_DIR)/connections.txt
+ECO_PATCH_LOGIC             = $(ECO_PATCH_DIR)/netlist_patch.sv
 ECO_PATCH_SDC               = $(ECO_PATCH_DIR)/netlist_patch.sdc
-export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1/eco1.odb
+export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1_hold/eco1.odb
+
+# Release 1.2's choices stand: the clean_windows flops' leaves were chosen for
+# hold room alone, and are only reported against the health flops' leaves.
+# The touched endpoints are read in a fresh session and not repaired there,
+# since the released layout must rebuild unchanged; the reading is recorded.
+export ECO_LEAF_AFTER_RULE  = report
+export ECO_TOUCHED_HOLD_MARGIN =
 
 # The scan chains after the ECO, as the stage writes them
 CHECK_CHAINS                = $(BUILD_DIR)/flow/eco1/scan_chains.rpt
