@@ -9,12 +9,14 @@ SHELL       := bash
 .SUFFIXES:
 
 # The 1.0 GHz block by default. LEVEL=mangerton_fec_1g25 builds the 1.25 GHz
-# grade, and LEVEL=mangerton_fec_eco1 the block after ECO 1, each in a folder
-# and with settings of its own.
+# grade, LEVEL=mangerton_fec_eco1 the 1.0 GHz block after ECO 1, and
+# LEVEL=mangerton_fec_1g25_eco1 the grade after ECO 1, each in a folder and
+# with settings of its own.
 LEVEL ?= mangerton_fec
 LEVEL_SETTINGS_mangerton_fec      = flow/settings.mk
 LEVEL_SETTINGS_mangerton_fec_1g25 = flow/settings_1g25.mk
 LEVEL_SETTINGS_mangerton_fec_eco1 = flow/settings_eco1.mk
+LEVEL_SETTINGS_mangerton_fec_1g25_eco1 = flow/settings_1g25_eco1.mk
 ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
 $(error unknown LEVEL '$(LEVEL)')
 endif
