@@ -62,6 +62,25 @@ $(ECO_PATCH_NETLIST): $(ECO_PATCH_DIR_BUILD)/inputs.sha
 
 eco-patch: $(ECO_PATCH_NETLIST)
 
+# ECO 1's own description mapped under the level's patch constraints leaves
+# more than one gate after the late input, so the check of the mapped patch
+# (ECO_PATCH_LATE) must fail on it.
+ECO_LATE_SELFTEST_NETLIST = $(FLOW_DIR)/patch_late_selftest/netlist_patch.v
+
+$(ECO_LATE_SELFTEST_NETLIST): DESIGN    = netlist_patch
+$(ECO_LATE_SELFTEST_NETLIST): RTL_FILES = $(ECO_PATCH_DIR)/netlist_patch.sv
+$(ECO_LATE_SELFTEST_NETLIST): FLOW_SDC  = $(ECO_PATCH_SDC)
+$(ECO_LATE_SELFTEST_NETLIST): $(ECO_PATCH_DIR)/netlist_patch.sv $(ECO_PATCH_SDC) tools/synthesis.tcl
+	$(call run_synthesis,$@,$(@D)) > /dev/null
+
+.PHONY: eco-late-selftest
+eco-late-selftest: $(ECO_LATE_SELFTEST_NETLIST)
+	@test -n "$(ECO_PATCH_LATE)" || { echo "FAIL eco-late-selftest: level $(LEVEL) names no late input"; exit 1; }
+	@if python3 scripts/eco_netlist.py $< $(@D)/late_selftest.tcl $(ECO_PATCH_LATE) > $(FLOW_DIR)/patch_late_selftest/check.txt; then \
+	  echo "FAIL eco-late-selftest: the late-input check passed ECO 1's own mapping"; exit 1; fi
+	@grep '^FAIL eco_netlist: --late' $(FLOW_DIR)/patch_late_selftest/check.txt
+	@echo "PASS eco-late-selftest"
+
 # ------------------------------------------------------------------------------
 # Start database
 # ------------------------------------------------------------------------------
@@ -96,6 +115,14 @@ export ECO_NEIGHBOUR_PATTERN ?= ^(u_health|u_config)\.
 export ECO_LEAF_SINKS     ?= 2
 export ECO_LEAF_HOLD_ROOM ?= 8
 
+# Setup slack in ps that the paths launched from a leaf's sinks must keep at
+# the start; empty takes any leaf.
+export ECO_LEAF_SETUP_ROOM ?= 25
+
+# 1 reads both rooms of every leaf on the start database, before any edit;
+# 0 reads a leaf's hold room once the patch is connected.
+export ECO_LEAF_ROOMS_AT_START ?= 1
+
 # A new flop that reads the late net of a changed register: patch register,
 # the patch output that drives that register, and new flops per output bit.
 # Under 'enforce' its clock leaf is no earlier than that register's; under
@@ -103,8 +130,17 @@ export ECO_LEAF_HOLD_ROOM ?= 8
 export ECO_LEAF_AFTER      ?= clean_windows health_next_eco 4
 export ECO_LEAF_AFTER_RULE ?= enforce
 
+# 1 places the gates at a changed register's D pin, and the new flops that
+# they feed, beside that register instead of among their other neighbours.
+export ECO_ANCHOR_LATE     ?= 1
+
+# A buffer cell through which the patch reads each start register's output,
+# placed beside the register; empty reads the outputs directly.
+export ECO_TAP_BUFFER      ?= BUFx2_ASAP7_75t_L
+
 ECO_STAGE_SETTINGS = $(ROUTE_SETTINGS) SCAN_FLOPS ECO_NEIGHBOUR_PATTERN ECO_LEAF_SINKS ECO_LEAF_HOLD_ROOM ECO_HOLD_MARGIN ECO_NAME \
-                     ECO_LEAF_AFTER ECO_LEAF_AFTER_RULE
+                     ECO_LEAF_AFTER ECO_LEAF_AFTER_RULE ECO_ANCHOR_LATE ECO_TAP_BUFFER ECO_LEAF_SETUP_ROOM \
+                     ECO_LEAF_ROOMS_AT_START
 ECO_STAGE_SCRIPTS  = flow/eco_patch.tcl flow/eco_endpoints.tcl flow/reports.tcl flow/pin_access.tcl
 
 .PHONY: eco-stage eco-count eco-connections eco-connections-check eco-hold eco-hold-check

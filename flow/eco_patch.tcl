@@ -122,6 +122,43 @@ dict for {port iterms} $drives {
 }
 close $channel
 
+# Hold slack at the start of a leaf's sinks, and the setup slack of the paths
+# that they launch. Each sink added to a leaf makes it later, which takes
+# hold from its sinks and setup from the paths that they launch: on the grade
+# a leaf that also clocks a bundle_out_data register cost that port's path
+# 5 ps of its 12. With ECO_LEAF_ROOMS_AT_START both are read before any edit,
+# since the timer estimates edited nets afresh.
+proc hold_room {net} {
+  set worst 1e30
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin {D SI} {
+      if {[$inst findITerm $pin] eq "NULL"} continue
+      set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+proc setup_room {net} {
+  set worst 1e30
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin {QN Q} {
+      if {[$inst findITerm $pin] eq "NULL"} continue
+      set slack [get_property [get_pins "[$inst getName]/$pin"] slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
 # Each clock leaf of the registers that new flops may share is timed now,
 # before any edit: its latest arrival over its sinks. Once a net is edited the
 # timer estimates its wires afresh and reads it later than it is.
@@ -130,6 +167,10 @@ if {$::env(ECO_LEAF_AFTER) ne ""} {
   foreach inst [$block getInsts] {
     if {[$inst findITerm SE] eq "NULL" || ![regexp $::env(ECO_NEIGHBOUR_PATTERN) [$inst getName]]} continue
     set leaf_name [[[$inst findITerm CLK] getNet] getName]
+    if {$::env(ECO_LEAF_ROOMS_AT_START) && ![info exists leaf_room($leaf_name)]} {
+      set leaf_room($leaf_name) [hold_room [[$inst findITerm CLK] getNet]]
+      set leaf_setup($leaf_name) [setup_room [[$inst findITerm CLK] getNet]]
+    }
     set arrival [late_clock_arrival $inst]
     if {![dict exists $leaf_arrival $leaf_name] || $arrival > [dict get $leaf_arrival $leaf_name]} {
       dict set leaf_arrival $leaf_name $arrival
@@ -249,6 +290,31 @@ proc patch_net {name} {
 
 set added {}
 set flops {}
+
+# With ECO_TAP_BUFFER, the patch reads each start register's output through a
+# buffer of its own beside that register. The weak scan flop outputs drive
+# the block's own cones, and a long wire to the patch slowed them: the read
+# multiplexer's address lost 107 ps to cfg_rsp_data on the grade.
+if {$::env(ECO_TAP_BUFFER) ne ""} {
+  set buffer_master [$db findMaster $::env(ECO_TAP_BUFFER)]
+  if {$buffer_master eq "NULL"} {
+    error "eco_patch: no master $::env(ECO_TAP_BUFFER)"
+  }
+  dict for {port iterm} $taps {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      set tag [string map {[ _ ] {}} $port]
+      set buffer [odb::dbInst_create $block $buffer_master ${prefix}_tap_$tag]
+      [$buffer findITerm A] connect [dict get $nets $port]
+      set tapped [odb::dbNet_create $block ${prefix}_tap_$tag]
+      [$buffer findITerm Y] connect $tapped
+      dict set nets $port $tapped
+      set anchor($buffer) [[$iterm getInst] getLocation]
+      lappend added $buffer
+    }
+  }
+  puts "eco_patch: [llength $added] start register outputs read through buffers"
+}
+
 foreach entry $patch_instances {
   lassign $entry cell name pins
   set register ""
@@ -289,9 +355,12 @@ foreach entry $patch_instances {
 # The changed registers' D pins move to the patch outputs.
 set moved 0
 set old_nets {}
+set register_at {}
 dict for {port iterms} $drives {
   foreach iterm $iterms {
     dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+    dict set register_at [[$iterm getNet] getName] [[$iterm getInst] getLocation]
+    dict set register_at [[dict get $nets $port] getName] [[$iterm getInst] getLocation]
     $iterm disconnect
     $iterm connect [dict get $nets $port]
     incr moved
@@ -354,6 +423,37 @@ foreach inst $added {
   set neighbour_list($inst) [neighbours $inst]
   set position($inst) [list $centre_x $centre_y]
 }
+
+# With ECO_ANCHOR_LATE, a gate that reads a changed register's old next state
+# or drives its D pin stays beside that register, and a new flop fed by such
+# a gate beside it too: the old cones end late in the cycle, and a place at
+# the mean of the patch's many readers of the request and count fields
+# stretched those paths by tens of um.
+if {$::env(ECO_ANCHOR_LATE)} {
+  foreach inst $added {
+    if {[$inst findITerm SE] ne "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $register_at [$net getName]]} {
+        set anchor($inst) [dict get $register_at [$net getName]]
+        break
+      }
+    }
+  }
+  foreach inst $added {
+    if {[$inst findITerm SE] eq "NULL"} continue
+    set data [[$inst findITerm D] getNet]
+    foreach iterm [$data getITerms] {
+      if {[$iterm isOutputSignal] && [info exists anchor([$iterm getInst])]} {
+        set anchor($inst) $anchor([$iterm getInst])
+      }
+    }
+  }
+  puts "eco_patch: [array size anchor] new cells placed beside the registers that they read or feed"
+}
+foreach inst [array names anchor] {
+  set position($inst) $anchor($inst)
+}
 foreach inst [concat {*}[lmap inst $added { set neighbour_list($inst) }]] {
   if {![info exists position($inst)]} {
     set position($inst) [$inst getLocation]
@@ -361,6 +461,7 @@ foreach inst [concat {*}[lmap inst $added { set neighbour_list($inst) }]] {
 }
 for {set round 0} {$round < 30} {incr round} {
   foreach inst $added {
+    if {[info exists anchor($inst)]} continue
     set xs {}
     set ys {}
     foreach other $neighbour_list($inst) {
@@ -400,21 +501,6 @@ proc by_distance {point candidates} {
   }
   return [lmap entry [lsort -real -index 0 $scored] { lindex $entry 1 }]
 }
-proc hold_room {net} {
-  set worst 1e30
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    foreach pin {D SI} {
-      if {[$inst findITerm $pin] eq "NULL"} continue
-      set slack [get_property [get_pins "[$inst getName]/$pin"] slack_min]
-      if {[string is double -strict $slack] && $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
 # ECO_LEAF_AFTER pairs a new flop with a changed register that reads the same
 # late net (patch register, patch output, new flops per output bit): a
 # clean_windows flop reads the health compare that its link's health flop
@@ -446,6 +532,12 @@ foreach flop $flops {
       set leaf_room($leaf_name) [hold_room $leaf]
     }
     if {$leaf_room($leaf_name) < $::env(ECO_LEAF_HOLD_ROOM)} continue
+    if {$::env(ECO_LEAF_SETUP_ROOM) ne ""} {
+      if {![info exists leaf_setup($leaf_name)]} {
+        set leaf_setup($leaf_name) [setup_room $leaf]
+      }
+      if {$leaf_setup($leaf_name) < $::env(ECO_LEAF_SETUP_ROOM)} continue
+    }
     if {$reference ne "" && $::env(ECO_LEAF_AFTER_RULE) eq "enforce"} {
       if {[dict get $leaf_arrival $leaf_name] < $reference_arrival} continue
     }

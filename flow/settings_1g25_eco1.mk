@@ -39,10 +39,17 @@ ECO_START_CHAINS            = build/1g25/flow/place/scan_chains.rpt
 export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1_hold/eco1.odb
 
 # Each clean_windows flop is clocked no earlier than its link's health flop,
-# whose late compare it reads. The touched endpoints are timed again in a
+# whose late compare it reads, and the gates on the old cones' late ends sit
+# beside the changed registers. The patch reads the start registers' outputs
+# through buffers beside them, and no leaf is taken whose sinks launch a path
+# with less than 25 ps of setup slack. The touched endpoints are timed again in a
 # fresh session from the saved database and its parasitics, and repaired
 # there to at least the flow's own routed hold margin.
 export ECO_LEAF_AFTER_RULE  = enforce
+export ECO_ANCHOR_LATE      = 1
+export ECO_TAP_BUFFER       = BUFx2_ASAP7_75t_L
+export ECO_LEAF_ROOMS_AT_START = 1
+export ECO_LEAF_SETUP_ROOM  = 25
 export ECO_TOUCHED_HOLD_MARGIN = $(ROUTE_HOLD_MARGIN)
 
 # The mapped patch must leave one gate between the health compare and every

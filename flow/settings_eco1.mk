@@ -49,10 +49,16 @@ ECO_PATCH_SDC               = $(ECO_PATCH_DIR)/netlist_patch.sdc
 export ROUTED_ODB           = $(BUILD_DIR)/flow/eco1_hold/eco1.odb
 
 # Release 1.2's choices stand: the clean_windows flops' leaves were chosen for
-# hold room alone, and are only reported against the health flops' leaves.
+# hold room alone, and are only reported against the health flops' leaves,
+# every new cell was placed among its neighbours, and the patch read the start
+# registers' outputs directly.
 # The touched endpoints are read in a fresh session and not repaired there,
 # since the released layout must rebuild unchanged; the reading is recorded.
 export ECO_LEAF_AFTER_RULE  = report
+export ECO_ANCHOR_LATE      = 0
+export ECO_TAP_BUFFER       =
+export ECO_LEAF_ROOMS_AT_START = 0
+export ECO_LEAF_SETUP_ROOM  =
 export ECO_TOUCHED_HOLD_MARGIN =
 
 # The scan chains after the ECO, as the stage writes them
