@@ -201,7 +201,7 @@ ECO_HOLD_SETTINGS = $(ROUTE_SETTINGS) ECO_NAME ECO_TOUCHED_HOLD_MARGIN
 
 $(ECO_HOLD_DIR)/inputs.sha: $(ECO_STAGE_ODB) FORCE
 	@$(STAMP) $@ $(ECO_STAGE_ODB) $(ECO_STAGE_DIR)/$(ECO_NAME).spef $(ECO_STAGE_DIR)/touched_nets.txt \
-	  $(ECO_STAGE_DIR)/new_cells.txt $(SDC_FILES) flow/eco_hold.tcl flow/eco_endpoints.tcl flow/reports.tcl \
+	  $(ECO_STAGE_DIR)/rerouted_nets.txt $(ECO_STAGE_DIR)/new_cells.txt $(SDC_FILES) flow/eco_hold.tcl flow/eco_endpoints.tcl flow/reports.tcl \
 	  flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_HOLD_SETTINGS))
 
 $(ROUTED_ODB): $(ECO_HOLD_DIR)/inputs.sha

@@ -4,7 +4,8 @@
 # ------------------------------------------------------------------------------
 
 # The ECO stage writes the nets that it touched (every net of a new cell and
-# every net that lost a pin), one name a line. The touched endpoints are the
+# every net that lost a pin) and the nets that the router gave other wires,
+# one name a line. The touched endpoints are the
 # register data pins and output ports reached from the nets that new cells
 # drive, through gates only; every data pin on a touched net; and every data
 # pin of a register whose clock net was touched, since an added sink delays

@@ -27,7 +27,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 read_spef $input_dir/$prefix.spef
 
-set touched_nets [eco_read_names $input_dir/touched_nets.txt]
+set touched_nets [lsort -unique [concat [eco_read_names $input_dir/touched_nets.txt] \
+  [eco_read_names $input_dir/rerouted_nets.txt]]]
 set new_cells [eco_read_names $input_dir/new_cells.txt]
 set report $::env(STAGE_DIR)/touched_slack.rpt
 close [open $report w]
@@ -58,8 +59,9 @@ if {$margin eq "" || $hold >= $margin} {
   } else {
     puts [format "eco_hold: touched endpoints' hold %.1f ps, at least the %s ps margin, nothing to repair" $hold $margin]
   }
-  foreach name [list $prefix.odb $prefix.spef touched_nets.txt new_cells.txt] {
+  foreach name [list $prefix.odb $prefix.spef touched_nets.txt rerouted_nets.txt new_cells.txt] {
     file copy -force $input_dir/$name $::env(STAGE_DIR)/$name
+    file mtime $::env(STAGE_DIR)/$name [clock seconds]
   }
   exit
 }
@@ -152,6 +154,7 @@ write_spef $::env(STAGE_DIR)/$prefix.spef
 set channel [open $::env(STAGE_DIR)/touched_nets.txt w]
 puts $channel [join [lsort -unique $touched_nets] "\n"]
 close $channel
+close [open $::env(STAGE_DIR)/rerouted_nets.txt w]
 set channel [open $::env(STAGE_DIR)/new_cells.txt w]
 puts $channel [join [lsort [concat $new_cells [lmap inst $repaired { $inst getName }]]] "\n"]
 close $channel

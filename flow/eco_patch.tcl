@@ -30,6 +30,33 @@ foreach inst [$block getInsts] {
   set start_location([$inst getName]) [$inst getLocation]
 }
 
+# The router also rips up and reroutes neighbours of the touched nets. Each
+# net's wire length and entry count at the start find them afterwards.
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  return "[$wire getLength] [$wire length]"
+}
+foreach net [$block getNets] {
+  set start_wire([$net getName]) [wire_signature $net]
+}
+proc write_rerouted {file} {
+  global block start_wire
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists start_wire($name)] || $start_wire($name) ne [wire_signature $net]} {
+      lappend names $name
+    }
+  }
+  set channel [open $file w]
+  puts $channel [join [lsort $names] "\n"]
+  close $channel
+  puts "eco_patch: [llength $names] nets new or with other wires than at the start"
+  return $names
+}
+
 # ------------------------------------------------------------------------------
 # Patch and connections
 # ------------------------------------------------------------------------------
@@ -305,7 +332,7 @@ if {$::env(ECO_TAP_BUFFER) ne ""} {
       set tag [string map {[ _ ] {}} $port]
       set buffer [odb::dbInst_create $block $buffer_master ${prefix}_tap_$tag]
       [$buffer findITerm A] connect [dict get $nets $port]
-      set tapped [odb::dbNet_create $block ${prefix}_tap_$tag]
+      set tapped [odb::dbNet_create $block ${prefix}_tapped_$tag]
       [$buffer findITerm Y] connect $tapped
       dict set nets $port $tapped
       set anchor($buffer) [[$iterm getInst] getLocation]
@@ -821,6 +848,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 save_stage $prefix
+set rerouted_nets [write_rerouted $::env(STAGE_DIR)/rerouted_nets.txt]
 
 # ------------------------------------------------------------------------------
 # Extracted timing
@@ -838,8 +866,8 @@ report_cells $prefix
 # new D pin, beside which the fresh session's reading is recorded.
 set touched_report $::env(STAGE_DIR)/touched_slack.rpt
 close [open $touched_report w]
-set endpoint_objects [eco_endpoint_objects [eco_touched_endpoints $block [dict keys $touched] \
-  [lmap inst $added { $inst getName }]]]
+set endpoint_objects [eco_endpoint_objects [eco_touched_endpoints $block \
+  [lsort -unique [concat [dict keys $touched] $rerouted_nets]] [lmap inst $added { $inst getName }]]]
 eco_report_endpoint_slack $touched_report "stage, extracted" $endpoint_objects
 eco_report_pin_setup $slack_report "stage, extracted: setup at the changed D pins" $changed_pins
 eco_report_pin_setup $slack_report "stage, extracted: setup at the new flops' D pins" \
@@ -913,6 +941,7 @@ if {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN)} {
   global_connect
   check_placement -verbose
   save_stage $prefix
+  write_rerouted $::env(STAGE_DIR)/rerouted_nets.txt
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(STAGE_DIR)/$prefix.spef
   read_spef $::env(STAGE_DIR)/$prefix.spef

@@ -50,7 +50,7 @@ reason = "ECO 1 adds the 20 flops of release_hold and clean_windows as sinks of 
 # changed pin. No start cell moved or removed, at most twice the cells added
 # and twice the nets rerouted. The repair of touched nets holds every start
 # cell and may only add cells on those nets, so no start cell is resized
-# (specification, section 11.3).
+# (specification, section 12.2).
 [[goal]]
 figure = "cells_added"
 max    = 374
