@@ -52,6 +52,7 @@ proc time_touched {stage} {
 }
 
 set hold [time_touched "fresh session"]
+report_scene_slack $report "fresh session, every endpoint"
 set margin $::env(ECO_TOUCHED_HOLD_MARGIN)
 if {$margin eq "" || $hold >= $margin} {
   if {$margin eq ""} {

@@ -358,7 +358,9 @@ foreach entry $patch_instances {
     set cell [dict get $scan_map $cell]
     set name $register
   } else {
-    set name ${prefix}_$name
+    # A kit cell that the description places in a generate block has a
+    # hierarchical name, which the DEF would write unescaped: flatten it.
+    set name ${prefix}_[string map {[ _ ] _ . _} $name]
   }
   set master [$db findMaster $cell]
   if {$master eq "NULL"} {
