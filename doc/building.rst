@@ -1,0 +1,284 @@
+.. ----------------------------------------------------------------------------
+.. building.rst
+.. Folders, make targets, own checks and CI
+.. ----------------------------------------------------------------------------
+
+=================================
+Mangerton-FEC building and checks
+=================================
+
+1. Repository
+=============
+
+The block's sources, flow, checks and run records are kept in the folders
+below.
+
+.. table:: Folders
+
+   ================ ===============================================================
+   Folder           Contents
+   ================ ===============================================================
+   ``doc/``         Specification, interface specification, plan review,
+                    integration notes, release notes, these notes and the
+                    pictures
+   ``rtl/``         SystemVerilog of the block, one module per file
+   ``models/``      Behavioral model of the SRAM macro with its LEF's pins
+   ``model/``       Python reference model and its tests
+   ``tb/``          Top-level testbench, link bench and unit benches
+   ``tests/cases/`` Generated bench vectors, with their generators
+   ``constraints/`` SDC for each mode, by clock and interface: the mode bodies
+                    in ``constraints/block/``, each level's periods and mode
+                    entries in ``constraints/`` (1.0 GHz) and
+                    ``constraints/1g25/`` (1.25 GHz)
+   ``designs/``     Design files of the 1.25 GHz grade and of the two levels
+                    after ECO 1 (``design.json`` is the 1.0 GHz block's)
+   ``eco/``         Each ECO's patches to the RTL and benches, its patch logic
+                    and the connections of that logic to the released database
+   ``flow/``        Layout stages in OpenROAD Tcl and each level's settings
+   ``scripts/``     Floorplan check, own checks and build scripts
+   ``signoff/``     Sign-off configuration of each level and its locked limits
+   ``tools/``       Everything specific to the synthesis, layout, simulation and
+                    equivalence tools, with their versions
+   ``runs/``        Table of runs and a record of each run that decided something
+   ================ ===============================================================
+
+2. Requirements and levels
+==========================
+
+The design builds from a clean checkout with the installed tools listed in
+the tools document (Mangerton-FEC tools), which also says which tool runs
+each step, and the ASAP7 kit of the flow installation. The project also
+needs the installed ``signoff`` command (1.6d), which is its sign-off. Only
+its SIGNOFF PASS counts as signed off. Results go to ``build/``, which may be
+a link to a cache folder. The flow installation is named by ``FLOW_HOME``,
+whose ASAP7 platform gives the cells and their views, and the Python with
+the layout module, which the hand-off read-backs use, by ``PYTHON_EXE``.
+``.ci/run`` takes the machine's own locations (``/opt/orfs/flow`` and
+``/opt/eda/bin/python3``, and ``/opt/pdk`` for ``PDK_ROOT``) where they are
+unset.
+
+Every target builds the 1.0 GHz block, ``mangerton_fec``, by default.
+``make LEVEL=mangerton_fec_1g25`` builds the 1.25 GHz grade instead, with
+the settings of ``flow/settings_1g25.mk`` and its results in
+``build/1g25/``, so that neither level touches the other's results.
+
+``make LEVEL=mangerton_fec_eco1`` builds the block after ECO 1 in
+``build/eco1/``. It applies the patches to a copy (``eco-source``), rebuilds
+release 1.0.1's final database in ``build/flow/`` as the start
+(``eco-start``), maps the patch logic (``eco-patch``), runs the ECO stage
+(``eco-stage``) and the fresh reading of the touched endpoints
+(``eco-hold``), and then the final stage and GDS as every level does. At
+this level the touched endpoints are only read, not repaired, so that the
+released layout rebuilds unchanged.
+
+``make LEVEL=mangerton_fec_1g25_eco1`` builds the grade after ECO 1 in
+``build/1g25_eco1/`` with the grade's settings, from release 1.1's final
+database of the grade, rebuilt in ``build/1g25/flow/`` as the start. Its
+connections are written from the start by register name and pin
+(``eco-connections``), since the grade was synthesized anew. Its patch logic
+is mapped at the grade's 0.8 ns core period from a restructured description
+(``eco/eco1/netlist_patch_late.sv``), which leaves one gate between the late
+health compare and every endpoint that it reaches. Each ``clean_windows``
+flop is clocked no earlier than its link's health flop, whose late compare it
+reads, whereas the 1.0 GHz ECO level only reports the two arrivals. The
+touched endpoints are repaired on the touched nets only, to at least the
+flow's own routed hold margin.
+
+At both ECO levels the GDS target also synthesizes the patched copy,
+because the sign-off and equivalence checks compare with that netlist,
+although the layout does not use it.
+
+3. Main targets
+===============
+
+The targets below act on the level that ``LEVEL`` names.
+
+.. table:: Main targets
+
+   ============================ ===================================================
+   Target                       Action
+   ============================ ===================================================
+   ``make model-test``          Reference model tests
+   ``make unit``                Unit benches and the link bench
+   ``make ci-flow``             Synthesis to placement, with flow checks,
+                                floorplan check and equivalence of the placed
+                                netlist to the RTL
+   ``make signoff-function``    Sign-off lock, design, bench, coverage and mutant
+                                checks
+   ``make signoff-early``       Early sign-off on the placed layout
+   ``make gds``                 Clock trees, repair, routing, ECO, final views and
+                                GDS (``make picture`` draws the layout)
+   ``make signoff``             The layout to GDS and its pictures, the whole
+                                sign-off run on the final layout, then the own
+                                checks, the equivalence of the routed netlist, the
+                                assertion self-test, the hand-off views, the
+                                timing reports and the slot check. An ECO level
+                                adds ``eco-expected-netlist``,
+                                ``eco-timing-start`` and ``eco-paths``
+   ``make signoff-record``      The layout to GDS and its pictures, and the whole
+                                sign-off run, which records the level's figures
+                                in ``runs/signoff.csv``
+   ``make equivalence-final``   Routed netlist against the RTL, scan held off,
+                                unknown values of the RTL free
+   ``make handoff``             Hand-off views in ``build/handoff/``: GDS, LEF,
+                                Liberty for each mode at SS and FF, netlist with
+                                and without supplies, SPEF and a flat SDC for
+                                each mode, each read back by its consumer
+                                (``handoff-selftest`` plants a fault in each)
+   ``make timing-reports``      Setup and hold reports for every mode at SS and
+                                FF in ``build/handoff/timing/``
+   ``make pulse-width``         The rate-switch simulation: 20 switches with
+                                both fabric clocks running, on the link clock
+                                root of the final netlist with layout delays
+   ``make assertions-selftest`` The design assertions fire on planted faults in
+                                the solver and correction unit benches
+   ``make own-checks``          Checks of what the sign-off command does not
+                                measure (``own-checks-selftest`` plants a fault in
+                                each)
+   ``make whatif-timing``       With ``LEVEL=mangerton_fec_1g25``: the 1.0 GHz
+                                routed layout under the grade's constraints,
+                                timing reports and failing endpoints by path
+                                class in ``build/1g25/whatif/``
+   ``make whatif-critical``     The same layout with the cells of the tight
+                                paths swapped to SLVT, and ``whatif-swapped``
+                                every mode at SS and FF with those swaps
+   ``make whatif-writes``       The same layout's deskew write paths at the
+                                grade's clocks, one corner a session, with the
+                                delay cells and the macro clock buffer timed
+   ``make check-slot``          The level's abstract against the 1.0 GHz slot
+                                (``flow/slot.txt``): die, signal pins, keep-out
+                                and M7 supply straps. ``check-slot-selftest``
+                                plants a moved pin and other faults
+   ``make probe``               A given Tcl script (``PROBE_SCRIPT``) on a level's
+                                database (``PROBE_ODB``), with the level's
+                                settings
+   ============================ ===================================================
+
+4. ECO targets
+==============
+
+The targets below belong to a level after an ECO and take
+``LEVEL=mangerton_fec_eco1`` or ``LEVEL=mangerton_fec_1g25_eco1``. Each
+works in that level's build folder, and the start is the released level that
+the level's settings name.
+
+.. table:: ECO targets
+
+   ================================== ===================================================
+   Target                             Action
+   ================================== ===================================================
+   ``make eco-source``                The released RTL and benches copied to the level's
+                                      ``source/`` folder, with the ECO's patches
+                                      applied. The copy is remade only when an input
+                                      changes
+   ``make eco-start``                 The start's final database, rebuilt by the frozen
+                                      scripts in the start level's own folder
+   ``make eco-patch``                 The patch logic mapped to kit cells by the
+                                      block's synthesis script with its barred cells,
+                                      under the level's patch constraints, with its
+                                      cell count and area printed
+   ``make eco-connections``           The connections of the patch's ports to the start.
+                                      At ``mangerton_fec_1g25_eco1`` they are written
+                                      from the start's DEF by register name and pin,
+                                      from ECO 1's list, with the register suffixes of
+                                      the level's synthesized netlist. At
+                                      ``mangerton_fec_eco1`` they are ECO 1's
+                                      hand-written list
+   ``make eco-connections-check``     The written connections compared with the
+                                      level's list, which at ``mangerton_fec_eco1``
+                                      shows that the generator gives ECO 1's
+                                      hand-written list back
+   ``make eco-count``                 The patch's cell count and the ECO stage's count
+                                      of nets with a changed pin, printed before any
+                                      layout. The stage stops once the patch is
+                                      connected
+   ``make eco-stage``                 The ECO stage (``flow/eco_patch.tcl``) on the
+                                      start's final database: the patch placed with
+                                      every start cell locked, the new flops on clock
+                                      leaves with hold room (at most two a leaf, 8 ps)
+                                      and at the ends of the core chains, and the
+                                      touched nets routed incrementally
+   ``make eco-hold``                  The ECO stage's database and parasitics read in a
+                                      fresh session, the touched endpoints' hold timed
+                                      in every scene and repaired below
+                                      ``ECO_TOUCHED_HOLD_MARGIN``. Its database is the
+                                      level's routed database. ``mangerton_fec_eco1``
+                                      sets no margin, so nothing is repaired there
+   ``make eco-hold-check``            The level's routed database read once more in a
+                                      fresh session without repair, with the touched
+                                      endpoints' slack printed
+   ``make eco-expected``              The released top and unit benches on the ECO's
+                                      RTL must fail exactly their readbacks of
+                                      ``CONTROL``. The top bench runs at the start
+                                      level's clocks
+   ``make eco-expected-netlist``      The released top bench on the routed netlist
+                                      (``flow/final/final.v`` of the level) must fail
+                                      the same readbacks
+   ``make eco-expected-selftest``     A copy of the ECO's RTL that resets
+                                      ``release_hold`` to 1 must fail both the top and
+                                      the unit bench checks
+   ``make eco-unit``                  The unit bench after the ECO must pass on the
+                                      patched RTL
+   ``make eco-benches-see-change``    The patched top and unit benches must fail on the
+                                      released RTL. The unit bench runs on copies of
+                                      the released configuration and health units with
+                                      the new ports added and tied to 0
+   ``make eco-timing-start``          The start's timing reports, written by the same
+                                      script as the level's, in
+                                      ``handoff/timing_start/``
+   ``make eco-paths``                 The named paths of the start and of the ECO side
+                                      by side with their change, in
+                                      ``handoff/named_paths.txt``. It fails where a
+                                      side has no named paths or an ECO path has no
+                                      start figure
+   ================================== ===================================================
+
+The named paths of ``eco-paths`` are listed in ``flow/eco1_paths.txt`` for
+the 1.0 GHz ECO level and in ``flow/1g25_eco1_paths.txt`` for the grade's.
+The ECO stage's chain report, not the start's, is what the scan-shift and
+four-state checks read at an ECO level.
+
+5. Own checks
+=============
+
+The own checks cover the following. Each writes its report under
+``build/checks/``.
+
+.. table:: Own checks
+
+   =============== ========================================================== ==================
+   Check           Measures                                                   Limit
+   =============== ========================================================== ==================
+   scan-shift      A pattern shifted through all 16 chains of the final       chain report
+                   netlist, length and polarity of each chain
+   four-state      Control outputs known after power-up and after each reset  no unknown
+                   alone, in four-state runs of the RTL and the netlist
+   clock-tree      Insertion and skew per domain to flops and macro clock     420 and 350 ps,
+                   pins, SS and FF                                            80 ps (64 ps at
+                                                                              the grade's
+                                                                              levels)
+   slvt-share      SLVT cells over all standard cells, fill and taps aside    35%
+   latency         Decode latency measured by the link bench                  224 cycles
+   pulse-width     Shortest link-clock phase over 20 switches, layout delays  450 ps (360 ps at
+                                                                              the grade's
+                                                                              levels)
+   floorplan       Aspect, utilization per band, keep-out, pin sides, macro   as the plan
+                   orientation, chains, routing layers (``check-floorplan``)
+   =============== ========================================================== ==================
+
+The own checks' simulations run at the level's clock periods, which the
+benches take as plusargs (``+period_ns`` for ``clk_core``,
+``+fab_hi_period_ns``, ``+fab_lo_period_ns`` and ``+scan_period_ns``, with
+the 1.0 GHz periods as defaults).
+
+6. Continuous integration
+=========================
+
+CI runs ``.ci/run``, which calls these targets and prints one line of passed
+and failed steps. For the grade it runs the sign-off lock, design and bench
+checks at the grade's clocks, and the early check of its constraints on the
+1.0 GHz placement. For the level after ECO 1 it runs the lock, design and
+bench checks on the patched copy, the expected-failure check with its
+self-test, the unit bench after the ECO, the patched benches on the released
+RTL, and the early check on the ECO's database after placement and global
+route, for which it routes release 1.0.1 and runs the ECO stage.

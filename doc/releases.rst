@@ -1,0 +1,511 @@
+.. ----------------------------------------------------------------------------
+.. releases.rst
+.. Release notes of every level
+.. ----------------------------------------------------------------------------
+
+===========================
+Mangerton-FEC release notes
+===========================
+
+1. Release 1.3
+==============
+
+Release 1.3 adds ECO 1 on the grade's routed database (level
+``mangerton_fec_1g25_eco1``) and fixes ``make signoff`` at the released
+levels. Its notes follow its runs.
+
+2. Release 1.2
+==============
+
+Release 1.2 holds three levels of the block, each signed off by the
+``signoff`` command with SIGNOFF PASS. The first two are release 1.1's,
+unchanged. The third is the block after functional ECO 1, a release hold on
+the link mask, made on release 1.0.1's routed database. The levels are given
+below.
+
+.. table:: Levels of release 1.2
+
+   ======================== ========= ===================================== ========================= ==========
+   Level                    Release   Built from                            Release hold              Runs
+   ======================== ========= ===================================== ========================= ==========
+   ``mangerton_fec``        1.0.1     RTL, synthesis to GDS at 1.0 GHz      no                        r10, r12
+   ``mangerton_fec_1g25``   1.1       RTL, synthesis to GDS at 1.25 GHz     no                        r11, r12
+   ``mangerton_fec_eco1``   1.2       release 1.0.1's final database, ECO   yes, ``CONTROL[15:12]``   r13 to r16
+   ======================== ========= ===================================== ========================= ==========
+
+.. image:: eco1/floorplan.png
+   :width: 320
+   :alt: Floorplan of the layout after ECO 1
+
+The picture shows the layout after ECO 1. Its cells are coloured by link (0
+blue, 1 orange, 2 green, 3 purple), the core is grey and the clock roots
+red, with the 16 macros outlined, the keep-out at the southwest corner, the
+link trunk from the clock root to the middle of the bands, and thin lines at
+the planned band edges and the core column's west edge. The ECO's 168 cells
+are drawn in black in the core column beside the health and configuration
+registers. Its routed view is ``doc/eco1/layout_routed.png``, and both are
+drawn by ``make picture``.
+
+ECO 1 adds ``CONTROL[15:12]`` ``release_hold``. A link that its health window
+has masked is released only after ``release_hold`` + 1 clean windows in a
+row, and ``LINK_STATUS[11:8]`` reads the count (interface specification,
+sections 5, 7 and 8, and specification, section 11). Software must write
+zeros to ``CONTROL[15:12]`` unless it wants the hold. The released RTL,
+benches, scripts and layout stay as they are, and make still rebuilds
+release 1.0.1 byte for byte. ``eco/eco1/`` holds the change as patches that
+make applies to a copy of the RTL and benches, the patch logic as a short
+RTL description, and the connections of its ports to the released database.
+The ECO stage (``flow/eco_patch.tcl``) adds 168 cells (20 scan flops and 148
+gates) at the changed registers' D pins with every start cell locked,
+stitches the new flops at the ends of the three core chains, and routes the
+touched nets incrementally.
+
+Release 1.2 also mends the ``scan_shift`` Liberty models of every level.
+They now carry the 1000 ps bound from ``scan_en`` into the fabric clock
+gates' test enables, and every port of every model lies within 0.8 ps of the
+flat block (run r12). Before, the grade's models were 636.8 ps (SS) and
+640.1 ps (FF) tighter on ``scan_en``, and the 1.0 GHz block's 18.7 and
+22.0 ps. The read-back now fails a model that is tighter anywhere.
+
+2.1 Runs
+--------
+
+The runs of release 1.2 are given below. Each has a record in the table of
+runs (Mangerton-FEC runs).
+
+.. table:: Runs of release 1.2
+
+   ======================== ===== =========== ==================================================
+   Level                    Run   Commit      Verdict
+   ======================== ===== =========== ==================================================
+   1.0.1 and 1.1            r12   ``6c77b40`` 23 of 23 read-backs each, layouts byte-identical
+   ``mangerton_fec_eco1``   r13   ``c101fff`` three layouts, sign-off groups logic, timing and
+                                              layout pass
+   ``mangerton_fec_eco1``   r14   ``efc8afc`` SIGNOFF PASS, with ``--record``
+   ``mangerton_fec_eco1``   r15   ``e1fe868`` 29 checks pass, record not yet in the commit
+   ``mangerton_fec_eco1``   r16   ``e8511d1`` SIGNOFF PASS, record compared
+   ======================== ===== =========== ==================================================
+
+The final databases of ``mangerton_fec`` and ``mangerton_fec_1g25`` are
+byte-identical to those of r10 and r11, whose builds were kept on the build
+machine, so their sign-off stands. Their hand-off views were written and
+read back again after the models' change (r12).
+
+2.2 Targets and results of ECO 1
+--------------------------------
+
+The table gives each target of the ECO's level against the figure of r14.
+
+.. table:: Targets and measured results of ECO 1 (run r14)
+
+   ======================================== ======================= ==============================
+   Target                                   Limit                   Measured
+   ======================================== ======================= ==============================
+   Sign-off, whole run                      SIGNOFF PASS            SIGNOFF PASS
+   Setup, every mode, SS                    0 ps or more            +55.6 ps (``scan_shift``)
+   Setup, ``high_rate``, SS                 0 ps or more            +86.6 ps
+   Hold, every mode, SS and FF              0 ps or more            +4.1 ps (``scan_shift``, SS)
+   Frozen: pins, order, outline, placement, unchanged               passed, 20 added flops
+   clock tree                                                       excepted
+   Cells added, removed, resized, moved     336, 0, 0, 0            168, 0, 0, 0
+   Nets rerouted                            486                     295
+   Link tree insertion and skew, SS         420 ps, 80 ps           282.9 ps, 32.9 ps
+   Core tree insertion and skew, SS         350 ps, 80 ps           172.2 ps, 29.0 ps
+   Shortest link-clock phase, layout delays 450 ps                  478.1 ps
+   SLVT share                               35% of cells            0.57%
+   Static drop per rail, 2.0 mW per macro   3%                      2.32% (VDD), 1.92% (VSS)
+   Scan chains                              16, balanced per domain 3 core of 663, 13 link
+   Four-state run, RTL and routed netlist   no unknown              passed
+   Decode latency                           224 link cycles         181
+   Slot of release 1.0.1                    identical               check-slot PASS
+   Released benches on the ECO              exactly the expected    passed on RTL and routed
+                                            failures                netlist
+   Mutants caught, all and control          85%, 70%                96.7%, 90%
+   Line and branch coverage                 90%, 90%                98.8%, 97.5%
+   Equivalence, routed netlist to RTL       proved                  proved, patched RTL
+   Hand-off views read back                 every view              23 of 23 read-backs pass
+   Placed cells                             \-                      71,207
+   ======================================== ======================= ==============================
+
+The ECO's own checks, equivalence and hand-off ran in r14's working folder
+and again in r15 and r16 on fresh clones. Figures that touch the SRAM
+macros rest on their typical-only views and are estimates.
+
+2.3 Closed and open
+-------------------
+
+Release 1.2 closes the ``scan_shift`` models of every level, ECO 1 with its
+function, tests, layout and hand-off, and the ECO 1 findings E1 to E5 of the
+plan review. The items below are open, beside those of section 4.2, which
+hold for every level.
+
+- The ``scan_en`` arc of the ``scan_shift`` models holds the bound only for
+  a 10 ns ``scan_clk`` with 300 ps of setup uncertainty, as the flat
+  constraints give it. No chip-level timing was run.
+- The grade keeps release 1.1's function in release 1.2. ECO 1 on the
+  grade's database is the work of release 1.3 (section 1).
+- Chains 0 and 1 deliver their input inverted after the ECO, and every core
+  chain is 663 flops long (integration notes, section 12.2).
+- CI checks the ECO's constraints early on the ECO's own placed database,
+  not on its synthesized netlist. That netlist has no scan chains, so the
+  four exceptions on the scan ports would match no path there.
+
+No target of any level was pending at release 1.2, so ``tb/`` held no
+pending list. Release 1.2 is the commit tagged ``v1.2`` in the
+repository where it was made. A copy of the repository may not keep tags,
+and the runs' commits above name the release in any case. Between r16's
+commit and the release, the commits changed documents, run records and a
+comment of the ECO's sign-off configuration only.
+
+3. Release 1.1
+==============
+
+Release 1.1 holds two levels of the block from the same frozen RTL, each
+signed off by the ``signoff`` command with SIGNOFF PASS:
+
+- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 4), with no
+  change to its layout;
+- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 3.3), laid
+  out in the 1.0 GHz slot with the same outline, pin map, keep-out, fabric
+  clock entry and chip feeds.
+
+.. image:: 1g25/floorplan.png
+   :width: 320
+   :alt: Floorplan of the grade's final layout
+
+The picture shows the grade's final layout, drawn as the one of section 2
+without ECO cells. Its routed view is ``doc/1g25/layout_routed.png``.
+
+Each level was built from synthesis to GDS and signed off on a fresh clone
+with ``build/`` linked to an empty cache folder, by ``make signoff`` and
+``make LEVEL=mangerton_fec_1g25 signoff``. Each run holds the whole sign-off
+run, the own checks, the equivalence of the routed netlist, the assertion
+self-test, the hand-off views, the timing reports and the slot check.
+
+3.1 Runs
+--------
+
+The runs of release 1.1 are given below. Each has a record in the table of
+runs (Mangerton-FEC runs).
+
+.. table:: Runs of release 1.1
+
+   ======================== ===== =========== ==========================================
+   Level                    Run   Commit      Verdict
+   ======================== ===== =========== ==========================================
+   ``mangerton_fec``        r10   ``1083b8f`` SIGNOFF PASS, 29 checks
+   ``mangerton_fec_1g25``   r09   ``1083b8f`` SIGNOFF PASS, 28 checks, with ``--record``
+   ``mangerton_fec_1g25``   r11   ``aab498e`` SIGNOFF PASS, 29 checks, record compared
+   ======================== ===== =========== ==========================================
+
+Between each run's commit and the release, the commits changed documents,
+run records and CI only. Release 1.1 is the commit tagged ``v1.1`` in the
+repository where it was made. A copy of the repository may not keep tags,
+and the runs' commits above name the release in any case.
+
+The 1.0 GHz block's routed database, DEF, netlist, SPEF and synthesized
+netlist in r10 are byte-identical to those of a rebuild of release 1.0.1's
+commit (``1568440``) on the same machine, and its GDS differs only in the
+dates of its headers. r08's own files were not kept, so they were not
+compared byte for byte. Every figure of r10's sign-off equals r08's.
+
+3.2 Additions
+-------------
+
+Release 1.1 adds the following beside the grade's layout.
+
+- ``make check-slot``, which holds a level's abstract to the 1.0 GHz slot
+  (``flow/slot.txt``): die size, every signal pin's name, direction, layer
+  and shape, the keep-out, and the M7 supply straps that the chip feeds. It
+  is part of ``make signoff`` for both levels, and CI runs its self-test,
+  which plants a moved pin and other faults, and its tests.
+- Settings for a level laid out in the slot: the frozen outline
+  (``OUTLINE_RULE``), its utilization cap, pins placed from the slot file
+  (``PIN_MAP``) and the macro grid's halo (``MACRO_PDN_HALO``). With the
+  1.0 GHz settings each stage gives the same database as before.
+- ``make whatif-writes``, which times the deskew write paths of the 1.0 GHz
+  layout at the grade's clocks one corner a session, and ``make probe``,
+  which runs a given Tcl script on a level's database.
+
+3.3 The 1.25 GHz grade
+----------------------
+
+A faster bin of the block, ``mangerton_fec_1g25``, runs its links at
+62.5 Gb/s and its core at 1.25 GHz, with the same RTL in the same outline,
+pin map and chip feeds. Its targets and plan are in the specification,
+section 10. It has its own sign-off configuration
+(``signoff/mangerton_fec_1g25.toml``) with its locked limits, a design file
+that runs every bench run at 0.8, 0.8, 1.6 and 10 ns, constraints whose
+period-bound exceptions are derived again at 0.8 ns, and settings and a
+build folder of its own (``build/1g25/``).
+
+The grade was laid out from the frozen RTL in run r09 and signed off with
+SIGNOFF PASS, and built and signed off again on a fresh clone in run r11.
+
+CI runs the grade's lock, design and bench checks at its clocks, the early
+check of its constraints on the 1.0 GHz placement, and the slot check's
+self-test and tests. Its coverage and mutants at its clocks are run by its
+sign-off (r09, r11), not in CI.
+
+3.4 Targets and results of the grade
+------------------------------------
+
+The table gives each target against the figure of r09. r11 gave the same
+figures and passed the record check on them.
+
+.. table:: Targets and measured results of the grade (run r09)
+
+   ======================================== ======================= ==============================
+   Target                                   Limit                   Measured
+   ======================================== ======================= ==============================
+   Sign-off, whole run                      SIGNOFF PASS            SIGNOFF PASS, 28 checks, 6 N/A
+   Setup, every mode, SS (sign-off)         0 ps or more            +29.4 ps (``high_rate``)
+   Setup, every mode, SS (flow's reports)   0 ps or more            +12.1 ps (``bundle_out_data``)
+   Setup, every mode, TT and FF             0 ps or more            +128.5 ps
+   Hold, every mode, SS, TT and FF          0 ps or more            +4.5 ps (``scan_shift``, FF)
+   Hold at every macro input, FF            20 ps over sign-off     +26.6 ps
+   Link tree insertion and skew, SS         420 ps, 64 ps           276.2 ps, 31.2 ps
+   Core tree insertion and skew, SS         350 ps, 64 ps           164.4 ps, 28.1 ps
+   Clock trees at FF                        420/350 ps, 64 ps       179.5/101.9 ps, 19.2/14.2 ps
+   Decode latency                           224 link cycles         181
+   Bundle payload at high rate              242.5 Gb/s              243.27 Gb/s
+   Rate-switch resume                       416 link cycles         393
+   Shortest link-clock phase, RTL bench     360 ps                  400 ps
+   Shortest link-clock phase, layout delays 360 ps                  379.0 ps
+   Die area, in the 1.0 GHz slot            23,012 um2              23,011.2 um2, slot check PASS
+   SLVT share                               35% of cells            0.57%
+   Static drop per rail, 2.5 mW per macro   3%                      1.86% (VDD), 1.93% (VSS)
+   Scan chains                              16, balanced per domain 3 core, 13 link, within one
+   DRC and LVS                              clean                   clean, as for 1.0 GHz
+   Mutants caught, all and control          85%, 70%                96.7%, 90%
+   Line and branch coverage                 90%, 90%                98.8%, 97.5%
+   Equivalence, routed netlist to RTL       proved                  proved, unknown values free
+   Hand-off views read back                 every view              23 of 23 read-backs pass
+   Placed cells                             about 50,000 (plan)     73,160
+   ======================================== ======================= ==============================
+
+The worst setup path in sign-off is a deskew write at +29.4 ps. The flow's
+own timing reads the macro paths more pessimistically and gives +12.1 ps on
+a ``bundle_out_data`` output, and the worse figure stands as the grade's
+margin. The reset-gated ports keep +42.6 ps (``cfg_req_ready``) and
++45.9 ps (``link_mask``) in the flow's reports. Power is 192.07 mW at TT in
+``high_rate``. The grade needed no SLVT cone and no macro clock offset,
+because its own netlist, synthesized for 0.8 ns, closes in LVT
+(specification, section 10.9). The macro grid's halo is 1.9 um, against
+2.0 um at 1.0 GHz, so that every supply rail beside a macro column keeps its
+via stacks. At 2.0 um the grade's second layout failed the static drop at
+5.05% on VSS.
+
+3.5 Open for the grade
+----------------------
+
+The items below are open for the grade, beside those of section 4.2, which
+hold for every level.
+
+- Until release 1.2 the grade's Liberty models of ``scan_shift`` were
+  636.8 ps (SS) and 640.1 ps (FF) tighter on ``scan_en`` than the flat
+  block, timing it to the next ``clk_fab_hi`` edge, 0.4 ns after a
+  ``scan_clk`` edge at 0.8 ns. Release 1.2's models carry the 1000 ps bound
+  (section 2, run r12).
+- The DRC deck finds 39,047 markers in 15 rules that stock blocks also
+  break (29,006 in 12 at 1.0 GHz), most in the vias of the denser M6
+  straps. They are not judged.
+- The macro clock offset of the plan (review item G5) was not used. Timed
+  on the 1.0 layout it wins 0.55 times the offset, 13 to 20 ps, well short
+  of the plan's 30 to 50 ps.
+
+No target of the grade was pending at release 1.1, so ``tb/`` held no
+pending list. Every target of its sign-off configuration and of its
+own checks is met.
+
+3.6 The 1.0 layout at the grade's clocks
+----------------------------------------
+
+Run r07 read the release 1.0 layout with the grade's constraints and clocks,
+before the grade was laid out. The table below gives its main figures.
+
+.. table:: The 1.0 layout at the grade's clocks (run r07)
+
+   ======================================== =========== ==========================
+   Figure                                   Limit       Measured
+   ======================================== =========== ==========================
+   Setup, ``high_rate``, SS                 0 ps        -89.2 ps, 227 endpoints
+   Setup, ``low_rate``, SS                  0 ps        -69.8 ps, 39 endpoints
+   Setup, other modes and corners           0 ps        +56.8 ps or more
+   Hold, every mode and corner              0 ps        +5.8 ps
+   Setup after an in-place SLVT swap, SS    0 ps        -7.7 ps (2 endpoints),
+                                                        6.08% SLVT
+   Power, ``high_rate`` at TT               none        191.6 mW
+   Static drop on the 1.0 grid, VDD and VSS 3%          2.89%, 2.39%
+   Static drop with M6 at half pitch        3%          2.17%, 2.12%
+   Bench payload at the grade's clocks      242.5 Gb/s  243.27 Gb/s
+   Rate-switch resume                       416 cycles  393
+   Shortest link-clock phase, RTL bench     360 ps      400 ps
+   Shortest link-clock phase, 1.0 layout    360 ps      378.1 ps
+   Mutants and coverage at its clocks       85%, 70%,   29 of 30, 18 of 20,
+                                            90%, 90%    98.8%, 97.5%
+   ======================================== =========== ==========================
+
+4. Release 1.0.1
+================
+
+Release 1.0.1 is commit ``1568440``. Its figures come from run r08, which
+ran ``make signoff`` on a fresh clone of that commit with ``build/`` linked
+to an empty cache folder: synthesis to GDS, the whole sign-off run, the own
+checks, the equivalence of the routed netlist, the assertion self-test, the
+hand-off views and the timing reports. Up to the notes of release 1.0.1, the
+commits after it changed documents, CI, the grade's what-if targets and
+settings, and the power grid script, whose M6 pitch became a setting. With
+the 1.0 GHz setting that script draws a grid byte-identical to r08's. The
+notes for chip integration are the integration notes. Release 1.0 was
+commit ``4d30330`` (run r06).
+
+Release 1.0.1 changes no RTL and no layout. The benches take every clock's
+period by plusarg, with the 1.0 GHz periods as defaults, so that the
+1.25 GHz grade (section 3.3) runs the same benches at its own clocks. The
+constraints are split into mode bodies and a periods file per level, and
+the flat constraints of the hand-off are byte-identical to release 1.0's.
+The integration notes say when ``scan_mode`` may change, and the tools
+document (Mangerton-FEC tools, section 5) lists the warnings of synthesis and
+of each layout stage with their causes. The routed database, DEF, netlist and
+SPEF of r08 are byte-identical to r06's.
+
+The 1.0 GHz block's floorplan picture is ``doc/floorplan.png``, drawn as
+the one of section 2 without ECO cells, and its routed view is
+``doc/layout_routed.png``.
+
+The block is signed off. r08 ended in SIGNOFF PASS, every own check passed,
+and its figures match those recorded in ``runs/signoff.csv``. The table below
+gives each target against the figure measured in r08.
+
+.. table:: Targets and measured results of release 1.0.1 (run r08)
+
+   ======================================== ======================= ==============================
+   Target                                   Limit                   Measured
+   ======================================== ======================= ==============================
+   Sign-off, whole run                      SIGNOFF PASS            SIGNOFF PASS, 29 checks, 5 N/A
+   Setup, every mode, SS, TT and FF         0 ps or more            +56.8 ps (``scan_shift``, SS)
+   Setup, ``high_rate``, SS                 0 ps or more            +87.1 ps
+   Hold, every mode, SS, TT and FF          0 ps or more            +5.8 ps (``scan_shift`` at SS,
+                                                                    ``high_rate`` and
+                                                                    ``low_rate`` at FF)
+   Hold at every macro input, FF            20 ps over sign-off     +31.9 ps (sign-off timing)
+   Link tree insertion and skew, SS         420 ps, 80 ps           282.9 ps, 32.9 ps
+   Core tree insertion and skew, SS         350 ps, 80 ps           171.6 ps, 29.0 ps
+   Decode latency                           224 link cycles         181
+   Bundle payload at high rate              194 Gb/s                194.62 Gb/s
+   Rate-switch resume                       416 link cycles         393
+   Shortest link-clock phase, RTL bench     450 ps                  500 ps
+   Shortest link-clock phase, layout delays 450 ps                  478.1 ps
+   Die area                                 23,012 um2              23,011.2 um2
+   Outline aspect and utilization           1.5, 54%                1.4996, 53.98%
+   SLVT share                               35% of cells            0.57%
+   Static drop per rail, 2.0 mW per macro   3%                      2.32% (VDD), 1.92% (VSS)
+   Signal layers                            M1 to M7                M2 to M7
+   Scan chains                              16, balanced per domain 3 core, 13 link, within one
+   DRC and LVS                              clean                   clean
+   Mutants caught, all and control          85%, 70%                96.7%, 90%
+   Line and branch coverage                 90%, 90%                98.8%, 97.5%
+   Equivalence, routed netlist to RTL       proved                  proved, unknown values free
+   Hand-off views read back                 every view              23 of 23 read-backs pass
+   Placed cells                             about 50,000 (plan)     71,039
+   ======================================== ======================= ==============================
+
+The RTL was frozen at commit ``ced4d72``. After that, the four modules with
+assertions gained a guard that starts checking at the first reset (commit
+``3d7f184``), and the synthesized netlist stayed byte-identical. Clock-tree
+figures come from the own clock-tree check, from the clock port through the
+multiplexers to every flop and macro clock pin, without derates. The pulse
+width on the layout comes from the own check, which simulates the cells of
+the link clock root with layout delays. Power is 153.7 mW at TT in
+``high_rate``, averaged over the traffic of the bench's workload run, from
+every lane joining the bundle to the last traffic check (1,968 to 12,437 ns
+of the run). Figures that touch the SRAM macros rest on their typical-only
+timing and power views and are estimates.
+
+4.1 Closed
+----------
+
+Release 1.0.1 closes the following, each shown by r08.
+
+- Function: the reference model, the unit benches, the top-level bench on
+  RTL and on the synthesized and routed netlists, coverage and mutants.
+- Equivalence of the synthesized, placed and routed netlists to the RTL,
+  with the RTL's unknown values free.
+- Timing in every mode at SS, TT and FF with extracted parasitics and 5%
+  OCV, port budgets, clock trees, slew, capacitance and fanout, and clock
+  crossings.
+- Floorplan, outline goal, power grid, static drop at the chip's feeds,
+  routing, DRC and LVS as the kit allows (section 4.3).
+- Scan: 16 chains shifted through on the final netlist.
+- Hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlists,
+  SPEF, flat SDC for each mode), each read back by its consumer.
+- Timing reports for every mode at SS and FF, and the rate-switch
+  simulation with layout delays.
+
+4.2 Open
+--------
+
+The items below are open. None of them is a sign-off miss.
+
+- Three mutants survive the bench, within the bars. Two lie in the
+  saturation of the 32-bit totals, which no port run reaches in the bench's
+  time (the configuration unit bench checks saturation with the totals
+  preset inside the unit). The third, the reset value of ``word_last`` in
+  marker lock, is an equivalent mutant. No port sequence shows it, and the
+  argument stands above the bench's run list.
+- Window values above 12 are checked at the configuration unit's output
+  (15 acts as 12). A port check would need 425,984 link cycles.
+- The placement keeps each link's logic near its own macros but not inside
+  its planned band (``doc/floorplan.png``). Link 2 spreads over the middle
+  of bands 2 and 3. No fence holds the bands, and timing, routing and drop
+  meet their limits without one.
+- The Liberty models cannot keep the clock-path credit that ``phy_word_clk``
+  shares with the capture registers (up to 39.5 ps pessimistic on
+  ``phy_rx_*``). Until release 1.2 they also left out the ``scan_en`` bound
+  that names end points (18.7 ps tighter at SS and 22.0 ps at FF in
+  ``scan_shift``). Release 1.2's models carry it (section 2).
+- The ``scan_en`` bound into the fabric clock gates' test enables is the
+  tightest path of the block (+56.8 ps at SS in ``scan_shift``).
+- Fault coverage of the scan chains has not been measured.
+- Power was measured at TT in ``high_rate`` only, without glitches, and the
+  macros' share is an estimate.
+- A change of ``scan_mode`` can add or shorten clock pulses at both scan
+  multiplexers, which synthesis reports by its warnings on reconvergent
+  paths. The integration notes, section 7.1, give the conditions under which
+  it may change. The bench changes it with the clocks running, at an
+  instant where they are low, and cannot show a pulse, since it has no cell
+  delays. The pulses were simulated on the clock roots alone.
+- The bench's frame-time counter check reads a link's codeword count twice,
+  1,665 core edges apart where one frame is 1,664, because the edge count is
+  rounded up from a half. It passes in its exact form at both levels' clocks,
+  but its window is one edge longer than a frame.
+
+4.3 Not judged
+--------------
+
+The sign-off checks below judged nothing in r08, each for the reason given.
+None of them is counted as a pass.
+
+.. table:: Checks that judged nothing in r08
+
+   ============ ======================================================================
+   Check        Reason
+   ============ ======================================================================
+   frozen       The configuration freezes nothing, since no ECO has been made
+   antenna      The ASAP7 kit has no antenna rules, so no antenna ratio was checked
+   rebuilt      No rebuilt view is listed in the configuration
+   levels       The block is flat, with no hardened partition below it
+   faults       No planted fault is listed. The own checks plant theirs in their
+                self-tests
+   ============ ======================================================================
+
+Several checks that passed judged only part of what their name says. The
+DRC deck ran on 50 of the die's 247 windows and does not judge 29,006
+markers in 12 rules that stock blocks also break. The kit has no LVS deck,
+so the GDS's metal and vias were traced to the cells' pins and no device was
+extracted. The macros have no layout and stand as their LEF pins in both.
+Sign-off's own comparison of the routed netlist with the RTL rests on random
+simulation for 383 compare points, and the project's equivalence job
+(``make equivalence-final``) proves every point. Both compare with
+``scan_en`` at 0 and leave the scan outputs out.
