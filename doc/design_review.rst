@@ -156,3 +156,48 @@ itself was worked through the window pipeline, resets, lock loss and
          never asked for                                    tell software to write zeros unless it    hold of 0
                                                             wants the hold
    ===== ========================================= ======== ========================================= ==========================================
+
+ECO 1 on the grade (specification section 12) was reviewed with the released
+design, its make files, the ECO stage, the patch logic and benches, and the
+run records of the grade and of ECO 1 at hand. The table gives the findings.
+
+.. table:: Review of ECO 1 on the grade
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   K1    ``make signoff`` ran the ECO's checks at  high     The ECO checks are set inside the ECO     Runs r17 and r18: ``make signoff`` at
+         every level, so the expected-failure               block of the make files, for ECO levels   ``mangerton_fec`` and
+         check failed on the 1.0 GHz block and the          only                                      ``mangerton_fec_1g25`` on a clean
+         grade, which have no release hold                                                            checkout, each passing
+   K2    The ECO stage repaired hold by its own    medium   A stage of its own (``eco-hold``) reads   Runs r19 and r20: the touched endpoints'
+         reading, which was 2.1 to 2.6 ps kinder            the saved database and its parasitics in  hold by the stage, by the fresh session
+         than a fresh session and sign-off on               a fresh session and repairs the touched   and by sign-off, side by side in the run
+         ECO 1                                              endpoints on the touched nets to the      record
+                                                            flow's routed hold margin (5 ps)
+   K3    The new ``clean_windows`` D pins sit on   medium   The stage reads the slack at every        Runs r19 and r20: setup at every changed
+         the late threshold compare, and a leaf             changed D pin before any edit, takes      and new D pin before and after, the
+         up to 28 ps earlier than the health                each ``clean_windows`` flop's leaf no     leaves' arrivals, and the mapped patch's
+         flop's would cost them setup                       earlier than its health flop's, and the   one-gate check (``eco-late-selftest``
+                                                            patch is mapped with ``health_next``      fails on ECO 1's own mapping)
+                                                            late, so that one gate follows it
+   K4    The released bench's expected failures    low      The released design file is a setting     ``make eco-expected`` and
+         would run at the 1.0 GHz clocks for the            of the level, the start level's own       ``eco-expected-netlist`` at the grade's
+         grade                                                                                        clocks (CI, and run r20 on the routed
+                                                                                                      netlist)
+   ===== ========================================= ======== ========================================= ==========================================
+
+Release 1.2 was read as landed. Its one finding is given below.
+
+.. table:: Review of release 1.2
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   J1    The README held every release's history,  medium   The README keeps the design, one small    The README's length (at most 250 lines)
+         the what-if tables, the make targets and           picture, one table of targets and         and its single picture at release 1.3
+         three pictures in 652 lines                        results by level, what is closed and
+                                                            open, and how to build. The rest moved
+                                                            to the release notes and to Building and
+                                                            checks
+   ===== ========================================= ======== ========================================= ==========================================

@@ -639,8 +639,8 @@ release. The change is made on release 1.0.1's routed database, so its RTL,
 benches, scripts and layout stay as released, and make still rebuilds them
 unchanged. The block after the change is a third level,
 ``mangerton_fec_eco1``, with the 1.0 limits, its own build folder
-(``build/eco1/``) and its own sign-off configuration. The grade keeps release
-1.1's function.
+(``build/eco1/``) and its own sign-off configuration. The same change on the
+grade's routed database is section 12.
 
 .. table:: Levels and their function
 
@@ -650,6 +650,7 @@ unchanged. The block after the change is a third level,
    ``mangerton_fec``      1.0.1         RTL, full flow          no, ``CONTROL[15:12]`` reads 0
    ``mangerton_fec_1g25`` 1.1           RTL, full flow          no
    ``mangerton_fec_eco1`` 1.2           1.0.1's final database  yes
+   ``..._1g25_eco1``      1.3           1.1's final database    yes (section 12)
    ====================== ============= ======================= ===============================
 
 11.1 The change
@@ -777,3 +778,107 @@ Every line and branch of the new logic is covered. The eight lines and
 branches that the bench leaves uncovered are release 1.0.1's, as are the
 three surviving mutants (the saturation of the 32-bit totals, and the reset
 value of ``word_last``, which no port sequence shows).
+
+12. ECO 1 on the grade
+======================
+
+Release 1.2 gave the release hold to the 1.0 GHz block only, so a line card
+with grade parts would present another register map and flap a marginal
+link as release 1.0.1 does. The grade takes the same change as an ECO on
+its own routed database, which keeps its closure at 0.8 ns. The level is
+``mangerton_fec_1g25_eco1``, with the grade's limits unchanged, its own
+build folder (``build/1g25_eco1/``) and its own sign-off configuration. Its
+function is exactly ECO 1's: make applies the patches of ``eco/eco1/``, as
+they are, to a copy of the RTL and benches.
+
+12.1 The change
+---------------
+
+One ECO stage serves both ECO levels. The start, the released design file,
+the patch description and its constraints, the connections and the margins
+are settings of the level (``flow/settings_eco1.mk`` and
+``flow/settings_1g25_eco1.mk``). The start is release 1.1's final database
+of the grade, rebuilt by make in ``build/1g25/``.
+
+The grade was synthesized anew for 0.8 ns, so its gates carry other names.
+Its connections are written from its own DEF by register name and pin
+(``make eco-connections``), from ECO 1's list. Every register that ECO 1
+connects has the same name and suffix in the grade, and the generator gives
+ECO 1's own list back from release 1.0.1's DEF.
+
+Before any edit the stage reads the setup slack at each changed D pin on the
+start database. The grade's own synthesis closed the health and
+configuration paths with room: 107 to 195 ps at the health and mask flops
+and 110 to 168 ps at response bits 15:8 (SS). A new ``clean_windows`` flop
+reads ``health_next`` of its link, the same late compare as the changed
+health flop, and takes a clock leaf whose latest arrival is no earlier than
+that health flop's leaf, so it starts from the same slack.
+
+The patch is mapped at 0.8 ns with ``health_next`` arriving 750 ps into the
+cycle and unbuffered. Mapped so, ECO 1's own description left two or three
+gates between ``health_next`` and the ``clean_windows`` flops. The grade
+takes a restructured description (``netlist_patch_late.sv``), cycle for cycle
+the same logic, in which each count bit is written as
+``~((health_next | ~early) & ~kept)``, one OAI21, and each health flop's next
+state as ``health_next | held``, one OR2. The request decode, the release
+hold field and the read data are as in ECO 1. The patch then maps to 187
+cells, 20 flops and 167 gates, and ``scripts/eco_netlist.py --late``
+confirms that ``health_next`` passes exactly one gate before every endpoint.
+The same check fails on ECO 1's own mapping (``make eco-late-selftest``).
+
+12.2 Goals
+----------
+
+The goals were set before the first layout from the counts that
+``make eco-count`` printed: the patch's 187 cells and the stage's 262 nets
+with a changed pin.
+
+.. table:: Goals of ECO 1 on the grade
+
+   ===================== ======== ===============================================
+   Figure                Goal     Reason
+   ===================== ======== ===============================================
+   ``cells_added``       374      twice the patch's 187 cells
+   ``cells_removed``     0        no moved pin leaves a gate without a load
+   ``cells_resized``     0        the repair of touched nets holds every start
+                                  cell and may only add cells on those nets
+   ``cells_moved``       0        every start cell is locked during placement
+   ``nets_rerouted``     524      twice the 262 nets with a changed pin
+   ===================== ======== ===============================================
+
+After the second layout the stage also buffers the 36 start register
+outputs that the patch reads (section 12.3), so the layout adds 223 cells
+and changes 297 nets, both within the goals.
+
+12.3 Layout of the ECO
+----------------------
+
+The stage runs the steps of section 11.3 with four settings that ECO 1 does
+not use, since each of the grade's first layouts lost setup where ECO 1 had
+room (run r19):
+
+1. Gates that read a changed register's old next state or drive its D pin,
+   and the new flops that they feed, are placed beside that register. At
+   the mean place of their neighbours, a response gate sat 25 um from its
+   register and ``cfg_rsp_data[13]`` missed setup by 19.7 ps.
+2. The patch reads each start register's output through a buffer of its
+   own beside that register (36 BUFx2). The weak scan flop outputs feed the
+   read multiplexer, and a wire to the patch made ``cfg_rsp_data[15]`` lose
+   107 ps.
+3. A new flop takes a leaf only where the paths that the leaf's sinks
+   launch keep 25 ps of setup at the start, since an added sink makes the
+   leaf later. A leaf that also clocked ``bundle_out_data[204]``'s register
+   cost that port 5 ps of its 12.
+4. The hold and setup rooms of every leaf are read before any edit, since
+   the timer estimates edited nets afresh.
+
+The touched endpoints are then timed again in a stage of their own
+(``eco-hold``), which reads the saved database and its extracted parasitics
+in a fresh session. They are the register data pins and output ports that
+the new cells reach through gates, every data pin on a touched net, and
+every data pin of a register on a touched clock leaf. Where their hold is
+below the flow's own routed hold margin of 5 ps in any mode and corner,
+hold cells are added on the touched nets only, with every other net and
+every start cell held, and those nets are routed again. For release 1.2's
+level the stage reads and records only, so that its layout rebuilds
+unchanged.
