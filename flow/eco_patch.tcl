@@ -610,25 +610,44 @@ set core_chains [lsort -integer [lmap index [dict keys $chains] { expr {[lindex 
 set total [expr {$flop_count + [tcl::mathop::+ {*}[lmap index $core_chains { lindex [dict get $chains $index] 1 }]]}]
 set share [expr {$total / [llength $core_chains]}]
 
+# The pin that the last new flop takes over is the nearest to the old tail
+# whose path to the port is the chain's alone. The grade's chain 0 leaves its
+# tail through an inverter and buffer that also feed the tail register's own
+# next state, so the path is cut after them and they keep their functional
+# loads.
 proc chain_end {block index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-  set previous ""
+  set cut ""
+  set shared 0
   while 1 {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      if {[$iterm isInputSignal]} { incr loads }
     }
     if {$driver eq ""} {
       error "eco_patch: scan_out\[$index\] has no driver"
     }
     if {[$driver findITerm SE] ne "NULL"} {
-      return [list $driver $previous]
+      if {$cut eq ""} {
+        error "eco_patch: scan_out\[$index\]'s net is shared up to [$driver getName]"
+      }
+      return [list $driver $cut]
     }
-    set previous [$driver findITerm A]
-    if {$previous eq "NULL"} {
+    if {$loads > 1} {
+      set shared 1
+    }
+    set pin [$driver findITerm A]
+    if {$pin eq "NULL"} {
       error "eco_patch: [$driver getName] on the path to scan_out\[$index\] is not a buffer"
     }
-    set net [$previous getNet]
+    if {!$shared} {
+      set cut $pin
+    } else {
+      puts "eco_patch: chain $index's path to its port shares [$net getName], cut after [$driver getName]"
+    }
+    set net [$pin getNet]
   }
 }
 
