@@ -84,6 +84,30 @@ reads, whereas the 1.0 GHz ECO level only reports the two arrivals. The
 touched endpoints are repaired on the touched nets only, to at least the
 flow's own routed hold margin.
 
+The ECO levels differ in the ECO stage settings below. The 1.0 GHz ECO level
+keeps release 1.2's behaviour, so that its layout rebuilds unchanged.
+
+.. table:: ECO stage settings that differ between the ECO levels
+
+   ============================== ============ ============ ==========================================
+   Setting                        ``..._eco1`` ``..._1g25`` Effect
+                                               ``_eco1``
+   ============================== ============ ============ ==========================================
+   ``ECO_ANCHOR_LATE``            0            1            Gates at a changed register's D pin, and
+                                                            the new flops that they feed, are placed
+                                                            beside that register
+   ``ECO_TAP_BUFFER``             empty        BUFx2        Each start register output that the
+                                                            patch reads passes a buffer beside it
+   ``ECO_LEAF_SETUP_ROOM``        empty        25 ps        A leaf's sinks must launch paths with
+                                                            this setup slack at the start
+   ``ECO_LEAF_ROOMS_AT_START``    0            1            Leaf rooms are read before any edit
+   ``ECO_LEAF_AFTER_RULE``        report       enforce      A ``clean_windows`` flop's leaf is no
+                                                            earlier than its health flop's
+   ``ECO_TOUCHED_HOLD_MARGIN``    empty        5 ps         Touched endpoints' hold is repaired to
+                                                            this margin in a fresh session
+   ============================== ============ ============ ==========================================
+
+
 At both ECO levels the GDS target also synthesizes the patched copy,
 because the sign-off and equivalence checks compare with that netlist,
 although the layout does not use it.
@@ -173,6 +197,9 @@ the level's settings name.
                                       changes
    ``make eco-start``                 The start's final database, rebuilt by the frozen
                                       scripts in the start level's own folder
+   ``make eco-late-selftest``         ECO 1's own description mapped under the level's
+                                      patch constraints must fail the one-gate check
+                                      of the late input
    ``make eco-patch``                 The patch logic mapped to kit cells by the
                                       block's synthesis script with its barred cells,
                                       under the level's patch constraints, with its
@@ -281,4 +308,9 @@ checks at the grade's clocks, and the early check of its constraints on the
 bench checks on the patched copy, the expected-failure check with its
 self-test, the unit bench after the ECO, the patched benches on the released
 RTL, and the early check on the ECO's database after placement and global
-route, for which it routes release 1.0.1 and runs the ECO stage.
+route, for which it routes release 1.0.1 and runs the ECO stage. For the
+grade after ECO 1 it runs the lock, design and bench checks on the patched
+copy at the grade's clocks, the expected-failure check at the grade's clocks
+with its self-test, the late-input check's self-test, and the early check on
+that ECO's placed database, for which it routes the grade after the 1.0 GHz
+ECO's early check.

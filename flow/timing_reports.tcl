@@ -154,7 +154,7 @@ close $report
 # A level may name paths to follow from one layout to the next, each as a
 # label, its mode and the ends: ports or pins, or '*' for any. An
 # optional fifth field 'min' follows hold instead of setup. Each one's worst
-# slack is reported and kept for comparison.
+# slack over the path groups is reported and kept for comparison.
 if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""} {
   set channel [open $::env(TIMING_NAMED_PATHS)]
   set named [split [read $channel] "\n"]
@@ -188,8 +188,13 @@ if {[info exists ::env(TIMING_NAMED_PATHS)] && $::env(TIMING_NAMED_PATHS) ne ""}
       }
       lappend ends -to $to_objects
     }
-    set path_end [lindex [sta::find_timing_paths {*}$ends -path_delay $delay \
-      -group_path_count 1 -endpoint_path_count 1] 0]
+    set path_end ""
+    foreach candidate [sta::find_timing_paths {*}$ends -path_delay $delay \
+                         -group_path_count 1 -endpoint_path_count 1] {
+      if {$path_end eq "" || [$candidate slack] < [$path_end slack]} {
+        set path_end $candidate
+      }
+    }
     if {$path_end eq ""} {
       error "timing_reports: named path $name has no timed path"
     }
