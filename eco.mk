@@ -201,21 +201,33 @@ ECO_HOLD_SETTINGS = $(ROUTE_SETTINGS) ECO_NAME ECO_TOUCHED_HOLD_MARGIN
 
 $(ECO_HOLD_DIR)/inputs.sha: $(ECO_STAGE_ODB) FORCE
 	@$(STAMP) $@ $(ECO_STAGE_ODB) $(ECO_STAGE_DIR)/$(ECO_NAME).spef $(ECO_STAGE_DIR)/touched_nets.txt \
-	  $(ECO_STAGE_DIR)/rerouted_nets.txt $(ECO_STAGE_DIR)/new_cells.txt $(SDC_FILES) flow/eco_hold.tcl flow/eco_endpoints.tcl flow/reports.tcl \
-	  flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_HOLD_SETTINGS))
+	  $(ECO_STAGE_DIR)/rerouted_nets.txt $(ECO_STAGE_DIR)/new_cells.txt $(SDC_FILES) flow/eco_hold.tcl flow/eco_touched.tcl \
+	  flow/handoff_load.tcl flow/eco_endpoints.tcl flow/reports.tcl flow/pin_access.tcl $(CORNER_FILES) -- $(call settings,$(ECO_HOLD_SETTINGS))
+
+# $(1) folder read, $(2) folder of the readings: the touched endpoints in
+# every mode and corner, each in a session of its own.
+ECO_READ_PAIRS = $(foreach mode,$(MODES),$(mode):SS $(mode):FF)
+define eco_touched_reads
+rm -rf $(2) && mkdir -p $(2) \
+  $(foreach pair,$(ECO_READ_PAIRS),&& export ECO_NAME=$(ECO_NAME) ECO_READ_DIR=$(1) \
+    ECO_READ_MODE=$(word 1,$(subst :, ,$(pair))) ECO_READ_CORNER=$(word 2,$(subst :, ,$(pair))) \
+    && $(call run_layout,$(2)/$(subst :,_,$(pair)),flow/eco_touched.tcl,$(THREADS)))
+endef
 
 $(ROUTED_ODB): $(ECO_HOLD_DIR)/inputs.sha
+	$(call eco_touched_reads,$(ECO_STAGE_DIR),$(ECO_HOLD_DIR)/touched)
 	export ECO_NAME=$(ECO_NAME) ECO_STAGE_DIR=$(ECO_STAGE_DIR) ECO_TOUCHED_HOLD_MARGIN=$(ECO_TOUCHED_HOLD_MARGIN) \
-	  && $(call run_layout,$(ECO_HOLD_DIR),flow/eco_hold.tcl,$(THREADS_BIG))
+	  ECO_TOUCHED_READS=$(ECO_HOLD_DIR)/touched && $(call run_layout,$(ECO_HOLD_DIR),flow/eco_hold.tcl,$(THREADS_BIG))
 
 eco-hold: $(ROUTED_ODB)
 
-# The level's routed database read once more in a fresh session, without
-# repair: the touched endpoints after the repair.
+# The level's routed database read once more, one mode and corner per
+# session, without repair: the touched endpoints after any repair.
+ECO_HOLD_CHECK_DIR = $(FLOW_DIR)/$(ECO_NAME)_hold_check
+
 eco-hold-check: $(ROUTED_ODB)
-	export ECO_NAME=$(ECO_NAME) ECO_STAGE_DIR=$(ECO_HOLD_DIR) ECO_TOUCHED_HOLD_MARGIN= \
-	  && $(call run_layout,$(FLOW_DIR)/$(ECO_NAME)_hold_check,flow/eco_hold.tcl,$(THREADS_BIG))
-	cat $(FLOW_DIR)/$(ECO_NAME)_hold_check/touched_slack.rpt
+	$(call eco_touched_reads,$(ECO_HOLD_DIR),$(ECO_HOLD_CHECK_DIR))
+	cat $(ECO_HOLD_CHECK_DIR)/*/touched.rpt
 
 # make signoff adds these to the checks of an ECO level only: the released
 # top bench's expected failures on the routed netlist, and the named paths

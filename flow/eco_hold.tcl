@@ -4,13 +4,13 @@
 # ------------------------------------------------------------------------------
 
 # The ECO stage's own reading of hold came out kinder than a fresh session's
-# and sign-off's: it had timed the same nets before and after extraction in
-# one session. This stage reads the saved database and its extracted
-# parasitics afresh, times the touched endpoints in every scene, and where
-# their hold falls below ECO_TOUCHED_HOLD_MARGIN (the flow's own routed hold
-# margin) repairs it on the touched nets only. Every other net and every start
-# cell is held. With nothing to repair, the database is copied unchanged.
-# ECO_TOUCHED_HOLD_MARGIN empty reports without repair.
+# and sign-off's. The touched endpoints of the saved database and its
+# extracted parasitics are read afresh, one mode and corner per session
+# (eco_touched.tcl), and where their hold falls below ECO_TOUCHED_HOLD_MARGIN
+# (the flow's own routed hold margin) this stage repairs it on the touched
+# nets only. Every other net and every start cell is held. With nothing to
+# repair, the database is copied unchanged. ECO_TOUCHED_HOLD_MARGIN empty
+# reports without repair.
 
 source flow/corners.tcl
 source flow/reports.tcl
@@ -51,8 +51,26 @@ proc time_touched {stage} {
   return $hold
 }
 
-set hold [time_touched "fresh session"]
+set session_hold [time_touched "fresh session, every scene"]
 report_scene_slack $report "fresh session, every endpoint"
+
+# The decision rests on the touched endpoints read one mode and corner per
+# session (eco_touched.tcl), as sign-off reads them.
+set hold ""
+foreach file [lsort [glob -nocomplain $::env(ECO_TOUCHED_READS)/*/touched.csv]] {
+  set channel [open $file]
+  lassign [split [string trim [read $channel]] ,] mode corner value every
+  close $channel
+  puts [format "eco_hold: touched endpoints %-10s %-4s hold %6.1f ps, read alone" $mode $corner $value]
+  if {$hold eq "" || $value < $hold} { set hold $value }
+}
+if {$hold eq ""} {
+  error "eco_hold: no readings of the touched endpoints in $::env(ECO_TOUCHED_READS)"
+}
+if {$session_hold - $hold > 20} {
+  error [format "eco_hold: the sessions of one mode and corner read %.1f ps, this one %.1f ps: the readings disagree" \
+    $hold $session_hold]
+}
 set margin $::env(ECO_TOUCHED_HOLD_MARGIN)
 if {$margin eq "" || $hold >= $margin} {
   if {$margin eq ""} {
@@ -71,7 +89,11 @@ if {$margin eq "" || $hold >= $margin} {
 # Repair on the touched nets
 # ------------------------------------------------------------------------------
 
-puts [format "eco_hold: touched endpoints' hold %.1f ps, below the %s ps margin: repair on the touched nets" $hold $margin]
+# This session reads kinder than the sessions of one mode and corner, so the
+# repair aims past the margin by the difference.
+set aim [expr {$margin + max(0.0, $session_hold - $hold)}]
+puts [format "eco_hold: touched endpoints' hold %.1f ps, below the %s ps margin: repair on the touched nets to %.1f ps" \
+  $hold $margin $aim]
 set held_nets 0
 set free [dict create]
 foreach name $touched_nets { dict set free $name 1 }
@@ -93,7 +115,7 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 remove_fillers
 unset_dont_use $::env(HOLD_CELLS)
 global_route -start_incremental
-repair_timing -hold -hold_margin $margin
+repair_timing -hold -hold_margin $aim
 set_dont_use $::env(DONT_USE)
 set repaired {}
 foreach inst [$block getInsts] {
