@@ -982,3 +982,107 @@ within 0.01 ps, as in section 9. The chip must write zeros to
 ``CONTROL[15:12]`` (section 12.1) and take the new chain lengths and
 polarities (section 12.2). Everything else of sections 1 to 10 holds for
 the ECO's views.
+
+13. The grade after ECO 1
+=========================
+
+The level ``mangerton_fec_1g25_eco1`` is release 1.1's grade with functional
+ECO 1, made on the grade's own routed database (specification, section 12).
+It is release 1.3 of the grade, and gives the grade the register map of
+section 12.1. Its hand-off views have the same names, cell name and form as
+those of section 9, and lie under ``build/1g25_eco1/handoff/``. Every
+figure of this section comes from run r20 unless another run is named.
+
+13.1 Register change and software rule
+--------------------------------------
+
+The register change and the software rule are those of section 12.1: both
+ECO levels present ``CONTROL[15:12]`` (``release_hold``) and
+``LINK_STATUS[11:8]`` (``clean_windows``), and the grade of release 1.1 reads
+them as zero. Software must write zeros to ``CONTROL[15:12]`` unless it wants
+the hold. The released top bench, run unchanged at the grade's clocks (0.8,
+0.8 and 1.6 ns) on this level's RTL and routed netlist, fails exactly its two
+checks that read ``CONTROL`` back, and the released unit bench fails exactly
+its readback of ``0xFFFF_F3A5`` (``make eco-expected`` and
+``make eco-expected-netlist``).
+
+13.2 Scan chains
+----------------
+
+The 20 new flops are stitched at the ends of the three core chains, as in
+section 12.2, so every core chain holds 663 flops and chains 0 and 1 change
+from true to inverted. On chain 0 the new last flop drives the port's own
+buffers, after the inverter and buffer through which the old tail also feeds
+its own next state. Chip patterns must take the lengths and polarities below
+from the ECO's chain report (``build/1g25_eco1/flow/eco1/scan_chains.rpt``).
+
+.. table:: Scan chains of the grade after ECO 1
+
+   ========== ======== ============== ============== ====================
+   Chains     Domain   Flops each     ``scan_out``   Release 1.1
+   ========== ======== ============== ============== ====================
+   0, 1       core     663            inverted       656, true
+   2          core     663            inverted       657, inverted
+   3 to 14    link     771            inverted       unchanged
+   15         link     772            true           unchanged
+   ========== ======== ============== ============== ====================
+
+The scan-shift check shifted a pattern through all 16 chains of the routed
+netlist in 1,044 cycles, and every chain gave the length and polarity above.
+
+13.3 What is identical
+----------------------
+
+- The outline, pins and pin order, the placement of every release 1.1 cell
+  and the clock tree's cells, places and sinks, as the sign-off's frozen
+  check compares them with release 1.1's final layout of the grade. Only the
+  20 new flops are added sinks of the core tree.
+- The pin map of section 2. ``make check-slot`` passed on this level's
+  abstract against the 1.0 slot.
+- Everything that section 11.1 gives as identical between the grade and the
+  1.0 GHz block, and the grade's clocks, budgets and grid of section 11.2.
+- The constraints: the ECO adds no port, clock, crossing or exception.
+
+13.4 Figures that moved
+-----------------------
+
+The table gives the figures of this level against release 1.1's grade.
+
+.. table:: ECO 1 on the grade against release 1.1 (sign-off figures of r20 and r18)
+
+   ========================================== =============== ===============
+   Figure                                     Release 1.1     After ECO 1
+   ========================================== =============== ===============
+   Setup, ``high_rate``, SS                   +29.4 ps        +29.4 ps
+   Setup, ``scan_shift``, SS                  +49.1 ps        +49.0 ps
+   Hold, ``scan_shift``, FF (the worst)       +4.5 ps         +4.5 ps
+   Hold, ``high_rate``, FF                    +8.1 ps         +6.2 ps
+   Power, ``high_rate`` at TT                 192.07 mW       192.13 mW
+   Static drop, worst rail                    1.93%           1.93%
+   Placed cells                               73,160          73,383
+   Core tree insertion and skew, SS           164.4, 28.1 ps  169.0, 32.6 ps
+   Link tree insertion and skew, SS           276.2, 30.8 ps  276.2, 30.8 ps
+   ========================================== =============== ===============
+
+The flow's timing reports give the grade's tightest paths before and after
+the change (``make eco-paths``, SS, ``high_rate`` unless named).
+
+.. table:: Tightest paths of the grade, the flow's timing reports at SS
+
+   ======================================================= ============ ============
+   Path                                                    Before       After
+   ======================================================= ============ ============
+   ``bundle_out_data[204]``                                +12.1 ps     +13.5 ps
+   Core reset into ``cfg_req_ready``                       +42.6 ps     +44.0 ps
+   Any start into ``link_mask``                            +45.9 ps     +40.5 ps
+   ``scan_en`` into the fabric clock gates, ``scan_shift`` +53.2 ps     +53.5 ps
+   Worst hold, ``scan_shift`` at FF (a PHY input)          +6.0 ps      +5.8 ps
+   ======================================================= ============ ============
+
+The worst ``link_mask`` path starts at ``mask_register[1]``, whose clock leaf
+took two of the new flops (``clean_windows[4]`` and [5], on their health
+flop's leaf), and lost 5.4 ps. The Liberty
+models of this level read back within 0.8 ps of the flat block on every port
+in every mode and corner. The chip must write zeros to ``CONTROL[15:12]``
+(section 12.1) and take the new chain lengths and polarities (section 13.2).
+Everything else of section 11 holds for this level's views.

@@ -10,9 +10,64 @@ Mangerton-FEC release notes
 1. Release 1.3
 ==============
 
-Release 1.3 adds ECO 1 on the grade's routed database (level
-``mangerton_fec_1g25_eco1``) and fixes ``make signoff`` at the released
-levels. Its notes follow its runs.
+Release 1.3 holds four levels of the block. The first three are release
+1.2's, with their layouts unchanged. The fourth is the grade after ECO 1,
+made on release 1.1's routed database of the grade, so that both bins present
+one register map (specification, section 12). Release 1.3 also sets the ECO's
+checks of ``make signoff`` for ECO levels only: release 1.2 had added them at
+every level, where the 1.0 GHz block and the grade have no release hold and
+the target failed.
+
+.. table:: Levels of release 1.3
+
+   ============================= ========= ===================================== ========================= ==============
+   Level                         Release   Built from                            Release hold              Runs
+   ============================= ========= ===================================== ========================= ==============
+   ``mangerton_fec``             1.0.1     RTL, synthesis to GDS at 1.0 GHz      no                        r10, r17
+   ``mangerton_fec_1g25``        1.1       RTL, synthesis to GDS at 1.25 GHz     no                        r11, r18
+   ``mangerton_fec_eco1``        1.2       release 1.0.1's final database, ECO   yes, ``CONTROL[15:12]``   r14, r16, r21
+   ``mangerton_fec_1g25_eco1``   1.3       release 1.1's final database, ECO     yes, ``CONTROL[15:12]``   r19, r20, r22
+   ============================= ========= ===================================== ========================= ==============
+
+.. image:: 1g25_eco1/floorplan.png
+   :width: 320
+   :alt: Floorplan of the grade after ECO 1
+
+The picture shows the grade after ECO 1, drawn as the one of release 1.2,
+with the ECO's 223 cells in black beside the health and configuration
+registers and the start registers that the patch reads. Its routed view is
+``doc/1g25_eco1/layout_routed.png``.
+
+The grade's ECO uses ECO 1's patches as they are. Its connections were
+written from the grade's own database by register name and pin, and its
+patch logic was restructured, cycle for cycle, so that the late health
+compare passes one gate before every endpoint. Its first layouts lost setup
+where ECO 1 had room, which four settings of the ECO stage now prevent (run
+r19). Sign-off then failed three times, on names that the netlist and DEF
+readers refused and on a scan chain whose path to its port the old tail
+shared with its own next state, and passed on the fourth (run r20).
+
+.. table:: Runs of release 1.3
+
+   === ================================================================= ========================================
+   Run What it ran                                                       Result
+   === ================================================================= ========================================
+   r17 ``make signoff`` at ``mangerton_fec``, fresh clone of ``c8db5be`` PASS, byte-identical to r10, 58 min
+   r18 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone           PASS, byte-identical to r11, 65 min
+   r19 Layouts of ECO 1 on the grade, counts before the first layout     four layouts, goals committed first
+   r20 Sign-off of the grade's ECO with ``--record``, and the own checks SIGNOFF PASS after three failed attempts
+   r21 ``make signoff`` at ``mangerton_fec_eco1``, fresh clone           see its record
+   r22 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone      see its record
+   === ================================================================= ========================================
+
+Open after release 1.3, besides the items that the README lists:
+
+- The tap buffers, the cells placed beside the changed registers and the
+  setup room of the leaves were added after the first layouts of the grade's
+  ECO. ECO 1 on the 1.0 GHz block keeps its released layout without them.
+- The touched endpoints do not include paths launched from a touched clock
+  leaf. ``link_mask`` on the grade lost 5.4 ps that way, to +40.5 ps in the
+  flow's reports.
 
 2. Release 1.2
 ==============

@@ -873,12 +873,53 @@ room (run r19):
    the timer estimates edited nets afresh.
 
 The touched endpoints are then timed again in a stage of their own
-(``eco-hold``), which reads the saved database and its extracted parasitics
-in a fresh session. They are the register data pins and output ports that
-the new cells reach through gates, every data pin on a touched net, and
-every data pin of a register on a touched clock leaf. Where their hold is
-below the flow's own routed hold margin of 5 ps in any mode and corner,
-hold cells are added on the touched nets only, with every other net and
-every start cell held, and those nets are routed again. For release 1.2's
-level the stage reads and records only, so that its layout rebuilds
-unchanged.
+(``eco-hold``), from the saved database and its extracted parasitics, one
+mode and corner per session as sign-off times them. They are the register
+data pins and output ports that the new cells reach through gates, every
+data pin on a touched net or on a net that the router rerouted, and every
+data pin of a register on a touched clock leaf. Where their hold is below the
+flow's own routed hold margin of 5 ps in any mode and corner, hold cells are
+added on the touched nets only, with every other net and every start cell
+held, and those nets are routed again. Both ECO levels take this rule. On
+release 1.2's level the touched endpoints read 9.7 ps or more, so its layout
+rebuilds unchanged.
+
+The new flops join each core chain at its tail. Where the old tail reaches
+its port through cells that also feed logic, as chain 0 of the grade does
+through an inverter and a buffer that feed the tail register's own next
+state, the last new flop takes over the chain's path only after those cells.
+
+12.4 Results
+------------
+
+The ECO's layout was signed off with SIGNOFF PASS (run r20) and built and
+signed off again from a clean checkout (run r22). Its start cells kept their
+places and cell types, the 20 new flops are the only changes to the clock
+tree, and every setup and hold figure of sign-off is within 2.6 ps of release
+1.1's grade.
+
+.. table:: Sign-off of ECO 1 on the grade (run r20)
+
+   ======================================== ================ =================
+   Item                                     Limit            Measured
+   ======================================== ================ =================
+   Setup, every mode, SS                    0 ps             +29.4 ps
+   Hold, every mode, SS and FF              0 ps             +4.5 ps
+   Cells added, removed, resized, moved     374, 0, 0, 0     223, 0, 0, 0
+   Nets rerouted                            524              323
+   Clock skew per domain, SS and FF         64 ps            32.6 ps
+   Insertion, ``clk_core``                  350 ps           169.0 ps
+   Insertion through the link multiplexers  420 ps           276.2 ps
+   Shortest link-clock phase, layout        360 ps           379.0 ps
+   Power, ``high_rate`` at TT               none             192.13 mW
+   Static drop, worst rail                  3%               1.93%
+   SLVT share                               35%              0.57%
+   Decode latency                           224 cycles       181
+   Mutants caught, all and control          85%, 70%         96.7%, 90%
+   Line and branch coverage                 90%, 90%         98.8%, 97.5%
+   ======================================== ================ =================
+
+The setup at the changed and new D pins, read before the patch and after the
+layout, is given in run r19: the health and mask flops kept 69.5 ps or more,
+the response bits 69.8 ps or more, and the ``clean_windows`` flops 57.0 ps or
+more at SS.
