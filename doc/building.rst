@@ -67,9 +67,9 @@ the settings of ``flow/settings_1g25.mk`` and its results in
 release 1.0.1's final database in ``build/flow/`` as the start
 (``eco-start``), maps the patch logic (``eco-patch``), runs the ECO stage
 (``eco-stage``) and the fresh reading of the touched endpoints
-(``eco-hold``), and then the final stage and GDS as every level does. At
-this level the touched endpoints are only read, not repaired, so that the
-released layout rebuilds unchanged.
+(``eco-hold``), and then the final stage and GDS as every level does. The
+touched endpoints read 9.7 ps of hold or more there, above the 5 ps margin,
+so nothing is repaired and the released layout rebuilds unchanged.
 
 ``make LEVEL=mangerton_fec_1g25_eco1`` builds the grade after ECO 1 in
 ``build/1g25_eco1/`` with the grade's settings, from release 1.1's final
@@ -85,7 +85,9 @@ touched endpoints are repaired on the touched nets only, to at least the
 flow's own routed hold margin.
 
 The ECO levels differ in the ECO stage settings below. The 1.0 GHz ECO level
-keeps release 1.2's behaviour, so that its layout rebuilds unchanged.
+keeps release 1.2's behaviour, so that its layout rebuilds unchanged. Both
+hold their touched endpoints to 5 ps (``ECO_TOUCHED_HOLD_MARGIN``), read one
+mode and corner per session.
 
 .. table:: ECO stage settings that differ between the ECO levels
 
@@ -103,8 +105,6 @@ keeps release 1.2's behaviour, so that its layout rebuilds unchanged.
    ``ECO_LEAF_ROOMS_AT_START``    0            1            Leaf rooms are read before any edit
    ``ECO_LEAF_AFTER_RULE``        report       enforce      A ``clean_windows`` flop's leaf is no
                                                             earlier than its health flop's
-   ``ECO_TOUCHED_HOLD_MARGIN``    empty        5 ps         Touched endpoints' hold is repaired to
-                                                            this margin in a fresh session
    ============================== ============ ============ ==========================================
 
 
@@ -225,15 +225,14 @@ the level's settings name.
                                       leaves with hold room (at most two a leaf, 8 ps)
                                       and at the ends of the core chains, and the
                                       touched nets routed incrementally
-   ``make eco-hold``                  The ECO stage's database and parasitics read in a
-                                      fresh session, the touched endpoints' hold timed
-                                      in every scene and repaired below
-                                      ``ECO_TOUCHED_HOLD_MARGIN``. Its database is the
-                                      level's routed database. ``mangerton_fec_eco1``
-                                      sets no margin, so nothing is repaired there
-   ``make eco-hold-check``            The level's routed database read once more in a
-                                      fresh session without repair, with the touched
-                                      endpoints' slack printed
+   ``make eco-hold``                  The ECO stage's database and parasitics read
+                                      afresh, the touched endpoints' hold timed one
+                                      mode and corner per session and repaired on the
+                                      touched nets below ``ECO_TOUCHED_HOLD_MARGIN``.
+                                      Its database is the level's routed database
+   ``make eco-hold-check``            The level's routed database read once more, one
+                                      mode and corner per session, without repair, with
+                                      the touched endpoints' slack printed
    ``make eco-expected``              The released top and unit benches on the ECO's
                                       RTL must fail exactly their readbacks of
                                       ``CONTROL``. The top bench runs at the start

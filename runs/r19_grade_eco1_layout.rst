@@ -157,7 +157,10 @@ database and its parasitics. Both readings agree.
    ================ ============== ================ ===============================
 
 Both are above the 5 ps margin, so the stage repaired nothing and copied the
-database. Run r20 gives sign-off's reading beside them.
+database. This fresh session loaded every mode and corner at once. Run r20
+found it 5.8 ps kinder than a session of one mode and corner on
+``u_config.responding`` in ``scan_shift`` at SS, and gives those readings
+and sign-off's beside the stage's.
 
 5. Not done here
 ================
