@@ -49,16 +49,16 @@ shared with its own next state, and passed on the fourth (run r20).
 
 .. table:: Runs of release 1.3
 
-   === ================================================================= ========================================
-   Run What it ran                                                       Result
-   === ================================================================= ========================================
-   r17 ``make signoff`` at ``mangerton_fec``, fresh clone of ``c8db5be`` PASS, byte-identical to r10, 58 min
-   r18 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone           PASS, byte-identical to r11, 65 min
-   r19 Layouts of ECO 1 on the grade, counts before the first layout     four layouts, goals committed first
-   r20 Sign-off of the grade's ECO with ``--record``, and the own checks SIGNOFF PASS after three failed attempts
-   r21 ``make signoff`` at ``mangerton_fec_eco1``, fresh clone           see its record
-   r22 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone      see its record
-   === ================================================================= ========================================
+   === ====================================================================== ========================================
+   Run What it ran                                                            Result
+   === ====================================================================== ========================================
+   r17 ``make signoff`` at ``mangerton_fec``, fresh clone of ``c8db5be``      PASS, byte-identical to r10, 58 min
+   r18 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone                PASS, byte-identical to r11, 65 min
+   r19 Layouts of ECO 1 on the grade, counts before the first layout          four layouts, goals committed first
+   r20 Sign-off of the grade's ECO with ``--record``, and the own checks      SIGNOFF PASS after three failed attempts
+   r21 ``make signoff`` at ``mangerton_fec_eco1``, fresh clone of ``3c60884`` PASS, byte-identical to r16, 50 min
+   r22 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r20, 53 min
+   === ====================================================================== ========================================
 
 Open after release 1.3, besides the items that the README lists:
 

@@ -35,6 +35,8 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r18  ``r18_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
    r19  ``r19_grade_eco1_layout.rst``        ECO stage      +12.5   0     +6.2   \-       0     10,876.2
    r20  ``r20_grade_eco1_signoff.rst``       sign-off       +29.4   0     +4.5   \-       0     10,876.2
+   r21  ``r21_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
+   r22  ``r22_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
 r17 and r18 are ``make signoff`` at the two released levels on fresh clones
@@ -42,7 +44,9 @@ of release 1.3, each byte-identical to r10 and r11. r19 is ECO 1 on the
 grade's routed database; its row gives the ECO stage's own extracted reading
 of its fourth layout, the flow's figures at SS with the macro paths read
 more pessimistically than sign-off. r20 is that layout's sign-off, with the
-chain fix that its third attempt called for.
+chain fix that its third attempt called for. r21 and r22 are ``make signoff``
+at the two ECO levels on fresh clones of release 1.3, byte-identical to
+r16's and r20's layouts.
 
 r12 wrote the hand-off views of both released levels again, with no layout
 change. r13 to r16 are ECO 1 on release 1.0.1's routed database: r13's row
