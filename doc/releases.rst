@@ -60,6 +60,13 @@ shared with its own next state, and passed on the fourth (run r20).
    r22 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r20, 53 min
    === ====================================================================== ========================================
 
+CI now also runs the grade's ECO level's lock, design and bench checks on the
+patched copy at the grade's clocks, its early check, its expected failures
+with the self-test and the late-input check's self-test. ``.ci/run`` on a
+clean clone of ``1bc062a``, with only ``PATH`` and an empty ``HOME`` set,
+gave 24 passed and 0 failed in 17 minutes 52 seconds on an otherwise idle
+machine.
+
 Open after release 1.3, besides the items that the README lists:
 
 - The tap buffers, the cells placed beside the changed registers and the
