@@ -67,6 +67,12 @@ clean clone of ``1bc062a``, with only ``PATH`` and an empty ``HOME`` set,
 gave 24 passed and 0 failed in 17 minutes 52 seconds on an otherwise idle
 machine.
 
+No target of any level is pending at release 1.3, so ``tb/`` holds no
+pending list. Release 1.3 is the commit tagged ``v1.3`` in the repository
+where it was made. A copy of the repository may not keep tags, and the runs'
+commits name the release in any case: r21 and r22 ran on ``3c60884``, and
+the later commits change documents and run records only.
+
 Open after release 1.3, besides the items that the README lists:
 
 - The tap buffers, the cells placed beside the changed registers and the
