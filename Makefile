@@ -330,5 +330,6 @@ include checks.mk
 include handoff.mk
 include whatif.mk
 include slot.mk
+include source.mk
 include eco.mk
 include eco_tests.mk

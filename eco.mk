@@ -3,39 +3,14 @@
 # Patched sources and the ECO stage of a level after release
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-source eco-patch
+.PHONY: eco-patch
 
 # Only a level after release has an ECO.
 ifneq ($(ECO_NAME),)
 
-# ------------------------------------------------------------------------------
-# Patched copy
-# ------------------------------------------------------------------------------
-
-# The released RTL and benches are copied, and the ECO's patches applied to the
-# copy. The stamp holds the content of every input, so the copy is remade only
-# when one of them changes.
-ECO_PATCHES = $(sort $(wildcard $(ECO_PATCH_DIR)/*.patch))
-ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*/*.sv)) $(ECO_PATCHES)
-
-$(ECO_SOURCE_DIR)/inputs.sha: FORCE
-	@$(STAMP) $@ $(ECO_SOURCE_INPUTS) --
-
-$(ECO_SOURCE_DIR)/done: $(ECO_SOURCE_DIR)/inputs.sha
-	rm -rf $(ECO_SOURCE_DIR)/rtl $(ECO_SOURCE_DIR)/tb
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch -s -d $(ECO_SOURCE_DIR) < $$patch || { echo "FAIL eco-source: $$patch"; exit 1; }; \
-	done
-	touch $@
-
-eco-source: $(ECO_SOURCE_DIR)/done
-
-# The level's synthesis reads the patched copy. The layout does not use its
-# netlist, but the sign-off and equivalence checks compare with it, so it is
-# built with the GDS.
-$(SYNTH_DIR)/inputs.sha: $(ECO_SOURCE_DIR)/done
-
+# The layout of an ECO level does not use the netlist of its patched copy, but
+# the sign-off and equivalence checks compare with it, so it is built with the
+# GDS.
 gds: $(NETLIST)
 
 # ------------------------------------------------------------------------------

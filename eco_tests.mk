@@ -8,13 +8,13 @@
 # RELEASED_DESIGN, the start level's own design file, is a setting of the ECO
 # level, so that the released benches run at the start level's clocks.
 ECO_TESTS_DIR   = $(BUILD_DIR)/tests
-ECO_RTL_DIR     = $(ECO_SOURCE_DIR)/rtl
+ECO_RTL_DIR     = $(PATCHED_SOURCE_DIR)/rtl
 ECO_CHECK       = python3 scripts/check_expected_failures.py
 LEVEL_DESIGN    = designs/$(LEVEL).json
 
 TOP_BENCH      = tb/fec_tb_pkg.sv tb/mangerton_fec_tb.sv
-ECO_TOP_BENCH  = $(ECO_SOURCE_DIR)/tb/fec_tb_pkg.sv $(ECO_SOURCE_DIR)/tb/mangerton_fec_tb.sv
-ECO_UNIT_BENCH = $(ECO_SOURCE_DIR)/tb/unit/config_regs_tb.sv
+ECO_TOP_BENCH  = $(PATCHED_SOURCE_DIR)/tb/fec_tb_pkg.sv $(PATCHED_SOURCE_DIR)/tb/mangerton_fec_tb.sv
+ECO_UNIT_BENCH = $(PATCHED_SOURCE_DIR)/tb/unit/config_regs_tb.sv
 UNIT_PORTS     = $(ECO_PATCH_DIR)/expected/unit_ports.patch
 
 # The released benches on the ECO's RTL fail exactly their readbacks of
@@ -78,8 +78,8 @@ endef
 
 EXPECTED_DIR = $(ECO_TESTS_DIR)/expected
 
-eco-expected: eco-source $(KIT_MODELS)/.done
-	@test -n "$(ECO_SOURCE_DIR)" || { echo "FAIL eco-expected: level $(LEVEL) has no ECO"; exit 1; }
+eco-expected: patched-source $(KIT_MODELS)/.done
+	@test -n "$(PATCHED_SOURCE_DIR)" || { echo "FAIL eco-expected: level $(LEVEL) has no ECO"; exit 1; }
 	@status=0; \
 	  $(call expected_top,$(RTL_FILES),$(EXPECTED_DIR)/top) || status=1; \
 	  $(call expected_unit,$(ECO_RTL_DIR),$(EXPECTED_DIR)/unit) || status=1; \
@@ -103,7 +103,7 @@ SELFTEST_EXPECTED_DIR = $(ECO_TESTS_DIR)/expected_selftest
 PLANTED_RTL_DIR       = $(SELFTEST_EXPECTED_DIR)/rtl
 PLANTED_RTL_FILES     = $(patsubst $(ECO_RTL_DIR)/%,$(PLANTED_RTL_DIR)/%,$(RTL_FILES))
 
-eco-expected-selftest: eco-source $(KIT_MODELS)/.done
+eco-expected-selftest: patched-source $(KIT_MODELS)/.done
 	rm -rf $(SELFTEST_EXPECTED_DIR) && mkdir -p $(SELFTEST_EXPECTED_DIR)
 	cp -r $(ECO_RTL_DIR) $(PLANTED_RTL_DIR)
 	sed -i "s/release_hold <= '0;/release_hold <= 4'h1;/" $(PLANTED_RTL_DIR)/config_regs.sv
@@ -120,7 +120,7 @@ eco-expected-selftest: eco-source $(KIT_MODELS)/.done
 # New tests
 # ------------------------------------------------------------------------------
 
-eco-unit: eco-source
+eco-unit: patched-source
 	rm -rf $(ECO_TESTS_DIR)/unit
 	$(call unit_run,$(ECO_RTL_DIR),$(ECO_UNIT_BENCH),$(ECO_TESTS_DIR)/unit,--mode pass --title "unit bench after ECO 1")
 
@@ -132,7 +132,7 @@ SEE_CHANGE_DIR = $(ECO_TESTS_DIR)/see_change
 RELEASED_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(RELEASED_DESIGN)"))["files"]))')
 PORTED_DIR     = $(SEE_CHANGE_DIR)/unit/rtl
 
-eco-benches-see-change: eco-source $(KIT_MODELS)/.done
+eco-benches-see-change: patched-source $(KIT_MODELS)/.done
 	rm -rf $(SEE_CHANGE_DIR) && mkdir -p $(PORTED_DIR)
 	@status=0; \
 	  { $(call top_files,$(RELEASED_FILES),$(ECO_TOP_BENCH),$(SEE_CHANGE_DIR)/top) \

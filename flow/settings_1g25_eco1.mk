@@ -18,7 +18,8 @@ LEVEL_SUFFIX                = _1g25_eco1
 DOC_PICTURE_DIR             = doc/1g25_eco1
 ECO_NAME                    = eco1
 ECO_PATCH_DIR               = eco/$(ECO_NAME)
-ECO_SOURCE_DIR              = $(BUILD_DIR)/source
+SOURCE_PATCH_DIR            = $(ECO_PATCH_DIR)
+PATCHED_SOURCE_DIR          = $(BUILD_DIR)/source
 
 # The design's file list, patched copies in place of the released RTL
 export RTL_FILES           := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mangerton_fec_1g25_eco1.json"))["files"]))')
