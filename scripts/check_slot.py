@@ -7,7 +7,12 @@
 has the same outline, signal pins and M7 supply straps, and obstructs at least
 what the slot obstructs in the keep-out square at the southwest corner. Supply
 shapes below M7 and obstructions outside the square may differ between levels
-and are counted, not compared."""
+and are counted, not compared.
+
+A slot written from a pin plan before the first layout gives each supply pin's
+layer instead of its straps, and no obstructions. The abstract must then have
+shapes of every supply on that layer and none above it, and obstruct the
+keep-out square on every routing layer, as the floorplan does."""
 
 import argparse
 import collections
@@ -26,6 +31,8 @@ IMPLANTS = ("LVTN", "LVTP", "SLVTN", "SLVTP")
 SUPPLY_USES = ("POWER", "GROUND")
 FEEDS = {"VDD": "POWER", "VSS": "GROUND"}
 SELFTEST_SHIFT = 192
+STRAP_WIDTH = 544
+STRAP_PITCH = 2700
 GROUPS = ("die", "pins", "keep-out", "power feeds")
 KEEPOUT = "30"
 LISTED = 3
@@ -167,7 +174,9 @@ class Pin:
         self.name = name
         self.direction = None
         self.use = None
+        self.layer = None
         self.shapes = collections.Counter()
+        self.lower = collections.Counter()
 
     def supply(self):
         return self.use in SUPPLY_USES
@@ -191,6 +200,9 @@ class Block:
     def supply_pins(self):
         return {name: pin for name, pin in self.pins.items() if pin.supply()}
 
+    def planned(self):
+        return any(pin.layer for pin in self.supply_pins().values())
+
     def die(self):
         return [("macro", self.macro), ("class", self.macro_class), ("foreign", self.foreign),
                 ("origin", self.origin), ("symmetry", self.symmetry), ("size", self.size)]
@@ -207,18 +219,28 @@ class Block:
                 raise SlotError(f"{source}: no {key}")
         if not self.signal_pins():
             raise SlotError(f"{source}: no signal pins")
-        if not self.obstructions:
+        if not self.obstructions and not self.planned():
             raise SlotError(f"{source}: no obstructions (OBS)")
         for pin in self.pins.values():
             if pin.direction is None or pin.use is None:
                 raise SlotError(f"{source}: pin {pin.name} has no DIRECTION or USE")
             if not pin.shapes and not pin.supply():
                 raise SlotError(f"{source}: pin {pin.name} has no shapes")
+        if self.planned():
+            for pin in self.supply_pins().values():
+                if pin.layer and pin.shapes:
+                    raise SlotError(f"{source}: supply pin {pin.name} has both a layer and shapes")
+            shaped = sorted((name for name, pin in self.supply_pins().items() if not pin.layer), key=natural)
+            if shaped:
+                raise SlotError(f"{source}: {' '.join(shaped)} give shapes where other supply pins "
+                                f"give a layer only")
 
     def feeds(self, source):
         for name, use in FEEDS.items():
             pin = self.pins.get(name)
-            if pin is None or pin.use != use or not pin.shapes:
+            if self.planned() and (pin is None or pin.use != use):
+                raise SlotError(f"{source}: no {name} of use {use} with a layer")
+            if pin is None or pin.use != use or not (pin.shapes or pin.layer):
                 raise SlotError(f"{source}: no {name} of use {use} with shapes on {SUPPLY_LAYER}")
 
 
@@ -339,7 +361,8 @@ def read_lef(path):
     for pin in block.supply_pins().values():
         for shape in list(pin.shapes):
             if below_supply(shape[0]):
-                block.ignored += pin.shapes.pop(shape)
+                pin.lower[shape] = pin.shapes.pop(shape)
+                block.ignored += pin.lower[shape]
     block.complete(path)
     return block
 
@@ -396,6 +419,10 @@ def read_slot(path):
                 pin.use = words[3]
             elif words[2] == "shape" and len(words) == 8:
                 pin.shapes[(words[3], rectangle(words[4:], where))] += 1
+            elif words[0] == "power" and words[2] == "layer" and len(words) == 4 and pin.layer is None:
+                if words[3] not in STACK or layer_class(words[3]) != "routing":
+                    raise SlotError(f"{where}: {words[3]} is not a routing layer")
+                pin.layer = words[3]
             else:
                 raise SlotError(f"{where}: not understood")
             if (words[0] == "power") != pin.supply() and pin.use is not None:
@@ -490,10 +517,57 @@ def compare_pins(expected, found):
     return changes, differing
 
 
-def in_square(block, side):
+def compare_supply_layers(expected, found):
+    """Supplies given by layer only: shapes on that layer, none above it, and
+    the shapes themselves not compared."""
+    changes = []
+    differing = set()
+    counts = []
+    below = collections.Counter()
+    for name in sorted(set(expected) | set(found), key=natural):
+        before = len(changes)
+        if name not in found:
+            changes.append(f"{name} missing")
+        elif name not in expected:
+            changes.append(f"{name} added")
+        else:
+            slot, level = expected[name], found[name]
+            for key in ("direction", "use"):
+                if getattr(slot, key) != getattr(level, key):
+                    changes.append(f"{name} {key} {getattr(level, key)}, slot {getattr(slot, key)}")
+            top = STACK.index(slot.layer)
+            on = 0
+            above = collections.Counter()
+            for (layer, box), count in (level.shapes + level.lower).items():
+                if layer not in STACK:
+                    changes.append(f"{name} shape on {layer}, which is not in the layer stack")
+                elif layer == slot.layer:
+                    on += count
+                elif STACK.index(layer) > top:
+                    above[layer] += count
+                else:
+                    below[slot.layer] += count
+            if not on:
+                changes.append(f"{name} has no shape on {slot.layer}")
+            if above:
+                changes.append(f"{name} {plural(sum(above.values()), 'shape')} above {slot.layer}, "
+                               f"on {' '.join(sorted(above, key=natural))}")
+            counts.append(f"{name} {on}")
+        if len(changes) > before:
+            differing.add(name)
+
+    layers = sorted({pin.layer for pin in expected.values()}, key=natural)
+    summary = f"{', '.join(counts)} shapes on {' '.join(layers)} and none above, not compared with the slot"
+    if changes:
+        summary = f"{len(differing)} of {len(expected)} supply pins differ"
+    summary += f", {plural(sum(below.values()), 'supply shape')} below {' '.join(layers)} ignored"
+    return changes, summary
+
+
+def in_square(obstructions, side):
     inside = collections.defaultdict(list)
     outside = collections.Counter()
-    for (layer, box), count in block.obstructions.items():
+    for (layer, box), count in obstructions.items():
         part = clipped(box, side)
         if part is None:
             outside[layer] += count
@@ -509,8 +583,10 @@ def slot_keepout(slot, side):
     width, height = [to_units(value, "size") for value in slot.size.split(" by ")]
     if not 0 < side <= min(width, height):
         return [f"a {to_text(side)} um keep-out does not fit the {slot.size} um die"]
+    if not slot.obstructions:
+        return []
     square = [(0, 0, side, side)]
-    inside = in_square(slot, side)[0]
+    inside = in_square(slot.obstructions, side)[0]
     routing = [layer for layer in inside if layer_class(layer) == "routing"]
     faults = [f"the slot's {layer} obstructions cover {area_text(area(region(inside[layer])))} of "
               f"{area_text(area(square))} um2 of the {to_text(side)} um square"
@@ -522,15 +598,24 @@ def slot_keepout(slot, side):
     return faults
 
 
+def keepout_square(side):
+    return collections.Counter((layer, (0, 0, side, side)) for layer in STACK if layer_class(layer) == "routing")
+
+
 def compare_keepout(slot, level, side):
     faults = slot_keepout(slot, side)
     if faults:
         return faults, f"the slot has no {to_text(side)} um keep-out at the origin", []
 
-    expected = in_square(slot, side)[0]
-    found, outside = in_square(level, side)
-    changes = []
     notes = []
+    required = slot.obstructions
+    if not required:
+        required = keepout_square(side)
+        notes.append("note: the slot gives no obstructions, so the keep-out square is required on every "
+                     "routing layer.")
+    expected = in_square(required, side)[0]
+    found, outside = in_square(level.obstructions, side)
+    changes = []
     lacking = 0
     for layer in sorted(set(expected) | set(found), key=natural):
         missing = region(expected.get(layer, []), found.get(layer, []))
@@ -592,6 +677,9 @@ def compare(slot, level, side):
 
     # Supply straps
     expected, found = slot.supply_pins(), level.supply_pins()
+    if slot.planned():
+        results.append(("power feeds", *compare_supply_layers(expected, found), []))
+        return results
     changes, differing = compare_pins(expected, found)
     counts = ", ".join(f"{name} {sum(pin.shapes.values())}" for name, pin in sorted(expected.items()))
     summary = f"{counts} shapes on {SUPPLY_LAYER} and above"
@@ -679,9 +767,10 @@ def moved_pin(block, name):
 
 def moved_strap(block):
     pin = block.pins["VDD"]
-    straps = sorted(shape for shape in pin.shapes if shape[0] == SUPPLY_LAYER)
+    layer = pin.layer or SUPPLY_LAYER
+    straps = sorted(shape for shape in pin.shapes if shape[0] == layer)
     if not straps:
-        raise SlotError(f"no VDD strap on {SUPPLY_LAYER} in the slot")
+        raise SlotError(f"no VDD strap on {layer} in the slot")
     layer, (x1, y1, x2, y2) = straps[0]
     pin.shapes[straps[0]] -= 1
     pin.shapes += collections.Counter()
@@ -736,7 +825,44 @@ def denser_grid(block):
     return added
 
 
-def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT):
+def drawn(block, side):
+    """Adds what the layout would give a slot of supply layers only: one strap
+    of each supply on its layer east of the keep-out, and the square obstructed
+    on every routing layer."""
+    height = to_units(block.size.split(" by ")[1], "size")
+    for index, name in enumerate(sorted(block.supply_pins(), key=natural)):
+        pin = block.pins[name]
+        left = side + (index + 1) * STRAP_PITCH
+        pin.shapes[(pin.layer, (left, UNITS, left + STRAP_WIDTH, height - UNITS))] += 1
+    block.obstructions += keepout_square(side)
+
+
+def strap_above(block):
+    pin = block.pins["VDD"]
+    routing = [layer for layer in STACK if layer_class(layer) == "routing"]
+    if pin.layer == routing[-1]:
+        raise SlotError(f"no routing layer above {pin.layer}")
+    straps = sorted(shape for shape in pin.shapes if shape[0] == pin.layer)
+    upper = routing[routing.index(pin.layer) + 1]
+    pin.shapes[(upper, straps[0][1])] += 1
+    return upper
+
+
+def dropped_straps(block):
+    pin = block.pins["VDD"]
+    straps = [shape for shape in pin.shapes if shape[0] == pin.layer]
+    for shape in straps:
+        del pin.shapes[shape]
+    return plural(len(straps), "strap")
+
+
+def resized(block):
+    width, height = block.size.split(" by ")
+    block.size = f"{width} by {to_text(to_units(height, 'size') + SELFTEST_SHIFT)}"
+    return block.size
+
+
+def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT, released=None):
     folder = os.path.dirname(os.path.abspath(report_path))
     os.makedirs(folder, exist_ok=True)
     report = Report(report_path)
@@ -749,7 +875,7 @@ def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT):
         return False
 
     try:
-        results = planted_cases(slot_path, folder, pin_name, keepout)
+        results = planted_cases(slot_path, folder, pin_name, keepout, released)
     except SlotError as error:
         results = [(False, f"could not plant a fault: {error}")]
     for ok, text in results:
@@ -760,11 +886,14 @@ def selftest(slot_path, report_path, pin_name, keepout=KEEPOUT):
     return passed
 
 
-def planted_cases(slot_path, folder, pin_name, keepout):
+def planted_cases(slot_path, folder, pin_name, keepout, released=None):
     side = to_units(keepout, "keep-out")
+    planned = read_slot(slot_path).planned()
 
-    def case(name, plant):
-        block = read_slot(slot_path)
+    def case(name, plant, source=slot_path):
+        block = read_slot(source)
+        if block.planned():
+            drawn(block, side)
         detail = plant(block)
         lef = os.path.join(folder, f"{name}.lef")
         write_lef(block, lef)
@@ -772,12 +901,18 @@ def planted_cases(slot_path, folder, pin_name, keepout):
         lines = open(os.path.join(folder, f"{name}.rpt")).read().splitlines()
         return detail, passed, lines
 
+    def passes_all(passed, lines):
+        return passed and all(f"PASS {group}: " in "\n".join(lines) for group in GROUPS)
+
     results = []
 
     # Written from the slot
     detail, passed, lines = case("good", lambda block: None)
-    ok = passed and all(f"PASS {group}: " in "\n".join(lines) for group in GROUPS)
-    results.append((ok, "good: abstract written from the slot passes every group"))
+    if planned:
+        results.append((passes_all(passed, lines), "good: abstract written from the slot, with one strap of "
+                                                   "each supply on its layer, passes every group"))
+    else:
+        results.append((passes_all(passed, lines), "good: abstract written from the slot passes every group"))
 
     # Grade's M6 grid
     detail, passed, lines = case("grid", denser_grid)
@@ -792,12 +927,15 @@ def planted_cases(slot_path, folder, pin_name, keepout):
     results.append((ok, f"moved pin: {pin_name} {to_text(SELFTEST_SHIFT)} um along the {detail} edge, "
                         f"{named[0] if named else 'no FAIL line names it'}"))
 
-    # VDD strap moved
-    detail, passed, lines = case("moved_strap", moved_strap)
-    named = [line for line in lines if line.startswith(f"FAIL power feeds: VDD {SUPPLY_LAYER} ")]
-    ok = not passed and bool(named) and only_failing(lines, "power feeds")
-    results.append((ok, f"moved strap: VDD {SUPPLY_LAYER} strap at x {detail} moved {to_text(SELFTEST_SHIFT)} um, "
-                        f"{named[0] if named else 'no FAIL line names VDD'}"))
+    if planned:
+        results += planned_supply_cases(case, passes_all)
+    else:
+        # VDD strap moved
+        detail, passed, lines = case("moved_strap", moved_strap)
+        named = [line for line in lines if line.startswith(f"FAIL power feeds: VDD {SUPPLY_LAYER} ")]
+        ok = not passed and bool(named) and only_failing(lines, "power feeds")
+        results.append((ok, f"moved strap: VDD {SUPPLY_LAYER} strap at x {detail} moved "
+                            f"{to_text(SELFTEST_SHIFT)} um, {named[0] if named else 'no FAIL line names VDD'}"))
 
     # Keep-out rectangle dropped
     detail, passed, lines = case("dropped_keepout", dropped_keepout)
@@ -806,19 +944,60 @@ def planted_cases(slot_path, folder, pin_name, keepout):
     results.append((ok, f"dropped keep-out: M8 rectangle {detail}, "
                         f"{named[0] if named else 'no FAIL line names it'}"))
 
-    # M2 rectangle inside the square dropped
-    detail, passed, lines = case("dropped_m2", lambda block: dropped_inside(block, side, "M2"))
-    named = [line for line in lines if line.startswith("FAIL keep-out: M2 ") and line.endswith(f" at {detail}")]
-    ok = not passed and bool(named) and only_failing(lines, "keep-out")
-    results.append((ok, f"dropped M2: rectangle {detail} inside the square, "
-                        f"{named[0] if named else 'no FAIL line names it'}"))
+    if not planned:
+        # M2 rectangle inside the square dropped
+        detail, passed, lines = case("dropped_m2", lambda block: dropped_inside(block, side, "M2"))
+        named = [line for line in lines
+                 if line.startswith("FAIL keep-out: M2 ") and line.endswith(f" at {detail}")]
+        ok = not passed and bool(named) and only_failing(lines, "keep-out")
+        results.append((ok, f"dropped M2: rectangle {detail} inside the square, "
+                            f"{named[0] if named else 'no FAIL line names it'}"))
 
-    # Implant outside the square moved
-    detail, passed, lines = case("moved_implant", lambda block: moved_implant(block, side))
-    noted = [line for line in lines if line.startswith("note: ") and " were not compared " in line]
-    ok = passed and bool(noted) and all(f"PASS {group}: " in "\n".join(lines) for group in GROUPS)
-    results.append((ok, f"moved implant: {detail} moved {to_text(SELFTEST_SHIFT)} um outside the square, "
-                        f"{'passes, counted and not compared' if noted else 'no note counts it'}"))
+        # Implant outside the square moved
+        detail, passed, lines = case("moved_implant", lambda block: moved_implant(block, side))
+        noted = [line for line in lines if line.startswith("note: ") and " were not compared " in line]
+        ok = passes_all(passed, lines) and bool(noted)
+        results.append((ok, f"moved implant: {detail} moved {to_text(SELFTEST_SHIFT)} um outside the square, "
+                            f"{'passes, counted and not compared' if noted else 'no note counts it'}"))
+
+    # Die taller
+    detail, passed, lines = case("die_size", resized)
+    named = [line for line in lines if line.startswith(f"FAIL die: size {detail}, ")]
+    ok = not passed and bool(named) and only_failing(lines, "die")
+    results.append((ok, f"die size: {to_text(SELFTEST_SHIFT)} um taller, "
+                        f"{named[0] if named else 'no FAIL line names the size'}"))
+
+    # Another block's abstract
+    if released:
+        detail, passed, lines = case("released", lambda block: None, source=released)
+        named = [next((line for line in lines if line.startswith(f"FAIL {group}: ")), None)
+                 for group in ("die", "pins")]
+        ok = not passed and all(named)
+        results.append((ok, f"released: abstract written from {released}, "
+                            + (", ".join(named) if all(named) else "die or pins not failed")))
+    return results
+
+
+def planned_supply_cases(case, passes_all):
+    results = []
+
+    # Strap moved, not compared
+    detail, passed, lines = case("moved_strap", moved_strap)
+    results.append((passes_all(passed, lines), f"moved strap: VDD strap at x {detail} moved "
+                                               f"{to_text(SELFTEST_SHIFT)} um, passes, not compared"))
+
+    # Strap on the layer above
+    detail, passed, lines = case("strap_above", strap_above)
+    named = [line for line in lines if line.startswith("FAIL power feeds: VDD ") and " above " in line]
+    ok = not passed and bool(named) and only_failing(lines, "power feeds")
+    results.append((ok, f"strap above: VDD strap copied onto {detail}, "
+                        f"{named[0] if named else 'no FAIL line names VDD'}"))
+
+    # No strap
+    detail, passed, lines = case("no_strap", dropped_straps)
+    named = [line for line in lines if line.startswith("FAIL power feeds: VDD has no shape on ")]
+    ok = not passed and bool(named) and only_failing(lines, "power feeds")
+    results.append((ok, f"no strap: VDD's {detail} removed, {named[0] if named else 'no FAIL line names VDD'}"))
     return results
 
 
@@ -843,6 +1022,8 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--pin", default="link_mask[0]", help="signal pin that the self-test moves")
     parser.add_argument("--keepout", default=KEEPOUT, help="side of the southwest keep-out square, um")
+    parser.add_argument("--released", metavar="SLOT",
+                        help="slot of another block, whose abstract the self-test expects to fail")
     options = parser.parse_args()
 
     if options.write_slot:
@@ -865,7 +1046,7 @@ def main():
         parser.error("--check and --selftest need --slot and --report")
     if options.check:
         return 0 if check(options.check, options.slot, options.report, keepout=options.keepout) else 1
-    return 0 if selftest(options.slot, options.report, options.pin, options.keepout) else 1
+    return 0 if selftest(options.slot, options.report, options.pin, options.keepout, options.released) else 1
 
 
 if __name__ == "__main__":
