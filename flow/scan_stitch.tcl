@@ -77,11 +77,15 @@ foreach pair $::env(SCAN_FLOPS) {
   lappend scan_masters [lindex [split $pair :] 1]
 }
 
+# Spare flops have their clock and scan pins tied and never join a chain.
+set spare_pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : ""}]
+
 array set domain {}
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
   set name [$inst getName]
+  if {$spare_pattern ne "" && [regexp -- $spare_pattern $name]} continue
   set domain($name) [domain_of $inst]
   if {$domain($name) eq ""} {
     error "scan_stitch: clock of $name reaches no domain root"
