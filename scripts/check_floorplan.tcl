@@ -3,7 +3,8 @@
 # Placed design held to the floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-# The bands are derived here afresh from the die, not taken from the flow.
+# The bands and units are derived here afresh, not taken from the flow. Only
+# the core column's west edge is read from the plan.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -119,17 +120,37 @@ verdict "keep-out" $faults "$::env(KEEPOUT_SIZE) x $::env(KEEPOUT_SIZE) um at th
 # Bands
 # ------------------------------------------------------------------------------
 
-# Band 0 is taller than the others by the keep-out's area over the die width.
+# A level that gives BAND_EDGES has its inner edges rounded to whole rows from
+# the core's bottom. Otherwise band 0 is taller than the others by the
+# keep-out's area over the die width.
 set links $::env(LINKS)
 set core_low  [um [$core yMin]]
 set core_high [um [$core yMax]]
-set extra [expr {double($::env(KEEPOUT_SIZE)) ** 2 / $die_width}]
-set band [expr {($core_high - $core_low - $extra) / $links}]
-set edges [list $core_low]
-for {set k 1} {$k < $links} {incr k} {
-  lappend edges [expr {$core_low + $extra + $k * $band}]
+set band_edges [string trim $::env(BAND_EDGES)]
+if {$band_edges ne ""} {
+  if {[llength $band_edges] != $links - 1} {
+    error "check_floorplan: BAND_EDGES gives [llength $band_edges] inner edges for $links bands"
+  }
+  set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set edges [list $core_low]
+  foreach y $band_edges {
+    lappend edges [expr {$core_low + round(($y - $core_low) / $row_height) * $row_height}]
+  }
+  lappend edges $core_high
+  for {set k 0} {$k < $links} {incr k} {
+    if {[lindex $edges [expr {$k + 1}]] <= [lindex $edges $k]} {
+      error "check_floorplan: band edges {$edges} do not rise"
+    }
+  }
+} else {
+  set extra [expr {double($::env(KEEPOUT_SIZE)) ** 2 / $die_width}]
+  set band [expr {($core_high - $core_low - $extra) / $links}]
+  set edges [list $core_low]
+  for {set k 1} {$k < $links} {incr k} {
+    lappend edges [expr {$core_low + $extra + $k * $band}]
+  }
+  lappend edges $core_high
 }
-lappend edges $core_high
 proc band_of {y} {
   for {set k 0} {$k < $::links} {incr k} {
     if {$y < [lindex $::edges [expr {$k + 1}]]} {
@@ -144,9 +165,12 @@ proc band_of {y} {
 # ------------------------------------------------------------------------------
 
 # Utilization is standard-cell area over the core less macros and the
-# keep-out. The target holds for the synthesized netlist. The placed cells,
-# with scan flops, taps and buffers, are reported per band and may not pass
-# the placement density anywhere.
+# keep-out. The target holds for the synthesized netlist and the spare cells.
+# Spares are created after global placement, so their area is the level's
+# SPARE_AREA, which the placed spares must then take. A level in another
+# level's slot is held to the slot's limit, as the floorplan stage holds it.
+# The placed cells, with scan flops, taps and buffers, are reported per band
+# and may not pass the placement density anywhere.
 set macro_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -156,32 +180,71 @@ foreach inst [$block getInsts] {
 set keepout_core [expr {max(0.0, $::env(KEEPOUT_SIZE) - [um [$core xMin]]) * max(0.0, $::env(KEEPOUT_SIZE) - [um [$core yMin]])}]
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_core}]
 
+# Names are kept without escapes, to be matched with the placed cells' below.
 set netlist [open $::env(NETLIST)]
 set synthesized 0.0
 set synthesized_cells 0
+array set synthesized_name {}
 while {[gets $netlist line] >= 0} {
-  if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s} $line -> cell]} {
+  if {[regexp {^\s*([A-Za-z0-9_]+_ASAP7_75t_[A-Z]+)\s+(\S+)} $line -> cell name]} {
     set master [$db findMaster $cell]
     if {$master eq "NULL"} {
       error "check_floorplan: the netlist's cell $cell has no LEF"
     }
     set synthesized [expr {$synthesized + [area_of $master]}]
     incr synthesized_cells
+    set synthesized_name([string map {\\ {}} $name]) 1
   }
 }
 close $netlist
 if {$synthesized_cells == 0} {
   error "check_floorplan: no cell read from $::env(NETLIST)"
 }
+
+set spare_pattern [string trim $::env(SPARE_PATTERN)]
+proc is_spare {name} {
+  expr {$::spare_pattern ne "" && [regexp -- $::spare_pattern $name]}
+}
+set spare_area $::env(SPARE_AREA)
+set placed_spares 0
+set placed_spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [is_spare [$inst getName]]} {
+    incr placed_spares
+    set placed_spare_area [expr {$placed_spare_area + [area_of [$inst getMaster]]}]
+  }
+}
+
 set target [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set utilization [expr {$synthesized / $free_area}]
+set utilization [expr {($synthesized + $spare_area) / $free_area}]
 set faults {}
-if {abs($utilization - $target) > 0.005} {
+if {$::env(OUTLINE_RULE) eq "slot"} {
+  if {100 * $utilization > $::env(SLOT_UTILIZATION_MAX)} {
+    lappend faults [format "%.2f%% over the slot's %s%%" [expr {100 * $utilization}] $::env(SLOT_UTILIZATION_MAX)]
+  }
+} elseif {abs($utilization - $target) > 0.005} {
   lappend faults [format "%.2f%% against %.2f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
 }
-verdict "utilization" $faults [format "%.2f%% (%d cells, %.1f um2, over %.1f um2 free)" \
-  [expr {100 * $utilization}] $synthesized_cells $synthesized $free_area]
+if {$placed_spares && abs($placed_spare_area - $spare_area) > 0.05} {
+  lappend faults [format "%d spare cells take %.3f um2, SPARE_AREA gives %s um2" $placed_spares $placed_spare_area $spare_area]
+}
+set detail [format "%.2f%% (%d cells, %.1f um2" [expr {100 * $utilization}] $synthesized_cells $synthesized]
+if {$spare_area > 0} {
+  append detail [format ", spares %.1f um2" $spare_area]
+}
+append detail [format ", over %.1f um2 free)" $free_area]
+if {$::env(OUTLINE_RULE) eq "slot"} {
+  append detail ", slot limit $::env(SLOT_UTILIZATION_MAX)%"
+}
+verdict "utilization" $faults $detail
 
+# Placed utilization by band. With BAND_EDGES a macro or the keep-out may
+# straddle two bands, and is taken from each by its overlap.
+proc overlap {low high box_low box_high} {
+  expr {max(0.0, min($high, $box_high) - max($low, $box_low))}
+}
+set core_left [um [$core xMin]]
+set keepout_width [expr {max(0.0, $::env(KEEPOUT_SIZE) - $core_left)}]
 array set band_cells {}
 array set band_free {}
 for {set k 0} {$k < $links} {incr k} {
@@ -189,17 +252,24 @@ for {set k 0} {$k < $links} {incr k} {
   set high [lindex $edges [expr {$k + 1}]]
   set band_cells($k) 0.0
   set band_free($k) [expr {[um [$core dx]] * ($high - $low)}]
-  if {$k == 0} {
+  if {$band_edges ne ""} {
+    set band_free($k) [expr {$band_free($k) - $keepout_width * [overlap $low $high $core_low $::env(KEEPOUT_SIZE)]}]
+  } elseif {$k == 0} {
     set band_free($k) [expr {$band_free($k) - $keepout_core}]
   }
 }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set k [band_of [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  if {[[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
+    set band_cells($k) [expr {$band_cells($k) + [area_of [$inst getMaster]]}]
+  } elseif {$band_edges eq ""} {
     set band_free($k) [expr {$band_free($k) - [area_of [$inst getMaster]]}]
   } else {
-    set band_cells($k) [expr {$band_cells($k) + [area_of [$inst getMaster]]}]
+    for {set j 0} {$j < $links} {incr j} {
+      set covered [overlap [lindex $edges $j] [lindex $edges [expr {$j + 1}]] [um [$box yMin]] [um [$box yMax]]]
+      set band_free($j) [expr {$band_free($j) - [um [$box dx]] * $covered}]
+    }
   }
 }
 set faults {}
@@ -211,7 +281,115 @@ for {set k 0} {$k < $links} {incr k} {
     lappend faults [format "band %d is %.1f%% full" $k [expr {100 * $share}]]
   }
 }
-verdict "placed utilization" $faults "by band [join $figures {, }], band 0 taller by [format %.2f $extra] um"
+if {$band_edges ne ""} {
+  set shape "edges [join [lmap y $edges { format %.3f $y }]] um"
+} else {
+  set shape "band 0 taller by [format %.2f $extra] um"
+}
+verdict "placed utilization" $faults "by band [join $figures {, }], $shape"
+
+# ------------------------------------------------------------------------------
+# Link cells in bands
+# ------------------------------------------------------------------------------
+
+# Units are traced afresh, as the floorplan stage traces them. A macro or a
+# cell that synthesis named belongs to the unit of its name, and every other
+# cell takes the unit of the first such cell that it feeds. Buffers and tie
+# cells that placement adds are traced like unnamed gates, because by their
+# own names a link's repair buffers would count with the core. Spares, taps
+# and end caps belong to no unit.
+source $::env(PLAN)
+if {![info exists plan_column_left]} {
+  error "check_floorplan: $::env(PLAN) gives no plan_column_left"
+}
+proc unit_of {name} {
+  if {[regexp $::env(CLOCK_ROOT_PATTERN) $name]} { return root }
+  if {[regexp $::env(LINK_PATTERN) $name -> link]} { return $link }
+  return core
+}
+array set unit {}
+set queue {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match _* $name] || [is_spare $name]} continue
+  if {[[$inst getMaster] isBlock] || [info exists synthesized_name([string map {\\ {}} $name])]} {
+    set unit($name) [unit_of $name]
+    lappend queue $inst
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach inst $queue {
+    set label $unit([$inst getName])
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set source [$driver getInst]
+        if {[info exists unit([$source getName])] || [is_spare [$source getName]]} continue
+        set unit([$source getName]) $label
+        lappend next $source
+      }
+    }
+  }
+  set queue $next
+}
+
+# A link's cell is inside when its centre lies in the link's band west of the
+# core column, and a core unit's cell when it lies in the column.
+set column_left $plan_column_left
+set faults {}
+array set link_cells {}
+array set link_inside {}
+for {set k 0} {$k < $links} {incr k} {
+  set link_cells($k) 0
+  set link_inside($k) 0
+}
+set core_cells  0
+set core_inside 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || ![info exists unit($name)] || $unit($name) eq "root"} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set k $unit($name)
+  if {$k eq "core"} {
+    incr core_cells
+    if {$x >= $column_left} { incr core_inside }
+  } elseif {$k >= $links} {
+    lappend faults "$name belongs to link $k of $links"
+  } else {
+    incr link_cells($k)
+    if {$y >= [lindex $edges $k] && $y < [lindex $edges [expr {$k + 1}]] && $x >= $core_left && $x < $column_left} {
+      incr link_inside($k)
+    }
+  }
+}
+
+set share_min [string trim $::env(BAND_SHARE_MIN)]
+if {$share_min ne "" && ![string is double -strict $share_min]} {
+  error "check_floorplan: BAND_SHARE_MIN '$share_min' is no percentage"
+}
+set figures {}
+for {set k 0} {$k < $links} {incr k} {
+  if {$link_cells($k) == 0} {
+    lappend faults "link $k has no cells"
+    continue
+  }
+  set share [expr {100.0 * $link_inside($k) / $link_cells($k)}]
+  lappend figures [format "%d: %.1f%% of %d" $k $share $link_cells($k)]
+  if {$share_min ne "" && $share < $share_min} {
+    lappend faults [format "link %d has %.1f%% of its %d cells in its band, under %s%%" $k $share $link_cells($k) $share_min]
+  }
+}
+if {$core_cells == 0} {
+  lappend faults "the core units have no cells"
+} else {
+  lappend figures [format "core %.1f%% of %d in the column" [expr {100.0 * $core_inside / $core_cells}] $core_cells]
+}
+set bound [expr {$share_min eq "" ? "no bound" : "at least $share_min%"}]
+verdict "band shares" $faults "inside by link [join $figures {, }], $bound"
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -281,8 +459,10 @@ verdict "pin sides" $faults "$counted ports"
 # ------------------------------------------------------------------------------
 
 # Macros stand R0 or MY in back-to-back pairs, each pin edge facing out with
-# its hold room clear, and each band's pairs abut its neighbour's into columns
-# of two macros.
+# its hold room clear, and the pairs of links 0 and 1, and of links 2 and 3,
+# abut into columns of two macros. This holds for both arrangements. In the
+# staggered one the columns stand against the core's south and north edges
+# and cross the band edges.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -342,18 +522,24 @@ foreach inst $macros {
       lappend faults "[$other getName] stands in front of the pins of $name"
     }
   }
+  if {![regexp $::env(LINK_PATTERN) $name -> link]} {
+    lappend faults "$name belongs to no link"
+    continue
+  }
+  set neighbour [expr {$link ^ 1}]
   set stacked 0
   foreach other $macros {
     set other_box [$other getBBox]
-    if {[$other_box xMin] == [$box xMin] && ([$other_box yMin] == [$box yMax] || [$other_box yMax] == [$box yMin])} {
+    if {[regexp $::env(LINK_PATTERN) [$other getName] -> other_link] && $other_link == $neighbour
+        && [$other_box xMin] == [$box xMin] && ([$other_box yMin] == [$box yMax] || [$other_box yMax] == [$box yMin])} {
       set stacked 1
     }
   }
   if {!$stacked} {
-    lappend faults "$name abuts no macro of the neighbouring band"
+    lappend faults "$name abuts no macro of link $neighbour"
   }
 }
-verdict "macro orientation" $faults "[llength $macros] macros, R0 or MY, pin edges facing out"
+verdict "macro orientation" $faults "[llength $macros] macros, R0 or MY, pin edges facing out, $::env(MACRO_ARRANGEMENT)"
 
 set faults {}
 set shortest ""
@@ -373,7 +559,9 @@ verdict "row length" $faults "shortest row [format %.2f $shortest] um, $::env(RO
 # ------------------------------------------------------------------------------
 
 # Each chain is traced from scan_in[i] through the SI pins to scan_out[i],
-# through buffers that repair may have added.
+# through buffers that repair may have added. Spare flops (SPARE_PATTERN) must
+# stay off every chain, and they count neither as function flops nor towards
+# a domain's share of chains.
 array set root_domain {}
 foreach pair $::env(SCAN_DOMAINS) {
   lassign [split $pair :] label root
@@ -452,8 +640,12 @@ proc scan_loads {net} {
 }
 
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  if {[is_spare [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
     lappend scan_flops $inst
   }
 }
@@ -488,7 +680,11 @@ for {set i 0} {$i < $::env(SCAN_CHAINS)} {incr i} {
       break
     }
     set on_chain([$inst getName]) $i
-    lappend chain $inst
+    if {[is_spare [$inst getName]]} {
+      lappend faults "[$inst getName] is a spare on chain $i"
+    } else {
+      lappend chain $inst
+    }
     set output [$inst findITerm QN]
     if {[$output getNet] eq "NULL"} {
       lappend faults "chain $i stops at [$inst getName]"
@@ -538,7 +734,11 @@ foreach label [lsort [array names lengths]] {
 if {[llength $chains] != $::env(SCAN_CHAINS)} {
   lappend faults "[llength $chains] chains traced, $::env(SCAN_CHAINS) wanted"
 }
-verdict "scan chains" $faults "[llength $chains] chains over $flop_count flops: [join $figures {, }]"
+set detail "[llength $chains] chains over $flop_count flops: [join $figures {, }]"
+if {$spare_pattern ne ""} {
+  append detail ", spares [llength $spare_flops]"
+}
+verdict "scan chains" $faults $detail
 
 # ------------------------------------------------------------------------------
 # Routing layers
