@@ -10,13 +10,15 @@ SHELL       := bash
 
 # The 1.0 GHz block by default. LEVEL=mangerton_fec_1g25 builds the 1.25 GHz
 # grade, LEVEL=mangerton_fec_eco1 the 1.0 GHz block after ECO 1, and
-# LEVEL=mangerton_fec_1g25_eco1 the grade after ECO 1, each in a folder and
-# with settings of its own.
+# LEVEL=mangerton_fec_1g25_eco1 the grade after ECO 1, and
+# LEVEL=mangerton_fec_wide the wide derivative, each in a folder and with
+# settings of its own.
 LEVEL ?= mangerton_fec
 LEVEL_SETTINGS_mangerton_fec      = flow/settings.mk
 LEVEL_SETTINGS_mangerton_fec_1g25 = flow/settings_1g25.mk
 LEVEL_SETTINGS_mangerton_fec_eco1 = flow/settings_eco1.mk
 LEVEL_SETTINGS_mangerton_fec_1g25_eco1 = flow/settings_1g25_eco1.mk
+LEVEL_SETTINGS_mangerton_fec_wide = flow/settings_wide.mk
 ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
 $(error unknown LEVEL '$(LEVEL)')
 endif
@@ -48,14 +50,16 @@ VIEW_SETTINGS      = DESIGN PLATFORM_DIR LOGIC_LIBS CLOCK_LIBS PORT_LIBS MACRO_L
 SYNTH_SETTINGS     = $(VIEW_SETTINGS) DONT_USE SDC_HELPER_DIR RTL_FILES FLOW_SDC
 FLOORPLAN_SETTINGS = $(VIEW_SETTINGS) CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT ASPECT_RATIO CORE_MARGIN PLACE_SITE \
                      KEEPOUT_SIZE LINKS LINK_PATTERN CLOCK_ROOT_PATTERN CORE_COLUMN_MIN \
-                     OUTLINE_RULE SLOT_UTILIZATION_MAX
-MACRO_SETTINGS     = $(VIEW_SETTINGS) MACRO_MASTER LINKS LINK_PATTERN DELAY_LINE_PATTERN \
+                     OUTLINE_RULE SLOT_UTILIZATION_MAX SPARE_AREA BAND_EDGES
+MACRO_SETTINGS     = $(VIEW_SETTINGS) MACRO_MASTER MACRO_ARRANGEMENT LINKS LINK_PATTERN DELAY_LINE_PATTERN \
                      DESKEW_PATTERN WEST_UNITS HOLD_CELL HOLD_CELLS_PER_INPUT HOLD_ROOM_DENSITY \
                      MACRO_CLOCK_PINS ROW_MIN_WIDTH ROW_HALO TAP_CELL TAP_DISTANCE LINK_ROOT_PATTERN
 PIN_SETTINGS       = $(VIEW_SETTINGS) LINKS PIN_LAYER_HORIZONTAL PIN_LAYER_VERTICAL PIN_MAP
 POWER_SETTINGS     = $(VIEW_SETTINGS) SUPPLY_TOP_LAYER CORE_M6_PITCH MACRO_PDN_HALO
 PLACE_SETTINGS     = $(VIEW_SETTINGS) FLOW_SDC PLACE_DENSITY SCAN_CHAINS SCAN_FLOPS SCAN_EXCLUDE \
-                     SCAN_DOMAINS SYNC_FIRST_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS_BIG
+                     SCAN_DOMAINS SYNC_FIRST_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER THREADS_BIG \
+                     SPARE_PATTERN SPARE_CLUSTER SPARE_GRID SPARE_CORE_CLUSTERS BAND_REGIONS LINK_PATTERN \
+                     LINK_ROOT_PATTERN ROW_HALO
 TIMING_SETTINGS    = $(VIEW_SETTINGS) FLOW_SDC FLOW_MODE
 
 .PHONY: all synth floorplan macros pins pdn place timing flow-checks check-floorplan \
@@ -115,7 +119,7 @@ pdn: $(POWER_DIR)/pdn.odb
 
 $(PLACE_DIR)/inputs.sha: $(POWER_DIR)/pdn.odb FORCE
 	@$(STAMP) $@ $< $(PLAN) $(FLOW_SDC) $(SDC_FILES) flow/place.tcl flow/scan_swap.tcl \
-	  flow/scan_stitch.tcl $(LOAD_FILES) -- $(call settings,$(PLACE_SETTINGS))
+	  flow/scan_stitch.tcl flow/regions.tcl flow/spares.tcl $(LOAD_FILES) -- $(call settings,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/placed.odb: $(PLACE_DIR)/inputs.sha
 	$(call run_layout,$(PLACE_DIR),flow/place.tcl,$(THREADS_BIG))
@@ -154,7 +158,11 @@ check-floorplan: $(PLACE_DIR)/placed.odb
 
 # The same check must fail on a macro turned upside down and on a routing
 # layer above M7, and the floorplan stage on an outline other than the one
-# that the netlist gives.
+# that the netlist gives (at a level in another level's slot, on a fill over
+# the slot's limit). At a level with spares, the check and the stage must
+# both fail without the spares' area, and the check must fail on a spare
+# left on a chain and on a function flop left off the chains. Where no spare
+# is placed yet, the flop left off is one whose scan input is cut.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 
 check-floorplan-selftest: $(PLACE_DIR)/placed.odb
@@ -167,9 +175,52 @@ check-floorplan-selftest: $(PLACE_DIR)/placed.odb
 	export PLACED_DEF=$(PLACE_DIR)/placed.def MAX_ROUTING_LAYER=M8; \
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/layers,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
 	grep '^FAIL routing layers' $(SELFTEST_DIR)/layers/check_floorplan.log
-	export DIE_WIDTH=124.092; \
+ifeq ($(OUTLINE_RULE),slot)
+	export SLOT_UTILIZATION_MAX=50; \
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
-	grep -m1 'the netlist needs a 123.876 x 185.760 um outline' $(SELFTEST_DIR)/outline/floorplan.log
+	grep -m1 'the netlist fills .* of the slot, over 50%' $(SELFTEST_DIR)/outline/floorplan.log
+else
+	export DIE_WIDTH=$$(awk 'BEGIN { printf "%.3f", $(DIE_WIDTH) + 0.216 }'); \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -m1 'the netlist needs a $(DIE_WIDTH) x $(DIE_HEIGHT) um outline' $(SELFTEST_DIR)/outline/floorplan.log
+endif
+ifneq ($(SPARE_AREA),0)
+	export PLACED_DEF=$(PLACE_DIR)/placed.def SPARE_AREA=0; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_area,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -E '^  [0-9.]+% against [0-9.]+%$$' $(SELFTEST_DIR)/spare_area/check_floorplan.rpt
+	grep '^FAIL utilization' $(SELFTEST_DIR)/spare_area/check_floorplan.log
+	export SPARE_AREA=0; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -m1 'um outline, not the frozen $(DIE_WIDTH) x $(DIE_HEIGHT) um' $(SELFTEST_DIR)/spare_outline/floorplan.log
+endif
+ifneq ($(SPARE_PATTERN),)
+	flop=$$(awk '$$1 == "-" && $$3 ~ /^SDF/ && $$2 !~ ENVIRON["SPARE_PATTERN"] { print $$2; exit }' $(PLACE_DIR)/placed.def); \
+	  test -n "$$flop"; \
+	  OLD="$$flop" NEW=$(patsubst ^%,%,$(SPARE_PATTERN))selftest \
+	  awk 'index($$0, ENVIRON["OLD"]) { for (i = 1; i <= NF; i++) if ($$i == ENVIRON["OLD"]) $$i = ENVIRON["NEW"] } 1' \
+	  $(PLACE_DIR)/placed.def > $(SELFTEST_DIR)/spare_chained.def
+	export PLACED_DEF=$(SELFTEST_DIR)/spare_chained.def; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_chained,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep '^  $(patsubst ^%,%,$(SPARE_PATTERN))selftest is a spare on chain ' $(SELFTEST_DIR)/spare_chained/check_floorplan.rpt
+	grep '^FAIL scan chains' $(SELFTEST_DIR)/spare_chained/check_floorplan.log
+	spare=$$(awk '$$1 == "-" && $$3 ~ /^SDF/ && $$2 ~ ENVIRON["SPARE_PATTERN"] { print $$2; exit }' $(PLACE_DIR)/placed.def); \
+	  if [ -n "$$spare" ]; then \
+	    OLD="$$spare" NEW=selftest_flop \
+	    awk 'index($$0, ENVIRON["OLD"]) { for (i = 1; i <= NF; i++) if ($$i == ENVIRON["OLD"]) $$i = ENVIRON["NEW"] } 1' \
+	    $(PLACE_DIR)/placed.def; \
+	  else \
+	    flop=$$(awk '$$1 == "-" && $$3 ~ /^SDF/ && $$2 !~ ENVIRON["SPARE_PATTERN"] { print $$2; exit }' $(PLACE_DIR)/placed.def); \
+	    test -n "$$flop"; \
+	    PIN="( $$flop SI )" \
+	    awk '{ while ((at = index($$0, ENVIRON["PIN"])) > 0) $$0 = substr($$0, 1, at - 1) substr($$0, at + length(ENVIRON["PIN"])) } 1' \
+	    $(PLACE_DIR)/placed.def; \
+	  fi > $(SELFTEST_DIR)/flop_unchained.def
+	! cmp -s $(PLACE_DIR)/placed.def $(SELFTEST_DIR)/flop_unchained.def
+	export PLACED_DEF=$(SELFTEST_DIR)/flop_unchained.def; \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/flop_unchained,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -m1 -E '^  .+ is on no chain$$' $(SELFTEST_DIR)/flop_unchained/check_floorplan.rpt
+	grep '^FAIL scan chains' $(SELFTEST_DIR)/flop_unchained/check_floorplan.log
+endif
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -330,6 +381,7 @@ include checks.mk
 include handoff.mk
 include whatif.mk
 include slot.mk
+include spares.mk
 include source.mk
 include eco.mk
 include eco_tests.mk

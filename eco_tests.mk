@@ -15,7 +15,7 @@ LEVEL_DESIGN    = designs/$(LEVEL).json
 TOP_BENCH      = tb/fec_tb_pkg.sv tb/mangerton_fec_tb.sv
 ECO_TOP_BENCH  = $(PATCHED_SOURCE_DIR)/tb/fec_tb_pkg.sv $(PATCHED_SOURCE_DIR)/tb/mangerton_fec_tb.sv
 ECO_UNIT_BENCH = $(PATCHED_SOURCE_DIR)/tb/unit/config_regs_tb.sv
-UNIT_PORTS     = $(ECO_PATCH_DIR)/expected/unit_ports.patch
+UNIT_PORTS     = $(SOURCE_PATCH_DIR)/expected/unit_ports.patch
 
 # The released benches on the ECO's RTL fail exactly their readbacks of
 # CONTROL, which now returns release_hold in bits 15:12.
@@ -79,7 +79,7 @@ endef
 EXPECTED_DIR = $(ECO_TESTS_DIR)/expected
 
 eco-expected: patched-source $(KIT_MODELS)/.done
-	@test -n "$(PATCHED_SOURCE_DIR)" || { echo "FAIL eco-expected: level $(LEVEL) has no ECO"; exit 1; }
+	@test -n "$(PATCHED_SOURCE_DIR)" || { echo "FAIL eco-expected: level $(LEVEL) has no patched copy"; exit 1; }
 	@status=0; \
 	  $(call expected_top,$(RTL_FILES),$(EXPECTED_DIR)/top) || status=1; \
 	  $(call expected_unit,$(ECO_RTL_DIR),$(EXPECTED_DIR)/unit) || status=1; \

@@ -221,7 +221,9 @@ def main():
     top.shapes(layers["plan"]).insert(pya.DPath([pya.DPoint(column, die[1]), pya.DPoint(column, die[3])], 0.6))
 
     top.shapes(layers["die"]).insert(box(*die))
-    for key in ("link0", "link1", "link2", "link3", "core", "root", "macro", "keepout", "trunk", "plan") + (("eco",) if highlight else ()):
+    # A placed DEF has no routed trunk yet
+    trunk = ("trunk",) if os.environ.get("PICTURE_TRUNK", "1") == "1" else ()
+    for key in ("link0", "link1", "link2", "link3", "core", "root", "macro", "keepout", "plan") + trunk + (("eco",) if highlight else ()):
         if counts[key] == 0:
             fail(f"nothing drawn for {key}")
 

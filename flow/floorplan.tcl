@@ -44,6 +44,14 @@ set report [open $::env(STAGE_DIR)/synth_size.rpt w]
 puts $report [format "%-34s %8d %12.1f" "standard cells" $cell_count $cell_area]
 puts $report [format "%-34s %8d %12.1f" "without buffers and tie cells" $logic_count $logic_area]
 puts $report [format "%-34s %8d %12.1f" "macros" $macro_count $macro_area]
+
+# Spare cells are created after global placement, so their area, derived
+# from the level's spare list, is added to the netlist's here.
+set spare_area $::env(SPARE_AREA)
+if {$spare_area > 0} {
+  puts $report [format "%-34s %8s %12.1f" "spare cells, from the spare list" "" $spare_area]
+  set cell_area [expr {$cell_area + $spare_area}]
+}
 close $report
 
 # ------------------------------------------------------------------------------
@@ -133,6 +141,10 @@ foreach row [$block getRows] {
 # Bands
 # ------------------------------------------------------------------------------
 
+proc microns {values} {
+  lmap value $values { format %.3f $value }
+}
+
 # Four link bands from south to north. Band 0 is taller by the keep-out's area
 # over the die width, and a core column of its own utilization runs up the
 # east edge. Band edges fall on row boundaries.
@@ -141,12 +153,28 @@ set core_high [lindex $core_box 3]
 set links     $::env(LINKS)
 set extra     [expr {$keepout * $keepout / $die_width}]
 set band      [expr {($core_high - $core_low - $extra) / $links}]
-set edges     [list $core_low]
+set inner     {}
 for {set k 1} {$k < $links} {incr k} {
-  set y [expr {$core_low + $extra + $k * $band}]
+  lappend inner [expr {$core_low + $extra + $k * $band}]
+}
+
+# A level may give the inner band edges itself (BAND_EDGES, in um).
+if {$::env(BAND_EDGES) ne ""} {
+  set inner $::env(BAND_EDGES)
+  if {[llength $inner] != $links - 1} {
+    error "floorplan: BAND_EDGES gives [llength $inner] inner edges for $links bands"
+  }
+}
+set edges [list $core_low]
+foreach y $inner {
   lappend edges [expr {$core_low + round(($y - $core_low) / $row_height) * $row_height}]
 }
 lappend edges $core_high
+for {set k 0} {$k < $links} {incr k} {
+  if {[lindex $edges [expr {$k + 1}]] <= [lindex $edges $k]} {
+    error "floorplan: band edges [microns $edges] do not rise"
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Area by unit
@@ -203,9 +231,6 @@ if {$column < $::env(CORE_COLUMN_MIN)} {
 }
 set column_left [expr {[lindex $core_box 2] - round($column / $site_width) * $site_width}]
 
-proc microns {values} {
-  lmap value $values { format %.3f $value }
-}
 set entries [list \
   plan_die         "{[microns [list 0 0 $die_width $die_height]]}" \
   plan_core        "{[microns $core_box]}" \

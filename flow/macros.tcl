@@ -153,15 +153,93 @@ if {$delay_x + $pair_width + $room(delay) + $::env(ROW_MIN_WIDTH) > $deskew_x - 
 
 # Bands 0 and 1 put their macros against their common edge, as do bands 2 and
 # 3, so that the macros of two bands abut into one column 67.2 um tall.
-foreach key [lsort [array names pairs]] {
+array set pair_x {}
+array set pair_y {}
+foreach key [array names pairs] {
   lassign [split $key ,] link role
   set edges $plan_band_edges
   if {$link % 2 == 0} {
-    set y [expr {[lindex $edges [expr {$link + 1}]] - $macro_height}]
+    set pair_y($key) [expr {[lindex $edges [expr {$link + 1}]] - $macro_height}]
   } else {
-    set y [lindex $edges $link]
+    set pair_y($key) [lindex $edges $link]
   }
-  set x [expr {$role eq "delay" ? $delay_x : $deskew_x}]
+  set pair_x($key) [expr {$role eq "delay" ? $delay_x : $deskew_x}]
+}
+
+# Staggered stacks
+
+# Bands too low for a macro: the south links' pairs stack up from the core's
+# south edge and the north links' pairs down from its north edge, so the two
+# stacks overlap in the middle. There the north pairs stand one pair and two
+# hold rooms west of the south pairs, with no row between them. The delay
+# pairs share the band by the west units' area as above, counted over the
+# north links' west part and the south links' east part, the shorter two.
+if {$::env(MACRO_ARRANGEMENT) eq "staggered"} {
+  set stagger [expr {$pair_width + 2 * max($room(delay), $room(deskew))}]
+  set deskew_south [expr {$plan_column_left - $room(deskew) - $pair_width}]
+  set logic_width [expr {$deskew_south - $room(deskew) - $core_left - $pair_width - 2 * $room(delay) - $stagger}]
+  set delay_north [expr {$core_left + $share * $logic_width + $room(delay)}]
+
+  # Pins on the macro's tracks
+  set track_grid ""
+  foreach grid [$block getTrackGrids] {
+    if {[[$grid getTechLayer] getName] eq $::env(MACRO_PIN_LAYER)} {
+      set track_grid $grid
+    }
+  }
+  lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+  set pin_offset ""
+  foreach mterm [$macro_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+    set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+    break
+  }
+  proc on_track {y direction} {
+    set dbu_y [expr {round($y * $::dbu)}]
+    set miss [expr {($dbu_y + $::pin_offset - $::track_origin) % $::track_step}]
+    if {$miss == 0} { return $y }
+    set dbu_y [expr {$direction > 0 ? $dbu_y + $::track_step - $miss : $dbu_y - $miss}]
+    expr {double($dbu_y) / $::dbu}
+  }
+
+  set half [expr {$::env(LINKS) / 2}]
+  lassign $plan_core core_x0 core_y0 core_x1 core_y1
+  set south_base [on_track $core_y0 1]
+  set north_base [on_track [expr {$core_y1 - $half * $macro_height}] -1]
+  foreach key [array names pairs] {
+    lassign [split $key ,] link role
+    if {$link < $half} {
+      set pair_y($key) [expr {$south_base + $link * $macro_height}]
+      set pair_x($key) [expr {$role eq "delay" ? $delay_north + $stagger : $deskew_south}]
+    } else {
+      set pair_y($key) [expr {$north_base + ($link - $half) * $macro_height}]
+      set pair_x($key) [expr {$role eq "delay" ? $delay_north : $deskew_south - $stagger}]
+    }
+  }
+  puts [format "macros: staggered by %.3f um, delay pairs at x %.3f and %.3f, deskew pairs at x %.3f and %.3f" \
+    $stagger [expr {$delay_north + $stagger}] $delay_north $deskew_south [expr {$deskew_south - $stagger}]]
+  if {$delay_north - $room(delay) < $core_left + $::env(ROW_MIN_WIDTH)} {
+    error "macros: no room west of the north delay pairs"
+  }
+  if {$delay_north + $stagger + $pair_width + $room(delay) + $::env(ROW_MIN_WIDTH) > $deskew_south - $stagger - $room(deskew)} {
+    error "macros: no room for rows between the delay and deskew pairs"
+  }
+  foreach key [array names pairs] {
+    set box [list $pair_x($key) $pair_y($key) [expr {$pair_x($key) + $pair_width}] [expr {$pair_y($key) + $macro_height}]]
+    if {[lindex $box 0] < [lindex $plan_keepout 2] && [lindex $box 1] < [lindex $plan_keepout 3]} {
+      error "macros: pair $key would reach into the keep-out"
+    }
+    if {[lindex $box 1] < $core_y0 || [lindex $box 3] > $core_y1} {
+      error "macros: pair $key leaves the core"
+    }
+  }
+}
+
+foreach key [lsort [array names pairs]] {
+  lassign [split $key ,] link role
+  set x $pair_x($key)
+  set y $pair_y($key)
   lassign $pairs($key) west east
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation $facing_west
   place_macro -macro_name [$east getName] -location [list [expr {$x + $macro_width}] $y] -orientation $facing_east

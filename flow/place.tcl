@@ -21,10 +21,17 @@ set_wire_rc -clock -layer M5
 source flow/scan_swap.tcl
 
 # ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+
+source flow/regions.tcl
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+release_regions
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -41,6 +48,7 @@ buffer_ports
 repair_design
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+source flow/spares.tcl
 
 detailed_placement
 optimize_mirroring

@@ -99,6 +99,14 @@ export OUTLINE_RULE         = netlist
 export SLOT_UTILIZATION_MAX = 54
 export LINKS                = 4
 
+# Area of the spare cells (um2), which are created after global placement,
+# added to the netlist's area in the outline and utilization. None here.
+export SPARE_AREA           = 0
+
+# Inner band edges (um), south to north. Empty: band 0 is taller than the
+# others by the keep-out's area over the die width.
+export BAND_EDGES           =
+
 # Instance names of the flat netlist that place a cell in a link, or in the
 # clock and reset roots. Everything else belongs to the core column.
 export LINK_PATTERN         = gen_link\\?\[(\d+)\\?\]\.u_link\.
@@ -116,6 +124,9 @@ export ROW_MIN_WIDTH        = 14
 # Macros
 # ------------------------------------------------------------------------------
 
+# Pairs of band k stand against the edge shared with band k+1 or k-1, so
+# that two bands' pairs abut into columns of two macros.
+export MACRO_ARRANGEMENT    = bands
 export DELAY_LINE_PATTERN   = u_delay_line
 export DESKEW_PATTERN       = u_deskew
 export MACRO_CLOCK_PINS     = rclk wclk
@@ -138,6 +149,14 @@ export PIN_LAYER_VERTICAL   = M5
 # A level laid out in this level's slot names the slot file here, and takes
 # every signal pin from it.
 export PIN_MAP              =
+
+# The slot that make signoff holds the level's abstract to: the released
+# block's, whatever the grade.
+SLOT_FILE                   = flow/slot.txt
+
+# Plan that the slot is expanded from (make slot-plan). None here: the
+# released slot is written from the 1.0 abstract by make slot-write.
+SLOT_PLAN                   =
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -167,6 +186,24 @@ export SCAN_FLOPS           = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
                               DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 export SCAN_EXCLUDE         = ^(u_link_clock|u_link_reset|u_core_reset)\.
 export SCAN_DOMAINS         = link:u_link_clock.u_scan_mux.u_cell core:u_core_clock.u_cell
+
+# Spare cells, none at this level. A level with spares names their pattern,
+# one cluster's cells (MASTER:COUNT), the clusters' grid over the link bands
+# (columns rows) and their number in the core column, and the distance (um)
+# within which every register must have a cluster.
+export SPARE_PATTERN        =
+export SPARE_CLUSTER        =
+export SPARE_GRID           =
+export SPARE_CORE_CLUSTERS  = 0
+export SPARE_DISTANCE_MAX   =
+
+# 1 holds each link's cells in its band and the core's in the core column by
+# placement regions.
+export BAND_REGIONS         = 0
+
+# Least share of each link's cells inside its band; empty reports the shares
+# without a bound.
+export BAND_SHARE_MIN       =
 
 # Every synchronizer sits behind the sync_cell wrapper, whose first register
 # is first_stage. A flop fed straight from another domain counts as one too.

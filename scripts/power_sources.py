@@ -34,7 +34,7 @@ HEADER = """\
 # window in which every lane is in the bundle and traffic is sustained: from
 # the bench's traffic_start_ns figure to its traffic_end_ns figure. The reset,
 # the lock search and the closing scan-mode check lie outside it. The chip's
-# M8 straps cross the block every 36 um (y = 18 to 162 um) and land on its M7
+# M8 straps cross the block every 36 um (y = 18 to {last} um) and land on its M7
 # supply straps, so each crossing is a feed point. Straps west of x = 30 um
 # start above the keep-out, where the lowest row of feeds is left out.
 [power]
@@ -98,7 +98,8 @@ def main():
     args = parser.parse_args()
 
     straps, units = read_straps(args.def_file)
-    text = [HEADER.format(name=os.path.basename(args.out), workload=args.workload)]
+    last = max(y for net in straps for x, y in feed_points(straps[net], units))
+    text = [HEADER.format(name=os.path.basename(args.out), workload=args.workload, last=f"{last:.0f}")]
     for net in ("VDD", "VSS"):
         points = feed_points(straps[net], units)
         text.append(f"\nsources.{net} = [")
