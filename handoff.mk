@@ -281,3 +281,16 @@ $(TIMING_REPORT_DIR)/%.csv:
 	export HANDOFF_DESIGN=$(HANDOFF_ODB) HANDOFF_SPEF=$(TIMING_SPEF) HANDOFF_CORNER=$(call corner_of,$*) \
 	  HANDOFF_MODE=$(call mode_of,$*) TIMING_REPORT_DIR=$(TIMING_REPORT_DIR) \
 	  && $(call run_judged,$(HANDOFF_WORK)/timing_$*,flow/timing_reports.tcl,$(THREADS),$(HANDOFF_WORK)/timing_$*/log.rpt,timing_$*)
+
+# ------------------------------------------------------------------------------
+# Crossing paths
+# ------------------------------------------------------------------------------
+
+# The worst setup path of each class that crosses the die from west to east,
+# per link, in the main mode at SS
+.PHONY: crossing-paths
+crossing-paths:
+	@$(call need_layout,$(HANDOFF_ODB))
+	export HANDOFF_DESIGN=$(HANDOFF_ODB) HANDOFF_SPEF=$(TIMING_SPEF) HANDOFF_CORNER=SS HANDOFF_MODE=$(FLOW_MODE) \
+	  && $(call run_layout,$(HANDOFF_DIR)/crossing,flow/crossing_paths.tcl,$(THREADS))
+	cat $(HANDOFF_DIR)/crossing/crossing_paths.rpt
