@@ -83,3 +83,14 @@ check-spares-selftest:
 	grep 'SPARE_CLUSTER is not set' $(SPARES_SELFTEST)/setting/check_spares.rpt
 	grep '^FAIL settings and database ' $(SPARES_SELFTEST)/setting/check_spares.rpt
 	echo "PASS check-spares-selftest"
+
+# ------------------------------------------------------------------------------
+# Spare map
+# ------------------------------------------------------------------------------
+
+# The map that a metal-only ECO reads, from the final layout, kept with the
+# level's documents
+.PHONY: spare-map
+spare-map: $(FLOW_DIR)/final/final.def
+	python3 scripts/spare_map.py --def $< --lefs $(CELL_LEFS) --pattern '$(SPARE_PATTERN)' \
+	  --output $(DOC_PICTURE_DIR)/spare_map.txt
