@@ -54,9 +54,11 @@ export BAND_EDGES           = 38.07 66.42 95.04
 # west of the south pairs, where the two stacks overlap.
 export MACRO_ARRANGEMENT    = staggered
 
-# The first placement (run r23) put link 1 and the core units across bands 2
-# and 3, so each link is held in its band and the core in its column.
+# The first placement (run r23) kept 17% of link 1's cells and 19% of the
+# core's in place, so each link is held in its band and the core in its
+# column during global placement. Held so, each link kept 98.9% or more.
 export BAND_REGIONS         = 1
+export BAND_SHARE_MIN       = 97
 
 # ------------------------------------------------------------------------------
 # Pins and slot
