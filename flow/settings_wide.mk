@@ -54,6 +54,11 @@ export BAND_EDGES           = 38.07 66.42 95.04
 # west of the south pairs, where the two stacks overlap.
 export MACRO_ARRANGEMENT    = staggered
 
+# The link reset's synchronizer serves all four bands, so it stands with the
+# link clock's root cells beside the keep-out, where rst_link_n enters. Held
+# by no region, the first layouts (run r24) placed it in the core column.
+export LINK_ROOT_PATTERN    = ^(u_link_clock|u_link_reset)\.
+
 # The first placement (run r23) kept 17% of link 1's cells and 19% of the
 # core's in place, so each link is held in its band and the core in its
 # column during global placement. Held so, each link kept 98.9% or more.
