@@ -164,8 +164,10 @@ SLOT_PLAN                   =
 
 export SUPPLY_TOP_LAYER     = M7
 
-# Pitch of the core grid's M6 straps, which cross the macros, in um
+# Pitch of the core grid's M6 straps, which cross the macros, and of its M7
+# straps, which carry the supply pins, in um
 export CORE_M6_PITCH        = 5.400
+export CORE_M7_PITCH        = 5.400
 
 # Distance from each macro's edge at which the core grid's straps stop, in um.
 # At 2.0 um the rail next to the halo above or below each macro column keeps

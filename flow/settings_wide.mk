@@ -77,6 +77,16 @@ SLOT_FILE                   = flow/slot_wide.txt
 SLOT_PLAN                   = flow/slot_wide.plan
 
 # ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# M7 supply straps at half the 1.0 GHz pitch. The second chip's M8 straps
+# cross the die in three rows only, the top one 34.5 um below the north edge,
+# and at 5.4 um the drop under link 3's macros there reached 2.93%. At 2.7 um
+# it fell to 2.05%, where halving the M6 pitch instead gave 2.90% (run r24).
+export CORE_M7_PITCH        = 2.700
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 
