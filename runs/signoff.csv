@@ -76,17 +76,17 @@ mangerton_fec_wide,bench_payload_gbps,194.62
 mangerton_fec_wide,bench_rate_switch_resume_cycles,393
 mangerton_fec_wide,bench_traffic_end_ns,12437.2
 mangerton_fec_wide,bench_traffic_start_ns,1968.34
-mangerton_fec_wide,cell_area_um2,10716.9
+mangerton_fec_wide,cell_area_um2,10732.7
 mangerton_fec_wide,core_area_um2,22561.8
 mangerton_fec_wide,die_area_um2,23229.1
 mangerton_fec_wide,die_aspect,1.49935
 mangerton_fec_wide,excepted_endpoints,786
 mangerton_fec_wide,exceptions,33
-mangerton_fec_wide,hold_slack_ns,0.006947
+mangerton_fec_wide,hold_slack_ns,0.004952
 mangerton_fec_wide,max_delays_ns,2.3
 mangerton_fec_wide,period_ns,1
-mangerton_fec_wide,power_mw,154.445
-mangerton_fec_wide,setup_slack_ns,0.103869
+mangerton_fec_wide,power_mw,154.466
+mangerton_fec_wide,setup_slack_ns,0.053475
 mangerton_fec_wide,synth_cells,64094
 mangerton_fec_wide,timed_endpoints,88767
-mangerton_fec_wide,wire_length_um,453447
+mangerton_fec_wide,wire_length_um,443432
