@@ -30,8 +30,9 @@ below.
                     in ``constraints/block/``, each level's periods and mode
                     entries in ``constraints/`` (1.0 GHz) and
                     ``constraints/1g25/`` (1.25 GHz)
-   ``designs/``     Design files of the 1.25 GHz grade and of the two levels
-                    after ECO 1 (``design.json`` is the 1.0 GHz block's)
+   ``designs/``     Design files of the 1.25 GHz grade, of the two levels
+                    after ECO 1 and of the wide derivative (``design.json`` is
+                    the 1.0 GHz block's)
    ``eco/``         Each ECO's patches to the RTL and benches, its patch logic
                     and the connections of that logic to the released database
    ``flow/``        Layout stages in OpenROAD Tcl and each level's settings
@@ -63,7 +64,7 @@ the settings of ``flow/settings_1g25.mk`` and its results in
 ``build/1g25/``, so that neither level touches the other's results.
 
 ``make LEVEL=mangerton_fec_eco1`` builds the block after ECO 1 in
-``build/eco1/``. It applies the patches to a copy (``eco-source``), rebuilds
+``build/eco1/``. It applies the patches to a copy (``patched-source``), rebuilds
 release 1.0.1's final database in ``build/flow/`` as the start
 (``eco-start``), maps the patch logic (``eco-patch``), runs the ECO stage
 (``eco-stage``) and the fresh reading of the touched endpoints
@@ -112,6 +113,14 @@ At both ECO levels the GDS target also synthesizes the patched copy,
 because the sign-off and equivalence checks compare with that netlist,
 although the layout does not use it.
 
+``make LEVEL=mangerton_fec_wide`` builds the wide derivative in
+``build/wide/`` from synthesis, with the settings of
+``flow/settings_wide.mk``. Its function is the same patched copy, made in its
+own folder under a setting of its own (``SOURCE_PATCH_DIR``), so the level has
+no ECO name and no ECO stage. Its floorplan takes the outline, band edges,
+staggered macro stacks, placement regions, spare cells and slot from that
+file (specification, section 13).
+
 3. Main targets
 ===============
 
@@ -138,7 +147,9 @@ The targets below act on the level that ``LEVEL`` names.
                                 assertion self-test, the hand-off views, the
                                 timing reports and the slot check. An ECO level
                                 adds ``eco-expected-netlist``,
-                                ``eco-timing-start`` and ``eco-paths``
+                                ``eco-timing-start`` and ``eco-paths``, and the
+                                wide derivative ``eco-expected-netlist``,
+                                ``check-spares-stages`` and ``check-floorplan``
    ``make signoff-record``      The layout to GDS and its pictures, and the whole
                                 sign-off run, which records the level's figures
                                 in ``runs/signoff.csv``
@@ -169,10 +180,28 @@ The targets below act on the level that ``LEVEL`` names.
    ``make whatif-writes``       The same layout's deskew write paths at the
                                 grade's clocks, one corner a session, with the
                                 delay cells and the macro clock buffer timed
-   ``make check-slot``          The level's abstract against the 1.0 GHz slot
-                                (``flow/slot.txt``): die, signal pins, keep-out
-                                and M7 supply straps. ``check-slot-selftest``
-                                plants a moved pin and other faults
+   ``make check-slot``          The level's abstract against its slot
+                                (``SLOT_FILE``, the 1.0 GHz slot
+                                ``flow/slot.txt`` but at the wide derivative):
+                                die, signal pins, keep-out and M7 supply straps,
+                                or their layer alone where the slot gives no
+                                straps. ``check-slot-selftest`` plants a moved
+                                pin and other faults, and at the derivative
+                                also checks the 1.0 GHz abstract, which must fail
+   ``make slot-plan``           The derivative's slot file written from its pin
+                                plan (``flow/slot_wide.plan``);
+                                ``slot-plan-check`` compares the committed file
+                                with the plan and must fail on a moved group
+   ``make check-spares``        The spare check on the database of
+                                ``CHECK_STAGE`` (placed, repair or final);
+                                ``check-spares-stages`` runs it after the tree
+                                and repair and on the final layout, and
+                                ``check-spares-selftest`` plants five faults
+   ``make spare-map``           The spare map that a metal-only ECO reads, from
+                                the final DEF, into ``doc/wide/spare_map.txt``
+   ``make crossing-paths``      The worst setup path of each class that crosses
+                                the die from west to east, per link, at SS in
+                                the main mode
    ``make probe``               A given Tcl script (``PROBE_SCRIPT``) on a level's
                                 database (``PROBE_ODB``), with the level's
                                 settings
@@ -184,17 +213,20 @@ The targets below act on the level that ``LEVEL`` names.
 The targets below belong to a level after an ECO and take
 ``LEVEL=mangerton_fec_eco1`` or ``LEVEL=mangerton_fec_1g25_eco1``. Each
 works in that level's build folder, and the start is the released level that
-the level's settings name.
+the level's settings name. ``patched-source``, ``eco-expected`` and
+``eco-expected-netlist`` also run at ``LEVEL=mangerton_fec_wide``, which has
+ECO 1's function from synthesis.
 
 .. table:: ECO targets
 
    ================================== ===================================================
    Target                             Action
    ================================== ===================================================
-   ``make eco-source``                The released RTL and benches copied to the level's
-                                      ``source/`` folder, with the ECO's patches
+   ``make patched-source``            The released RTL and benches copied to the level's
+                                      ``source/`` folder, with the level's patches
                                       applied. The copy is remade only when an input
-                                      changes
+                                      changes. The wide derivative makes its copy the
+                                      same way, without an ECO
    ``make eco-start``                 The start's final database, rebuilt by the frozen
                                       scripts in the start level's own folder
    ``make eco-late-selftest``         ECO 1's own description mapped under the level's
@@ -288,8 +320,14 @@ The own checks cover the following. Each writes its report under
    pulse-width     Shortest link-clock phase over 20 switches, layout delays  450 ps (360 ps at
                                                                               the grade's
                                                                               levels)
-   floorplan       Aspect, utilization per band, keep-out, pin sides, macro   as the plan
-                   orientation, chains, routing layers (``check-floorplan``)
+   floorplan       Aspect, utilization with the spares' area, utilization per as the plan
+                   band, each link's share in its band, keep-out, pin sides,  (97% share at the
+                   macro orientation, chains with spares apart, routing       wide derivative)
+                   layers (``check-floorplan``)
+   spares          Spare cells by kind, fixed, dont_touch but the flops,      the spare list,
+                   inputs tied, outputs free, spare area, every register's    40 um
+                   distance to a full cluster (``check-spares``, wide
+                   derivative only)
    =============== ========================================================== ==================
 
 The own checks' simulations run at the level's clock periods, which the
@@ -312,4 +350,9 @@ grade after ECO 1 it runs the lock, design and bench checks on the patched
 copy at the grade's clocks, the expected-failure check at the grade's clocks
 with its self-test, the late-input check's self-test, and the early check on
 that ECO's placed database, for which it routes the grade after the 1.0 GHz
-ECO's early check.
+ECO's early check. For the wide derivative it runs the lock, design and
+bench checks on its patched copy, the slot check's self-test and the slot
+file against its plan, its flow to placement with the floorplan check, the
+floorplan and chain check's self-test, the spare check and its self-test on
+the placed database, the early check on that placement, and the
+expected-failure check on its RTL.

@@ -201,3 +201,49 @@ Release 1.2 was read as landed. Its one finding is given below.
                                                             to the release notes and to Building and
                                                             checks
    ===== ========================================= ======== ========================================= ==========================================
+
+Release 1.3 was read as landed. Its one finding is given below.
+
+.. table:: Review of release 1.3
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   J2    The ECO stage's touched endpoints leave   low      The next ECO's touched endpoints take in  Open. Release 1.4 makes no ECO, and the
+         out paths launched from a register on a            the endpoints of paths launched from      released ECO levels keep their stage, so
+         touched clock leaf, so ``link_mask`` lost          registers on touched leaves               the fix and its record (the worst such
+         5.4 ps on the grade's ECO unseen by the                                                      path before and after) fall to the next
+         stage (run r20)                                                                              ECO, the metal-only change on the wide
+                                                                                                      derivative
+   ===== ========================================= ======== ========================================= ==========================================
+
+The wide derivative (specification section 13) was reviewed with its
+limits, the released make files and the floorplan, scan, slot and ECO
+scripts at hand. The table gives the findings.
+
+.. table:: Review of the wide derivative
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   L1    Spare flops stop the scan stitch (no      high     The spares' name pattern is a level       ``make check-floorplan-selftest`` at the
+         clock root), or, added after it, fail the          setting, the stitch skips those cells     derivative fails on a spare left on a
+         chain check as flops on no chain                   and the chain check counts them apart     chain and on a function flop left off
+                                                                                                      one (CI); its chains pass with 72 spare
+                                                                                                      flops apart (run r24)
+   L2    The patched copy was made only inside     high     The copy is made under a level setting    The ECO levels' copies and stamps
+         the ECO block of the make files, so the            of its own (``source.mk``), outside the   unchanged and their layouts rebuilt
+         derivative would need an ECO name and get          ECO block                                 byte-identical (runs r25, r29, r30);
+         the ECO stage and checks                                                                     the derivative's ``make signoff`` runs
+                                                                                                      no ECO stage (run r26)
+   L3    The outline counts the spares but the     medium   The spares' area is a level setting that  The floorplan check's self-test fails
+         floorplan stage and check sized it from            the floorplan stage and the check both    its utilization and the stage stops
+         the netlist alone                                  add                                       with the setting at zero (CI)
+   L4    ``make signoff`` would hold the           medium   The slot file is a level setting, and     ``make check-slot-selftest`` at the
+         derivative to the 1.0 slot                         the second chip's slot is written from    derivative fails on the 1.0 abstract
+                                                            the specification's pin plan before the   (CI); ``make check-slot`` passes on the
+                                                            first layout                              derivative's abstract (run r24)
+   L5    dont_touch on a spare flop stops the      medium   Every spare is FIXED, only the gates,     ``make check-spares`` after the tree and
+         clock tree builder                                 inverters, buffers and ties are           repair and on the final layout: 720
+                                                            dont_touch                                spares by kind at both (run r24)
+   ===== ========================================= ======== ========================================= ==========================================

@@ -1086,3 +1086,149 @@ models of this level read back within 0.8 ps of the flat block on every port
 in every mode and corner. The chip must write zeros to ``CONTROL[15:12]``
 (section 12.1) and take the new chain lengths and polarities (section 13.2).
 Everything else of section 11 holds for this level's views.
+
+14. The wide derivative
+=======================
+
+The level ``mangerton_fec_wide`` is the block for the second chip's slot,
+1 tall to 1.5 wide, with ECO 1's function synthesized from the patched RTL
+and 720 spare cells for a later metal-only change (specification, section
+13). It is release 1.4. Its hand-off views have the same names, cell name
+and form as those of section 9, and lie under ``build/wide/handoff/``. Every
+figure of this section comes from run r26 unless another run is named.
+
+14.1 Outline and pin map
+------------------------
+
+The die is 186.624 x 124.470 um (23,229.1 um2), with the PLL loop filter's
+30 x 30 um keep-out at the southwest corner, closed on every layer. Every
+signal pin is 0.024 um wide along its edge and 0.084 um deep, on M4 on the
+west and east edges and on M5 on the south and north edges, as in section 2.
+Within a group the pins follow the order given, evenly spaced on the layer's
+tracks. The slot file ``flow/slot_wide.txt`` gives each pin's shape.
+
+.. table:: Pin groups of the derivative, centres of the first and last pin
+
+   ====== ============================================================ ====================
+   Edge   Pins, in order                                               Span (um)
+   ====== ============================================================ ====================
+   South  ``clk_fab_hi``, ``clk_fab_lo``                               x 31.020, 31.980
+   West   ``rst_link_n``, ``phy_word_clk``                             y 31.020, 31.980
+   West   ``phy_rx_valid[0]``, ``phy_rx_data[0:49]``                   y 32.988 to 37.788
+   West   ``phy_rx_valid[1]``, ``phy_rx_data[50:99]``                  y 39.996 to 63.996
+   West   ``phy_rx_valid[2]``, ``phy_rx_data[100:149]``                y 68.988 to 92.988
+   West   ``phy_rx_valid[3]``, ``phy_rx_data[150:199]``                y 97.020 to 121.020
+   East   ``bundle_out_data[0:63]``                                    y 5.388 to 32.604
+   East   ``bundle_out_data[64:127]``                                  y 40.428 to 55.548
+   East   ``cfg_req_valid``, ``cfg_req_ready``,                        y 60.300 to 73.740
+          ``cfg_req_data[0:63]``, ``cfg_rsp_valid``,
+          ``cfg_rsp_ready``, ``cfg_rsp_data[0:63]``,
+          ``clk_core``, ``rst_core_n``, ``bundle_out_valid``,
+          ``bundle_out_ready``, ``bundle_out_marker``,
+          ``bundle_out_lanes[0:3]``
+   East   ``bundle_out_data[128:191]``                                 y 78.444 to 93.564
+   East   ``bundle_out_data[192:255]``                                 y 98.412 to 119.580
+   North  ``rate_sel``, ``scan_clk``, ``scan_en``, ``scan_mode``       x 40.044 to 43.932
+   North  ``scan_in[0:15]``, ``scan_out[0:15]``                        x 50.556 to 129.420
+   North  ``link_mask[0:3]``                                           x 160.044 to 169.980
+   ====== ============================================================ ====================
+
+The supply pins are the M7 straps, 68 of VDD and 68 of VSS, pairs every
+2.7 um across the die, twice as dense as the 1.0 block's. The derivative's
+static drop was judged with the second chip's M8 straps crossing them at 18,
+54 and 90 um from the south edge, 387 feed points in all (specification,
+section 13.9). The chip must land its M8 straps on them at least that
+densely.
+
+14.2 Register map
+-----------------
+
+The register map is ECO 1's (section 12.1): ``CONTROL[15:12]`` is
+``release_hold`` and ``LINK_STATUS[11:8]`` is ``clean_windows``, and software
+must write zeros to ``CONTROL[15:12]`` unless it wants the hold. The released
+top bench, run unchanged at 1.0 GHz on the derivative's RTL and routed
+netlist, fails exactly its two checks that read ``CONTROL`` back
+(``make LEVEL=mangerton_fec_wide eco-expected`` and
+``eco-expected-netlist``).
+
+14.3 Scan chains
+----------------
+
+The derivative was stitched afresh, with ECO 1's 20 flops among the core
+flops, so its chains differ from every earlier level's. Chip patterns must
+take the lengths and polarities below from its chain report
+(``build/wide/flow/place/scan_chains.rpt``). The 72 spare flops sit on no
+chain.
+
+.. table:: Scan chains of the derivative
+
+   ========== ======== ============== ==============
+   Chains     Domain   Flops each     ``scan_out``
+   ========== ======== ============== ==============
+   0 to 2     core     663            inverted
+   3 to 14    link     771            inverted
+   15         link     772            true
+   ========== ======== ============== ==============
+
+The scan-shift check shifted a pattern through all 16 chains of the routed
+netlist, and every chain gave the length and polarity above.
+
+14.4 Spare map
+--------------
+
+The spares stand in 24 clusters of 30 cells, named ``spare_NN_KIND_n`` with
+NN the cluster (specification, section 13.10): clusters 00 to 17 over the
+link bands and 18 to 23 in the core column. In each cluster one
+``TIELOx1`` drives every input of the cluster's gates, inverters, buffers and
+flops through the net ``spare_NN_tie_lo``, and every other output, the
+``TIEHIx1``'s included, drives nothing. Every spare is FIXED, and all but the
+flops are dont_touch with their tie nets, so a metal-only ECO must lift
+dont_touch from the tie net before it disconnects a pin from it. The spare
+flops are ``SDFHx1`` with D, SI, SE and CLK tied low.
+
+Every spare pin is an M1 shape of the cell, reached through V1 from M2 and
+above, as for every cell of the kit. ``doc/wide/spare_map.txt``
+(``make spare-map``, generated from the final DEF) lists each spare's kind,
+place and orientation, each pin with its direction, layer and present net,
+and for each cluster the share of the M2, M3 and M4 track length over its
+cells that the design's signal wires already take. On M2 that share is 10%
+or less at every cluster, on M3 up to 58% (cluster 08) and on M4 up to 47%
+(cluster 11).
+
+14.5 Figures that differ from release 1.0.1
+-------------------------------------------
+
+The table gives the derivative's sign-off figures against release 1.0.1's.
+
+.. table:: The derivative against release 1.0.1 (sign-off figures of r26 and r27)
+
+   ========================================== =============== ===============
+   Figure                                     Release 1.0.1   Derivative
+   ========================================== =============== ===============
+   Die                                        123.876 x       186.624 x
+                                              185.760 um      124.470 um
+   Setup, ``high_rate``, SS                   +87.1 ps        +53.5 ps
+   Setup, ``scan_shift``, SS                  +56.8 ps        +102.9 ps
+   Hold, worst over modes and corners         +5.8 ps         +5.0 ps
+                                                              (``scan_shift``, FF)
+   Power, ``high_rate`` at TT                 153.74 mW       154.47 mW
+   Static drop, VDD and VSS                   2.32%, 1.92%    2.06%, 1.91%
+   Placed cells                               71,039          72,266
+   Wire length                                371,650 um      443,432 um
+   Core tree insertion and skew, SS           171.6, 29.0 ps  155.4, 26.4 ps
+   Link tree insertion and skew, SS           282.9, 32.9 ps  286.6, 37.4 ps
+   Shortest link-clock phase, layout          478.1 ps        478.4 ps
+   ========================================== =============== ===============
+
+The wider die has a fifth more wire. Setup in ``high_rate`` is 33.6 ps
+lower, on the core reset's path to ``cfg_rsp_valid``, whose port is driven
+by the last of three hold cells, and the link paths keep +75.9 ps in the
+flow's reports (run r24). Its top row of feed points lies
+34.5 um below the north edge, where link 3's macros draw their current, so
+the M7 straps stand twice as dense as the 1.0 block's, and the drop stays at
+2.06% (14.4 mV, beside link 3's delay-line macros). The Liberty models read
+back within 0.7 ps of the flat block on every port in every mode and corner,
+and give up to 39.8 ps of the ``phy_word_clk`` credit at SS, as section 9
+describes. Everything else of sections 3 to 9 holds for the derivative's
+views: the clocks and their entries, the forwarded ``phy_word_clk``, rate
+switching, the reset rules and the scan rules.

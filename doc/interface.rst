@@ -171,10 +171,11 @@ shows its judgement from that edge. The window
 restarts when its link locks, and no codeword decoded while the link is in
 reset is counted.
 
-ECO 1 adds a release hold. Both levels after ECO 1 have it: the 1.0 GHz
-block (``mangerton_fec_eco1``, release 1.2) and the 1.25 GHz grade
-(``mangerton_fec_1g25_eco1``, release 1.3), which present the same register
-map. Releases 1.0.1 and 1.1 (levels ``mangerton_fec`` and
+ECO 1 adds a release hold. Both levels after ECO 1 have it, the 1.0 GHz block
+(``mangerton_fec_eco1``, release 1.2) and the 1.25 GHz grade
+(``mangerton_fec_1g25_eco1``, release 1.3), and so does the wide derivative
+(``mangerton_fec_wide``, release 1.4), synthesized with it. All three present
+the same register map. Releases 1.0.1 and 1.1 (levels ``mangerton_fec`` and
 ``mangerton_fec_1g25``) do not have it. Their ``CONTROL[15:12]`` and
 ``LINK_STATUS[11:8]`` read as zero and writes to them are ignored.
 

@@ -7,7 +7,163 @@
 Mangerton-FEC release notes
 ===========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 adds a fifth level, the wide derivative for a second chip's
+slot, 1 tall to 1.5 wide, with ECO 1's function synthesized from the patched
+RTL at 1.0 GHz and spare cells for a later metal-only change (specification,
+section 13). The four levels of release 1.3 keep their layouts, which make
+rebuilds byte-identical after the release's script changes (run r25).
+
+.. table:: Levels of release 1.4
+
+   ============================= ========= ===================================== ========================= ==============
+   Level                         Release   Built from                            Release hold              Runs
+   ============================= ========= ===================================== ========================= ==============
+   ``mangerton_fec``             1.0.1     RTL, synthesis to GDS at 1.0 GHz      no                        r10, r17, r27
+   ``mangerton_fec_1g25``        1.1       RTL, synthesis to GDS at 1.25 GHz     no                        r11, r18, r28
+   ``mangerton_fec_eco1``        1.2       release 1.0.1's final database, ECO   yes, ``CONTROL[15:12]``   r14, r21, r29
+   ``mangerton_fec_1g25_eco1``   1.3       release 1.1's final database, ECO     yes, ``CONTROL[15:12]``   r20, r22, r30
+   ``mangerton_fec_wide``        1.4       patched RTL, synthesis to GDS at      yes, ``CONTROL[15:12]``   r24, r26
+                                           1.0 GHz in the second chip's slot
+   ============================= ========= ===================================== ========================= ==============
+
+.. image:: wide/floorplan.png
+   :width: 400
+   :alt: Floorplan of the wide derivative
+
+The picture shows the derivative's final layout, with its cells coloured by
+link, the core units in grey in the column on the east edge, the clock roots
+and the link trunk in red, the 16 macros outlined in their two staggered
+stacks and the 24 spare clusters in black. Its routed view is
+``doc/wide/layout_routed.png``.
+
+The derivative was synthesized from the patched copy of the RTL, made under
+a level setting of its own, outside the ECO block of the make files, so it
+has no ECO name and no ECO stage. Its floorplan was designed afresh for the
+wider outline: four bands of 28 to 37 um, macro pairs stacked up from the
+south edge for links 0 and 1 and down from the north edge for links 2 and 3,
+the north stack one pair and two hold rooms west of the south one, and the
+core column on the east edge. Placement regions hold each link in its band
+during global placement, after the first placement had left 17% of link 1's
+cells in its band (run r23). The second chip's slot was written from the
+specification's pin plan before the first layout, and the slot check holds
+the level's abstract to it. The spare cells are 24 clusters of 30, created
+after global placement and the chain stitch, and counted by kind after the
+tree and repair and on the final layout. The findings L1 to L5 of the plan
+review are fixed, each with its test or run.
+
+.. table:: Runs of release 1.4
+
+   === ====================================================================== ========================================
+   Run What it ran                                                            Result
+   === ====================================================================== ========================================
+   r23 First layouts of the derivative, with and without placement regions    regions held, and released before
+                                                                              legalization
+   r24 Sign-off of the derivative, then with ``--record``; grid trials on     SIGNOFF PASS, record in
+       scratch copies                                                         ``runs/signoff.csv``
+   r25 ``make gds`` at the four released levels after the script changes      byte-identical to r17, r18, r21, r22
+   r26 ``make signoff`` at ``mangerton_fec_wide``, fresh clone                PASS, byte-identical to r24, 45 min
+   r27 ``make signoff`` at ``mangerton_fec``, fresh clone                     PASS, byte-identical to r17, 35 min
+   r28 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone                PASS, byte-identical to r18, 41 min
+   r29 ``make signoff`` at ``mangerton_fec_eco1``, fresh clone                PASS, byte-identical to r21, 46 min
+   r30 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r22, 45 min
+   === ====================================================================== ========================================
+
+1.1 Targets and results of the derivative
+-----------------------------------------
+
+The derivative's targets are the 1.0 block's limits, with the second chip's
+slot in place of the 1.0 outline, and the own checks at the 1.0 GHz figures.
+The table gives its sign-off figures (run r24, and again run r26 from a
+fresh clone).
+
+.. table:: Targets and results of the wide derivative (run r26)
+
+   ======================================== ================== =================
+   Item                                     Limit              Measured
+   ======================================== ================== =================
+   Setup, every mode, SS                    0 ps               +53.5 ps
+   Hold, every mode, SS and FF              0 ps               +5.0 ps
+   Die area                                 23,400 um2         23,229.1 um2
+   Die width over height                    1.497 to 1.503     1.4994
+   Clock skew per domain, SS and FF         80 ps              37.4 ps
+   Insertion, ``clk_core``                  350 ps             155.4 ps
+   Insertion through the link multiplexers  420 ps             286.6 ps
+   Shortest link-clock phase, layout        450 ps             478.4 ps
+   Payload at high rate (bench)             194 Gb/s           194.62 Gb/s
+   Rate-switch resume (bench)               416 cycles         393
+   Static drop, VDD and VSS                 3%                 2.06%, 1.91%
+   SLVT share                               35%                0.56%
+   Decode latency                           224 cycles         181
+   Scan chains                              16, within one     3 x 663, 12 x
+                                            flop per domain    771, 1 x 772
+   Each link's cells in its band            97%                99.1% or more
+   Spare cells by kind, after repair and    the spare list     720 of 720
+   on the final layout
+   Farthest register from a full cluster    40 um              34.0 um
+   Mutants caught, all and control          85%, 70%           96.7%, 90%
+   Line and branch coverage                 90%, 90%           98.8%, 97.5%
+   Power, ``high_rate`` at TT               none               154.47 mW
+   ======================================== ================== =================
+
+The equivalence job proved the routed netlist equal to the patched RTL with
+scan held off, and sign-off's own equivalence check passed. The released top
+bench failed exactly its two ``CONTROL`` readbacks on the derivative's RTL
+and routed netlist. The scan shift passed through all 16 chains of the routed
+netlist, the four-state run found no control output unknown, and the slot
+check passed on the derivative's abstract against the second chip's slot.
+The hand-off views passed their 23 read-backs, the Liberty models within
+0.7 ps of the flat block. No sign-off check needed an entry for the spares.
+
+Against release 1.0.1, the derivative has less setup in ``high_rate`` at SS
+(+53.5 ps against +87.1 ps, on the core reset's path to ``cfg_rsp_valid``),
+more on ``scan_en`` in ``scan_shift`` (+102.9 ps against +56.8 ps), a lower
+static drop with its denser M7 straps (2.06% against 2.32%) and a fifth more
+wire (443,432 um against 371,650 um). The run record r24 gives the worst path
+of each group beside release 1.0.1's.
+
+1.2 Closed and open
+-------------------
+
+CI runs the derivative's lock, design and bench checks on its patched copy,
+its slot check's self-test and its slot file against the plan, its flow to
+placement with the floorplan check, the floorplan and chain check's
+self-test, the spare check and its self-test, its early check and the
+expected failures on its RTL, beside everything it ran before.
+``.ci/run`` on a clean clone of ``a973d40``, with only ``PATH`` and an empty
+``HOME`` set, gave 34 passed and 0 failed in 20 minutes 58 seconds, with a
+sign-off run sharing the machine.
+
+No target of any level is pending at release 1.4, so ``tb/`` holds no
+pending list. Release 1.4 is the commit tagged ``v1.4`` in the repository
+where it was made. A copy of the repository may not keep tags, and the
+runs' commits name the release in any case: r26 and r28 to r30 ran on
+``8a79391`` and r27 on ``ff6d75b``, which differ in the derivative's record
+only, and the later commits change documents and run records only.
+
+Closed in release 1.4, each by the run or test that the plan review names:
+the derivative's level, function and benches (L2), its outline with the
+spares' area (L3), its floorplan, bands, macros and slot (L4), its clock
+trees and grid, and its spare cells with their stitch, chain and count
+checks (L1, L5).
+
+Open:
+
+- J2 of the plan review: the touched endpoints of an ECO still leave out
+  paths launched from a touched clock leaf. Release 1.4 makes no ECO, so the
+  fix falls to the next one, the metal-only change on the derivative.
+- The static drop of 2.06% rests on the second chip's M8 straps crossing
+  each unit at 18, 54 and 90 um, as the first chip's do, onto M7 straps at
+  2.7 um. At the 1.0 block's 5.4 um it was 2.93% (run r24).
+- Global routing of the derivative ended with 2,163 tracks of overflow on
+  1,696 gcell edges, which detailed routing cleared (run r24). The DRC deck's
+  markers in stock rules, not judged, rose to 40,148 with the denser M7
+  straps.
+- The open items of release 1.3 (section 2) stand for the released levels.
+
+2. Release 1.3
 ==============
 
 Release 1.3 holds four levels of the block. The first three are release
@@ -82,7 +238,7 @@ Open after release 1.3, besides the items that the README lists:
   leaf. ``link_mask`` on the grade lost 5.4 ps that way, to +40.5 ps in the
   flow's reports.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 holds three levels of the block, each signed off by the
@@ -135,7 +291,7 @@ flat block (run r12). Before, the grade's models were 636.8 ps (SS) and
 640.1 ps (FF) tighter on ``scan_en``, and the 1.0 GHz block's 18.7 and
 22.0 ps. The read-back now fails a model that is tighter anywhere.
 
-2.1 Runs
+3.1 Runs
 --------
 
 The runs of release 1.2 are given below. Each has a record in the table of
@@ -159,7 +315,7 @@ byte-identical to those of r10 and r11, whose builds were kept on the build
 machine, so their sign-off stands. Their hand-off views were written and
 read back again after the models' change (r12).
 
-2.2 Targets and results of ECO 1
+3.2 Targets and results of ECO 1
 --------------------------------
 
 The table gives each target of the ECO's level against the figure of r14.
@@ -199,19 +355,19 @@ The ECO's own checks, equivalence and hand-off ran in r14's working folder
 and again in r15 and r16 on fresh clones. Figures that touch the SRAM
 macros rest on their typical-only views and are estimates.
 
-2.3 Closed and open
+3.3 Closed and open
 -------------------
 
 Release 1.2 closes the ``scan_shift`` models of every level, ECO 1 with its
 function, tests, layout and hand-off, and the ECO 1 findings E1 to E5 of the
-plan review. The items below are open, beside those of section 4.2, which
+plan review. The items below are open, beside those of section 5.2, which
 hold for every level.
 
 - The ``scan_en`` arc of the ``scan_shift`` models holds the bound only for
   a 10 ns ``scan_clk`` with 300 ps of setup uncertainty, as the flat
   constraints give it. No chip-level timing was run.
 - The grade keeps release 1.1's function in release 1.2. ECO 1 on the
-  grade's database is the work of release 1.3 (section 1).
+  grade's database is the work of release 1.3 (section 2).
 - Chains 0 and 1 deliver their input inverted after the ECO, and every core
   chain is 663 flops long (integration notes, section 12.2).
 - CI checks the ECO's constraints early on the ECO's own placed database,
@@ -225,15 +381,15 @@ and the runs' commits above name the release in any case. Between r16's
 commit and the release, the commits changed documents, run records and a
 comment of the ECO's sign-off configuration only.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 holds two levels of the block from the same frozen RTL, each
 signed off by the ``signoff`` command with SIGNOFF PASS:
 
-- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 4), with no
+- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 5), with no
   change to its layout;
-- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 3.3), laid
+- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 4.3), laid
   out in the 1.0 GHz slot with the same outline, pin map, keep-out, fabric
   clock entry and chip feeds.
 
@@ -241,7 +397,7 @@ signed off by the ``signoff`` command with SIGNOFF PASS:
    :width: 320
    :alt: Floorplan of the grade's final layout
 
-The picture shows the grade's final layout, drawn as the one of section 2
+The picture shows the grade's final layout, drawn as the one of section 3
 without ECO cells. Its routed view is ``doc/1g25/layout_routed.png``.
 
 Each level was built from synthesis to GDS and signed off on a fresh clone
@@ -250,7 +406,7 @@ with ``build/`` linked to an empty cache folder, by ``make signoff`` and
 run, the own checks, the equivalence of the routed netlist, the assertion
 self-test, the hand-off views, the timing reports and the slot check.
 
-3.1 Runs
+4.1 Runs
 --------
 
 The runs of release 1.1 are given below. Each has a record in the table of
@@ -277,7 +433,7 @@ commit (``1568440``) on the same machine, and its GDS differs only in the
 dates of its headers. r08's own files were not kept, so they were not
 compared byte for byte. Every figure of r10's sign-off equals r08's.
 
-3.2 Additions
+4.2 Additions
 -------------
 
 Release 1.1 adds the following beside the grade's layout.
@@ -295,7 +451,7 @@ Release 1.1 adds the following beside the grade's layout.
   layout at the grade's clocks one corner a session, and ``make probe``,
   which runs a given Tcl script on a level's database.
 
-3.3 The 1.25 GHz grade
+4.3 The 1.25 GHz grade
 ----------------------
 
 A faster bin of the block, ``mangerton_fec_1g25``, runs its links at
@@ -315,7 +471,7 @@ check of its constraints on the 1.0 GHz placement, and the slot check's
 self-test and tests. Its coverage and mutants at its clocks are run by its
 sign-off (r09, r11), not in CI.
 
-3.4 Targets and results of the grade
+4.4 Targets and results of the grade
 ------------------------------------
 
 The table gives each target against the figure of r09. r11 gave the same
@@ -364,17 +520,17 @@ because its own netlist, synthesized for 0.8 ns, closes in LVT
 via stacks. At 2.0 um the grade's second layout failed the static drop at
 5.05% on VSS.
 
-3.5 Open for the grade
+4.5 Open for the grade
 ----------------------
 
-The items below are open for the grade, beside those of section 4.2, which
+The items below are open for the grade, beside those of section 5.2, which
 hold for every level.
 
 - Until release 1.2 the grade's Liberty models of ``scan_shift`` were
   636.8 ps (SS) and 640.1 ps (FF) tighter on ``scan_en`` than the flat
   block, timing it to the next ``clk_fab_hi`` edge, 0.4 ns after a
   ``scan_clk`` edge at 0.8 ns. Release 1.2's models carry the 1000 ps bound
-  (section 2, run r12).
+  (section 3, run r12).
 - The DRC deck finds 39,047 markers in 15 rules that stock blocks also
   break (29,006 in 12 at 1.0 GHz), most in the vias of the denser M6
   straps. They are not judged.
@@ -386,7 +542,7 @@ No target of the grade was pending at release 1.1, so ``tb/`` held no
 pending list. Every target of its sign-off configuration and of its
 own checks is met.
 
-3.6 The 1.0 layout at the grade's clocks
+4.6 The 1.0 layout at the grade's clocks
 ----------------------------------------
 
 Run r07 read the release 1.0 layout with the grade's constraints and clocks,
@@ -414,7 +570,7 @@ before the grade was laid out. The table below gives its main figures.
                                             90%, 90%    98.8%, 97.5%
    ======================================== =========== ==========================
 
-4. Release 1.0.1
+5. Release 1.0.1
 ================
 
 Release 1.0.1 is commit ``1568440``. Its figures come from run r08, which
@@ -430,7 +586,7 @@ commit ``4d30330`` (run r06).
 
 Release 1.0.1 changes no RTL and no layout. The benches take every clock's
 period by plusarg, with the 1.0 GHz periods as defaults, so that the
-1.25 GHz grade (section 3.3) runs the same benches at its own clocks. The
+1.25 GHz grade (section 4.3) runs the same benches at its own clocks. The
 constraints are split into mode bodies and a periods file per level, and
 the flat constraints of the hand-off are byte-identical to release 1.0's.
 The integration notes say when ``scan_mode`` may change, and the tools
@@ -439,7 +595,7 @@ of each layout stage with their causes. The routed database, DEF, netlist and
 SPEF of r08 are byte-identical to r06's.
 
 The 1.0 GHz block's floorplan picture is ``doc/floorplan.png``, drawn as
-the one of section 2 without ECO cells, and its routed view is
+the one of section 3 without ECO cells, and its routed view is
 ``doc/layout_routed.png``.
 
 The block is signed off. r08 ended in SIGNOFF PASS, every own check passed,
@@ -491,7 +647,7 @@ every lane joining the bundle to the last traffic check (1,968 to 12,437 ns
 of the run). Figures that touch the SRAM macros rest on their typical-only
 timing and power views and are estimates.
 
-4.1 Closed
+5.1 Closed
 ----------
 
 Release 1.0.1 closes the following, each shown by r08.
@@ -504,14 +660,14 @@ Release 1.0.1 closes the following, each shown by r08.
   OCV, port budgets, clock trees, slew, capacitance and fanout, and clock
   crossings.
 - Floorplan, outline goal, power grid, static drop at the chip's feeds,
-  routing, DRC and LVS as the kit allows (section 4.3).
+  routing, DRC and LVS as the kit allows (section 5.3).
 - Scan: 16 chains shifted through on the final netlist.
 - Hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlists,
   SPEF, flat SDC for each mode), each read back by its consumer.
 - Timing reports for every mode at SS and FF, and the rate-switch
   simulation with layout delays.
 
-4.2 Open
+5.2 Open
 --------
 
 The items below are open. None of them is a sign-off miss.
@@ -532,7 +688,7 @@ The items below are open. None of them is a sign-off miss.
   shares with the capture registers (up to 39.5 ps pessimistic on
   ``phy_rx_*``). Until release 1.2 they also left out the ``scan_en`` bound
   that names end points (18.7 ps tighter at SS and 22.0 ps at FF in
-  ``scan_shift``). Release 1.2's models carry it (section 2).
+  ``scan_shift``). Release 1.2's models carry it (section 3).
 - The ``scan_en`` bound into the fabric clock gates' test enables is the
   tightest path of the block (+56.8 ps at SS in ``scan_shift``).
 - Fault coverage of the scan chains has not been measured.
@@ -549,7 +705,7 @@ The items below are open. None of them is a sign-off miss.
   rounded up from a half. It passes in its exact form at both levels' clocks,
   but its window is one edge longer than a frame.
 
-4.3 Not judged
+5.3 Not judged
 --------------
 
 The sign-off checks below judged nothing in r08, each for the reason given.

@@ -923,3 +923,336 @@ The setup at the changed and new D pins, read before the patch and after the
 layout, is given in run r19: the health and mask flops kept 69.5 ps or more,
 the response bits 69.8 ps or more, and the ``clean_windows`` flops 57.0 ps or
 more at SS.
+
+13. Wide derivative
+===================
+
+A second chip, a 24-link fabric adapter, stacks six units in a column between
+its SerDes on the west and its switch core on the east. Each unit's slot is
+1 tall to 1.5 wide and at most 23,400 um2, and it keeps the block's edges:
+PHY receive on the west, bundle output and configuration on the east, link
+mask and test pins on the north, and the PLL loop filter's 30 x 30 um
+keep-out at the southwest corner with the fabric clocks beside it. The
+second chip's parts run at the 1.0 GHz figures and its software is written
+for ECO 1, so the derivative is level ``mangerton_fec_wide``: ECO 1's
+function synthesized afresh at 1.0 GHz and laid out anew, with spare cells
+for a later metal-only change. Its limits are the 1.0 block's, with the
+slot's area and aspect in place of the 1.0 outline.
+
+13.1 Function and size
+----------------------
+
+The level's RTL and benches are the patched copy that make builds from
+``eco/eco1`` in the level's own folder (``build/wide/source``). The copy is a
+level setting of its own, outside the ECO settings, so the level has no ECO
+name and no ECO stage. Synthesis uses the 1.0 block's script, barred cells
+and 1.0 ns constraints. Its netlist is byte-identical to the one that the
+1.0 GHz ECO level synthesizes from the same copy for its checks. The table
+gives its size beside release 1.0.1's after ECO 1.
+
+.. table:: Size of the derivative and of release 1.0.1 after ECO 1
+
+   ================================== ======================= =======================
+   Item                               Release 1.0.1 + ECO 1   Derivative
+   ================================== ======================= =======================
+   Synthesized cells                  64,031 + 168 patch      64,110
+   Registers                          12,001 + 20             12,021
+   Standard-cell area (LEF)           9,185.4 + 19.4 um2      9,201.5 um2
+   Spare cells                        none                    720, 94.5 um2
+   Routed standard cells              71,207                  72,100
+   Routed standard-cell area          10,639.5 um2            10,723.1 um2
+   ================================== ======================= =======================
+
+13.2 Outline
+------------
+
+The outline is derived as in section 9, with the die 1 tall to 1.5 wide and
+the spare cells' area S added to the synthesized area C, because the spares
+are created after global placement:
+
+   (W - 2m) (W / 1.5 - 2m) - M - (K - m)^2 = (C + S) / 0.54
+
+With C = 9,201.5 um2 and S = 94.478 um2 (section 13.10), W = 186.59 um. The
+core rounds up to 3,416 sites and 453 rows, so the die is 186.624 x
+124.470 um (23,229.1 um2, width over height 1.4994) against the slot's
+23,400 um2 and 1.497 to 1.503. The spare area is a level setting that the
+floorplan stage and the floorplan check both add. Without it the netlist
+alone gives 185.922 x 123.930 um, and the stage stops.
+
+13.3 Bands and the west edge
+----------------------------
+
+Four link bands run west to east, link 0 lowest, and each link's logic is
+held in its band. Band 0 reaches 8.07 um above the keep-out, so that link 0's
+PHY pins enter on the west edge inside it, and the other three share the rest
+of the core equally.
+
+.. table:: Band edges
+
+   ====== ==================== =========== ================================
+   Band   Rows (um)            Height      PHY pins on the west edge (um)
+   ====== ==================== =========== ================================
+   0      1.080 to 38.070      36.99 um    32.99 to 37.79, 0.096 um pitch
+   1      38.070 to 66.420     28.35 um    40.00 to 64.00
+   2      66.420 to 95.040     28.62 um    68.99 to 92.99
+   3      95.040 to 123.390    28.35 um    97.02 to 121.02
+   ====== ==================== =========== ================================
+
+The keep-out takes the west edge up to 30 um. ``rst_link_n`` and
+``phy_word_clk`` enter just above it (31.0 and 32.0 um), and the fabric
+clocks come up the south edge just east of it (31.0 and 32.0 um), beside the
+link clock's root cells at the bottom of band 0, as in the 1.0 block. Link
+0's 51 PHY pins then fill the 4.8 um of band 0 above them, and the wires run
+east over the keep-out's top edge to its marker lock.
+
+The first placement, without regions, kept 89.3%, 17.0%, 32.8% and 84.1% of
+the four links' cells in their bands and 19.1% of the core units' in the core
+column (run r23): link 1 and the core units spread over the north-east
+quarter. Each link's cells are therefore given a placement region over its
+band, from the core's west edge to the core column, for global placement.
+The core units join no region and keep to the column, the only core area
+that no band takes. The regions are released before legalization, since
+clock, port and repair buffers join no group and would otherwise be kept out
+of every band. The floorplan check counts a link's cells, its unnamed gates
+by the first named cell that they feed, inside its band, and holds each link
+to at least 97%, two points under the least share measured with the regions
+(98.9%).
+
+13.4 Macros
+-----------
+
+A band is 28.35 um tall, less than a macro's 33.6 um, so a link's macros
+cannot stand inside its band, and four macros cannot stack in the core's
+122.3 um. Links 0 and 1 therefore stack their pairs up from the south edge
+of the core, and links 2 and 3 stack theirs down from the north edge, each
+pair back to back with its pin edges out, as in the 1.0 block. The two
+stacks overlap for 12.1 um at mid-height, so the north pairs stand one pair
+width and two hold rooms (24.32 um) west of the south pairs, where the rows
+between them are too short for a tap and are removed. Every macro stands R0
+or MY, and the shortest row left is 20.41 um.
+
+.. table:: Macro pairs (lower-left corner of the west macro)
+
+   ====== ======================== ======================== ==============================
+   Link   Delay-line pair (um)     Deskew pair (um)         Height of the pair (um)
+   ====== ======================== ======================== ==============================
+   0      72.903, 1.104            146.394, 1.104           1.104 to 34.704, in band 0
+   1      72.903, 34.704           146.394, 34.704          34.704 to 68.304, 28.35 in band 1
+   2      48.583, 56.160           122.074, 56.160          56.160 to 89.760, 23.34 in band 2
+   3      48.583, 89.760           122.074, 89.760          89.760 to 123.360, 28.32 in band 3
+   ====== ======================== ======================== ==============================
+
+The delay pairs stand where the west units' share of a link's logic (0.47)
+ends, counted over the shorter of the two sections that the stagger makes,
+the north links' west part and the south links' east part. The deskew pairs
+of the south links stand beside the core column, and those of the north
+links one stagger west, so that their east macros face logic of their own
+band. Hold rooms of 3.6 um (delay lines) and 3.8 um (deskew buffers) lie in
+front of every pin edge, room for five delay cells per driven input at half
+density.
+
+13.5 Core column and the east edge
+----------------------------------
+
+The core column runs up the east edge from x = 166.914 um, 18.63 um wide,
+the core units' 1,228.7 um2 at 54% over the core's height. Lane k's 64 output
+bits leave on the east edge inside band k, beside the path from link k's
+deskew pair through the reader, and the configuration port, the bundle
+handshake, ``clk_core`` and ``rst_core_n`` share the middle of the edge
+between lanes 1 and 2 (section 13.6). The core clock tree starts from
+``clk_core`` there.
+
+13.6 Slot
+---------
+
+The second chip's slot was written before the first layout from the pin
+plan below (``flow/slot_wide.plan``), which ``scripts/slot_plan.py`` expands
+into the slot file ``flow/slot_wide.txt``. Each group's pins are spread
+evenly over its span, in the order given, on the layer's tracks. The slot
+file also gives the outline, and the supply pins' layer alone (M7), since
+their straps follow the grid. The keep-out is the 30 x 30 um square at the
+southwest corner, closed on every layer. The pins stage places every signal
+pin from the slot file, and make signoff holds the level's abstract to it.
+
+.. table:: Pin plan of the second chip's slot
+
+   ====== ====== ==================== ===================================================
+   Edge   Layer  Span (um)            Pins, in order along the edge
+   ====== ====== ==================== ===================================================
+   South  M5     31.0 to 32.0         ``clk_fab_hi``, ``clk_fab_lo``
+   West   M4     31.0 to 32.0         ``rst_link_n``, ``phy_word_clk``
+   West   M4     33.0 to 37.8         ``phy_rx_valid[0]``, ``phy_rx_data[0:49]``
+   West   M4     40.0 to 64.0         ``phy_rx_valid[1]``, ``phy_rx_data[50:99]``
+   West   M4     69.0 to 93.0         ``phy_rx_valid[2]``, ``phy_rx_data[100:149]``
+   West   M4     97.0 to 121.0        ``phy_rx_valid[3]``, ``phy_rx_data[150:199]``
+   East   M4     4.0 to 34.0          ``bundle_out_data[0:63]``
+   East   M4     40.0 to 56.0         ``bundle_out_data[64:127]``
+   East   M4     57.0 to 77.0         ``cfg_req_valid``, ``cfg_req_ready``,
+                                      ``cfg_req_data[0:63]``, ``cfg_rsp_valid``,
+                                      ``cfg_rsp_ready``, ``cfg_rsp_data[0:63]``,
+                                      ``clk_core``, ``rst_core_n``, ``bundle_out_valid``,
+                                      ``bundle_out_ready``, ``bundle_out_marker``,
+                                      ``bundle_out_lanes[0:3]``
+   East   M4     78.0 to 94.0         ``bundle_out_data[128:191]``
+   East   M4     97.0 to 121.0        ``bundle_out_data[192:255]``
+   North  M5     40.0 to 44.0         ``rate_sel``, ``scan_clk``, ``scan_en``, ``scan_mode``
+   North  M5     50.0 to 130.0        ``scan_in[0:15]``, ``scan_out[0:15]``
+   North  M5     160.0 to 170.0       ``link_mask[0:3]``
+   ====== ====== ==================== ===================================================
+
+13.7 Paths across the die
+-------------------------
+
+Three kinds of path cross the die from west to east: a link's PHY register to
+its delay line, its correction to the deskew write, and the deskew read to
+the bundle output. The table gives the worst of each at SS in ``high_rate``
+on the routed layout (``make crossing-paths``), with its length from launch
+to capture pin and the delay that the 1.0 ns period leaves it after the
+clock's uncertainty, the capture's setup and the launch's clock-to-output
+(delay plus slack).
+
+.. table:: Worst crossing paths at SS, ``high_rate`` (run r26)
+
+   ================================ ====== ========= =========== ===========
+   Path                             Link   Length    Delay       Allowed
+   ================================ ====== ========= =========== ===========
+   PHY register to delay line       0      87.8 um   260.7 ps    825.9 ps
+                                    1      59.3 um   282.3 ps    828.2 ps
+                                    2      54.4 um   338.3 ps    835.4 ps
+                                    3      57.3 um   255.2 ps    850.9 ps
+   Correction to deskew write       0      15.2 um   524.4 ps    843.1 ps
+                                    1      37.2 um   479.4 ps    837.6 ps
+   Deskew writer to deskew write    0      12.6 um   719.8 ps    831.2 ps
+                                    3      40.3 um   688.8 ps    827.9 ps
+   Deskew read to reader            2      73.6 um   129.4 ps    699.7 ps
+                                    3      62.8 um   137.0 ps    695.6 ps
+   Reader to bundle output          0      25.2 um   189.0 ps    316.7 ps
+   ================================ ====== ========= =========== ===========
+
+The longest, link 0's marker lock to its delay line over the keep-out, is
+88 um and 261 ps, under a third of what the period allows. The deskew
+writer's own selection logic, not the distance, sets the tightest of them
+(+111.4 ps), and a lane's output leaves the reader with 127.7 ps or more.
+
+13.8 Clock trees
+----------------
+
+The link tree's root is the glitch-free multiplexer beside the keep-out, and
+a trunk on M6 and M7 carries it to the middle of the link bands, where a
+balanced tree starts. On the wider die the trunk runs about 110 um from the
+root, shorter than the 1.0 block's 150 um, and the balanced tree spans about
+83 um each way along the bands against 53 um on the 1.0 die, so its budget
+takes a level more. The budget is set stage by stage at SS, against 420 ps
+of insertion through the multiplexers and 80 ps of skew.
+
+.. table:: Link tree budget of the derivative at SS
+
+   ============================================ ========== ====================
+   Stage                                        Budget     Measured (run r26)
+   ============================================ ========== ====================
+   Input and port buffer                        25 ps      19.2 ps
+   Clock gate                                   30 ps      12.0 ps
+   OR                                           30 ps      20.2 ps
+   Scan multiplexer                             30 ps      20.0 ps
+   Trunk, about 110 um, two large buffers       80 ps      52.3 ps
+   Balanced tree, up to six levels              205 ps     119.2 ps
+   Total                                        400 ps     243.0 ps
+   ============================================ ========== ====================
+
+The measured column follows the clock of one of link 3's correction
+registers at the north-east end of the bands. The core tree starts from
+``clk_core`` in the middle of the east edge and must stay within 350 ps of
+insertion and 80 ps of skew, and the layout's shortest link-clock phase must
+be 450 ps or more. The link reset's synchronizer stands with the link
+clock's root cells beside the keep-out, where ``rst_link_n`` enters. No region
+holds it, and in the first layouts global placement put it in the core
+column, 150 um from link 0's west end.
+
+13.9 Power grid
+---------------
+
+The grid is the 1.0 block's, laid out on the new outline, with its M7
+supply straps at half the pitch: rails on M1 and M2, M5 and M6 straps at
+5.4 um, and M7 straps at 2.7 um, which carry the supply pins. The second
+chip's M8 straps are taken to cross each unit every 36 um from 18 um above
+its south edge, as the first chip's do, so each M7 strap has three feed
+points (18, 54 and 90 um), 387 in all. The top row lies 34.5 um below the
+north edge, where link 3's macros draw their current. With the M7 straps at
+5.4 um as in the 1.0 block, the drop there reached 2.93% against 3%, and
+halving the M6 pitch instead gained 0.03 points (run r24). Static drop must
+stay within 3% per rail with 2.0 mW per macro, and the level's layout gives
+2.06% on VDD and 1.91% on VSS, worst beside link 3's delay-line macros at
+the north edge (run r24).
+
+Six units stacked in the second chip's column start 124.47 um apart, which
+is not a multiple of the strap pitch, so the chip's straps cross each unit at
+a different height. For abutting units in a column fed like the first chip's
+block, the first row lies 1.5 to 24.1 um above a unit's south edge, and the
+offset of 18 um taken here leaves the longest reach to the north edge
+(34.5 um, against 8.8 to 31.4 um at the other five).
+
+13.10 Spare cells
+-----------------
+
+Spare cells let a later functional change use wires and vias alone. Their
+kinds are those of ECO 1's patch as mapped at 1.0 ns (168 cells of 23 kinds),
+with the block's scan flop in place of the patch's flop, and buffers and tie
+cells of both polarities added. A cluster holds one of each gate kind, two
+inverters, two buffers, a tie cell of each polarity and three scan flops, 30
+cells in 14.6 um of row. The flops are 10% of a cluster, near the patch's
+12%.
+
+.. table:: Contents of every spare cluster
+
+   ====================================================================== =======
+   Cells                                                                  Count
+   ====================================================================== =======
+   ``SDFHx1`` (the block's scan flop)                                     3
+   ``AND2x2``, ``AND3x1``, ``AND4x1``, ``AND5x1``, ``AO21x1``,            1 each
+   ``AO221x1``, ``AO32x1``, ``AO331x1``, ``AO33x2``, ``AOI21x1``,
+   ``NAND2x1``, ``OA211x2``, ``OA222x2``, ``OA331x1``, ``OA332x1``,
+   ``OA33x2``, ``OAI21x1``, ``OAI22x1``, ``OR2x2``, ``OR3x1``, ``OR4x1``
+   ``INVx1``, ``BUFx2``                                                   2 each
+   ``TIEHIx1``, ``TIELOx1``                                               1 each
+   ====================================================================== =======
+
+The spares number about 1% of the placed cells: 24 clusters of 30, 720 cells
+of 94.478 um2 (LEF area), against about 72,000 placed cells. Eighteen
+clusters stand on a grid of six columns by three rows over the link bands,
+and six up the core column, where ECO 1's cells fell, so the core column has
+a quarter of the clusters for a tenth of the core. A grid cell of the link
+area is 27.6 x 40.8 um, whose farthest point lies 34.2 um (Manhattan) from its
+centre, so every register must lie within 40 um of a cluster, leaving room
+for clusters that stand off a macro. Every cluster holds one of each kind.
+
+The spares are created after global placement and after the chains are
+stitched, once the tie cells' fan-out is repaired and before legalization,
+on free sites nearest each grid point. Their inputs are tied to the
+cluster's low tie cell and their outputs drive nothing. Every spare is
+placed FIXED, and the gates, inverters, buffers and tie cells and the tie
+nets are dont_touch, so that repair neither resizes nor removes them. The
+spare flops are not, since a dont_touch flop stops the clock tree builder.
+They take no clock, sit on no chain and are counted apart by the chain check.
+``check-spares`` counts the spares by kind after the tree and repair and on
+the final layout, and measures the distance bound.
+
+.. table:: Spare clusters on the final layout (centre of each cluster, um)
+
+   ======= ================= ======= ================= ======= =================
+   Cluster Centre            Cluster Centre            Cluster Centre
+   ======= ================= ======= ================= ======= =================
+   00      14.850, 30.645    08      71.334, 70.875    16      114.804, 103.005
+   01      42.498, 21.465    09      97.794, 62.235    17      153.090, 103.005
+   02      66.852, 21.465    10      125.442, 53.595   18      176.202, 11.205
+   03      97.794, 21.465    11      153.090, 70.875   19      176.202, 31.725
+   04      125.442, 21.465   12      14.850, 103.005   20      176.202, 51.975
+   05      139.104, 21.465   13      42.498, 103.005   21      176.202, 72.495
+   06      14.850, 62.235    14      71.334, 103.005   22      176.202, 92.745
+   07      42.498, 62.235    15      97.794, 103.005   23      176.202, 113.265
+   ======= ================= ======= ================= ======= =================
+
+Clusters 18 to 23 stand in the core column. Cluster 00's grid point falls in
+the keep-out and cluster 05's beside the south deskew macros, so they stand
+9.2 and 14.0 um off it, and clusters 02, 08, 10, 11 and 16 stand off a macro
+or a hold room too. The worst register lies 34.0 um from its cluster (run
+r26).

@@ -44,3 +44,8 @@ r24 recorded. The clock-tree check gave 286.6 ps of link insertion and
 kept 99.1% or more of its cells in its band, and the farthest register lay
 34.0 um from a full spare cluster. The Liberty models read back within
 0.7 ps of the flat block.
+
+Earlier starts of r26 and r27, on commit ``bfe1f54``, were stopped within
+minutes when the second layout (run r24) changed the derivative's settings,
+and a second start of r27 when the grid setting followed. None of them
+reached sign-off, and the runs above are the ones on the final scripts.

@@ -37,7 +37,22 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r20  ``r20_grade_eco1_signoff.rst``       sign-off       +29.4   0     +4.5   \-       0     10,876.2
    r21  ``r21_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
    r22  ``r22_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
+   r23  ``r23_wide_layout.rst``              routing        +91.9   0     +0.4   470      0     10,710.3
+   r24  ``r24_wide_signoff.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,723.1
+   r25  ``r25_release_identity.rst``         rebuild        \-      \-    \-     \-       \-    \-
+   r26  ``r26_release_wide.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,723.1
+   r27  ``r27_release_1g0.rst``              sign-off       +56.8   0     +5.8   3        0     10,618.6
+   r28  ``r28_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
+   r29  ``r29_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
+   r30  ``r30_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+
+r23 to r26 are the wide derivative of release 1.4: r23's row is its first
+layout, by the flow's own extracted timing, and r24's its third and
+recorded layout, which r26 built and signed off again on a fresh clone. r25
+rebuilt the four released levels after release 1.4's script changes, each
+byte-identical, and r27 to r30 ran ``make signoff`` at each of them on fresh
+clones of release 1.4.
 
 r17 and r18 are ``make signoff`` at the two released levels on fresh clones
 of release 1.3, each byte-identical to r10 and r11. r19 is ECO 1 on the
