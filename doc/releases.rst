@@ -132,9 +132,10 @@ its slot check's self-test and its slot file against the plan, its flow to
 placement with the floorplan check, the floorplan and chain check's
 self-test, the spare check and its self-test, its early check and the
 expected failures on its RTL, beside everything it ran before.
-``.ci/run`` on a clean clone of ``a973d40``, with only ``PATH`` and an empty
-``HOME`` set, gave 34 passed and 0 failed in 20 minutes 58 seconds, with a
-sign-off run sharing the machine.
+``.ci/run`` on a clean clone of ``1653e25``, with only ``PATH`` and an empty
+``HOME`` set, gave 34 passed and 0 failed in 16 minutes 9 seconds on an
+otherwise idle machine (on ``a973d40``, with a sign-off run sharing the
+machine, 34 passed in 20 minutes 58 seconds).
 
 No target of any level is pending at release 1.4, so ``tb/`` holds no
 pending list. Release 1.4 is the commit tagged ``v1.4`` in the repository
