@@ -203,6 +203,20 @@ link, as in release 1.0.1, and the count stays 0.
    Core reset                                   Count returns to 0, with every other register
    ============================================ ==================================================
 
+ECO 2 adds a sticky flag of the health mask. Only the wide derivative after
+ECO 2 (``mangerton_fec_wide_eco2``) has it. Every earlier level, the wide
+derivative of release 1.4 included, reads ``DESKEW_FLAGS[15:12]`` as zero and
+ignores writes to it.
+
+``DESKEW_FLAGS.health_masked[k]`` is set at every ``clk_core`` edge at which
+link k is masked by its health window (``LINK_STATUS[3]`` is 1). It therefore
+reads 1 from the cycle after ``LINK_STATUS[3]`` first does, and stays set after
+the link is released, so that software can see a mask that has come and gone
+between two reads. It is cleared by writing 1 to it once the link is no
+longer masked by health, and by a core reset. A lock loss, a link reset and
+``mask_force`` mask the link without setting the flag, because they leave the
+health window's judgement alone.
+
 6. Configuration stream
 =======================
 
@@ -253,7 +267,9 @@ Unused bits read as zero, and writes to them are ignored.
                                                     lanes, [11:8] ``link_mask``
    0x000C        ``DESKEW_FLAGS``            RW1C   [3:0] late, [7:4] overflow, [11:8] left
                                                     (lock loss or link reset while
-                                                    participating), sticky, one bit per lane
+                                                    participating), [15:12]
+                                                    ``health_masked`` (0, ECO 2 only),
+                                                    sticky, one bit per lane
    +0x00         ``LINK_STATUS``             RO     [0] locked, [1] in reset, [2] lane
                                                     mismatch, [3] masked by health, [4]
                                                     participating, [11:8] ``clean_windows``
@@ -274,6 +290,11 @@ Unused bits read as zero, and writes to them are ignored.
 RO is read-only. RW1C bits are cleared by writing 1. RC counters are read-only
 and are cleared by any write, whatever its data. Window counts saturate at
 0xFFFF.
+
+Software written for release 1.4 finds ``DESKEW_FLAGS[15:12]`` always zero. On
+the derivative after ECO 2 it must mask these bits, or clear them by writing
+1, before it tests the register for zero, because every health mask leaves
+its link's bit set.
 
 8. Collisions
 =============
@@ -310,4 +331,10 @@ outcome in each case is as follows.
                                                counts on, and clearing ``mask_force`` leaves the
                                                link masked until the hold releases it
    ``release_hold`` of 15 (ECO 1)              Sixteen clean windows in a row release the link
+   Write-1-to-clear of ``health_masked`` in a  The flag stays set, also in the last cycle of the
+   cycle in which its link is masked by        mask. A clear in the first cycle after the mask
+   health (ECO 2)                              falls clears it
+   Read of ``DESKEW_FLAGS`` executed in the    The read returns 0 in that bit, since it samples
+   cycle whose closing edge first sets         the flag before the edge. The flag shows on the
+   ``health_masked`` (ECO 2)                   next read
    =========================================== =================================================

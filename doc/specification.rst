@@ -1256,3 +1256,54 @@ the keep-out and cluster 05's beside the south deskew macros, so they stand
 9.2 and 14.0 um off it, and clusters 02, 08, 10, 11 and 16 stand off a macro
 or a hold room too. The worst register lies 34.0 um from its cluster (run
 r26).
+
+14. Metal-only ECO 2
+====================
+
+ECO 2 adds a sticky flag of the health mask to the wide derivative after its
+release. The change is made on the derivative's routed database from its
+spare cells, with wires and vias alone, as a level of its own,
+``mangerton_fec_wide_eco2``, in ``build/wide_eco2/``.
+
+14.1 Function and expected failures
+-----------------------------------
+
+``DESKEW_FLAGS[15:12]`` holds ``health_masked``, an RW1C flag for each link
+that is set at every ``clk_core`` edge at which the link's health mask
+register is 1 and is cleared by a write of 1 once the mask has fallen, or by a
+core reset (interface specification, sections 5, 7 and 8). The RTL change
+(``eco/eco2/rtl.patch``) is made to ``config_regs`` after ECO 1's patches and
+adds no port. The derivative's own benches, patched by ECO 1 alone, are run
+unchanged at 1.0 GHz on the RTL after ECO 2 (``make
+LEVEL=mangerton_fec_wide_eco2 eco-expected``).
+
+The released top bench fails exactly the four checks below, all in its
+``registers`` run, where links 0, 2 and 3 are masked by health before the
+overflow. Its next read, after writing ``0xFFFFF7FF``, passes because that
+write clears bits 15:12 too.
+
+.. table:: Expected failures of the derivative's released top bench
+
+   ============================================================================================================== ========================================
+   Message                                                                                                        Why it fails
+   ============================================================================================================== ========================================
+   ``DESKEW_FLAGS after overflow (0000000c) reads 0000d0f0, expected 000000f0 under mask ffffffff``               First read after the health masks of
+                                                                                                                  links 0, 2 and 3, whose flags read 0xD
+   ``DESKEW_FLAGS after overflow and lock loss (0000000c) reads 0000d8f0, expected 000008f0 under mask ffffffff`` No write has cleared the flags, and the
+                                                                                                                  lock loss sets none
+   ``DESKEW_FLAGS after writing 0 (0000000c) reads 0000d8f0, expected 000008f0 under mask ffffffff``              A write of 0 clears no flag
+   ``DESKEW_FLAGS after clearing overflow (0000000c) reads 0000d800, expected 00000800 under mask ffffffff``      The write of ``0x000000F0`` clears
+                                                                                                                  bits 7:4 only
+   ============================================================================================================== ========================================
+
+The released unit bench fails exactly one check, in the same way.
+
+.. table:: Expected failures of the derivative's released unit bench
+
+   ========================================================= ===================================================
+   Message                                                   Why it fails
+   ========================================================= ===================================================
+   ``read 000c: status 0 value 00004222, expected 00000222`` Link 2 was masked by health in the health window
+                                                             cases before it, so bit 14 reads 1 beside link 1's
+                                                             late, overflow and left flags
+   ========================================================= ===================================================
