@@ -7,7 +7,9 @@ SPARES_DIR      = $(BUILD_DIR)/checks/spares
 SPARES_SELFTEST = $(SPARES_DIR)/selftest
 SPARES_SCRATCH  = /var/cache/mangerton/checks$(LEVEL_SUFFIX)/spares
 
-# The final layout is checked unless CHECK_STAGE names placed or repair.
+# The final layout is checked unless CHECK_STAGE names placed or repair. A
+# level after a metal-only ECO sets SPARE_USED_LIST to the ECO's list of used
+# spares, which the check then reads.
 SPARES_ODB_placed = $(PLACE_DIR)/placed.odb
 SPARES_ODB_repair = $(REPAIR_DIR)/repaired.odb
 SPARES_ODB_final  = $(FLOW_DIR)/final/final.odb
@@ -34,7 +36,7 @@ check-spares:
 	@$(call need_spares_stage,check-spares)
 	rm -rf $(SPARES_DIR)/$(CHECK_STAGE) && mkdir -p $(SPARES_DIR)/$(CHECK_STAGE)
 	$(call check_spares,$(SPARES_ODB),$(SPARES_DIR)/$(CHECK_STAGE))
-	grep -E '^(PASS|FAIL)' $(SPARES_DIR)/$(CHECK_STAGE)/check_spares.rpt
+	grep -E '^(PASS|FAIL|INFO)' $(SPARES_DIR)/$(CHECK_STAGE)/check_spares.rpt
 
 # After the tree and repair, and on the final layout
 check-spares-stages:
@@ -57,6 +59,19 @@ SPARES_CAUGHT_moved   = distance
 SPARES_CAUGHT_touched = dont_touch
 SPARES_CAUGHT_scan    = flops off clock and scan
 
+# After an ECO the distance is not judged, so the moved spares are left out,
+# and three faults are planted in copies of the used list instead: a used
+# spare left off, a free one listed, and lines that name no spare pin.
+SPARES_LIST_PLANTS =
+ifneq ($(SPARE_USED_LIST),)
+SPARES_PLANTS      = removed placed touched scan
+SPARES_LIST_PLANTS = unlisted tied garbled
+endif
+
+SPARES_CAUGHT_unlisted = unlisted spares
+SPARES_CAUGHT_tied     = used spares edited
+SPARES_CAUGHT_garbled  = used list
+
 # $(1) fault. The blank line ends each recipe line in a foreach.
 define spares_plant
 	export CHECK_SPARES_PLANT=$(1) && $(call check_spares,$(SPARES_ODB),$(SPARES_SCRATCH)/$(1))
@@ -67,11 +82,30 @@ define spares_plant
 
 endef
 
+define spares_list_plant
+	export CHECK_SPARES_PLANT=$(1) && $(call check_spares,$(SPARES_ODB),$(SPARES_SCRATCH)/$(1))
+	grep -q '^PASS $(SPARES_CAUGHT_$(1)) ' $(SPARES_SELFTEST)/as_is/check_spares.rpt
+	export SPARE_USED_LIST=$(SPARES_SCRATCH)/$(1)/planted_list.txt \
+	  && ! ( $(call check_spares,$(SPARES_ODB),$(SPARES_SELFTEST)/$(1)) ) > /dev/null
+	grep '^FAIL $(SPARES_CAUGHT_$(1)) ' $(SPARES_SELFTEST)/$(1)/check_spares.rpt
+
+endef
+
+define spares_list_missing
+	export SPARE_USED_LIST=$(SPARES_SCRATCH)/missing_list.txt \
+	  && ! ( $(call check_spares,$(SPARES_ODB),$(SPARES_SELFTEST)/list) ) > /dev/null
+	grep "no used list '$(SPARES_SCRATCH)/missing_list.txt'" $(SPARES_SELFTEST)/list/check_spares.rpt
+	grep '^FAIL used list ' $(SPARES_SELFTEST)/list/check_spares.rpt
+
+endef
+
 check-spares-selftest:
 	@$(call need_spares_stage,check-spares-selftest)
 	rm -rf $(SPARES_SELFTEST) $(SPARES_SCRATCH) && mkdir -p $(SPARES_SELFTEST) $(SPARES_SCRATCH)
 	( $(call check_spares,$(SPARES_ODB),$(SPARES_SELFTEST)/as_is) ) > /dev/null || true
 	$(foreach fault,$(SPARES_PLANTS),$(call spares_plant,$(fault)))
+	$(foreach fault,$(SPARES_LIST_PLANTS),$(call spares_list_plant,$(fault)))
+	$(if $(SPARE_USED_LIST),$(spares_list_missing))
 	grep -q '^PASS spare area ' $(SPARES_SELFTEST)/as_is/check_spares.rpt
 	export SPARE_AREA=$$(awk 'BEGIN { print $(SPARE_AREA) + 1 }') \
 	  && ! ( $(call check_spares,$(SPARES_ODB),$(SPARES_SELFTEST)/area) ) > /dev/null

@@ -51,6 +51,8 @@ set grid     [setting SPARE_GRID]
 set column   [setting SPARE_CORE_CLUSTERS]
 set limit    [setting SPARE_DISTANCE_MAX]
 set area_set [setting SPARE_AREA]
+set used_list [setting SPARE_USED_LIST]
+set eco       [expr {$used_list ne ""}]
 if {$grid ne "" && ([llength $grid] != 2 || ![string is integer -strict [lindex $grid 0]]
                     || ![string is integer -strict [lindex $grid 1]])} {
   lappend faults "SPARE_GRID '$grid' is not two whole numbers (columns rows)"
@@ -134,6 +136,12 @@ proc signal_iterms {inst direction} {
   }
 }
 
+proc signal_pins {inst} {
+  lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm}
+  }
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -150,6 +158,24 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Written with if rather than expr, which would turn a net named like a
+# number into that number
+proc net_name {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "-" }
+  return [$net getName]
+}
+
+proc tie_source {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  set driver [driver_of $net]
+  if {$driver eq ""} { return "" }
+  set source [$driver getInst]
+  if {![is_tie [$source getMaster]] || ![regexp -- $::pattern [$source getName]]} { return "" }
+  return $source
+}
+
 # The cluster of a spare is the number that follows the pattern in its name.
 proc cluster_of {name} {
   if {![regexp -indices -- $::pattern $name match]} { return "" }
@@ -158,17 +184,229 @@ proc cluster_of {name} {
   return ""
 }
 
+# Loads that put a spare's output to use: any but the inputs of free spares
+proc live_loads {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  lmap load [loads_of $net] {
+    if {[string match "port *" $load]} { set load } else {
+      set name [[$load getInst] getName]
+      expr {[regexp -- $::pattern $name] && ![info exists ::used($name)] ? [continue] : [pin_name $load]}
+    }
+  }
+}
+
+# How a spare differs from its state as placed: every input on its cluster's
+# TIELO net and no output on a net, but for the TIELO cell itself, whose net
+# may reach only spares of its cluster.
+proc changes {inst} {
+  set name    [$inst getName]
+  set cluster [cluster_of $name]
+  set low     ""
+  if {[info exists ::low_nets($cluster)]} {
+    set low $::low_nets($cluster)
+  }
+  set differences {}
+  foreach iterm [signal_iterms $inst INPUT] {
+    set net [net_name $iterm]
+    if {$low eq "" || $net ne $low} {
+      lappend differences "[[$iterm getMTerm] getName] on $net"
+    }
+  }
+  foreach iterm [signal_iterms $inst OUTPUT] {
+    set net [net_name $iterm]
+    if {$net eq "-"} continue
+    if {$net ne $low || $::low_cells($cluster) ne $name} {
+      lappend differences "[[$iterm getMTerm] getName] on $net"
+      continue
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      if {[string match "port *" $load] || [cluster_of [[$load getInst] getName]] ne $cluster} {
+        lappend differences "[[$iterm getMTerm] getName] drives [expr {[string match "port *" $load] ? $load : [pin_name $load]}]"
+      }
+    }
+  }
+  return $differences
+}
+
+# A used spare that the edit missed has every input on a tie net and no
+# output that reaches logic.
+proc still_tied {inst} {
+  foreach iterm [signal_iterms $inst INPUT] {
+    if {[tie_source $iterm] eq ""} { return 0 }
+  }
+  foreach iterm [signal_iterms $inst OUTPUT] {
+    if {[llength [live_loads $iterm]]} { return 0 }
+  }
+  return 1
+}
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+array set found {}
+array set cluster_cells {}
+array set low_nets {}
+array set low_cells {}
+set spares {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp -- $pattern $name]} continue
+  lappend spares $inst
+  incr found([[$inst getMaster] getName])
+  set number [cluster_of $name]
+  if {$number eq ""} {
+    lappend unnamed "$name names no cluster"
+  } else {
+    lappend cluster_cells($number) $inst
+  }
+  if {$number ne "" && [regexp {^TIELO} [[$inst getMaster] getName]]} {
+    set low_cells($number) $name
+    set low_nets($number) [net_name [lindex [signal_iterms $inst OUTPUT] 0]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Used spares of an ECO
+# ------------------------------------------------------------------------------
+
+# SPARE_USED_LIST names the list of the spares that a metal-only ECO uses,
+# one line per signal pin: instance, pin and net, with '#' starting a comment.
+# A net of '-' stands for an output left open. The fields are split on white
+# space, never as Tcl lists, to keep the backslashes of escaped net names.
+array set used {}
+array set listed_net {}
+set list_lines {}
+if {$eco} {
+  set faults {}
+  set pins 0
+  set readable [expr {[file isfile $used_list] && ![catch {open $used_list} file]}]
+  if {!$readable} {
+    lappend faults "no used list '$used_list'"
+  } else {
+    set number 0
+    while {[gets $file line] >= 0} {
+      incr number
+      lappend list_lines $line
+      set fields [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+      if {[llength $fields] == 0} continue
+      if {[llength $fields] != 3} {
+        lappend faults "line $number '[string trim $line]' is not instance, pin and net"
+        continue
+      }
+      lassign $fields name pin net
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend faults "line $number: no instance $name"
+        continue
+      }
+      if {![regexp -- $pattern $name]} {
+        lappend faults "line $number: $name is not a spare"
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        lappend faults "line $number: $name has no signal pin $pin"
+        continue
+      }
+      if {[info exists listed_net($name/$pin)]} {
+        lappend faults "line $number: $name $pin is listed again"
+        continue
+      }
+      set listed_net($name/$pin) $net
+      set used($name) $inst
+      incr pins
+    }
+    close $file
+    if {[array size used] == 0} {
+      lappend faults "the list names no spare"
+    }
+  }
+  foreach name [lsort [array names used]] {
+    set number [cluster_of $name]
+    if {$number ne ""} {
+      set number [format %02d $number]
+    }
+    lappend by_cluster($number) $name
+  }
+  foreach number [lsort [array names by_cluster]] {
+    puts $report "  used in cluster $number: [join $by_cluster($number) {, }]"
+  }
+  verdict "used list" $faults [expr {$readable ? "'$used_list', $pins pins of [array size used] spares" : "'$used_list' not read"}]
+  if {!$readable} {
+    finish
+  }
+}
+set free [lmap inst $spares { expr {[info exists used([$inst getName])] ? [continue] : $inst} }]
+
 # ------------------------------------------------------------------------------
 # Planted faults for the self-test
 # ------------------------------------------------------------------------------
 
 # With CHECK_SPARES_PLANT set, one fault is planted in cluster 00 and the copy
 # is written to the stage folder, without a check. dont_touch is lifted where
-# the database would refuse the edit.
+# the database would refuse the edit. At an ECO level the fault goes into a
+# free spare, and the faults of the used list go into a copy of the list.
 set plant [setting CHECK_SPARES_PLANT]
+if {$plant in {unlisted tied garbled}} {
+  if {!$eco} {
+    error "check_spares: '$plant' is planted in a used list, and SPARE_USED_LIST is not set"
+  }
+  set listed [lsort [array names used]]
+  set by_name [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $free]
+  set lines $list_lines
+  switch -- $plant {
+    unlisted {
+      set gone [lindex [lmap name $listed { expr {[llength [changes $used($name)]] ? $name : [continue]} }] 0]
+      if {$gone eq ""} {
+        error "check_spares: the list names no connected spare to leave off"
+      }
+      set lines [lmap line $lines { expr {[lindex [regexp -all -inline {\S+} $line] 0] eq $gone ? [continue] : $line} }]
+    }
+    tied {
+      set spare ""
+      foreach inst $by_name {
+        set master [$inst getMaster]
+        if {![has_clock $master] && ![is_tie $master] && [llength [changes $inst]] == 0} {
+          set spare $inst
+          break
+        }
+      }
+      if {$spare eq ""} {
+        error "check_spares: no free gate left to list"
+      }
+      foreach iterm [concat [signal_iterms $spare INPUT] [signal_iterms $spare OUTPUT]] {
+        lappend lines "[$spare getName] [[$iterm getMTerm] getName] [net_name $iterm]"
+      }
+    }
+    garbled {
+      set register ""
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![regexp -- $pattern [$inst getName]] && ![$master isBlock] && [has_clock $master]} {
+          set register $inst
+          break
+        }
+      }
+      set first [lindex $listed 0]
+      set iterm [lindex [signal_iterms $register INPUT] 0]
+      lappend lines "$first [[[lindex [signal_pins $used($first)] 0] getMTerm] getName]" \
+        "${first}_absent A [net_name $iterm]" \
+        "[$register getName] [[$iterm getMTerm] getName] [net_name $iterm]"
+    }
+  }
+  set file [open $::env(STAGE_DIR)/planted_list.txt w]
+  puts $file [join $lines \n]
+  close $file
+  puts "check_spares: $plant planted in the used list"
+  close $report
+  exit 0
+}
 if {$plant ne ""} {
   set members {}
-  foreach inst [$block getInsts] {
+  foreach inst $free {
     if {[cluster_of [$inst getName]] eq "0"} {
       lappend members $inst
     }
@@ -232,23 +470,6 @@ if {$plant ne ""} {
 # Spares by kind
 # ------------------------------------------------------------------------------
 
-array set found {}
-array set cluster_cells {}
-set spares {}
-set unnamed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![regexp -- $pattern $name]} continue
-  lappend spares $inst
-  incr found([[$inst getMaster] getName])
-  set number [cluster_of $name]
-  if {$number eq ""} {
-    lappend unnamed "$name names no cluster"
-  } else {
-    lappend cluster_cells($number) $inst
-  }
-}
-
 set faults $unnamed
 set counts {}
 foreach name [lsort [array names found]] {
@@ -265,6 +486,13 @@ foreach name $kinds {
   lappend counts "[lindex [split $name _] 0] $count"
 }
 puts $report "  by kind: [join $counts {, }]"
+if {$eco} {
+  array set used_kind {}
+  foreach name [array names used] {
+    incr used_kind([[$used($name) getMaster] getName])
+  }
+  puts $report "  used by kind: [join [lmap name $kinds { expr {[info exists used_kind($name)] ? "[lindex [split $name _] 0] $used_kind($name)" : [continue]} }] {, }]"
+}
 verdict "spare count" $faults \
   "[llength $spares] spares of [llength [array names found]] kinds, [expr {$cluster_size * $clusters}] expected ($clusters clusters of $cluster_size)"
 
@@ -282,17 +510,21 @@ foreach inst $spares {
 verdict "fixed" $faults "[expr {[llength $spares] - [llength $faults]}] of [llength $spares] spares fixed"
 
 # A flop under dont_touch stops the clock tree builder, so only the other
-# spares and the tie nets carry it.
+# spares and the tie nets carry it. After an ECO the used spares are not
+# judged, and every tie net, any new one included, must carry it again.
 set faults {}
 set flops {}
 set tie_nets {}
 set cells_set 0
 set nets_set 0
 set flops_free 0
+set unjudged 0
 foreach inst $spares {
   set master [$inst getMaster]
   set touch [$inst isDoNotTouch]
-  if {[has_clock $master]} {
+  if {[info exists used([$inst getName])]} {
+    incr unjudged
+  } elseif {[has_clock $master]} {
     lappend flops $inst
     if {$touch} {
       lappend faults "flop [$inst getName] is dont_touch"
@@ -317,26 +549,22 @@ foreach inst $spares {
     }
   }
 }
-verdict "dont_touch" $faults [format "set on %d of %d cells and %d of %d tie nets, unset on %d of %d flops" \
-  $cells_set [expr {[llength $spares] - [llength $flops]}] $nets_set [llength $tie_nets] $flops_free [llength $flops]]
+if {$eco} {
+  set detail [format "set on %d of %d free cells and %d of %d tie nets, unset on %d of %d free flops, %d used spares not judged" \
+    $cells_set [expr {[llength $free] - [llength $flops]}] $nets_set [llength $tie_nets] $flops_free [llength $flops] $unjudged]
+} else {
+  set detail [format "set on %d of %d cells and %d of %d tie nets, unset on %d of %d flops" \
+    $cells_set [expr {[llength $spares] - [llength $flops]}] $nets_set [llength $tie_nets] $flops_free [llength $flops]]
+}
+verdict "dont_touch" $faults $detail
 
 # ------------------------------------------------------------------------------
 # Ties and outputs
 # ------------------------------------------------------------------------------
 
-proc tie_source {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { return "" }
-  set driver [driver_of $net]
-  if {$driver eq ""} { return "" }
-  set source [$driver getInst]
-  if {![is_tie [$source getMaster]] || ![regexp -- $::pattern [$source getName]]} { return "" }
-  return $source
-}
-
 set faults {}
 set tied 0
-foreach inst $spares {
+foreach inst $free {
   set cluster [cluster_of [$inst getName]]
   foreach iterm [signal_iterms $inst INPUT] {
     set source [tie_source $iterm]
@@ -350,11 +578,35 @@ foreach inst $spares {
     }
   }
 }
-verdict "inputs tied" $faults "$tied spare inputs on a tie cell of their cluster"
+
+# A used input may stay on a tie net, of its own cluster, and any other net
+# it is moved to must have a driver.
+set used_tied 0
+foreach name [lsort [array names used]] {
+  set cluster [cluster_of $name]
+  foreach iterm [signal_iterms $used($name) INPUT] {
+    set net [$iterm getNet]
+    set source [tie_source $iterm]
+    if {$net eq "NULL"} {
+      lappend faults "[pin_name $iterm] of a used spare is on no net"
+    } elseif {$source ne "" && [cluster_of [$source getName]] ne $cluster} {
+      lappend faults "[pin_name $iterm] of a used spare is tied by [$source getName] of another cluster"
+    } elseif {$source ne ""} {
+      incr used_tied
+    } elseif {[driver_of $net] eq "" && [llength [$net getBTerms]] == 0} {
+      lappend faults "[pin_name $iterm] of a used spare is on [$net getName], which nothing drives"
+    }
+  }
+}
+if {$eco} {
+  verdict "inputs tied" $faults "$tied free spare inputs and $used_tied used ones on a tie cell of their cluster"
+} else {
+  verdict "inputs tied" $faults "$tied spare inputs on a tie cell of their cluster"
+}
 
 set faults {}
 set outputs 0
-foreach inst $spares {
+foreach inst $free {
   set cluster [cluster_of [$inst getName]]
   set tie [is_tie [$inst getMaster]]
   foreach iterm [signal_iterms $inst OUTPUT] {
@@ -370,9 +622,11 @@ foreach inst $spares {
     }
   }
 }
-verdict "outputs free" $faults "[llength $faults] of $outputs spare outputs drive logic, the tie nets aside"
+verdict "outputs free" $faults "[llength $faults] of $outputs [expr {$eco ? "free " : ""}]spare outputs drive logic, the tie nets aside"
 
 # Clock, scan and data pins of a spare flop all sit on its cluster's tie net.
+# After an ECO the used flops are clock sinks and on a scan chain, so only the
+# free ones are judged.
 set faults {}
 set loose 0
 foreach inst $flops {
@@ -396,7 +650,7 @@ foreach inst $flops {
   }
 }
 verdict "flops off clock and scan" $faults \
-  "[expr {[llength $flops] - $loose}] of [llength $flops] spare flops with every input tied and no load"
+  "[expr {[llength $flops] - $loose}] of [llength $flops] [expr {$eco ? "free " : ""}]spare flops with every input tied and no load"
 
 set faults {}
 set supplies 0
@@ -412,6 +666,52 @@ foreach inst $spares {
   }
 }
 verdict "supply pins" $faults "$supplies spare supply pins"
+
+# ------------------------------------------------------------------------------
+# Spares after an ECO
+# ------------------------------------------------------------------------------
+
+if {$eco} {
+  set faults {}
+  foreach inst $free {
+    set differences [changes $inst]
+    if {[llength $differences]} {
+      lappend faults "[$inst getName] is a used spare that the list lacks ([join $differences {, }])"
+    }
+  }
+  verdict "unlisted spares" $faults \
+    "[expr {[llength $free] - [llength $faults]}] of [llength $free] unlisted spares as placed, inputs on their TIELO net"
+
+  set faults {}
+  set pins 0
+  foreach name [lsort [array names used]] {
+    foreach iterm [signal_pins $used($name)] {
+      set pin [[$iterm getMTerm] getName]
+      set net [net_name $iterm]
+      set shown $net
+      if {$net eq "-"} {
+        set shown "no net"
+      }
+      if {![info exists listed_net($name/$pin)]} {
+        lappend faults "$name $pin is on $shown and not in the list"
+      } elseif {$listed_net($name/$pin) ne $net} {
+        lappend faults "$name $pin is on $shown, the list gives $listed_net($name/$pin)"
+      } else {
+        incr pins
+      }
+    }
+  }
+  verdict "used connections" $faults "$pins pins of [array size used] used spares on the nets that the list gives"
+
+  set faults {}
+  foreach name [lsort [array names used]] {
+    if {[still_tied $used($name)]} {
+      lappend faults "$name is listed but still tied, every input on a tie net and no output in use"
+    }
+  }
+  verdict "used spares edited" $faults \
+    "[expr {[array size used] - [llength $faults]}] of [array size used] listed spares connected"
+}
 
 # ------------------------------------------------------------------------------
 # Area
@@ -459,6 +759,7 @@ foreach number [lsort -integer [array names cluster_cells]] {
   set missing [lmap name $kinds { expr {[info exists have($name)] ? [continue] : [lindex [split $name _] 0]} }]
   set x [expr {($left + $right) / 2.0}]
   set y [expr {($bottom + $top) / 2.0}]
+  set centre_of($number) [list $x $y]
   set order [concat $kinds [lmap name [lsort [array names have]] { expr {$name in $kinds ? [continue] : $name} }]]
   set contents [lmap name $order { expr {[info exists have($name)] ? "[lindex [split $name _] 0] $have($name)" : [continue]} }]
   puts $report [format "  cluster %02d centre (%.3f, %.3f) box %.3f x %.3f um, %d cells: %s" $number [um $x] [um $y] \
@@ -475,6 +776,7 @@ verdict "complete clusters" $faults "[llength $centres] of $clusters clusters ho
 set far {}
 set registers 0
 set worst ""
+set points {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [regexp {^ICG} [$master getName]] || ![has_clock $master]} continue
@@ -483,6 +785,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {$eco} {
+    lappend points [list [$inst getName] $x $y]
+    continue
+  }
   set nearest ""
   foreach centre $centres {
     lassign $centre number cx cy
@@ -515,6 +821,69 @@ if {$worst ne ""} {
 } else {
   set detail "$registers registers, no distance"
 }
-verdict "distance" $faults $detail
+if {!$eco} {
+  verdict "distance" $faults $detail
+}
+
+# After an ECO the bound no longer holds, so the farthest register from a
+# free spare of each kind, through the centre of its cluster, is reported
+# instead. Kinds free in the same clusters share one search.
+if {$eco && $registers == 0} {
+  verdict "distance" [list "no register found"] "no distance"
+} elseif {$eco} {
+  array set homes_of {}
+  foreach inst $free {
+    set number [cluster_of [$inst getName]]
+    if {$number ne ""} {
+      lappend homes_of([[$inst getMaster] getName]) $number
+    }
+  }
+  array set farthest {}
+  set worst ""
+  set spent {}
+  foreach name $kinds {
+    set kind [lindex [split $name _] 0]
+    if {![info exists homes_of($name)]} {
+      puts $report [format "  %-8s no free spare left" $kind]
+      lappend spent $kind
+      continue
+    }
+    set homes [lsort -unique -integer $homes_of($name)]
+    if {![info exists farthest($homes)]} {
+      set far ""
+      foreach point $points {
+        lassign $point register x y
+        set nearest ""
+        foreach number $homes {
+          lassign $centre_of($number) cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+            set nearest [list $distance $number]
+          }
+        }
+        if {$far eq "" || [lindex $nearest 0] > [lindex $far 0]} {
+          set far [list {*}$nearest $register $x $y]
+        }
+      }
+      set farthest($homes) $far
+    }
+    lassign $farthest($homes) distance number register x y
+    puts $report [format "  %-8s farthest register %s at (%.3f, %.3f), %.3f um from cluster %02d" \
+      $kind $register [um $x] [um $y] [um $distance] $number]
+    if {$worst eq "" || $distance > [lindex $worst 0]} {
+      set worst [list $distance $kind]
+    }
+  }
+  set detail "$registers registers"
+  if {$worst ne ""} {
+    append detail [format ", farthest %.3f um from a free %s (Manhattan)" [um [lindex $worst 0]] [lindex $worst 1]]
+  }
+  if {[llength $spent]} {
+    append detail ", no free [join $spent {, }] left"
+  }
+  set line [format "%-4s %-28s %s" INFO distance "$detail. SPARE_DISTANCE_MAX ($limit um) is not held after an ECO."]
+  puts $report $line
+  puts $line
+}
 
 finish
