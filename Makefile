@@ -19,6 +19,7 @@ LEVEL_SETTINGS_mangerton_fec_1g25 = flow/settings_1g25.mk
 LEVEL_SETTINGS_mangerton_fec_eco1 = flow/settings_eco1.mk
 LEVEL_SETTINGS_mangerton_fec_1g25_eco1 = flow/settings_1g25_eco1.mk
 LEVEL_SETTINGS_mangerton_fec_wide = flow/settings_wide.mk
+LEVEL_SETTINGS_mangerton_fec_wide_eco2 = flow/settings_wide_eco2.mk
 ifeq ($(LEVEL_SETTINGS_$(LEVEL)),)
 $(error unknown LEVEL '$(LEVEL)')
 endif
@@ -384,4 +385,5 @@ include slot.mk
 include spares.mk
 include source.mk
 include eco.mk
+include eco_metal.mk
 include eco_tests.mk

@@ -13,6 +13,9 @@ ifneq ($(ECO_NAME),)
 # GDS.
 gds: $(NETLIST)
 
+# A metal-only ECO has a stage of its own (eco_metal.mk).
+ifeq ($(ECO_METAL),)
+
 # ------------------------------------------------------------------------------
 # Patch logic
 # ------------------------------------------------------------------------------
@@ -56,6 +59,8 @@ eco-late-selftest: $(ECO_LATE_SELFTEST_NETLIST)
 	@grep '^FAIL eco_netlist: --late' $(FLOW_DIR)/patch_late_selftest/check.txt
 	@echo "PASS eco-late-selftest"
 
+endif
+
 # ------------------------------------------------------------------------------
 # Start database
 # ------------------------------------------------------------------------------
@@ -71,7 +76,9 @@ ECO_START_DEF    = $(ECO_START_DIR)/final.def
 
 .PHONY: eco-start
 eco-start:
-	env -u RTL_FILES -u ROUTED_ODB -u MAKEFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
+	env -u RTL_FILES -u ROUTED_ODB -u MAKEFLAGS -u MAKEOVERRIDES -u SPARE_USED_LIST -u TIMING_NAMED_PATHS $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) final
+
+ifeq ($(ECO_METAL),)
 
 # ------------------------------------------------------------------------------
 # ECO stage
@@ -209,6 +216,8 @@ eco-hold-check: $(ROUTED_ODB)
 # before and after the ECO. A level without an ECO has no release hold, so
 # the expected failures would be missing there.
 LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths
+
+endif
 
 endif
 

@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# eco_spare_patch.py
+# Spare-cell patch netlist to the ECO stage's Tcl
+# ------------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+
+def fail(message):
+    print(f"FAIL eco_spare_patch: {message}")
+    sys.exit(1)
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def expand(name, widths):
+    """Bit names of a declared net or port: a bus gives every bit."""
+    if name in widths and widths[name] is not None:
+        high, low = widths[name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+    return [name]
+
+
+def parse_netlist(path):
+    text = strip_comments(open(path).read())
+    module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule\b", text, re.S)
+    if not module:
+        fail(f"no module in {path}")
+    body = module.group(3)
+
+    # Ports and wires
+    ports = {}
+    widths = {}
+
+    def declare(kind, width, name):
+        if name in widths:
+            fail(f"{name} is declared twice")
+        widths[name] = width
+        if kind != "wire":
+            for bit in expand(name, widths):
+                ports[bit] = kind
+
+    kind, width = None, None
+    for item in module.group(2).split(","):
+        match = re.match(r"\s*(?:(input|output)\s+)?(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(\w+)\s*$", item)
+        if not match:
+            fail(f"port list item '{item.strip()}' not understood")
+        direction, high, low, name = match.groups()
+        if direction:
+            kind, width = direction, (int(high), int(low)) if high is not None else None
+        if kind is None:
+            fail(f"port {name} has no direction")
+        declare(kind, width, name)
+    for match in re.finditer(r"\bwire\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([\w\s,]+);", body):
+        high, low, names = match.groups()
+        for name in [n.strip() for n in names.split(",") if n.strip()]:
+            declare("wire", (int(high), int(low)) if high is not None else None, name)
+
+    nets = set()
+    for name in widths:
+        nets.update(expand(name, widths))
+
+    def reference(text):
+        text = text.strip()
+        if text in ("1'b0", "1'b1"):
+            return f"tie:{text[-1]}"
+        if text not in nets:
+            fail(f"'{text}' is not a declared port or wire")
+        return f"{'port' if text in ports else 'wire'}:{text}"
+
+    # Assignments of output ports
+    aliases = {}
+    for match in re.finditer(r"\bassign\s+([\w\[\]]+)\s*=\s*([\w\[\]']+)\s*;", body):
+        target, source = match.groups()
+        if ports.get(target) != "output":
+            fail(f"assign to {target}, which is not an output port")
+        aliases[target] = reference(source)
+
+    # Cell instances
+    instances = []
+    seen = set()
+    for match in re.finditer(r"^\s*(\w+)\s+(\w+)\s*\((.*?)\)\s*;", body, re.S | re.M):
+        master, name, pins = match.groups()
+        if master in ("assign", "input", "output", "wire"):
+            continue
+        if name in seen:
+            fail(f"spare {name} is used twice")
+        seen.add(name)
+        connections = []
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins):
+            connections.append((pin, reference(net)))
+        instances.append((name, master, connections))
+    if not instances:
+        fail(f"no instances in {path}")
+    return ports, aliases, instances
+
+
+def parse_connections(path, ports):
+    connections = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        if len(fields) != 3 or fields[1] not in ("net", "drive"):
+            fail(f"{path}:{number}: expected 'port net|drive INSTANCE/PIN'")
+        port, role, target = fields
+        if port not in ports:
+            fail(f"{path}:{number}: {port} is no port of the patch")
+        if role == "net" and ports[port] != "input" or role == "drive" and ports[port] != "output":
+            fail(f"{path}:{number}: {port} is an {ports[port]}, not for role {role}")
+        connections.append((port, role, target))
+    named = {port for port, _, _ in connections}
+    for port in ports:
+        if port not in named:
+            fail(f"port {port} has no connection")
+    return connections
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("connections")
+    parser.add_argument("output")
+    args = parser.parse_args()
+
+    ports, aliases, instances = parse_netlist(args.netlist)
+    connections = parse_connections(args.connections, ports)
+
+    # Every wire has one driver among the instances' outputs
+    lines = ["# Generated by scripts/eco_spare_patch.py from the patch netlist and", "# its connections; do not edit.", ""]
+    lines.append("set patch_instances {")
+    for name, master, pins in instances:
+        words = " ".join(f"{pin} {tcl_word(net)}" for pin, net in pins)
+        lines.append(f"  {{{name} {master} {{{words}}}}}")
+    lines.append("}")
+    lines.append("set patch_connections {")
+    for port, role, target in connections:
+        lines.append(f"  {{{tcl_word(port)} {role} {tcl_word(target)}}}")
+    lines.append("}")
+    lines.append("set patch_aliases {")
+    for port, source in sorted(aliases.items()):
+        lines.append(f"  {{{tcl_word(port)} {tcl_word(source)}}}")
+    lines.append("}")
+    with open(args.output, "w") as channel:
+        channel.write("\n".join(lines) + "\n")
+    print(f"eco_spare_patch: {len(instances)} spares, {len(connections)} connections, {len(aliases)} assigned outputs")
+
+
+if __name__ == "__main__":
+    main()
