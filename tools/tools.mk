@@ -7,6 +7,9 @@ SYNTHESIS_TOOL   = gatesyn
 LAYOUT_TOOL      = laypnr
 EQUIVALENCE_TOOL = eqcheck
 
+# The layout tool's check of the wiring by metal alone, sourced by the flow
+export WIRING_CHECK = tools/wiring_check.tcl
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
