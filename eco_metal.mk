@@ -31,7 +31,7 @@ $(ECO_PATCH_TCL): $(ECO_PATCH_NETLIST) $(ECO_CONNECTIONS) scripts/eco_spare_patc
 
 ECO_METAL_SETTINGS = $(CORNER_SETTINGS) MODES ECO_NAME SPARE_PATTERN ECO_ROUTE_LAYERS ECO_TAP_LENGTH \
                      ECO_HOLD_ESTIMATE_MIN
-ECO_METAL_SCRIPTS  = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/reports.tcl \
+ECO_METAL_SCRIPTS  = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/reports.tcl $(WIRING_CHECK) \
                      scripts/eco_split.py scripts/eco_splice.py
 
 ECO_METAL_ENV = ECO_START_ODB=$(ECO_START_ODB) ECO_START_CHAINS=$(ECO_START_CHAINS) \

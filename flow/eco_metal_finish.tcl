@@ -38,7 +38,8 @@ write_db $stage_dir/$prefix.odb
 # Checks and parasitics
 # ------------------------------------------------------------------------------
 
-set opens [check_wiring]
+source $::env(WIRING_CHECK)
+set opens [wiring_faults]
 drt::check_drc -output_file $stage_dir/drc.rpt
 set markers [count_markers $stage_dir/drc.rpt]
 puts "eco_metal_finish: $markers router violations, $opens wiring faults"

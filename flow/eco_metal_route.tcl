@@ -229,6 +229,6 @@ puts "eco_metal: $held nets held as special wires"
 
 set_routing_layers -signal $bottom-$top -clock $bottom-$top
 global_route -critical_nets_percentage 0 -guide_file $stage_dir/eco_route.guide
-detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing \
+detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $stage_dir/eco_route_drc.rpt -or_seed 1
 write_def $stage_dir/routed_view.def
