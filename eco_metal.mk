@@ -88,14 +88,14 @@ define eco_metal_plant
 	  export $(ECO_METAL_ENV) ECO_PATCH_TCL=$(ECO_METAL_SELFTEST)/$(1)/patch.tcl ECO_COUNT_ONLY=1 \
 	    && ! ( $(call run_layout,$(ECO_METAL_SELFTEST)/$(1)/stage,flow/eco_metal.tcl,$(THREADS)) ) > /dev/null; \
 	  else true; fi
-	cat $(ECO_METAL_SELFTEST)/$(1)/patch.log $(ECO_METAL_SELFTEST)/$(1)/stage/eco_metal.log 2>/dev/null \
+	{ cat $(ECO_METAL_SELFTEST)/$(1)/patch.log $(ECO_METAL_SELFTEST)/$(1)/stage/eco_metal.log 2>/dev/null || true; } \
 	  | grep '^FAIL eco_.*$(4)'
 
 endef
 
 eco-metal-selftest: eco-start
 	rm -rf $(ECO_METAL_SELFTEST)
-	$(call eco_metal_plant,kind,s/OA332x1_ASAP7_75t_L spare_19_OA332x1_0/OA332x1_ASAP7_75t_L spare_19_OA331x1_0/,,not a free spare OA332x1)
+	$(call eco_metal_plant,kind,s/OA332x1_ASAP7_75t_L spare_19_OA332x1_0/OA332x1_ASAP7_75t_L spare_19_OA33x2_0 /,,not a free spare OA332x1)
 	$(call eco_metal_plant,taken,s/spare_20_AO21x1_0 /_121082_ /,,is not a spare)
 	$(call eco_metal_plant,nothing,,s#_116570_/Y#_116570_/Z#,names nothing)
 	$(call eco_metal_plant,twice,s/spare_21_AO21x1_0 /spare_20_AO21x1_0 /,,used twice)
