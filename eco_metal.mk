@@ -59,6 +59,8 @@ $(ECO_STAGE_ODB): $(ECO_STAGE_DIR)/inputs.sha
 
 eco-stage: $(ECO_STAGE_ODB)
 
+$(ECO_STAGE_DIR)/patched.def: $(ECO_STAGE_ODB) ;
+
 # The counts and the estimates, printed before any route
 ECO_COUNT_DIR = $(FLOW_DIR)/$(ECO_NAME)_count
 

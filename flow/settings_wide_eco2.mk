@@ -66,6 +66,11 @@ export ECO_HOLD_ESTIMATE_MIN = $(ROUTE_HOLD_MARGIN)
 # reads the same file.
 PLAN                        = build/wide/flow/floorplan/plan.tcl
 
+# The early check reads the patched database before the route: the
+# synthesized netlist has no scan chains, so the scan ports' exceptions would
+# match no path there.
+EARLY_LAYOUT                = $(BUILD_DIR)/flow/eco2/patched.def
+
 # The level's routed database and its chains after the ECO
 export ROUTED_ODB           = $(BUILD_DIR)/flow/eco2/eco2.odb
 CHECK_CHAINS                = $(BUILD_DIR)/flow/eco2/scan_chains.rpt
