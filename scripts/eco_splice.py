@@ -109,6 +109,17 @@ def clip_to_tap(statement, tap):
     return pieces
 
 
+def length_of(statement):
+    """Length of a two-point wire, in database units; 0 for anything else."""
+    box = re.fullmatch(r"\S+ \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)", statement.strip())
+    if not box:
+        return 0
+    xa, ya = int(box.group(1)), int(box.group(2))
+    xb = xa if box.group(3) == "*" else int(box.group(3))
+    yb = ya if box.group(4) == "*" else int(box.group(4))
+    return abs(xb - xa) + abs(yb - ya)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--patched", required=True)
@@ -138,6 +149,7 @@ def main():
     dropped = 0
     clipped = 0
     edits = []
+    lengths = []
     for name in new_nets + rerouted + branched:
         if name not in routed_blocks or name not in patched_blocks:
             fail(f"net {name} is missing from the routed or the patched DEF")
@@ -167,11 +179,21 @@ def main():
                 clipped += pieces != [part]
                 kept.extend(pieces)
             block = block[:-2].rstrip() + "".join("\n      NEW " + part for part in kept) + " ;\n"
+            lengths.append((name, "branch", kept))
         else:
             if old is not None:
                 fail(f"net {name} still has wiring in {args.patched}")
             block = block[:-2].rstrip() + "\n      + ROUTED " + route + " ;\n"
+            lengths.append((name, "new" if name in new_nets else "rerouted",
+                            [part.strip() for part in re.split(r"\s+NEW\s+", route)]))
         edits.append((start, end, block))
+
+    with open(f"{args.stage_dir}/routed_lengths.txt", "w") as channel:
+        channel.write("# net, kind, wire of the route in um, vias of the route\n")
+        for name, kind, pieces in lengths:
+            wire = sum(length_of(piece) for piece in pieces) / 1000
+            vias = sum(1 for piece in pieces if re.search(r"\)\s+[A-Za-z]\S*\s*$", piece) and "RECT" not in piece)
+            channel.write(f"{name} {kind} {wire:.1f} {vias}\n")
 
     for start, end, block in sorted(edits, reverse=True):
         patched = patched[:start] + block + patched[end:]
