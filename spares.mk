@@ -126,5 +126,5 @@ check-spares-selftest:
 # level's documents
 .PHONY: spare-map
 spare-map: $(FLOW_DIR)/final/final.def
-	python3 scripts/spare_map.py --def $< --lefs $(CELL_LEFS) --pattern '$(SPARE_PATTERN)' \
+	python3 scripts/spare_map.py --def $< --lefs $(CELL_LEFS) --pattern '$(SPARE_PATTERN)' $(SPARE_MAP_OPTIONS) \
 	  --output $(DOC_PICTURE_DIR)/spare_map.txt

@@ -81,6 +81,9 @@ export SPARE_USED_LIST      = $(BUILD_DIR)/flow/eco2/spares_used.txt
 # The timing reports follow the derivative's tightest paths.
 export TIMING_NAMED_PATHS   = flow/wide_eco2_paths.txt
 
+# The spare map after the ECO marks each spare used or free.
+SPARE_MAP_OPTIONS           = --used
+
 # The picture draws the used spares in black.
 PICTURE_HIGHLIGHT           = ^spare_(19|20|21)_
 

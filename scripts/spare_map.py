@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--pattern", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--used", action="store_true",
+                        help="mark each spare used or free, and count both by cluster")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lefs)
@@ -121,8 +123,22 @@ def main():
             boxes.append((x, y, x + int(width * units), y + int(height * units)))
         box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
         shares = "  ".join(f"{layer} {100 * occupancy(box, layer, wires, units):.0f}%" for layer in LAYERS)
+        # A free spare has every input on its cluster's low tie and no load.
+        states = {}
+        for name in members:
+            master = spares[name][0]
+            free = True
+            for pin, (direction, layer) in masters.get(master, ("", "", {}))[2].items():
+                net = nets_of[name].get(pin, "-")
+                if direction.startswith("I") and net != f"{cluster}_tie_lo":
+                    free = False
+                if direction.startswith("O") and net not in ("-", f"{cluster}_tie_lo"):
+                    free = False
+            states[name] = "free" if free else "used"
+        used = sum(1 for state in states.values() if state == "used")
+        counts = f"  used {used}, free {len(members) - used}" if arguments.used else ""
         lines.append(f"cluster {cluster}  box ({box[0] / units:.3f}, {box[1] / units:.3f}) ({box[2] / units:.3f}, "
-                     f"{box[3] / units:.3f})  occupancy {shares}")
+                     f"{box[3] / units:.3f})  occupancy {shares}{counts}")
         for name in members:
             master, status, x, y, orient = spares[name]
             if master not in masters:
@@ -131,7 +147,8 @@ def main():
             for pin, (direction, layer) in sorted(masters[master][2].items()):
                 net = nets_of[name].get(pin, "-")
                 pins.append(f"{pin}:{direction[0]}:{layer}:{net}")
-            lines.append(f"  {name:<28} {master:<22} {status:<6} ({x / units:8.3f}, {y / units:8.3f}) {orient:<3} "
+            state = f"{states[name]:<5} " if arguments.used else ""
+            lines.append(f"  {name:<28} {master:<22} {state}{status:<6} ({x / units:8.3f}, {y / units:8.3f}) {orient:<3} "
                          + " ".join(pins))
         lines.append("")
     with open(arguments.output, "w") as handle:
