@@ -158,10 +158,14 @@ eco-touched: $(ECO_STAGE_ODB)
 # make signoff adds the ECO's own checks: the released bench's expected
 # failures on the routed netlist, the named paths before and after, the
 # spare check on the final layout and the touched endpoints.
-LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths check-spares-final eco-touched check-m1
+LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths check-spares-final eco-touched check-m1 \
+                       eco-metal-selftest check-m1-selftest check-spares-selftest-final
 
-.PHONY: check-spares-final
+.PHONY: check-spares-final check-spares-selftest-final
 check-spares-final:
 	$(MAKE) --no-print-directory check-spares CHECK_STAGE=final
+
+check-spares-selftest-final:
+	$(MAKE) --no-print-directory check-spares-selftest CHECK_STAGE=final
 
 endif
