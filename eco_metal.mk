@@ -107,28 +107,24 @@ eco-metal-selftest: eco-start
 # M1 mask
 # ------------------------------------------------------------------------------
 
-# Sign-off holds M1 by its via instances, and every new pin of a spare is
-# reached through a V1 via whose M1 lies inside the pin. This check holds the
-# M1 mask instead: every M1 shape that the ECO adds or removes lies inside a
-# cell's M1 pin, and the supply wiring is the start's. The self-test moves one
-# new via 0.5 um off its pin.
+# Sign-off holds M1 by the wiring's via instances, and every new pin of a
+# spare is reached through a V1 via whose M1 lies inside the pin. This check
+# holds the M1 mask instead: the flattened, merged M1 of the final GDS against
+# the start's, by XOR. The self-test adds a 0.1 um square of M1.
 M1_CHECK_DIR = $(BUILD_DIR)/checks/m1
+M1_LAYER     = 19/0
 
 .PHONY: check-m1 check-m1-selftest
-check-m1: $(FLOW_DIR)/final/final.def eco-start
+check-m1: $(FLOW_DIR)/final/final.gds eco-start
 	mkdir -p $(M1_CHECK_DIR)
-	python3 scripts/check_m1_mask.py --start $(ECO_START_DEF) --final $< --tech-lef $(TECH_LEF) \
-	  --cell-lefs $(CELL_LEFS) --output $(M1_CHECK_DIR)/check_m1.rpt
+	M1_START=$(ECO_START_DIR)/final.gds M1_FINAL=$< M1_LAYER=$(M1_LAYER) M1_REPORT=$(M1_CHECK_DIR)/check_m1.rpt \
+	  klayout -zz -r scripts/check_m1_xor.py
 
-check-m1-selftest: $(FLOW_DIR)/final/final.def eco-start
+check-m1-selftest: $(FLOW_DIR)/final/final.gds eco-start
 	mkdir -p $(M1_CHECK_DIR)/selftest
-	perl -pe 'if (/^    - $(ECO_NAME)_/ .. /;\s*$$/) { $$done = 1 if !$$done && s/M1 \( (\d+) (\d+) \) VIA12/"M1 ( " . ($$1 + 500) . " $$2 ) VIA12"/e }' \
-	  $< > $(M1_CHECK_DIR)/selftest/planted.def
-	! cmp -s $< $(M1_CHECK_DIR)/selftest/planted.def
-	! python3 scripts/check_m1_mask.py --start $(ECO_START_DEF) --final $(M1_CHECK_DIR)/selftest/planted.def \
-	  --tech-lef $(TECH_LEF) --cell-lefs $(CELL_LEFS) --output $(M1_CHECK_DIR)/selftest/check_m1.rpt > /dev/null
-	grep '^FAIL 1 added or removed M1 shapes lie outside' $(M1_CHECK_DIR)/selftest/check_m1.rpt
-	rm -f $(M1_CHECK_DIR)/selftest/planted.def
+	! M1_START=$(ECO_START_DIR)/final.gds M1_FINAL=$< M1_LAYER=$(M1_LAYER) M1_PLANT="100 60" \
+	  M1_REPORT=$(M1_CHECK_DIR)/selftest/check_m1.rpt klayout -zz -r scripts/check_m1_xor.py > /dev/null
+	grep '^FAIL check-m1: 1 areas of M1 differ' $(M1_CHECK_DIR)/selftest/check_m1.rpt
 	@echo "PASS check-m1-selftest"
 
 # ------------------------------------------------------------------------------
