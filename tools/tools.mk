@@ -46,10 +46,13 @@ endef
 EQUIVALENCE_WALL = 3600
 
 # $(1) folder, $(2) netlist, $(3) stages of its synthesis, $(4) ports that only
-# the netlist drives (scan outputs), $(5) inputs held for the check
+# the netlist drives (scan outputs), $(5) inputs held for the check, $(6) a
+# map of instances that the checker is to pair by the synthesized netlist's
+# names, applied to the copy.
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(if $(4),python3 tools/remove_ports.py $(2) $(1)/in/netlist.v $(4),cp $(2) $(1)/in/netlist.v)
+	$(if $(6),python3 scripts/rename_instances.py $(1)/in/netlist.v $(6))
 	cp -r $(3) $(1)/in/stages
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach library,$(LOGIC_LIBS) $(CLOCK_LIBS) $(MACRO_LIBS),--lib $(library)) \
 	  $(foreach port,$(4),--remove-port $(port)) --findings $(1)/in/findings.txt \
