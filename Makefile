@@ -237,7 +237,7 @@ equivalence-placed: $(PLACE_DIR)/placed.odb
 
 # The routed netlist, scan held off, as make signoff checks it
 equivalence-final: $(FLOW_DIR)/final/final.odb
-	$(call run_equivalence,$(FLOW_DIR)/equivalence/final,$(FLOW_DIR)/final/final.v,$(SYNTH_DIR)/stages,scan_out,scan_en=0)
+	$(call run_equivalence,$(FLOW_DIR)/equivalence/final,$(FLOW_DIR)/final/final.v,$(SYNTH_DIR)/stages,scan_out,scan_en=0,$(EQUIVALENCE_FINAL_NAMES))
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -81,6 +81,11 @@ export SPARE_USED_LIST      = $(BUILD_DIR)/flow/eco2/spares_used.txt
 # The timing reports follow the derivative's tightest paths.
 export TIMING_NAMED_PATHS   = flow/wide_eco2_paths.txt
 
+# The spare flops that hold the flags carry the spares' names, so the
+# equivalence job of the routed netlist pairs them with the synthesized
+# netlist's registers by this map.
+EQUIVALENCE_FINAL_NAMES     = eco/eco2/register_names.txt
+
 # The spare map after the ECO marks each spare used or free.
 SPARE_MAP_OPTIONS           = --used
 
