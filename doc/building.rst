@@ -121,6 +121,16 @@ no ECO name and no ECO stage. Its floorplan takes the outline, band edges,
 staggered macro stacks, placement regions, spare cells and slot from that
 file (specification, section 13).
 
+``make LEVEL=mangerton_fec_wide_eco2`` builds the derivative after ECO 2 in
+``build/wide_eco2/``, with the settings of ``flow/settings_wide_eco2.mk``.
+Its copy takes ECO 1's patches and then ECO 2's, and a second copy
+(``source_eco1/``) takes ECO 1's alone, for the derivative's own benches.
+It rebuilds release 1.4's final database in ``build/wide/flow/`` as the
+start, runs the metal-only stage (``eco-stage``: ``flow/eco_metal.tcl``,
+``scripts/eco_split.py``, ``flow/eco_metal_route.tcl``,
+``scripts/eco_splice.py`` and ``flow/eco_metal_finish.tcl``), and then the
+final stage and GDS (specification, section 14).
+
 3. Main targets
 ===============
 
@@ -149,7 +159,12 @@ The targets below act on the level that ``LEVEL`` names.
                                 adds ``eco-expected-netlist``,
                                 ``eco-timing-start`` and ``eco-paths``, and the
                                 wide derivative ``eco-expected-netlist``,
-                                ``check-spares-stages`` and ``check-floorplan``
+                                ``check-spares-stages`` and ``check-floorplan``.
+                                ECO 2 adds ``eco-expected-netlist``,
+                                ``eco-timing-start``, ``eco-paths``, the spare
+                                check on the final layout, ``eco-touched``,
+                                ``check-m1`` and the self-tests of the stage,
+                                the M1 check and the spare check
    ``make signoff-record``      The layout to GDS and its pictures, and the whole
                                 sign-off run, which records the level's figures
                                 in ``runs/signoff.csv``
@@ -291,8 +306,42 @@ ECO 1's function from synthesis.
                                       start figure
    ================================== ===================================================
 
+At ``LEVEL=mangerton_fec_wide_eco2`` the targets below replace ECO 1's
+stage targets; ``patched-source``, ``eco-start``, the expected-failure
+targets, ``eco-unit``, ``eco-benches-see-change``, ``eco-timing-start`` and
+``eco-paths`` run there too, with the level's released benches and failures.
+
+.. table:: Targets of the metal-only ECO
+
+   ================================== ===================================================
+   Target                             Action
+   ================================== ===================================================
+   ``make eco-count``                 The patch read and checked against the start, the
+                                      spares connected, the counts, the wire estimates
+                                      and the timing on estimates printed; nothing is
+                                      routed
+   ``make eco-stage``                 The whole stage, to the level's routed database
+                                      (``flow/eco2/eco2.odb``) and its parasitics. It
+                                      fails on a router violation or a wiring fault of
+                                      the spliced layout
+   ``make eco-metal-selftest``        Four bad patches (a spare of another kind, a cell
+                                      that is no spare, a connection that names
+                                      nothing, a spare used twice) must each stop the
+                                      stage with its message
+   ``make eco-touched``               The touched endpoints and leaves, read on the
+                                      ECO's database and on the start one mode and
+                                      corner per session, side by side in
+                                      ``flow/eco2_touched/touched.txt``
+   ``make check-m1``                  The flattened M1 of the final GDS against the
+                                      start's by XOR; ``check-m1-selftest`` adds a
+                                      square of M1 and must fail
+   ``make spare-map``                 The spare map of the final DEF, each spare marked
+                                      used or free, in ``doc/wide_eco2/``
+   ================================== ===================================================
+
 The named paths of ``eco-paths`` are listed in ``flow/eco1_paths.txt`` for
-the 1.0 GHz ECO level and in ``flow/1g25_eco1_paths.txt`` for the grade's.
+the 1.0 GHz ECO level, in ``flow/1g25_eco1_paths.txt`` for the grade's and
+in ``flow/wide_eco2_paths.txt`` for ECO 2.
 The ECO stage's chain report, not the start's, is what the scan-shift and
 four-state checks read at an ECO level.
 
@@ -355,4 +404,9 @@ bench checks on its patched copy, the slot check's self-test and the slot
 file against its plan, its flow to placement with the floorplan check, the
 floorplan and chain check's self-test, the spare check and its self-test on
 the placed database, the early check on that placement, and the
-expected-failure check on its RTL.
+expected-failure check on its RTL. For the level after ECO 2 it runs the
+lock, design and bench checks on its patched copy, the expected-failure
+check with its self-test, the ECO 2 unit bench, the patched benches on the
+derivative's RTL, the tests of the equivalence job's renaming, and the early
+check on the ECO's patched database, for which it routes the derivative from
+its CI placement and runs the ECO stage.

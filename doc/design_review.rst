@@ -209,12 +209,12 @@ Release 1.3 was read as landed. Its one finding is given below.
    ===== ========================================= ======== ========================================= ==========================================
    No.   Failing case                              Severity Fix                                       Cover
    ===== ========================================= ======== ========================================= ==========================================
-   J2    The ECO stage's touched endpoints leave   low      The next ECO's touched endpoints take in  Open. Release 1.4 makes no ECO, and the
-         out paths launched from a register on a            the endpoints of paths launched from      released ECO levels keep their stage, so
-         touched clock leaf, so ``link_mask`` lost          registers on touched leaves               the fix and its record (the worst such
-         5.4 ps on the grade's ECO unseen by the                                                      path before and after) fall to the next
-         stage (run r20)                                                                              ECO, the metal-only change on the wide
-                                                                                                      derivative
+   J2    The ECO stage's touched endpoints leave   low      The next ECO's touched endpoints take in  ECO 2's ``make eco-touched`` reads the
+         out paths launched from a register on a            the endpoints of paths launched from      worst path launched from a register on
+         touched clock leaf, so ``link_mask`` lost          registers on touched leaves               a touched leaf before and after, one
+         5.4 ps on the grade's ECO unseen by the                                                      mode and corner a session (run r31).
+         stage (run r20)                                                                              The released ECO levels keep their
+                                                                                                      stage
    ===== ========================================= ======== ========================================= ==========================================
 
 The wide derivative (specification section 13) was reviewed with its
@@ -246,4 +246,38 @@ scripts at hand. The table gives the findings.
    L5    dont_touch on a spare flop stops the      medium   Every spare is FIXED, only the gates,     ``make check-spares`` after the tree and
          clock tree builder                                 inverters, buffers and ties are           repair and on the final layout: 720
                                                             dont_touch                                spares by kind at both (run r24)
+   ===== ========================================= ======== ========================================= ==========================================
+
+The metal-only ECO 2 on the wide derivative (specification section 14) was
+reviewed with the derivative's limits, its spare map and the released ECO
+scripts at hand. The table gives the findings.
+
+.. table:: Review of ECO 2
+
+   ===== ========================================= ======== ========================================= ==========================================
+   No.   Failing case                              Severity Fix                                       Cover
+   ===== ========================================= ======== ========================================= ==========================================
+   N1    ``[frozen] layers`` was planned as the    high     ``layers`` names M1 and V4 to M9, the     Sign-off's frozen check passes V4 to M9
+         layers that change, where sign-off holds           layers that must keep their shapes; the   and fails M1 on the V1 vias of the new
+         each listed layer unchanged                        route's layers (M2 to M4) are a stage     pins, which lie inside the pins: a
+                                                            setting                                   pending row (tool), with ``make
+                                                                                                      check-m1`` holding the M1 mask (run r31)
+   N2    A tapped clock leaf rerouted afresh       high     Every tapped net keeps its wiring and     The frozen check holds M5 to M7, and a
+         rewires M5 to M7 and moves every other             gets a branch from one of its own wires   fresh session per mode and corner gives
+         sink's arrival                                     on M2 to M4; two chain links that reach   each sink of the two leaves within
+                                                            M7 are cut on M3 or M4 and their upper    1.3 ps of its start arrival (run r31)
+                                                            wiring kept
+   N3    The spare check fails by construction     medium   At the ECO level the check takes the      ``make check-spares`` passes on the
+         once spares are used                               patch's list of used spares, finds them   final layout (18 used, 702 free); its
+                                                            connected and the rest tied, holds the    self-test fails with a used spare left
+                                                            tie nets dont_touch and reports the       off the list (run r31)
+                                                            farthest register from a free spare
+   N4    The expected failures would be judged     medium   The released bench, its failures and the  ``eco-expected`` on the RTL (CI) and
+         on release 1.0.1's bench, not the                  port patch are level settings, and a      ``eco-expected-netlist`` on the routed
+         derivative's                                       copy patched by ECO 1 alone stands        netlist (run r31); the self-test with
+                                                            beside the level's own                    the flags' reset at 1 fails (CI)
+   N5    The new scan links have no planned        medium   Each flop's leaf is chosen for its D and  Estimate before the route: 16.7 ps of
+         source of hold                                     SI pins, with spare buffers named where   hold at the tightest new SI at FF; a
+                                                            the estimate falls short (none were)      fresh session gives 10.3 ps or more at
+                                                                                                      every touched endpoint (run r31)
    ===== ========================================= ======== ========================================= ==========================================

@@ -1307,3 +1307,220 @@ The released unit bench fails exactly one check, in the same way.
                                                              cases before it, so bit 14 reads 1 beside link 1's
                                                              late, overflow and left flags
    ========================================================= ===================================================
+
+14.2 Level, start and method
+----------------------------
+
+The level starts from release 1.4's final database of the derivative, which
+make rebuilds from the frozen scripts in the derivative's own folder (no
+stage is redone where the derivative's build is current). Its synthesized
+netlist is the patched copy's, mapped at 1.0 ns with the block's script, and
+is the reference of the equivalence checks. No cell is added, removed, moved
+or resized: the patch is a netlist of 18 named spares
+(``eco/eco2/netlist_patch.v``), and its connections to the start's nets are
+written by hand in ``eco/eco2/connections.txt``, each with the register or
+cone that shows what it carries.
+
+The stage (``make LEVEL=mangerton_fec_wide_eco2 eco-stage``) runs in four
+steps:
+
+1. The patch is read and checked against the database. It stops on an
+   instance that is not a free spare of the named kind, on a connection that
+   names nothing and on a spare used twice (``make eco-metal-selftest`` shows
+   each stop once). The spares are connected, every unused input to its
+   cluster's low tie, and the patch is timed on wires estimated from the
+   placement, setup at SS and hold at FF.
+2. The nets that lost a pin have their wiring cut or dropped. Two chain
+   links, whose wiring runs up to M7 to reach the chain's output buffer, are
+   cut at one piece on M3 or M4 beside their old last flop: the upper wiring
+   goes to the net of the new last flop, which took the output buffer's pin,
+   and the old last flop's side is routed anew.
+3. The changed connections are routed on M2 to M4 in a session in which every
+   other net's wiring is held as special wires. A tapped net keeps its wiring
+   and gets a branch from one of its own wires on M2 to M4 near its new pins,
+   which the router sees as a pin of the net.
+4. The routes are spliced into the patched DEF, the database is read back
+   from it with the start's dont_touch and lock marks, and its wiring and
+   rules are checked (no router violation and no open, dead end or overlap
+   is accepted) and extracted.
+
+14.3 Patch
+----------
+
+The table gives the used spares. The flags' next state has the form that
+synthesis gave the late, overflow and left flags:
+``(hm | flag) & (hm | !write_flags | !wd) & !reset``.
+
+.. table:: Used spares
+
+   ======================= ========= ============================================================
+   Spare                   Cluster   Function
+   ======================= ========= ============================================================
+   ``SDFHx1_0``, ``_1``    19        Flags of links 0 and 1
+   ``OA331x1_0``           19        Next state of flag 0
+   ``OA332x1_0``           19        Next state of flag 1 (``C2`` tied low)
+   ``INVx1_0``, ``_1``     19        Flags 0 and 1 from the flops' ``QN``
+   ``SDFHx1_0``, ``_1``    20        Flags of links 2 and 3
+   ``OA331x1_0``           20        Next state of flag 2
+   ``OA332x1_0``           20        Next state of flag 3 (``C2`` tied low)
+   ``INVx1_0``, ``_1``     20        Flags 2 and 3 from the flops' ``QN``
+   ``AND4x1_0``            20        Opcode READ and address bits 1:0 zero
+   ``AND5x1_0``            20        Read of ``DESKEW_FLAGS``: executing, global, word 3
+   ``AO21x1_0``            20        Response bit 12
+   ``AO221x1_0``           20        Response bit 14 (``B1``, ``B2`` tied low)
+   ``AO21x1_0``            21        Response bit 13
+   ``AO221x1_0``           21        Response bit 15 (``B1``, ``B2`` tied low)
+   ======================= ========= ============================================================
+
+Each flag flop holds the flag, so its ``QN`` carries the complement, as on
+every flop of the block. Synthesis left a net for the write decode of
+``DESKEW_FLAGS`` (its complement drives the late, overflow and left flags'
+gates) but none for the read decode, which the patch builds from the request
+register's bits. The response register's next state of bits 15:12 is read as
+it is and ORed with the flag, since every older read returns zero in those
+bits of ``DESKEW_FLAGS``.
+
+.. table:: Nets that the patch taps
+
+   ==================================== ===================================================================
+   Patch port                           Net and what it carries
+   ==================================== ===================================================================
+   ``health_masked[3:0]``               Inverters beside ``u_health.health_masked[k]``, the register
+                                        that ``LINK_STATUS[3]`` reads
+   ``write_data_n[3:0]``                ``QN`` of ``u_config.write_data[15:12]``
+   ``write_flags_n``                    Complement of the write decode of ``DESKEW_FLAGS``
+   ``reset_n_south``, ``_north``        Two leaves of the core reset's tree (complement of the reset)
+   ``executing``, ``global_hit``,       ``u_config.executing``, ``address[15:4] == 0``, ``address[2]``,
+   ``address_2``, ``address_3``         ``address[3]``
+   ``opcode_*_n``, ``address_*_n``      ``QN`` of ``u_config.opcode[1:0]`` and ``address[1:0]``
+   ``response_next[3:0]``               Next state of ``u_config.cfg_rsp_data[15:12]``, whose ``D`` pins
+                                        move to the patch's outputs
+   ``clock_south``, ``_north``          ``clk_core`` leaves ``clknet_leaf_17`` and ``clknet_leaf_22``
+   ``scan_enable_south``, ``_north``    Leaves of the ``scan_en`` tree beside clusters 19 and 20
+   ``chain_tail[2:0]``                  ``QN`` of the last flop of core chains 0, 1 and 2
+   ==================================== ===================================================================
+
+The clusters are the nearest to the nets that they join: cluster 19 lies
+between the health mask registers of links 0 and 1 and the write data
+registers, cluster 20 beside those of links 2 and 3, the request register and
+the response bits 12 and 14, and cluster 21 beside response bits 13 and 15.
+No kind ran out in a chosen cluster.
+
+14.4 Flops, clocks and scan
+---------------------------
+
+The flag flops take their clock from ungated ``clk_core`` leaves beside
+them. ``clknet_leaf_17`` (cluster 19) reaches its sinks at 179.5 to 181.6 ps
+at FF, within 2 ps of the leaf of chain 0's last flop (181.5 ps), and
+``clknet_leaf_22`` (cluster 20) at 179.1 to 179.8 ps, the earliest leaf
+beside cluster 20 and 2 to 6 ps ahead of the leaves of chains 1 and 2's last
+flops, which gives each new scan input hold room (start, ``scan_shift``).
+Their scan enables are leaves of the ``scan_en`` tree that serve flops on the
+same clock leaves, and their reset is synchronous, through the ``C1`` input
+of the ``OA331`` and ``OA332`` gates. The flops are stitched at the ends of
+the core chains, whose polarity follows from their length, since every scan
+flop has only ``QN``.
+
+.. table:: Core chains after ECO 2
+
+   ===== ======= ================================= ============
+   Chain Flops   New last flops                    Polarity
+   ===== ======= ================================= ============
+   0     665     ``spare_19_SDFHx1_0``, ``_1``     Inverting
+   1     664     ``spare_20_SDFHx1_0``             True
+   2     664     ``spare_20_SDFHx1_1``             True
+   ===== ======= ================================= ============
+
+The stage writes the chains' report (``build/wide_eco2/flow/eco2/scan_chains.rpt``),
+which the scan shift check reads. No hold cell can be added, so the leaves
+were chosen for hold at both the ``D`` and the ``SI`` pins, and the
+estimate before the route gave at least 16.7 ps of hold at FF at every new
+scan input (the second flop of chain 0, fed by the first) and 43.1 ps at every
+new ``D``. No spare buffer was needed.
+
+14.5 Layers
+-----------
+
+The change routes on M2, M3 and M4 with vias V1 to V3. The occupancy over
+clusters 19 to 21 before the change was 1 to 3% on M2, 15 to 38% on M3 and 1
+to 32% on M4, and every tapped net has a wire on those layers near its new
+pins, from which its branch starts. The clock leaves are wired on M5 and
+above, with stubs down to each sink, and their branches start from M2 and M4
+stubs of a nearby sink. M1, and V4 to M9, keep their shapes:
+``[frozen] layers`` holds them, with the grid straps on M6 and M7 and the link
+clock's trunk. Every pin of a spare is on M1 and is reached through a V1 via,
+whose M1 lies inside the pin, so the M1 mask is the start's while the frozen
+check, which holds M1 by its via instances, counts those vias as changes
+(section 14.9).
+
+14.6 Estimates and the route
+----------------------------
+
+Each new net's length was estimated from its pins' half perimeter, and each
+branch from the distance from the new pin to the nearest pin of the net. The
+table compares them with the route.
+
+.. table:: Estimated and routed wire (um)
+
+   ===================== ========== ========= ===================== ========== =========
+   Net                   Estimate   Routed    Net                   Estimate   Routed
+   ===================== ========== ========= ===================== ========== =========
+   flag 0                23.1       24.7      read request          2.8        2.7
+   flag 1                45.5       46.6      read of the flags     24.0       27.5
+   flag 2                4.2        4.2       response bit 12       13.8       13.7
+   flag 3                25.0       25.6      response bit 13       10.3       10.3
+   flag 0 complement     4.1        3.5       response bit 14       11.2       10.9
+   flag 1 complement     79.0       17.0 *    response bit 15       11.0       10.8
+   flag 2 complement     69.8       45.2 *    next state (each)     2.0 to 2.1 1.8 to 2.2
+   flag 3 complement     78.9       83.1      write decode branch   33.6       33.0
+   ===================== ========== ========= ===================== ========== =========
+
+The two starred nets take over the upper wiring of the chain links that they
+replace (section 14.2), so their own route is the part from the new flop to
+the cut.
+
+14.7 Timing before the route and the touched endpoints
+------------------------------------------------------
+
+Before the first route the patch was timed on placement estimates. The
+tightest new input was the second flop of chain 0, whose scan input its
+neighbour drives, at 16.7 ps of hold at FF; every new ``D`` held 43.1 ps or
+more, and the response register's bits kept 196.2 ps of setup at SS. The
+stage stops when any of these is under the flow's routed hold margin of 5 ps.
+
+The touched endpoints are the data pins that changed nets reach (through
+gates, from the used spares' outputs too), the data pins of every register
+on a clock leaf that gained a sink, and the endpoints of paths launched from
+those registers. ``make eco-touched`` reads them in a session per mode and
+corner from the saved database and its parasitics, and reads the start alike.
+
+.. table:: Touched endpoints at FF, before and after (run r31)
+
+   ============================================ ============ ============
+   Reading                                      Start        ECO 2
+   ============================================ ============ ============
+   Touched endpoints                            388          388
+   Worst hold at a touched endpoint             +10.6 ps     +10.3 ps
+   Worst hold of a path from a touched leaf     +10.6 ps     +11.5 ps
+   Worst setup of a path from a touched leaf,   +131.6 ps    +130.1 ps
+   SS
+   Sinks of the two touched leaves, arrival     91.8 to      92.4 to
+   at FF, ``high_rate``                         94.2 ps      94.7 ps
+   ============================================ ============ ============
+
+No sink of the two leaves moved by more than 1.3 ps in any mode and corner.
+
+14.8 Spares after the change
+----------------------------
+
+At this level the spare check takes the list of used spares that the stage
+writes from the patch (``SPARE_USED_LIST``). It counts used and free spares
+together against section 13.10, finds each listed spare connected as the
+patch says and every other spare tied with its output free, fails on a used
+spare that the list lacks and on a listed spare still tied, and holds every
+tie net dont_touch. Using spares empties clusters, so the 40 um bound is not
+held here: the check reports the farthest register from a free spare of
+each kind instead. After ECO 2, 18 spares are used (6 in cluster 19, 10 in
+cluster 20, 2 in cluster 21) and 702 are free; the farthest register lies
+39.1 um from a free ``OA331x1`` (run r31). ``doc/wide_eco2/spare_map.txt``
+marks each spare used or free.
