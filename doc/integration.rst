@@ -1232,3 +1232,106 @@ and give up to 39.8 ps of the ``phy_word_clk`` credit at SS, as section 9
 describes. Everything else of sections 3 to 9 holds for the derivative's
 views: the clocks and their entries, the forwarded ``phy_word_clk``, rate
 switching, the reset rules and the scan rules.
+
+15. ECO 2 on the wide derivative
+================================
+
+The level ``mangerton_fec_wide_eco2`` is the derivative of section 14 after
+ECO 2, made on its routed database from its spare cells with wires and vias
+alone (specification, section 14). It is release 1.5. Its hand-off views
+have the same names, cell name, outline, pins and form as the derivative's,
+and lie under ``build/wide_eco2/handoff/``. Every figure of this section
+comes from run r32 unless another run is named.
+
+15.1 Register change and software
+---------------------------------
+
+``DESKEW_FLAGS[15:12]`` is ``health_masked``, one RW1C bit per link, set at
+every ``clk_core`` edge at which the link's health mask register is 1 and
+cleared by writing 1 once the mask has fallen, or by a core reset
+(interface specification, sections 5, 7 and 8). A link that its health
+window masks and releases between two polls now leaves its bit set. Software
+written for release 1.4 reads ones in bits 15:12 of ``DESKEW_FLAGS`` where it
+read zeros, and must mask those bits or clear them. No other register, port,
+clock or timing exception changes.
+
+15.2 Masks of a respin
+----------------------
+
+The change is routed on M2, M3 and M4 with the vias V1, V2 and V3. Those
+six masks differ from the derivative's, and a respin of the second chip
+re-makes them. Every other layer keeps its shapes: the base layers and the
+cells, M1 (whose mask is the derivative's, since every new V1 via lands
+inside a cell's M1 pin), and V4 to M9 with the grid straps and the link
+clock's trunk. The layout's outline, pins and abstract are the derivative's,
+and the slot check passes against the second chip's slot.
+
+15.3 Used spares and the spare map
+----------------------------------
+
+ECO 2 uses 18 spares in the core column: the four flag flops, their next-state
+gates and inverters in clusters 19 and 20, the read decode in cluster 20 and
+the response bits' gates in clusters 20 and 21 (specification, section
+14.3). No tie-high cell is used. ``doc/wide_eco2/spare_map.txt``
+(``make spare-map`` at the level, generated from the final DEF) marks each
+spare used or free and counts both for each cluster. The table gives the
+clusters that the change touched; the other 21 clusters are as released.
+
+.. table:: Clusters used by ECO 2
+
+   ========= ====== ====== ===========================================================
+   Cluster   Used   Free   Free kinds that a later change may take there
+   ========= ====== ====== ===========================================================
+   19        6      24     every gate kind but ``OA331x1`` and ``OA332x1``; one
+                           scan flop; two buffers; no inverter
+   20        10     20     every gate kind but ``AND4x1``, ``AND5x1``, ``AO21x1``,
+                           ``AO221x1``, ``OA331x1`` and ``OA332x1``; one scan flop;
+                           two buffers; no inverter
+   21        2      28     every kind but ``AO21x1`` and ``AO221x1``
+   ========= ====== ====== ===========================================================
+
+The used spares stay FIXED, the gates dont_touch as they were, and the tie nets
+are dont_touch again. A later change must lift dont_touch from a tie net
+before it disconnects a pin from it, as before.
+
+15.4 Scan chains
+----------------
+
+The four flag flops end the core chains, so chains 0 to 2 change length and
+chains 1 and 2 their polarity. Chip patterns must take them from the level's
+chain report (``build/wide_eco2/flow/eco2/scan_chains.rpt``).
+
+.. table:: Scan chains after ECO 2
+
+   ========== ======== ============== ==============
+   Chains     Domain   Flops each     ``scan_out``
+   ========== ======== ============== ==============
+   0          core     665            inverted
+   1, 2       core     664            true
+   3 to 14    link     771            inverted
+   15         link     772            true
+   ========== ======== ============== ==============
+
+15.5 Figures that differ from the derivative
+--------------------------------------------
+
+The table gives the figures that moved. Everything of section 14 that the
+table does not name holds as it was.
+
+.. table:: ECO 2 against the derivative (sign-off figures of r26 and r32)
+
+   ========================================== =============== ===============
+   Figure                                     Derivative      ECO 2
+   ========================================== =============== ===============
+   Setup, ``high_rate``, SS                   +53.5 ps        +51.5 ps
+   Setup, ``scan_shift``, SS                  +102.9 ps       +103.0 ps
+   Hold, ``scan_shift``, FF                   +5.0 ps         +4.9 ps
+   Registers                                  12,021          12,025
+   Wire length                                443,432 um      444,249 um
+   ========================================== =============== ===============
+
+The core reset's path to ``cfg_rsp_valid`` lost 1.7 ps at SS to the new
+wires beside its nets, and the hold figure moved by 0.06 ps on the same
+input path as before (``phy_rx_data[197]`` into link 3's marker lock), which
+the change does not touch. Power (154.47 mW), static drop (2.06% and 1.91%),
+the clock trees and the link-clock phase read as on the derivative.

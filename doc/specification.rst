@@ -1524,3 +1524,49 @@ each kind instead. After ECO 2, 18 spares are used (6 in cluster 19, 10 in
 cluster 20, 2 in cluster 21) and 702 are free; the farthest register lies
 39.1 um from a free ``OA331x1`` (run r31). ``doc/wide_eco2/spare_map.txt``
 marks each spare used or free.
+
+14.9 Targets
+------------
+
+The level's targets are the derivative's limits, with the second chip's
+slot and the change's own goals, and the own checks at the 1.0 GHz figures.
+The table gives the figures of the recording run r32, on the layout of r31.
+
+.. table:: Targets and results of ECO 2 (run r32)
+
+   ============================================= ================== ==================
+   Item                                          Limit or goal      Measured
+   ============================================= ================== ==================
+   Setup, every mode, SS                         0 ps               +51.5 ps
+   Hold, every mode, SS and FF                   0 ps               +4.9 ps
+   Cells added, removed, resized, moved          0, 0, 0, 0         0, 0, 0, 0
+   Nets rerouted                                 102                51
+   Held layers (M1, V4 to M9) unchanged          every layer        V4 to M9; M1 by
+                                                                    its mask only
+   Clock skew per domain, SS and FF              80 ps              37.4 ps
+   Insertion, ``clk_core``                       350 ps             155.4 ps
+   Insertion through the link multiplexers       420 ps             286.6 ps
+   Shortest link-clock phase, layout             450 ps             478.4 ps
+   Static drop, VDD and VSS                      3%                 2.06%, 1.91%
+   SLVT share                                    35%                0.56%
+   Scan chains                                   16, within one     core 665, 664,
+                                                 flop per domain    664; 12 x 771,
+                                                                    1 x 772
+   Decode latency                                224 cycles         181
+   Payload at high rate (bench)                  194 Gb/s           194.62 Gb/s
+   Rate-switch resume (bench)                    416 cycles         393
+   New ``D`` and scan inputs, hold at FF         5 ps               10.3 ps or more
+   Touched endpoints, hold at FF                 5 ps               10.3 ps or more
+   Spares by kind, used and free                 the spare list     720, 18 used
+   ============================================= ================== ==================
+
+The frozen check holds M1 by its via instances and counts the 45 nets with
+new or taken V1 vias as M1 changes, although every such via lies inside the
+M1 pin of the cell under it. That item stands open in ``signoff/pending``
+with a reason that begins 'tool:', and ``make check-m1`` holds the M1 mask
+instead: the flattened M1 of the final GDS equals the derivative's. The
+derivative's tightest paths by name, in the flow's reports: the core reset
+to ``cfg_rsp_valid`` +44.6 ps before and +42.9 ps after at SS, the marker
+compare +75.9 ps both, ``scan_en`` into the fabric clock gates +107.5 ps
+both, and hold in ``scan_shift`` at FF +6.9 ps both (+5.0 and +4.9 ps in
+sign-off).
