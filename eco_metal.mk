@@ -114,13 +114,18 @@ eco-metal-selftest: eco-start
 M1_CHECK_DIR = $(BUILD_DIR)/checks/m1
 M1_LAYER     = 19/0
 
-.PHONY: check-m1 check-m1-selftest
-check-m1: $(FLOW_DIR)/final/final.gds eco-start
+# The start's GDS, which eco-start leaves out
+.PHONY: check-m1 check-m1-selftest eco-start-gds
+eco-start-gds:
+	env -u RTL_FILES -u ROUTED_ODB -u MAKEFLAGS -u MAKEOVERRIDES -u SPARE_USED_LIST -u TIMING_NAMED_PATHS \
+	  $(MAKE) --no-print-directory LEVEL=$(ECO_START_LEVEL) gds
+
+check-m1: $(FLOW_DIR)/final/final.gds eco-start-gds
 	mkdir -p $(M1_CHECK_DIR)
 	M1_START=$(ECO_START_DIR)/final.gds M1_FINAL=$< M1_LAYER=$(M1_LAYER) M1_REPORT=$(M1_CHECK_DIR)/check_m1.rpt \
 	  klayout -zz -r scripts/check_m1_xor.py
 
-check-m1-selftest: $(FLOW_DIR)/final/final.gds eco-start
+check-m1-selftest: $(FLOW_DIR)/final/final.gds eco-start-gds
 	mkdir -p $(M1_CHECK_DIR)/selftest
 	! M1_START=$(ECO_START_DIR)/final.gds M1_FINAL=$< M1_LAYER=$(M1_LAYER) M1_PLANT="100 60" \
 	  M1_REPORT=$(M1_CHECK_DIR)/selftest/check_m1.rpt klayout -zz -r scripts/check_m1_xor.py > /dev/null
