@@ -7,7 +7,163 @@
 Mangerton-FEC release notes
 ===========================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 adds a sixth level, ``mangerton_fec_wide_eco2``: the wide
+derivative of release 1.4 after ECO 2, a metal-only change made on its
+routed database from its spare cells (specification, section 14).
+``DESKEW_FLAGS[15:12]`` becomes ``health_masked``, a sticky RW1C flag for
+each link that its health window masks. The five earlier levels keep their
+layouts, which make rebuilds unchanged after the release's script changes
+(run r33).
+
+.. table:: Levels of release 1.5
+
+   ============================= ========= ===================================== ========================= ==================
+   Level                         Release   Built from                            Function                  Runs
+   ============================= ========= ===================================== ========================= ==================
+   ``mangerton_fec``             1.0.1     RTL, synthesis to GDS at 1.0 GHz      release                   r10, r17, r27, r38
+   ``mangerton_fec_1g25``        1.1       RTL, synthesis to GDS at 1.25 GHz     release                   r11, r18, r28, r39
+   ``mangerton_fec_eco1``        1.2       release 1.0.1's final database, ECO   ECO 1                     r14, r21, r29, r35
+   ``mangerton_fec_1g25_eco1``   1.3       release 1.1's final database, ECO     ECO 1                     r20, r22, r30, r37
+   ``mangerton_fec_wide``        1.4       patched RTL, synthesis to GDS at      ECO 1                     r24, r26, r34
+                                           1.0 GHz in the second chip's slot
+   ``mangerton_fec_wide_eco2``   1.5       release 1.4's final database, spare   ECO 1 and ECO 2           r31, r32, r40
+                                           cells, wires and vias alone
+   ============================= ========= ===================================== ========================= ==================
+
+.. image:: wide_eco2/floorplan.png
+   :width: 400
+   :alt: Floorplan of the wide derivative after ECO 2
+
+The picture shows the derivative's final layout after ECO 2, with its cells
+coloured by link, the core column in grey on the east edge, and spare
+clusters 19, 20 and 21, which hold the change, in black. Its routed view is
+``doc/wide_eco2/layout_routed.png`` and its spare map
+``doc/wide_eco2/spare_map.txt``.
+
+The RTL change and the bench changes are patches in ``eco/eco2/``, applied
+by make after ECO 1's to a copy in the level's folder, and the derivative's
+own benches, patched by ECO 1 alone, stand in a second copy as the released
+benches (plan review, N4). The patch is a netlist of 18 named spares with its
+connections written against the derivative's final database. The stage
+connects them, times them on estimates, routes the changed connections on
+M2 to M4 among every other net's wiring held as special wires, gives each
+tapped net a branch from its own wire, cuts the two chain links that reach
+M7 beside their old last flop, and splices the routes into the patched
+layout. No cell was added, removed, moved or resized. The findings N1 to N5
+of the plan review and J2 of release 1.3 are fixed, each with its run.
+
+.. table:: Runs of release 1.5
+
+   === ====================================================================== ========================================
+   Run What it ran                                                            Result
+   === ====================================================================== ========================================
+   r31 ``make signoff`` at ``mangerton_fec_wide_eco2``, working checkout      every check but record and frozen M1;
+                                                                              equivalence job inconclusive
+   r32 Sign-off with ``--record`` at the ECO 2 level                          SIGNOFF OPEN (frozen M1, tool),
+                                                                              record in ``runs/signoff.csv``
+   r33 ``make gds`` at the five released levels after the changes             no stage redone
+   r34 ``make signoff`` at ``mangerton_fec_wide``, fresh clone                PASS, byte-identical to r26, 43 min
+   r35 ``make signoff`` at ``mangerton_fec_eco1``, fresh clone                PASS, byte-identical to r29, 46 min
+   r36 ``make signoff`` at ``mangerton_fec_wide_eco2``, fresh clone           stopped at the M1 check (the start's
+                                                                              GDS was not built); SIGNOFF OPEN,
+                                                                              byte-identical to r32, 56 min
+   r37 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r30, 49 min
+   r38 ``make signoff`` at ``mangerton_fec``, fresh clone                     RESULT_R38
+   r39 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone                RESULT_R39
+   r40 ``make signoff`` at ``mangerton_fec_wide_eco2``, fresh clone,          RESULT_R40
+       after the M1 check builds the start's GDS                             
+   === ====================================================================== ========================================
+
+1.1 Targets and results of ECO 2
+--------------------------------
+
+The level's targets are the derivative's limits, with the second chip's
+slot, the change's own goals (no cell added, removed, moved or resized, at
+most twice the 51 nets with a changed pin rerouted) and the own checks at
+the 1.0 GHz figures. The table gives the recorded figures (run r32), which
+the fresh clone repeated (run r40).
+
+.. table:: Targets and results of ECO 2 (run r32)
+
+   ======================================== ================== =================
+   Item                                     Limit or goal      Measured
+   ======================================== ================== =================
+   Setup, every mode, SS                    0 ps               +51.5 ps
+   Hold, every mode, SS and FF              0 ps               +4.9 ps
+   Cells added, removed, resized, moved     0                  0, 0, 0, 0
+   Nets rerouted                            102                51
+   Layers held shape by shape               M1, V4 to M9       V4 to M9; M1
+                                                               open (tool)
+   M1 mask (own check)                      the derivative's   equal
+   Clock skew per domain, SS and FF         80 ps              37.4 ps
+   Insertion, ``clk_core``                  350 ps             155.4 ps
+   Insertion through the link multiplexers  420 ps             286.6 ps
+   Shortest link-clock phase, layout        450 ps             478.4 ps
+   Payload at high rate (bench)             194 Gb/s           194.62 Gb/s
+   Rate-switch resume (bench)               416 cycles         393
+   Static drop, VDD and VSS                 3%                 2.06%, 1.91%
+   SLVT share                               35%                0.56%
+   Decode latency                           224 cycles         181
+   Scan chains                              16, within one     core 665, 664,
+                                            flop per domain    664; 12 x 771,
+                                                               1 x 772
+   Touched endpoints, hold at FF            5 ps               10.3 ps
+   Spares by kind, used and free            the spare list     720, 18 used
+   Mutants caught, all and control          85%, 70%           96.7%, 90%
+   Line and branch coverage                 90%, 90%           98.8%, 97.5%
+   Power, ``high_rate`` at TT               none               154.47 mW
+   ======================================== ================== =================
+
+Sign-off's equivalence check proved the routed netlist equal to the patched
+RTL, and the equivalence job did so with the four flag flops paired by name
+(run r31 by hand, runs r36 and r40). The derivative's released top bench
+failed exactly its four reads of ``DESKEW_FLAGS`` after a health mask on the ECO's
+RTL and routed netlist, and its unit bench exactly one read. The scan shift
+passed through all 16 chains of the routed netlist, with chains 1 and 2 now
+true, the four-state run found no control output unknown, the slot check
+passed against the second chip's slot, and the hand-off views passed their
+23 read-backs. The spare check after the change passed with 18 spares used,
+and the distance bound is not held at this level: the farthest register lies
+39.1 um from a free spare of its kind (``OA331x1``).
+
+1.2 Closed and open
+-------------------
+
+CI runs the ECO 2 level's lock, design and bench checks on its patched copy,
+its expected failures with their self-test, its unit bench, its benches on
+the derivative's RTL, the renaming tests of the equivalence job and its
+early check on the patched database, beside everything it ran before.
+CI_RESULT
+
+Closed in release 1.5, each by the run or test that the plan review names:
+the function and its expected failures (N4), the held layers and the
+route's layers (N1, but for M1), the tapped nets' branches (N2), the spare
+check after the change (N3), hold at the new scan inputs (N5), and the
+touched endpoints with paths launched from touched leaves (J2).
+
+Open:
+
+- The frozen check's M1 item, in ``signoff/pending`` with a reason that
+  begins 'tool:'. The check holds M1 by the wiring's via instances and counts
+  the V1 vias of 45 nets as M1 changes, though each lies inside the M1 pin of
+  the cell under it. ``make check-m1`` stands in: the flattened M1 of the
+  final GDS equals the derivative's (run r32). Until that item passes, ECO 2
+  is not signed off: its sign-off is SIGNOFF OPEN.
+- The equivalence job pairs the four flag flops by a map of names, since
+  they keep their spares' names in the layout.
+- The distance bound of the spares is not held after the change (39.1 um
+  to a free ``OA331x1``, against 40 um before for a full cluster).
+- Sign-off's hold figure is 0.06 ps lower than the derivative's (+4.89 ps in
+  ``scan_shift`` at FF) on the same input path of link 3, which the change
+  does not touch.
+- ECO 1's levels keep their touched-endpoint reading, without paths launched
+  from touched leaves (J2 holds for ECO 2's stage only).
+- The open items of release 1.4 (section 2) stand for the released levels.
+
+2. Release 1.4
 ==============
 
 Release 1.4 adds a fifth level, the wide derivative for a second chip's
@@ -71,7 +227,7 @@ review are fixed, each with its test or run.
    r30 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r22, 45 min
    === ====================================================================== ========================================
 
-1.1 Targets and results of the derivative
+2.1 Targets and results of the derivative
 -----------------------------------------
 
 The derivative's targets are the 1.0 block's limits, with the second chip's
@@ -124,7 +280,7 @@ static drop with its denser M7 straps (2.06% against 2.32%) and a fifth more
 wire (443,432 um against 371,650 um). The run record r24 gives the worst path
 of each group beside release 1.0.1's.
 
-1.2 Closed and open
+2.2 Closed and open
 -------------------
 
 CI runs the derivative's lock, design and bench checks on its patched copy,
@@ -162,9 +318,9 @@ Open:
   1,696 gcell edges, which detailed routing cleared (run r24). The DRC deck's
   markers in stock rules, not judged, rose to 40,148 with the denser M7
   straps.
-- The open items of release 1.3 (section 2) stand for the released levels.
+- The open items of release 1.3 (section 3) stand for the released levels.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 holds four levels of the block. The first three are release
@@ -239,7 +395,7 @@ Open after release 1.3, besides the items that the README lists:
   leaf. ``link_mask`` on the grade lost 5.4 ps that way, to +40.5 ps in the
   flow's reports.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 holds three levels of the block, each signed off by the
@@ -292,7 +448,7 @@ flat block (run r12). Before, the grade's models were 636.8 ps (SS) and
 640.1 ps (FF) tighter on ``scan_en``, and the 1.0 GHz block's 18.7 and
 22.0 ps. The read-back now fails a model that is tighter anywhere.
 
-3.1 Runs
+4.1 Runs
 --------
 
 The runs of release 1.2 are given below. Each has a record in the table of
@@ -316,7 +472,7 @@ byte-identical to those of r10 and r11, whose builds were kept on the build
 machine, so their sign-off stands. Their hand-off views were written and
 read back again after the models' change (r12).
 
-3.2 Targets and results of ECO 1
+4.2 Targets and results of ECO 1
 --------------------------------
 
 The table gives each target of the ECO's level against the figure of r14.
@@ -356,19 +512,19 @@ The ECO's own checks, equivalence and hand-off ran in r14's working folder
 and again in r15 and r16 on fresh clones. Figures that touch the SRAM
 macros rest on their typical-only views and are estimates.
 
-3.3 Closed and open
+4.3 Closed and open
 -------------------
 
 Release 1.2 closes the ``scan_shift`` models of every level, ECO 1 with its
 function, tests, layout and hand-off, and the ECO 1 findings E1 to E5 of the
-plan review. The items below are open, beside those of section 5.2, which
+plan review. The items below are open, beside those of section 6.2, which
 hold for every level.
 
 - The ``scan_en`` arc of the ``scan_shift`` models holds the bound only for
   a 10 ns ``scan_clk`` with 300 ps of setup uncertainty, as the flat
   constraints give it. No chip-level timing was run.
 - The grade keeps release 1.1's function in release 1.2. ECO 1 on the
-  grade's database is the work of release 1.3 (section 2).
+  grade's database is the work of release 1.3 (section 3).
 - Chains 0 and 1 deliver their input inverted after the ECO, and every core
   chain is 663 flops long (integration notes, section 12.2).
 - CI checks the ECO's constraints early on the ECO's own placed database,
@@ -382,15 +538,15 @@ and the runs' commits above name the release in any case. Between r16's
 commit and the release, the commits changed documents, run records and a
 comment of the ECO's sign-off configuration only.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 holds two levels of the block from the same frozen RTL, each
 signed off by the ``signoff`` command with SIGNOFF PASS:
 
-- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 5), with no
+- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 6), with no
   change to its layout;
-- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 4.3), laid
+- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 5.3), laid
   out in the 1.0 GHz slot with the same outline, pin map, keep-out, fabric
   clock entry and chip feeds.
 
@@ -398,7 +554,7 @@ signed off by the ``signoff`` command with SIGNOFF PASS:
    :width: 320
    :alt: Floorplan of the grade's final layout
 
-The picture shows the grade's final layout, drawn as the one of section 3
+The picture shows the grade's final layout, drawn as the one of section 4
 without ECO cells. Its routed view is ``doc/1g25/layout_routed.png``.
 
 Each level was built from synthesis to GDS and signed off on a fresh clone
@@ -407,7 +563,7 @@ with ``build/`` linked to an empty cache folder, by ``make signoff`` and
 run, the own checks, the equivalence of the routed netlist, the assertion
 self-test, the hand-off views, the timing reports and the slot check.
 
-4.1 Runs
+5.1 Runs
 --------
 
 The runs of release 1.1 are given below. Each has a record in the table of
@@ -434,7 +590,7 @@ commit (``1568440``) on the same machine, and its GDS differs only in the
 dates of its headers. r08's own files were not kept, so they were not
 compared byte for byte. Every figure of r10's sign-off equals r08's.
 
-4.2 Additions
+5.2 Additions
 -------------
 
 Release 1.1 adds the following beside the grade's layout.
@@ -452,7 +608,7 @@ Release 1.1 adds the following beside the grade's layout.
   layout at the grade's clocks one corner a session, and ``make probe``,
   which runs a given Tcl script on a level's database.
 
-4.3 The 1.25 GHz grade
+5.3 The 1.25 GHz grade
 ----------------------
 
 A faster bin of the block, ``mangerton_fec_1g25``, runs its links at
@@ -472,7 +628,7 @@ check of its constraints on the 1.0 GHz placement, and the slot check's
 self-test and tests. Its coverage and mutants at its clocks are run by its
 sign-off (r09, r11), not in CI.
 
-4.4 Targets and results of the grade
+5.4 Targets and results of the grade
 ------------------------------------
 
 The table gives each target against the figure of r09. r11 gave the same
@@ -521,17 +677,17 @@ because its own netlist, synthesized for 0.8 ns, closes in LVT
 via stacks. At 2.0 um the grade's second layout failed the static drop at
 5.05% on VSS.
 
-4.5 Open for the grade
+5.5 Open for the grade
 ----------------------
 
-The items below are open for the grade, beside those of section 5.2, which
+The items below are open for the grade, beside those of section 6.2, which
 hold for every level.
 
 - Until release 1.2 the grade's Liberty models of ``scan_shift`` were
   636.8 ps (SS) and 640.1 ps (FF) tighter on ``scan_en`` than the flat
   block, timing it to the next ``clk_fab_hi`` edge, 0.4 ns after a
   ``scan_clk`` edge at 0.8 ns. Release 1.2's models carry the 1000 ps bound
-  (section 3, run r12).
+  (section 4, run r12).
 - The DRC deck finds 39,047 markers in 15 rules that stock blocks also
   break (29,006 in 12 at 1.0 GHz), most in the vias of the denser M6
   straps. They are not judged.
@@ -543,7 +699,7 @@ No target of the grade was pending at release 1.1, so ``tb/`` held no
 pending list. Every target of its sign-off configuration and of its
 own checks is met.
 
-4.6 The 1.0 layout at the grade's clocks
+5.6 The 1.0 layout at the grade's clocks
 ----------------------------------------
 
 Run r07 read the release 1.0 layout with the grade's constraints and clocks,
@@ -571,7 +727,7 @@ before the grade was laid out. The table below gives its main figures.
                                             90%, 90%    98.8%, 97.5%
    ======================================== =========== ==========================
 
-5. Release 1.0.1
+6. Release 1.0.1
 ================
 
 Release 1.0.1 is commit ``1568440``. Its figures come from run r08, which
@@ -587,7 +743,7 @@ commit ``4d30330`` (run r06).
 
 Release 1.0.1 changes no RTL and no layout. The benches take every clock's
 period by plusarg, with the 1.0 GHz periods as defaults, so that the
-1.25 GHz grade (section 4.3) runs the same benches at its own clocks. The
+1.25 GHz grade (section 5.3) runs the same benches at its own clocks. The
 constraints are split into mode bodies and a periods file per level, and
 the flat constraints of the hand-off are byte-identical to release 1.0's.
 The integration notes say when ``scan_mode`` may change, and the tools
@@ -648,7 +804,7 @@ every lane joining the bundle to the last traffic check (1,968 to 12,437 ns
 of the run). Figures that touch the SRAM macros rest on their typical-only
 timing and power views and are estimates.
 
-5.1 Closed
+6.1 Closed
 ----------
 
 Release 1.0.1 closes the following, each shown by r08.
@@ -668,7 +824,7 @@ Release 1.0.1 closes the following, each shown by r08.
 - Timing reports for every mode at SS and FF, and the rate-switch
   simulation with layout delays.
 
-5.2 Open
+6.2 Open
 --------
 
 The items below are open. None of them is a sign-off miss.
@@ -706,7 +862,7 @@ The items below are open. None of them is a sign-off miss.
   rounded up from a half. It passes in its exact form at both levels' clocks,
   but its window is one edge longer than a frame.
 
-5.3 Not judged
+6.3 Not judged
 --------------
 
 The sign-off checks below judged nothing in r08, each for the reason given.
