@@ -24,12 +24,12 @@ layouts, which make rebuilds unchanged after the release's script changes
    Level                         Release   Built from                            Function                  Runs
    ============================= ========= ===================================== ========================= ==================
    ``mangerton_fec``             1.0.1     RTL, synthesis to GDS at 1.0 GHz      release                   r10, r17, r27, r38
-   ``mangerton_fec_1g25``        1.1       RTL, synthesis to GDS at 1.25 GHz     release                   r11, r18, r28, r39
+   ``mangerton_fec_1g25``        1.1       RTL, synthesis to GDS at 1.25 GHz     release                   r11, r18, r28, r42
    ``mangerton_fec_eco1``        1.2       release 1.0.1's final database, ECO   ECO 1                     r14, r21, r29, r35
    ``mangerton_fec_1g25_eco1``   1.3       release 1.1's final database, ECO     ECO 1                     r20, r22, r30, r37
    ``mangerton_fec_wide``        1.4       patched RTL, synthesis to GDS at      ECO 1                     r24, r26, r34
                                            1.0 GHz in the second chip's slot
-   ``mangerton_fec_wide_eco2``   1.5       release 1.4's final database, spare   ECO 1 and ECO 2           r31, r32, r40
+   ``mangerton_fec_wide_eco2``   1.5       release 1.4's final database, spare   ECO 1 and ECO 2           r31, r32, r41
                                            cells, wires and vias alone
    ============================= ========= ===================================== ========================= ==================
 
@@ -71,10 +71,15 @@ of the plan review and J2 of release 1.3 are fixed, each with its run.
                                                                               GDS was not built); SIGNOFF OPEN,
                                                                               byte-identical to r32, 56 min
    r37 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r30, 49 min
-   r38 ``make signoff`` at ``mangerton_fec``, fresh clone                     RESULT_R38
-   r39 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone                RESULT_R39
-   r40 ``make signoff`` at ``mangerton_fec_wide_eco2``, fresh clone,          RESULT_R40
-       after the M1 check builds the start's GDS                             
+   r38 ``make signoff`` at ``mangerton_fec``, fresh clone                     PASS, byte-identical to r27, 38 min
+   r39 ``make signoff`` at ``mangerton_fec_1g25``, fresh clone                cut off by the machine's shutdown,
+                                                                              no result
+   r40 ``make signoff`` at ``mangerton_fec_wide_eco2``, fresh clone,          cut off by the machine's shutdown,
+       after the M1 check builds the start's GDS                              no result
+   r41 r40 again, on a new machine (sign-off 1.6d)                            SIGNOFF OPEN (frozen M1, tool), every
+                                                                              own and level check PASS, record
+                                                                              equal to r32's, 59 min
+   r42 r39 again, on a new machine (sign-off 1.6d)                            PASS, record equal, 43 min
    === ====================================================================== ========================================
 
 1.1 Targets and results of ECO 2
@@ -84,7 +89,7 @@ The level's targets are the derivative's limits, with the second chip's
 slot, the change's own goals (no cell added, removed, moved or resized, at
 most twice the 51 nets with a changed pin rerouted) and the own checks at
 the 1.0 GHz figures. The table gives the recorded figures (run r32), which
-the fresh clone repeated (run r40).
+the fresh clone repeated (run r41).
 
 .. table:: Targets and results of ECO 2 (run r32)
 
@@ -119,7 +124,7 @@ the fresh clone repeated (run r40).
 
 Sign-off's equivalence check proved the routed netlist equal to the patched
 RTL, and the equivalence job did so with the four flag flops paired by name
-(run r31 by hand, runs r36 and r40). The derivative's released top bench
+(run r31 by hand, runs r36 and r41). The derivative's released top bench
 failed exactly its four reads of ``DESKEW_FLAGS`` after a health mask on the ECO's
 RTL and routed netlist, and its unit bench exactly one read. The scan shift
 passed through all 16 chains of the routed netlist, with chains 1 and 2 now
@@ -136,7 +141,9 @@ CI runs the ECO 2 level's lock, design and bench checks on its patched copy,
 its expected failures with their self-test, its unit bench, its benches on
 the derivative's RTL, the renaming tests of the equivalence job and its
 early check on the patched database, beside everything it ran before.
-CI_RESULT
+A local run of ``.ci/run`` on a clean clone of commit ``07ee79a``, with an
+empty home folder and the environment cleared, passed 42 steps and failed
+none in 31 minutes 25 seconds, beside runs r41 and r42.
 
 Closed in release 1.5, each by the run or test that the plan review names:
 the function and its expected failures (N4), the held layers and the
@@ -150,8 +157,9 @@ Open:
   begins 'tool:'. The check holds M1 by the wiring's via instances and counts
   the V1 vias of 45 nets as M1 changes, though each lies inside the M1 pin of
   the cell under it. ``make check-m1`` stands in: the flattened M1 of the
-  final GDS equals the derivative's (run r32). Until that item passes, ECO 2
-  is not signed off: its sign-off is SIGNOFF OPEN.
+  final GDS equals the derivative's (run r32). Sign-off 1.6d gave the same
+  45 changes when the item was run again (run r41). Until that item passes,
+  ECO 2 is not signed off: its sign-off is SIGNOFF OPEN.
 - The equivalence job pairs the four flag flops by a map of names, since
   they keep their spares' names in the layout.
 - The distance bound of the spares is not held after the change (39.1 um

@@ -38,33 +38,36 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r21  ``r21_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
    r22  ``r22_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
    r23  ``r23_wide_layout.rst``              routing        +91.9   0     +0.4   470      0     10,710.3
-   r24  ``r24_wide_signoff.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,723.1
+   r24  ``r24_wide_signoff.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,732.7
    r25  ``r25_release_identity.rst``         rebuild        \-      \-    \-     \-       \-    \-
-   r26  ``r26_release_wide.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,723.1
+   r26  ``r26_release_wide.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,732.7
    r27  ``r27_release_1g0.rst``              sign-off       +56.8   0     +5.8   3        0     10,618.6
    r28  ``r28_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
    r29  ``r29_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
    r30  ``r30_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
-   r31  ``r31_wide_eco2_signoff.rst``        sign-off       +51.5   0     +4.9   \-       0     10,723.1
-   r32  ``r32_wide_eco2_record.rst``         sign-off       +51.5   0     +4.9   \-       0     10,723.1
+   r31  ``r31_wide_eco2_signoff.rst``        sign-off       +51.5   0     +4.9   \-       0     10,732.7
+   r32  ``r32_wide_eco2_record.rst``         sign-off       +51.5   0     +4.9   \-       0     10,732.7
    r33  ``r33_release_identity.rst``         rebuild        \-      \-    \-     \-       \-    \-
-   r34  ``r34_release_wide.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,723.1
+   r34  ``r34_release_wide.rst``             sign-off       +53.5   0     +5.0   1,696    0     10,732.7
    r35  ``r35_release_eco1.rst``             sign-off       +55.6   0     +4.1   \-       0     10,639.5
-   r36  ``r36_release_wide_eco2.rst``        sign-off       +51.5   0     +4.9   \-       0     10,723.1
+   r36  ``r36_release_wide_eco2.rst``        sign-off       +51.5   0     +4.9   \-       0     10,732.7
    r37  ``r37_release_1g25_eco1.rst``        sign-off       +29.4   0     +4.5   \-       0     10,876.2
    r38  ``r38_release_1g0.rst``              sign-off       +56.8   0     +5.8   3        0     10,618.6
-   r39  ``r39_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
-   r40  ``r40_release_wide_eco2.rst``        sign-off       +51.5   0     +4.9   \-       0     10,723.1
+   r39  ``r39_release_1g25.rst``             cut off        \-      \-    \-     \-       \-    \-
+   r40  ``r40_release_wide_eco2.rst``        cut off        \-      \-    \-     \-       \-    \-
+   r41  ``r41_release_wide_eco2.rst``        sign-off       +51.5   0     +4.9   \-       0     10,732.7
+   r42  ``r42_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
 
-r31 to r37 are release 1.5. r31 is the first ``make signoff`` of ECO 2 on
+r31 to r42 are release 1.5. r31 is the first ``make signoff`` of ECO 2 on
 the wide derivative and r32 its recorded sign-off on the same layout, whose
 one open item is the frozen check's M1; the ECO's route had no global
 overflow figure of its own. r33 rebuilt the five released levels after the
-release's script changes with no stage redone, and r34 to r40 ran ``make
+release's script changes with no stage redone, and r34 to r42 ran ``make
 signoff`` on fresh clones at every level. r36, the first at ECO 2, stopped
-at the M1 check, whose start GDS make had not built, and r40 ran it again
-after the fix.
+at the M1 check, whose start GDS make had not built. r39 and r40 were cut
+off when the machine that ran them was shut down, with no result, and r42
+and r41 ran them again on a new machine after the fix.
 
 r23 to r26 are the wide derivative of release 1.4: r23's row is its first
 layout, by the flow's own extracted timing, and r24's its third and
