@@ -144,6 +144,9 @@ early check on the patched database, beside everything it ran before.
 A local run of ``.ci/run`` on a clean clone of commit ``07ee79a``, with an
 empty home folder and the environment cleared, passed 42 steps and failed
 none in 31 minutes 25 seconds, beside runs r41 and r42.
+Release 1.5 is the commit tagged ``v1.5`` in the repository where it was
+made; a copy may not keep tags, and runs r41 and r42 name its scripts'
+commit, ``07ee79a``.
 
 Closed in release 1.5, each by the run or test that the plan review names:
 the function and its expected failures (N4), the held layers and the
