@@ -80,6 +80,31 @@ assertions-selftest: unit-rs_solver unit-rs_correct
 	done
 
 # ------------------------------------------------------------------------------
+# Regression benches
+# ------------------------------------------------------------------------------
+
+# Each bench runs in the simulator on the level's RTL, patched copy included,
+# and passes only with exit status 0 and BENCH PASS as its last line.
+REGRESS_DIR     = $(BUILD_DIR)/regress
+REGRESS_BENCHES = marker_slip
+
+.PHONY: regress
+regress: $(KIT_MODELS)/.done $(if $(SOURCE_PATCH_DIR),patched-source)
+	@rm -rf $(REGRESS_DIR) && mkdir -p $(REGRESS_DIR)
+	@fails=0; for bench in $(REGRESS_BENCHES); do \
+	  printf '%s\n' $(RTL_FILES) $(KIT_MODELS)/*.v $(MACRO_MODELS) tb/fec_tb_pkg.sv tb/regress/$${bench}_tb.sv \
+	    > $(REGRESS_DIR)/$$bench.f; \
+	  $(call run_simulation,$(REGRESS_DIR)/$$bench.f,$${bench}_tb,$(REGRESS_DIR)/$$bench.log,); \
+	  grep -v ': warning: ' $(REGRESS_DIR)/$$bench.log | tail -2; \
+	  if [ "$$(cat $(REGRESS_DIR)/$$bench.log.status)" = 0 ] && tail -1 $(REGRESS_DIR)/$$bench.log | grep -qx 'BENCH PASS'; then \
+	    echo "PASS regress $$bench"; \
+	  else \
+	    echo "FAIL regress $$bench: exit status $$(cat $(REGRESS_DIR)/$$bench.log.status), see $(REGRESS_DIR)/$$bench.log"; \
+	    fails=$$((fails + 1)); \
+	  fi; \
+	done; test $$fails -eq 0
+
+# ------------------------------------------------------------------------------
 # Sign-off runs
 # ------------------------------------------------------------------------------
 

@@ -132,15 +132,21 @@ module deskew_writer
     end
   end
 
-  // The toggle flips with the pointer of the frame's first word
+  // The toggle flips with the pointer of the frame's first word. The pointer
+  // is held through a link reset, since the frame start that the reset of the
+  // toggle may make loads it into the core.
+  always_ff @(posedge clk) begin
+    if (!reset && in_valid && in_frame_start) begin
+      frame_start_pointer <= write_count;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      frame_start_pointer <= '0;
-      frame_start_toggle  <= 1'b0;
-      frame_pending       <= 1'b0;
+      frame_start_toggle <= 1'b0;
+      frame_pending      <= 1'b0;
     end else if (in_valid && in_frame_start) begin
-      frame_start_pointer <= write_count;
-      frame_pending       <= 1'b1;
+      frame_pending <= 1'b1;
     end else if (!take) begin
       frame_pending <= 1'b0;
     end else if (complete && frame_pending) begin

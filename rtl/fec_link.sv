@@ -223,21 +223,24 @@ module fec_link
   // Health event toggle
   // ---------------------------------------------------------------------------
 
-  // The held values settle one cycle ahead of the flip that announces them
+  // The held values settle one cycle ahead of the flip that announces them.
+  // They are held through a link reset, since the core may still be capturing
+  // them on a flip made before it.
   logic event_pending;
 
   always_ff @(posedge link_clk) begin
+    if (codeword_event) begin
+      event_corrected     <= codeword_corrected;
+      event_uncorrectable <= codeword_uncorrectable;
+    end
+  end
+
+  always_ff @(posedge link_clk) begin
     if (link_reset) begin
-      event_pending       <= 1'b0;
-      event_toggle        <= 1'b0;
-      event_corrected     <= '0;
-      event_uncorrectable <= 1'b0;
+      event_pending <= 1'b0;
+      event_toggle  <= 1'b0;
     end else begin
       event_pending <= codeword_event;
-      if (codeword_event) begin
-        event_corrected     <= codeword_corrected;
-        event_uncorrectable <= codeword_uncorrectable;
-      end
       if (event_pending) begin
         event_toggle <= !event_toggle;
       end

@@ -160,6 +160,8 @@ module marker_lock
       end else if (expected) begin
         next_candidate = 1'b0;
         search         = 1'b1;
+      end else begin
+        search = 1'b1;
       end
     end else begin
       search = 1'b1;
@@ -211,12 +213,18 @@ module marker_lock
   // Lane number of the last marker found
   // ---------------------------------------------------------------------------
 
+  // The lane number is held through a link reset, since the frame start that
+  // the reset of the toggle may make loads it into the core.
+  always_ff @(posedge clk) begin
+    if (marker_taken) begin
+      lane_seen <= lane_symbol[taken_offset];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      lane_seen     <= '0;
       lane_mismatch <= 1'b0;
     end else if (marker_taken) begin
-      lane_seen     <= lane_symbol[taken_offset];
       lane_mismatch <= lane_symbol[taken_offset] != LANE_SYMBOL;
     end
   end
