@@ -327,8 +327,9 @@ follows:
 
 1. ``rate_sel`` changes at any instant.
 2. The running clock closes in its low phase, so ``phy_word_clk`` stays low.
-3. The other clock opens two to three of its own cycles later. No link-clock
-   phase is shorter than 450 ps.
+3. The other clock opens two to three of its own cycles after the running
+   clock's last rising edge at ``phy_word_clk``. No link-clock phase is
+   shorter than 450 ps.
 4. The PHY word stream pauses with the clock, so no word is lost or
    repeated. Every link keeps its lock, its decoder state and its buffer.
 5. ``rate_sel`` must then stay stable for at least 20 cycles of
@@ -396,9 +397,9 @@ rising edge of ``clk_core`` at which ``rst_core_n`` is sampled low, so the pin
 must be low over at least two rising edges. The three gated outputs fall just
 after that edge. A transfer that completes on that edge or before it is
 discarded with the core's state, so a request accepted there gets no
-response. The core leaves reset two edges after ``rst_core_n`` is sampled
-high, and a request or a bundle word can transfer on the first edge after
-that.
+response. The core reset is released on the second rising edge of
+``clk_core`` at which ``rst_core_n`` is sampled high, and a request or a
+bundle word can transfer on the next edge.
 
 The select synchronizers of the link clock multiplexer have no reset. At
 power-up the sequence is as follows:

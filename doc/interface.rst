@@ -60,11 +60,13 @@ driver and a 5 fF load on every port.
 The link clock is ``clk_fab_hi`` when ``rate_sel`` is 1 and ``clk_fab_lo``
 when it is 0, joined by a glitch-free multiplexer. A change of ``rate_sel``
 closes the running clock in its low phase and opens the other one two to
-three cycles of the new clock later. No link-clock phase is shorter than
+three cycles of the new clock after the running clock's last rising edge at
+``phy_word_clk``. No link-clock phase is shorter than
 450 ps. The word stream pauses with the clock, so no PHY word is lost or
 repeated, and every link keeps its lock, its decoder state and its buffer
 through the switch. ``rate_sel`` must stay stable for at least 20 cycles of
-the slower clock between two changes.
+the slower clock between two changes. The unselected fabric clock may stop
+between switches.
 
 The select synchronizers of the multiplexer have no reset. They settle from
 ``rate_sel`` within three cycles of each fabric clock after power-up, while
@@ -95,8 +97,9 @@ Each domain has its own reset. Either can be asserted alone at any time.
                   sees the link reset at once, masks every   start. No health event is counted for the
                   link and ignores health events             reset itself
    ``rst_core_n`` ``cfg_req_ready``, ``cfg_rsp_valid`` and   Registers hold their reset values. Lanes join
-                  ``bundle_out_valid`` are low,              the bundle again at the next frame start
-                  ``link_mask`` is ``4'b1111``
+                  ``bundle_out_valid`` are low,              the bundle again at the next frame start.
+                  ``link_mask`` is ``4'b1111``               Every health window starts with the first
+                                                             codeword counted
    ============== ========================================== ===============================================
 
 ``rst_link_n`` is asserted asynchronously and released through a two-flop
@@ -111,9 +114,9 @@ that edge, and the core logic is held in reset from the next edge on. A
 transfer that completes on that edge or an earlier one is accepted by logic
 that is not yet in reset, and is then discarded with the rest of the core's
 state: a configuration request accepted there gets no response. No port
-completes a transfer after the core reset has asserted. The core leaves reset
-two edges after ``rst_core_n`` is sampled high, and a request or a bundle word
-can be transferred on the first edge after that.
+completes a transfer after the core reset has asserted. The core reset is
+released on the second rising edge of ``clk_core`` at which ``rst_core_n`` is
+sampled high, and a request or a bundle word can transfer on the next edge.
 
 4. Bundle output
 ================
@@ -133,6 +136,8 @@ carries bits 64m to 64m+63. A frame is exactly 1,265 words.
 is 1 when lane k carries data in the word, and lanes without data read as
 zero. The participating lanes change only at frame starts, except that a lane
 leaves at once when its link loses lock, is reset or overflows its buffer.
+Even then, up to two words already read behind a waiting word still carry
+the lane.
 
 Lanes join as follows. The reader groups frame starts. A group opens when a
 participating lane writes the first word of a frame into its buffer, or, while
@@ -165,11 +170,13 @@ symbols are compared with ``THRESHOLD_CORRECTED`` and its uncorrectable
 codewords with ``THRESHOLD_UNCORRECTABLE``. The link is masked when either
 count is greater than its threshold, and released when both counts are less
 than or equal to their thresholds. So a threshold of 0 masks a link on any
-event of that kind and releases it after one clean window. A window ends at
+event of that kind and releases it after one clean window. The cycle in
+which the core counts a codeword is free. A window ends at
 the ``clk_core`` edge after its last codeword is counted, and ``link_mask``
 shows its judgement from that edge. The window
-restarts when its link locks, and no codeword decoded while the link is in
-reset is counted.
+restarts when its link locks, with the codeword that carries the marker
+completing the lock. No codeword decoded while the link is in reset is
+counted.
 
 ECO 1 adds a release hold. Both levels after ECO 1 have it, the 1.0 GHz block
 (``mangerton_fec_eco1``, release 1.2) and the 1.25 GHz grade
@@ -244,7 +251,8 @@ until ``cfg_rsp_ready`` is high. While ``cfg_rsp_ready`` is low the next
 request waits, so responses come in request order and none is lost. An
 address that is not a multiple of four or not in the map gives status 1. A
 write to a read-only register that does not clear on write also gives
-status 1 and changes nothing.
+status 1 and changes nothing. A reserved opcode gives status 2 whatever its
+address.
 
 7. Registers
 ============
@@ -316,13 +324,17 @@ outcome in each case is as follows.
                                                The new one applies from the next window
    ``CONTROL.window`` write during a window    The window ends when its codeword count reaches
                                                2^W of the new value, or at the next codeword if
-                                               it is already past it
+                                               it is already past it. A codeword counted in the
+                                               cycle of the write is judged with the old value
    ``mask_force`` write and a window end       Both apply. ``link_mask`` follows in the next
                                                cycle
    ``lane_enable`` cleared for a               The lane leaves the bundle at the first frame
    participating lane                          start whose group closes after the write
    Request while a response waits              The request waits (``cfg_req_ready`` low)
    Two links' events in one cycle              Each link has its own counters, so both count
+   Codeword counted while its window restarts  Counted in the totals and in no window. A
+   (lock loss, or the edge at which a link     codeword cut short by a lock loss is not counted
+   reset is seen)
    ``release_hold`` write and the end of a     The window is judged with the old hold. The new
    window (ECO 1)                              one applies from the next window
    ``release_hold`` lowered to the count or    The link is released at the next clean window

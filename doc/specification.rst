@@ -82,8 +82,10 @@ marker is found when at least four of its five symbols match, where the lane
 symbol matches only when it equals the link's own lane number. A link locks
 after two markers at the same offset exactly one frame apart, and loses lock
 after three missed markers in a row, or at once when ``phy_rx_valid[k]`` is
-low. A lane number that differs from the link's own is reported in
-``LINK_STATUS`` and not corrected.
+low. While locked, only the expected window is searched, at the offset of the
+lock. The window of the third missed marker is searched at once, so a marker
+found there starts the next pair. A lane number that differs from the link's
+own is reported in ``LINK_STATUS`` and not corrected.
 
 3. Clocks and modes
 ===================
