@@ -159,9 +159,10 @@ check-floorplan: $(PLACE_DIR)/placed.odb
 
 # The same check must fail on a macro turned upside down and on a routing
 # layer above M7, and the floorplan stage on an outline other than the one
-# that the netlist gives (at a level in another level's slot, on a fill over
-# the slot's limit). At a level with spares, the check and the stage must
-# both fail without the spares' area, and the check must fail on a spare
+# that the netlist gives (at a level in a slot, on a fill over the slot's
+# limit). At a level with spares, the check must fail without the spares'
+# area, and the stage without it (or, in a slot, on 30 times that area, which
+# overfills the slot), and the check must fail on a spare
 # left on a chain and on a function flop left off the chains. Where no spare
 # is placed yet, the flop left off is one whose scan input is cut.
 SELFTEST_DIR = $(CHECK_DIR)/selftest
@@ -190,9 +191,15 @@ ifneq ($(SPARE_AREA),0)
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_area,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
 	grep -E '^  [0-9.]+% against [0-9.]+%$$' $(SELFTEST_DIR)/spare_area/check_floorplan.rpt
 	grep '^FAIL utilization' $(SELFTEST_DIR)/spare_area/check_floorplan.log
+ifeq ($(OUTLINE_RULE),slot)
+	export SPARE_AREA=$$(awk 'BEGIN { printf "%.3f", 30 * $(SPARE_AREA) }'); \
+	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
+	grep -m1 'the netlist fills .* of the slot, over $(SLOT_UTILIZATION_MAX)%' $(SELFTEST_DIR)/spare_outline/floorplan.log
+else
 	export SPARE_AREA=0; \
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_outline,flow/floorplan.tcl,$(THREADS)) ) >/dev/null
 	grep -m1 'um outline, not the frozen $(DIE_WIDTH) x $(DIE_HEIGHT) um' $(SELFTEST_DIR)/spare_outline/floorplan.log
+endif
 endif
 ifneq ($(SPARE_PATTERN),)
 	flop=$$(awk '$$1 == "-" && $$3 ~ /^SDF/ && $$2 !~ ENVIRON["SPARE_PATTERN"] { print $$2; exit }' $(PLACE_DIR)/placed.def); \

@@ -278,11 +278,16 @@ Unused bits read as zero, and writes to them are ignored.
                                                     participating), [15:12]
                                                     ``health_masked`` (0, ECO 2 only),
                                                     sticky, one bit per lane
-   +0x00         ``LINK_STATUS``             RO     [0] locked, [1] in reset, [2] lane
-                                                    mismatch, [3] masked by health, [4]
-                                                    participating, [11:8] ``clean_windows``
-                                                    (0, ECO 1 only), [25:16] lane symbol of
-                                                    the last marker
+   +0x00         ``LINK_STATUS``             RO     [0] locked, [1] in reset, [2] the last
+                                                    marker found, while searching or locked,
+                                                    carries another lane number, [3] masked
+                                                    by health, [4] participating, [11:8]
+                                                    ``clean_windows`` (0, ECO 1 only),
+                                                    [25:16] lane symbol, as received, of the
+                                                    last marker found when the last frame
+                                                    written to the buffer began (arbitrary
+                                                    after power-up until the first frame, and
+                                                    kept through a link reset)
    +0x04         ``THRESHOLD_CORRECTED``     RW     [15:0] (0xFFFF)
    +0x08         ``THRESHOLD_UNCORRECTABLE`` RW     [15:0] (0xFFFF)
    +0x0C         ``WINDOW_COUNTS``           RO     [15:0] corrected symbols and [31:16]

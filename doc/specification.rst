@@ -82,9 +82,11 @@ marker is found when at least four of its five symbols match, where the lane
 symbol matches only when it equals the link's own lane number. A link locks
 after two markers at the same offset exactly one frame apart, and loses lock
 after three missed markers in a row, or at once when ``phy_rx_valid[k]`` is
-low. While locked, only the expected window is searched, at the offset of the
-lock. The window of the third missed marker is searched at once, so a marker
-found there starts the next pair. A lane number that differs from the link's
+low. While a candidate marker waits for its pair, every other window is
+searched too, and a marker found anywhere but at the candidate's offset in the
+expected window starts a new candidate. While locked, only the expected window
+is searched, at the offset of the lock. The window of the third missed marker
+is searched at once, so a marker found there starts the next pair. A lane number that differs from the link's
 own is reported in ``LINK_STATUS`` and not corrected.
 
 3. Clocks and modes
@@ -153,6 +155,12 @@ the core as a level through its own synchronizer. While it is up the core
 masks every link and ignores health events. The health-event toggle is
 synchronized with one stage more than that level, so the toggle's own reset
 is never seen as an event.
+
+The data that a toggle carries to the core is held in the link domain and is
+not reset with the link: an event's corrected symbols and uncorrectable flag,
+and a frame start's pointer and lane symbol. A flip made before a link reset
+is therefore captured with its own data, and the flip that a toggle's own
+reset makes loads only data that is already held.
 
 ``rst_core_n`` is synchronized to ``clk_core`` for assertion as well as
 release. One flop drives the core logic's synchronous reset and gates
@@ -247,8 +255,9 @@ frame in bits 9 to 0 of the frame's first word. It writes 1,265 words per
 frame, or 0.760 words per link cycle, into a 256-word buffer of two macros,
 written on the link clock and read on the core clock. It starts at a frame
 start and drops a partial word when its link loses lock. The write pointer
-crosses to the core in Gray code, and the frame-start pointer crosses as held
-data qualified by a synchronized toggle.
+crosses to the core in Gray code, and the frame-start pointer and the lane
+symbol of the last marker found cross as held data qualified by a
+synchronized toggle (section 4).
 
 The reader joins lanes at frame starts, judges skew on the write side and
 reads the participating buffers in lockstep, as the interface specification
@@ -372,9 +381,10 @@ standard cells at 54% utilization:
 Here m is the core margin of 1.08 um, M the macros' 4,494.3 um2, K the
 keep-out's 30 um side and C the synthesized cell area of 9,185.4 um2. This
 gives W = 123.84 um. The core is rounded up to 2,254 whole sites of 0.054 um
-and, at 1.5 times the die width, to 680 rows of 0.270 um. The floorplan stage
-repeats this for each netlist and stops when the result rounds to another
-outline, which happens outside a cell area of 9,181.8 to 9,192.4 um2. The core domain
+and, at 1.5 times the die width, to 680 rows of 0.270 um. The outline is now
+the block's slot, so the floorplan stage reports the outline that each
+netlist would give and keeps the frozen one, and it stops when the cells
+would fill more than 55% of the free area. The core domain
 synthesizes to about 8,700 cells against the plan's 3,500, mostly its
 counters, flags and the inverters that the kit's QN-only flops need.
 
@@ -978,8 +988,8 @@ With C = 9,201.5 um2 and S = 94.478 um2 (section 13.10), W = 186.59 um. The
 core rounds up to 3,416 sites and 453 rows, so the die is 186.624 x
 124.470 um (23,229.1 um2, width over height 1.4994) against the slot's
 23,400 um2 and 1.497 to 1.503. The spare area is a level setting that the
-floorplan stage and the floorplan check both add. Without it the netlist
-alone gives 185.922 x 123.930 um, and the stage stops.
+floorplan stage and the floorplan check both add. As in section 9, the stage
+keeps this outline for every later netlist and stops at a fill over 55%.
 
 13.3 Bands and the west edge
 ----------------------------

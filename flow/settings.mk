@@ -92,11 +92,12 @@ export CORE_MARGIN          = 1.08
 export PLACE_SITE           = asap7sc7p5t
 export KEEPOUT_SIZE         = 30
 
-# The netlist must round to the frozen outline. A level laid out in this
-# level's slot sets "slot": it takes the outline as frozen here, and its cells
-# must fill at most SLOT_UTILIZATION_MAX percent of the free area.
-export OUTLINE_RULE         = netlist
-export SLOT_UTILIZATION_MAX = 54
+# The outline is the released block's slot, so a later netlist takes it as
+# frozen here ("slot"), and its cells must fill at most SLOT_UTILIZATION_MAX
+# percent of the free area. "netlist" would make the netlist round to the
+# frozen outline at CORE_UTILIZATION instead.
+export OUTLINE_RULE         = slot
+export SLOT_UTILIZATION_MAX = 55
 export LINKS                = 4
 
 # Area of the spare cells (um2), which are created after global placement,
