@@ -86,7 +86,7 @@ assertions-selftest: unit-rs_solver unit-rs_correct
 # Each bench runs in the simulator on the level's RTL, patched copy included,
 # and passes only with exit status 0 and BENCH PASS as its last line.
 REGRESS_DIR     = $(BUILD_DIR)/regress
-REGRESS_BENCHES = marker_slip
+REGRESS_BENCHES = marker_slip link_reset_count lane_symbol_reset
 
 .PHONY: regress
 regress: $(KIT_MODELS)/.done $(if $(SOURCE_PATCH_DIR),patched-source)

@@ -14,6 +14,7 @@ module deskew_writer
   input  logic                   in_first,
   input  logic                   in_last,
   input  logic                   in_frame_start,
+  input  logic [SYMBOL_BITS-1:0] in_lane,
 
   output logic                   write_enable,
   output logic [DESKEW_ADDR-1:0] write_address,
@@ -21,6 +22,7 @@ module deskew_writer
 
   output logic [9:0]             write_pointer_gray,
   output logic [9:0]             frame_start_pointer,
+  output logic [SYMBOL_BITS-1:0] frame_start_lane,
   output logic                   frame_start_toggle
 );
 
@@ -132,12 +134,14 @@ module deskew_writer
     end
   end
 
-  // The toggle flips with the pointer of the frame's first word. The pointer
-  // is held through a link reset, since the frame start that the reset of the
-  // toggle may make loads it into the core.
+  // The toggle flips with the pointer of the frame's first word and the lane
+  // symbol of the last marker. Both are held through a link reset, since the
+  // frame start that the reset of the toggle may make loads them into the
+  // core.
   always_ff @(posedge clk) begin
     if (!reset && in_valid && in_frame_start) begin
       frame_start_pointer <= write_count;
+      frame_start_lane    <= in_lane;
     end
   end
 

@@ -21,6 +21,7 @@ module fec_link
 
   output logic [9:0]             write_pointer_gray,
   output logic [9:0]             frame_start_pointer,
+  output logic [SYMBOL_BITS-1:0] frame_start_lane,
   output logic                   frame_start_toggle,
 
   output logic                   event_toggle,
@@ -200,11 +201,13 @@ module fec_link
     .in_first            (corrected_first),
     .in_last             (corrected_last),
     .in_frame_start      (corrected_frame_start),
+    .in_lane             (lane_seen),
     .write_enable        (buffer_write_enable),
     .write_address       (buffer_write_address),
     .write_data          (buffer_write_data),
     .write_pointer_gray  (write_pointer_gray),
     .frame_start_pointer (frame_start_pointer),
+    .frame_start_lane    (frame_start_lane),
     .frame_start_toggle  (frame_start_toggle)
   );
 

@@ -118,13 +118,13 @@ module mangerton_fec
 
     logic [9:0]             write_pointer_gray;
     logic [9:0]             frame_start_pointer;
+    logic [SYMBOL_BITS-1:0] frame_start_lane;
     logic                   frame_start_toggle;
     logic                   event_toggle;
     logic [2:0]             event_corrected;
     logic                   event_uncorrectable;
     logic                   locked;
     logic                   lane_mismatch;
-    logic [SYMBOL_BITS-1:0] lane_seen;
 
     fec_link #(
       .LANE (k)
@@ -139,13 +139,14 @@ module mangerton_fec
       .read_data           (read_data[k]),
       .write_pointer_gray  (write_pointer_gray),
       .frame_start_pointer (frame_start_pointer),
+      .frame_start_lane    (frame_start_lane),
       .frame_start_toggle  (frame_start_toggle),
       .event_toggle        (event_toggle),
       .event_corrected     (event_corrected),
       .event_uncorrectable (event_uncorrectable),
       .locked              (locked),
       .lane_mismatch       (lane_mismatch),
-      .lane_seen           (lane_seen)
+      .lane_seen           ()
     );
 
     link_receiver u_receiver (
@@ -159,7 +160,7 @@ module mangerton_fec
       .event_uncorrectable    (event_uncorrectable),
       .locked                 (locked),
       .lane_mismatch          (lane_mismatch),
-      .lane_seen              (lane_seen),
+      .lane_seen              (frame_start_lane),
       .write_count            (write_count[k]),
       .frame_start            (frame_start[k]),
       .frame_start_count      (frame_start_count[k]),

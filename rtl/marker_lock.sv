@@ -213,18 +213,12 @@ module marker_lock
   // Lane number of the last marker found
   // ---------------------------------------------------------------------------
 
-  // The lane number is held through a link reset, since the frame start that
-  // the reset of the toggle may make loads it into the core.
-  always_ff @(posedge clk) begin
-    if (marker_taken) begin
-      lane_seen <= lane_symbol[taken_offset];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
+      lane_seen     <= '0;
       lane_mismatch <= 1'b0;
     end else if (marker_taken) begin
+      lane_seen     <= lane_symbol[taken_offset];
       lane_mismatch <= lane_symbol[taken_offset] != LANE_SYMBOL;
     end
   end
