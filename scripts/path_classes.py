@@ -33,7 +33,7 @@ UNITS = [
 CROSSINGS = [
     (r"write_pointer_gray", "Gray pointers"),
     (r"frame_start_toggle|event_toggle|\.locked|lane_mismatch|u_link_reset\.second_stage", "flags"),
-    (r"frame_start_pointer|lane_seen|event_corrected|event_uncorrectable", "held data"),
+    (r"frame_start_pointer|frame_start_lane|event_corrected|event_uncorrectable", "held data"),
     (r"u_select_(hi|lo)\.second_stage", "select synchronizers"),
     (r"^rate_sel$", "rate_sel"),
     (r"^rst_(core|link)_n$", "reset pins"),

@@ -88,7 +88,7 @@ reason = "frame-start and health-event toggles"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["gen_link[*].u_link.u_deskew_writer.frame_start_pointer", "gen_link[*].u_link.u_marker_lock.lane_seen",
+from   = ["gen_link[*].u_link.u_deskew_writer.frame_start_pointer", "gen_link[*].u_link.u_deskew_writer.frame_start_lane",
           "gen_link[*].u_link.event_corrected", "gen_link[*].u_link.event_uncorrectable"]
 reason = "frame-start pointer, lane symbol and health event, held from before the toggle that announces them"
 

@@ -39,7 +39,7 @@ set_false_path -hold -from $link_flags -to [get_clocks clk_core]
 # samples it, so one core period leaves a full cycle of margin.
 set link_held [get_cells [list \
   {gen_link[*].u_link.u_deskew_writer.frame_start_pointer[*]$*} \
-  {gen_link[*].u_link.u_marker_lock.lane_seen[*]$*} \
+  {gen_link[*].u_link.u_deskew_writer.frame_start_lane[*]$*} \
   {gen_link[*].u_link.event_corrected[*]$*} \
   {gen_link[*].u_link.event_uncorrectable$*}]]
 set_max_delay $held_bound -ignore_clock_latency -from $link_held -to [get_clocks clk_core]
