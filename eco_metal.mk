@@ -68,6 +68,20 @@ eco-count: $(ECO_PATCH_TCL) eco-start
 	export $(ECO_METAL_ENV) ECO_COUNT_ONLY=1 && $(call run_layout,$(ECO_COUNT_DIR),flow/eco_metal.tcl,$(THREADS))
 	cat $(ECO_COUNT_DIR)/counts.txt $(ECO_COUNT_DIR)/estimates.txt $(ECO_COUNT_DIR)/estimate_timing.txt
 
+# The connection list written again from the start's final netlist, DEF and
+# chain report, which must give the committed list back
+ECO_CONNECTIONS_DIR = $(FLOW_DIR)/$(ECO_NAME)_connections
+
+.PHONY: eco-connections
+eco-connections: eco-start
+	mkdir -p $(ECO_CONNECTIONS_DIR)
+	python3 scripts/eco2_connections.py --netlist $(ECO_START_DIR)/final.v --def $(ECO_START_DEF) \
+	  --chains $(ECO_START_CHAINS) --liberty $(LOGIC_LIBS) $(CLOCK_LIBS) $(PORT_LIBS) \
+	  --output $(ECO_CONNECTIONS_DIR)/connections.txt
+	@diff $(ECO_CONNECTIONS) $(ECO_CONNECTIONS_DIR)/connections.txt \
+	  && echo "PASS eco-connections: $(ECO_CONNECTIONS) is the list written from the start" \
+	  || { echo "FAIL eco-connections: $(ECO_CONNECTIONS) differs from the list written from the start"; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Stops of the stage
 # ------------------------------------------------------------------------------

@@ -54,9 +54,9 @@ ECO_CONNECTIONS             = $(ECO_PATCH_DIR)/connections.txt
 export ECO_ROUTE_LAYERS     = M2-M4
 
 # Least length (um) of the wire from which a branch of a tapped net starts.
-# The shortest tapped net, the inverted health mask of link 1, has 0.16 um of
-# M2 between its two pins.
-export ECO_TAP_LENGTH       = 0.1
+# A branch from a piece of 0.14 um met the vias at its end (a cut short on V2
+# of the write decode, run r54), so shorter pieces are passed over.
+export ECO_TAP_LENGTH       = 0.15
 
 # The stage stops when the hold estimated before the route at a new data or
 # scan input, or at a pin that the patch drives, is under this many ps.

@@ -7,8 +7,11 @@
 # A net that lost a pin to another net keeps its wiring on the layers that the
 # ECO must not touch: the wire is cut at one piece on the route's layers, the
 # side that reaches the lost pin goes to the net that took the pin, and both
-# nets then get branches like any tapped net. Nets whose wiring stays on the
-# route's layers are routed anew.
+# nets then get branches like any tapped net. Where the driver's side also
+# reaches above the route's layers, it keeps its wiring less the pieces that
+# only led to the cut, and where the lost pin's side lies on the route's
+# layers alone, that side is left out and the net that took the pin is routed
+# anew. Nets whose wiring stays on the route's layers are routed anew.
 
 import argparse
 import re
@@ -190,6 +193,8 @@ def main():
             groups = components(items, index)
             if len(groups) != 2:
                 continue
+            if sum(1 for group in groups if group & pin_items) != 1:
+                continue
             side = next(group for group in groups if group & pin_items)
             rest = next(group for group in groups if not group & pin_items)
             if not any(items[other]["kind"] == "via" and items[other]["layer"] == 1 for other in rest):
@@ -202,10 +207,10 @@ def main():
         if best is None:
             fail(f"net {name} has no piece on {args.route_layers} that parts {pin} from its other pins")
         cut, side, rest = best
-        if not any(index in high for index in side):
-            fail(f"the cut of {name} leaves its upper wiring on the driver's side")
-        if any(index in high for index in rest):
-            fail(f"the cut of {name} leaves upper wiring on both sides")
+
+        # Where the lost pin's side lies on the route's layers alone, it is
+        # left out, and the net that took the pin is routed anew.
+        moved = any(index in high for index in side)
 
         # Pieces on the driver's side that only led to the cut are left out,
         # so that no stub is left there.
@@ -245,6 +250,9 @@ def main():
         taker_parts, taker_bare = statements(text[start_taker:end_taker])
         if taker_parts:
             fail(f"net {taker}, which took {pin}, already has wiring")
+        if not moved:
+            split.append((name, taker, pin, parts[cut], 0 if anew else len(rest), 0, removed + len(side)))
+            continue
         edits[taker] = taker_bare[:-2].rstrip() + routing(side) + " ;\n"
         split.append((name, taker, pin, parts[cut], 0 if anew else len(rest), len(side), removed))
 
@@ -270,9 +278,10 @@ def main():
         if kept:
             rerouted.remove(name)
             branched.append(name)
-        if taker in new_nets:
-            new_nets.remove(taker)
-        branched.append(taker)
+        if moved:
+            if taker in new_nets:
+                new_nets.remove(taker)
+            branched.append(taker)
         old_pins[name] = [other for other in old_pins[name] if other != pin]
         old_pins[taker] = [pin]
     for file, names in (("new_nets", new_nets), ("rerouted_nets", rerouted), ("branched_nets", branched)):
@@ -290,8 +299,9 @@ def main():
             channel.write(" | ".join(str(field) for field in row) + "\n")
     print(f"eco_split: {len(split)} nets split, {len(rerouted)} routed anew")
     for row in split:
-        print(f"eco_split: {row[0]} cut at '{row[3]}', {row[5]} pieces to {row[1]} with {row[2]}, "
-              f"{row[4] or 'none'} kept" + (" (routed anew)" if not row[4] else f", {row[6]} left out"))
+        print(f"eco_split: {row[0]} cut at '{row[3]}', {row[5] or 'no'} pieces to {row[1]} with {row[2]}"
+              + ("" if row[5] else " (routed anew)") + f", {row[4] or 'none'} kept"
+              + (" (routed anew)" if not row[4] else f", {row[6]} left out"))
 
 
 if __name__ == "__main__":

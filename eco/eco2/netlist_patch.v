@@ -9,7 +9,10 @@
 // complement, as on every flop of the block.
 
 module eco2_patch (
-  input  wire [3:0] health_masked,
+  input  wire       health_masked_0,
+  input  wire       health_masked_1_n,
+  input  wire       health_masked_2,
+  input  wire       health_masked_3,
   input  wire [3:0] write_data_n,
   input  wire       write_flags_n,
   input  wire       reset_n_south,
@@ -32,6 +35,7 @@ module eco2_patch (
   output wire [2:0] chain_out
 );
 
+  wire       health_masked_1;
   wire [3:0] flag_n;
   wire [3:0] flag;
   wire [3:0] flag_next;
@@ -42,11 +46,15 @@ module eco2_patch (
   // Flags 0 and 1, cluster 19
   // ---------------------------------------------------------------------------
 
-  OA331x1_ASAP7_75t_L spare_19_OA331x1_0 (.A1(health_masked[0]), .A2(flag[0]), .A3(1'b0),
-                                          .B1(health_masked[0]), .B2(write_data_n[0]), .B3(write_flags_n),
+  // Link 1's mask register drives no inverter in the start, so a NAND2 with
+  // both inputs on its QN gives the true value.
+  NAND2x1_ASAP7_75t_L spare_19_NAND2x1_0 (.A(health_masked_1_n), .B(health_masked_1_n), .Y(health_masked_1));
+
+  OA331x1_ASAP7_75t_L spare_19_OA331x1_0 (.A1(health_masked_0), .A2(flag[0]), .A3(1'b0),
+                                          .B1(health_masked_0), .B2(write_data_n[0]), .B3(write_flags_n),
                                           .C1(reset_n_south), .Y(flag_next[0]));
-  OA332x1_ASAP7_75t_L spare_19_OA332x1_0 (.A1(health_masked[1]), .A2(flag[1]), .A3(1'b0),
-                                          .B1(health_masked[1]), .B2(write_data_n[1]), .B3(write_flags_n),
+  OA332x1_ASAP7_75t_L spare_19_OA332x1_0 (.A1(health_masked_1), .A2(flag[1]), .A3(1'b0),
+                                          .B1(health_masked_1), .B2(write_data_n[1]), .B3(write_flags_n),
                                           .C1(reset_n_south), .C2(1'b0), .Y(flag_next[1]));
   SDFHx1_ASAP7_75t_L  spare_19_SDFHx1_0  (.CLK(clock_south), .D(flag_next[0]), .SE(scan_enable_south),
                                           .SI(chain_tail[0]), .QN(flag_n[0]));
@@ -59,11 +67,11 @@ module eco2_patch (
   // Flags 2 and 3, cluster 20
   // ---------------------------------------------------------------------------
 
-  OA331x1_ASAP7_75t_L spare_20_OA331x1_0 (.A1(health_masked[2]), .A2(flag[2]), .A3(1'b0),
-                                          .B1(health_masked[2]), .B2(write_data_n[2]), .B3(write_flags_n),
+  OA331x1_ASAP7_75t_L spare_20_OA331x1_0 (.A1(health_masked_2), .A2(flag[2]), .A3(1'b0),
+                                          .B1(health_masked_2), .B2(write_data_n[2]), .B3(write_flags_n),
                                           .C1(reset_n_north), .Y(flag_next[2]));
-  OA332x1_ASAP7_75t_L spare_20_OA332x1_0 (.A1(health_masked[3]), .A2(flag[3]), .A3(1'b0),
-                                          .B1(health_masked[3]), .B2(write_data_n[3]), .B3(write_flags_n),
+  OA332x1_ASAP7_75t_L spare_20_OA332x1_0 (.A1(health_masked_3), .A2(flag[3]), .A3(1'b0),
+                                          .B1(health_masked_3), .B2(write_data_n[3]), .B3(write_flags_n),
                                           .C1(reset_n_north), .C2(1'b0), .Y(flag_next[3]));
   SDFHx1_ASAP7_75t_L  spare_20_SDFHx1_0  (.CLK(clock_north), .D(flag_next[2]), .SE(scan_enable_north),
                                           .SI(chain_tail[1]), .QN(flag_n[2]));
