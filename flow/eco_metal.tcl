@@ -228,9 +228,21 @@ foreach net [$block getNets] {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# Each chain of the start is followed from its last flop through the new
-# flops whose scan input its output now drives. A chain inverts once per
-# flop, so its polarity follows from its length.
+# The new flops of chain k follow the flop whose output the patch reads as
+# chain_tail[k]: they are counted along the spare flops whose scan input that
+# output, and then each new flop's output, drives. Where the patch opens the
+# chain at its end, the last new flop becomes the chain's last flop, and
+# where it opens the chain between two flops, the last flop stays. A chain
+# inverts once per flop, so its polarity follows from its length.
+proc spare_on_si {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [regexp $::env(SPARE_PATTERN) [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set start_chains [open $::env(ECO_START_CHAINS)]
 set chains [open $stage_dir/scan_chains.rpt w]
 foreach line [split [read $start_chains] "\n"] {
@@ -238,21 +250,18 @@ foreach line [split [read $start_chains] "\n"] {
     if {$line ne ""} { puts $chains $line }
     continue
   }
-  set flop [$block findInst [string map {\\ {}} $last]]
-  if {$flop eq "NULL"} {
+  set last_inst [$block findInst [string map {\\ {}} $last]]
+  if {$last_inst eq "NULL"} {
     stop "chain $index ends on $last, which is not in the database"
   }
-  while 1 {
-    set next ""
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [regexp $::env(SPARE_PATTERN) [[$iterm getInst] getName]]} {
-        set next [$iterm getInst]
-      }
+  if {[dict exists $taps "chain_tail\[$index\]"]} {
+    set net [dict get $taps "chain_tail\[$index\]"]
+    set at_end [expr {$net eq [[$last_inst findITerm QN] getNet]}]
+    while {[set next [spare_on_si $net]] ne ""} {
+      incr length
+      if {$at_end} { set last [$next getName] }
+      set net [[$next findITerm QN] getNet]
     }
-    if {$next eq ""} break
-    set flop $next
-    set last [$flop getName]
-    incr length
   }
   puts $chains [format "%-6d %-6s %7d  %s / %s" $index $domain $length $first $last]
   puts [format "eco_metal: chain %d %d flops, %s" $index $length [expr {$length % 2 ? "inverting" : "true"}]]

@@ -88,6 +88,27 @@ def read_functions(paths):
     return functions
 
 
+def upper_nets(path):
+    """Nets whose wiring reaches above M4."""
+    names = set()
+    inside = False
+    name = None
+    for line in open(path):
+        if line.startswith("NETS "):
+            inside = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not inside:
+            continue
+        match = re.match(r"    - (\S+)", line)
+        if match:
+            name = match.group(1).replace("\\", "")
+        if name and re.search(r"(?:ROUTED|NEW) M[5-9]\b", line):
+            names.add(name)
+    return names
+
+
 # ------------------------------------------------------------------------------
 # Logic simulation
 # ------------------------------------------------------------------------------
@@ -329,36 +350,57 @@ def main():
     for side in ("south", "north"):
         rows.append((f"scan_enable_{side}", "net", f"{leaves[side]}/SE", "a leaf of the scan_en tree"))
 
-    # Chain ends
+    # Chain links: each core chain is opened between two neighbouring flops
+    # near the cluster of its new flops, where the first drives the second's
+    # scan input directly and their link lies on M2 to M4 alone, so that the
+    # link is routed anew there
     rows.append("")
-    rows.append("# Core chains: each old last flop now drives the new flops, and the last new")
-    rows.append("# flop takes over the chain's output buffer")
+    rows.append("# Core chains: each chain is opened between two neighbouring flops beside the")
+    rows.append("# cluster, the first driving the new flops and the last new flop the second")
+    scan_driver = {}
+    for name, (cell, pins) in instances.items():
+        if "SI" in pins:
+            net = pins["SI"]
+            while net in drivers and "QN" not in instances[drivers[net]][1]:
+                net = instances[drivers[net]][1].get("A")
+            if net in drivers:
+                scan_driver[name] = (drivers[net], net == pins["SI"])
+    upper = upper_nets(args.def_file)
     tails = []
     for line in open(args.chains):
         fields = line.split()
         if len(fields) >= 6 and fields[0].isdigit() and fields[1] == "core":
-            tails.append((int(fields[0]), fields[-1].replace("\\", "")))
+            tails.append((int(fields[0]), fields[3].replace("\\", ""), fields[-1].replace("\\", "")))
     tails = sorted(tails)[:3]
     if len(tails) != 3:
         fail(f"{args.chains}: {len(tails)} core chains, not three")
-    for index, tail in tails:
-        rows.append((f"chain_tail[{index}]", "net", f"{tail}/QN", f"last flop of chain {index}"))
-    for index, tail in tails:
-        net = instances[tail][1]["QN"]
-        port = f"scan_out[{index}]"
-        first = None
-        path = port
-        while path in drivers:
-            cell, pins = instances[drivers[path]]
-            if pins.get("A") == net:
-                first = drivers[path]
-                break
-            path = pins.get("A")
-            if path is None:
-                break
-        if first is None:
-            fail(f"no output path from {tail} to {port}")
-        rows.append((f"chain_out[{index}]", "drive", f"{first}/A", ""))
+    chain_cluster = {0: "19", 1: "20", 2: "20"}
+    links = []
+    for index, first, last in tails:
+        flop = last
+        best = None
+        steps = 0
+        while flop != first:
+            if flop not in scan_driver:
+                fail(f"chain {index} breaks at {flop}")
+            previous, direct = scan_driver[flop]
+            net = instances[previous][1]["QN"]
+            if direct and net not in upper:
+                distance = (math.dist(places[previous], clusters[chain_cluster[index]])
+                            + math.dist(places[flop], clusters[chain_cluster[index]]))
+                if best is None or distance < best[0]:
+                    best = (distance, previous, flop)
+            flop = previous
+            steps += 1
+            if steps > 100000:
+                fail(f"chain {index} does not reach its first flop")
+        if best is None:
+            fail(f"chain {index} has no direct link on M2 to M4")
+        links.append((index, best[1], best[2]))
+    for index, previous, following in links:
+        rows.append((f"chain_tail[{index}]", "net", f"{previous}/QN", f"chain {index}, the flop before the new flops"))
+    for index, previous, following in links:
+        rows.append((f"chain_out[{index}]", "drive", f"{following}/SI", ""))
 
     width = max(len(row[2]) for row in rows if isinstance(row, tuple)) + 2
     with open(args.output, "w") as channel:

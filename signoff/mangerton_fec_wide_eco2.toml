@@ -48,8 +48,8 @@ reason = "ECO 2's four flag flops are spare scan flops that become sinks of two 
 # Goals of the ECO
 # ------------------------------------------------------------------------------
 
-# From the stage's counts before the first layout: 18 spares used, no cell
-# added, removed, moved or resized, and 51 nets with a changed pin (18 new,
+# From the stage's counts before the first layout: 19 spares used, no cell
+# added, removed, moved or resized, and 52 nets with a changed pin (19 new,
 # 10 that lost a pin, 23 that gained one). At most twice those are rerouted.
 [[goal]]
 figure = "cells_added"
@@ -69,4 +69,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 102
+max    = 104

@@ -105,10 +105,11 @@ module eco2_patch (
                                           .Y(response_data[3]));
 
   // ---------------------------------------------------------------------------
-  // Chain ends
+  // Chain links
   // ---------------------------------------------------------------------------
 
-  // Chain 0 takes flags 0 and 1, chains 1 and 2 one flag each.
+  // Chain 0 takes flags 0 and 1, chains 1 and 2 one flag each, each between
+  // two neighbouring flops of the chain.
   assign chain_out[0] = flag_n[1];
   assign chain_out[1] = flag_n[2];
   assign chain_out[2] = flag_n[3];
