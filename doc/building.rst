@@ -24,7 +24,8 @@ below.
    ``rtl/``         SystemVerilog of the block, one module per file
    ``models/``      Behavioral model of the SRAM macro with its LEF's pins
    ``model/``       Python reference model and its tests
-   ``tb/``          Top-level testbench, link bench and unit benches
+   ``tb/``          Top-level testbench, link bench, unit benches and
+                    regression benches
    ``tests/cases/`` Generated bench vectors, with their generators
    ``constraints/`` SDC for each mode, by clock and interface: the mode bodies
                     in ``constraints/block/``, each level's periods and mode
@@ -143,6 +144,11 @@ The targets below act on the level that ``LEVEL`` names.
    ============================ ===================================================
    ``make model-test``          Reference model tests
    ``make unit``                Unit benches and the link bench
+   ``make regress``             Regression benches (``tb/regress/``) in the
+                                simulator on the level's RTL, patched copy
+                                included: marker lock after a symbol slip,
+                                totals across a link reset, lane symbol after
+                                a link reset
    ``make ci-flow``             Synthesis to placement, with flow checks,
                                 floorplan check and equivalence of the placed
                                 netlist to the RTL
