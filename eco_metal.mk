@@ -172,9 +172,10 @@ eco-touched: $(ECO_STAGE_ODB)
 
 # make signoff adds the ECO's own checks: the released bench's expected
 # failures on the routed netlist, the named paths before and after, the
-# spare check on the final layout and the touched endpoints.
+# spare check on the final layout, the touched endpoints and the connection
+# list against the start.
 LEVEL_SIGNOFF_CHECKS = eco-expected-netlist eco-timing-start eco-paths check-spares-final eco-touched check-m1 \
-                       eco-metal-selftest check-m1-selftest check-spares-selftest-final
+                       eco-metal-selftest check-m1-selftest check-spares-selftest-final eco-connections
 
 .PHONY: check-spares-final check-spares-selftest-final
 check-spares-final:
