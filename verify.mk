@@ -119,10 +119,12 @@ signoff-early: $(EARLY_LAYOUT)
 
 # Layout to GDS, the whole sign-off run, then the project's own checks, the
 # equivalence of the routed netlist, the hand-off views and timing reports, the
-# abstract against the release's slot, and the level's own checks
+# abstract against the release's slot, and the level's own checks. With
+# SIGNOFF_RECORD=1 the run also records its figures in runs/signoff.csv.
 signoff:
 	$(MAKE) gds picture
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/full || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) \
+	  --out $(BUILD_DIR)/signoff/full || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) equivalence-final || status=1; \
 	  $(MAKE) assertions-selftest || status=1; \

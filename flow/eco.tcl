@@ -28,7 +28,7 @@ report_macro_hold $report routed
 # Hold is aimed a few ps past zero, since sign-off's own extraction reads
 # the shortest paths about a ps apart from this one. At the macro inputs it is
 # aimed past MACRO_HOLD_MARGIN as well.
-set mend [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN)}]
+set mend [expr {$setup < 0 || $hold < $::env(ECO_HOLD_MARGIN) || $::env(ECO_SLEW_MARGIN) ne ""}]
 if {!$mend} {
   puts "eco: timing met on extracted wires with margin, nothing to mend"
   save_stage eco
@@ -44,6 +44,9 @@ if {$mend} {
   remove_fillers
   unset_dont_use $::env(HOLD_CELLS)
   global_route -start_incremental
+  if {$::env(ECO_SLEW_MARGIN) ne ""} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0
+  }
   repair_timing -setup -setup_margin 0
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
   detailed_placement

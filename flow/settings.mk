@@ -147,9 +147,9 @@ export HOLD_ROOM_DENSITY    = 0.5
 export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL   = M5
 
-# A level laid out in this level's slot names the slot file here, and takes
-# every signal pin from it.
-export PIN_MAP              =
+# Every signal pin where the released slot has it, since the chip's top is
+# wired to those pins.
+export PIN_MAP              = flow/slot.txt
 
 # The slot that make signoff holds the level's abstract to: the released
 # block's, whatever the grade.
@@ -313,6 +313,10 @@ export GDS_ALLOW_EMPTY      = fakeregfile_.*
 
 # Hold slack (ps) that the ECO keeps in hand on extracted wires.
 export ECO_HOLD_MARGIN      = 3
+
+# Slew margin (%) of a repair of the routed wires' slews in the same stage,
+# where a level sets one; empty leaves slew to the earlier stages.
+export ECO_SLEW_MARGIN      =
 
 # Hold (ps) kept at every macro input over what sign-off asks, for the macro
 # view's missing corners (specification, section 8). Repair, routing and the

@@ -118,6 +118,15 @@ export SPARE_AREA           = 94.478
 export SPARE_DISTANCE_MAX   = 40
 
 # ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# The routed wires' slews are repaired with a 15% margin. A hold buffer's
+# detour over M7 to two delay-line macros gave 365 ps at SS in sign-off,
+# against the 320 ps limit, where the flow's own extraction saw it pass.
+export ECO_SLEW_MARGIN      = 15
+
+# ------------------------------------------------------------------------------
 # Tests and checks
 # ------------------------------------------------------------------------------
 
