@@ -189,7 +189,11 @@ endif
 ifneq ($(SPARE_AREA),0)
 	export PLACED_DEF=$(PLACE_DIR)/placed.def SPARE_AREA=0; \
 	  ! ( $(call run_layout,$(SELFTEST_DIR)/spare_area,scripts/check_floorplan.tcl,$(THREADS)) ) >/dev/null
+ifeq ($(OUTLINE_RULE),slot)
+	grep -E '^  [0-9]+ spare cells take [0-9.]+ um2, SPARE_AREA gives 0 um2$$' $(SELFTEST_DIR)/spare_area/check_floorplan.rpt
+else
 	grep -E '^  [0-9.]+% against [0-9.]+%$$' $(SELFTEST_DIR)/spare_area/check_floorplan.rpt
+endif
 	grep '^FAIL utilization' $(SELFTEST_DIR)/spare_area/check_floorplan.log
 ifeq ($(OUTLINE_RULE),slot)
 	export SPARE_AREA=$$(awk 'BEGIN { printf "%.3f", 30 * $(SPARE_AREA) }'); \

@@ -1270,10 +1270,10 @@ and the slot check passes against the second chip's slot.
 15.3 Used spares and the spare map
 ----------------------------------
 
-ECO 2 uses 18 spares in the core column: the four flag flops, their next-state
-gates and inverters in clusters 19 and 20, the read decode in cluster 20 and
-the response bits' gates in clusters 20 and 21 (specification, section
-14.3). No tie-high cell is used. ``doc/wide_eco2/spare_map.txt``
+ECO 2 uses 19 spares in the core column: the four flag flops, their next-state
+gates and inverters in clusters 19 and 20, a NAND2 in cluster 19 that inverts
+link 1's health mask, the read decode in cluster 20 and the response bits'
+gates in clusters 20 and 21 (specification, section 14.3). No tie-high cell is used. ``doc/wide_eco2/spare_map.txt``
 (``make spare-map`` at the level, generated from the final DEF) marks each
 spare used or free and counts both for each cluster. The table gives the
 clusters that the change touched; the other 21 clusters are as released.
@@ -1283,8 +1283,8 @@ clusters that the change touched; the other 21 clusters are as released.
    ========= ====== ====== ===========================================================
    Cluster   Used   Free   Free kinds that a later change may take there
    ========= ====== ====== ===========================================================
-   19        6      24     every gate kind but ``OA331x1`` and ``OA332x1``; one
-                           scan flop; two buffers; no inverter
+   19        7      23     every gate kind but ``NAND2x1``, ``OA331x1`` and
+                           ``OA332x1``; one scan flop; two buffers; no inverter
    20        10     20     every gate kind but ``AND4x1``, ``AND5x1``, ``AO21x1``,
                            ``AO221x1``, ``OA331x1`` and ``OA332x1``; one scan flop;
                            two buffers; no inverter
@@ -1298,9 +1298,11 @@ before it disconnects a pin from it, as before.
 15.4 Scan chains
 ----------------
 
-The four flag flops end the core chains, so chains 0 to 2 change length and
-chains 1 and 2 their polarity. Chip patterns must take them from the level's
-chain report (``build/wide_eco2/flow/eco2/scan_chains.rpt``).
+The four flag flops sit inside the core chains, each chain opened between two
+neighbouring flops beside the flops' cluster, so chains 0 to 2 change length
+and polarity, and each keeps its first and last flop. Chip patterns must
+take them from the level's chain report
+(``build/wide_eco2/flow/eco2/scan_chains.rpt``).
 
 .. table:: Scan chains after ECO 2
 

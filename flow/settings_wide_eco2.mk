@@ -43,12 +43,12 @@ ECO_START_CHAINS            = build/wide/flow/place/scan_chains.rpt
 # The change is made with wires and vias alone, from the derivative's spares.
 ECO_METAL                   = 1
 
-# The patch netlist of named spares and its connections, written by hand
-# against the derivative's final database
+# The patch netlist of named spares, written by hand, and its connections,
+# written by scripts/eco2_connections.py from the derivative's final database
 ECO_CONNECTIONS             = $(ECO_PATCH_DIR)/connections.txt
 
 # Layers on which the changed connections are routed: the occupancy over
-# clusters 19 to 21 is 1 to 3% on M2, 15 to 38% on M3 and 1 to 32% on M4, and
+# clusters 19 to 21 is 1 to 5% on M2, 28 to 43% on M3 and 12 to 20% on M4, and
 # every tapped net has wire on M2 to M4 near its new pins, so M5 and above and
 # M1 keep their shapes.
 export ECO_ROUTE_LAYERS     = M2-M4
