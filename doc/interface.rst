@@ -280,9 +280,10 @@ Unused bits read as zero, and writes to them are ignored.
                                                     sticky, one bit per lane
    +0x00         ``LINK_STATUS``             RO     [0] locked, [1] in reset, [2] the last
                                                     marker found, while searching or locked,
-                                                    carries another lane number, [3] masked
-                                                    by health, [4] participating, [11:8]
-                                                    ``clean_windows`` (0, ECO 1 only),
+                                                    carries another lane number (0 from a
+                                                    link reset until the next marker), [3]
+                                                    masked by health, [4] participating,
+                                                    [11:8] ``clean_windows`` (0, ECO 1 only),
                                                     [25:16] lane symbol, as received, of the
                                                     last marker found when the last frame
                                                     written to the buffer began (arbitrary
