@@ -4,37 +4,37 @@ mangerton_fec,bench_payload_gbps,194.62
 mangerton_fec,bench_rate_switch_resume_cycles,393
 mangerton_fec,bench_traffic_end_ns,12437.2
 mangerton_fec,bench_traffic_start_ns,1968.34
-mangerton_fec,cell_area_um2,10618.6
+mangerton_fec,cell_area_um2,10675.8
 mangerton_fec,core_area_um2,22347.1
 mangerton_fec,die_area_um2,23011.2
 mangerton_fec,excepted_endpoints,786
 mangerton_fec,exceptions,33
-mangerton_fec,hold_slack_ns,0.005795
+mangerton_fec,hold_slack_ns,0.007422
 mangerton_fec,max_delays_ns,2.3
 mangerton_fec,period_ns,1
-mangerton_fec,power_mw,153.737
-mangerton_fec,setup_slack_ns,0.056799
-mangerton_fec,synth_cells,64015
-mangerton_fec,timed_endpoints,88627
-mangerton_fec,wire_length_um,371650
+mangerton_fec,power_mw,153.85
+mangerton_fec,setup_slack_ns,0.058416
+mangerton_fec,synth_cells,64537
+mangerton_fec,timed_endpoints,88907
+mangerton_fec,wire_length_um,391318
 mangerton_fec_1g25,bench_link_pulse_min_ps,400
 mangerton_fec_1g25,bench_payload_gbps,243.27
 mangerton_fec_1g25,bench_rate_switch_resume_cycles,393
 mangerton_fec_1g25,bench_traffic_end_ns,9949.84
 mangerton_fec_1g25,bench_traffic_start_ns,1574.74
-mangerton_fec_1g25,cell_area_um2,10850.5
+mangerton_fec_1g25,cell_area_um2,10865.4
 mangerton_fec_1g25,core_area_um2,22347.1
 mangerton_fec_1g25,die_area_um2,23011.2
 mangerton_fec_1g25,excepted_endpoints,786
 mangerton_fec_1g25,exceptions,33
-mangerton_fec_1g25,hold_slack_ns,0.004484
+mangerton_fec_1g25,hold_slack_ns,0.00648
 mangerton_fec_1g25,max_delays_ns,2.84
 mangerton_fec_1g25,period_ns,0.8
-mangerton_fec_1g25,power_mw,192.071
-mangerton_fec_1g25,setup_slack_ns,0.029421
-mangerton_fec_1g25,synth_cells,65847
-mangerton_fec_1g25,timed_endpoints,88627
-mangerton_fec_1g25,wire_length_um,390588
+mangerton_fec_1g25,power_mw,192.252
+mangerton_fec_1g25,setup_slack_ns,0.029592
+mangerton_fec_1g25,synth_cells,65909
+mangerton_fec_1g25,timed_endpoints,88907
+mangerton_fec_1g25,wire_length_um,401679
 mangerton_fec_1g25_eco1,bench_link_pulse_min_ps,400
 mangerton_fec_1g25_eco1,bench_payload_gbps,243.27
 mangerton_fec_1g25_eco1,bench_rate_switch_resume_cycles,393
