@@ -13,7 +13,9 @@ commit ``93c0b39`` and sign-off 1.6d, on r57's layout, beside three other
 sign-off runs. It ran the whole sign-off run with ``--record``, the own
 checks, the equivalence job, the hand-off views and timing reports and the
 slot check, in 52 minutes 5 seconds. Sign-off passed. The target exited 1,
-on two of the 23 hand-off read-backs.
+on two of the 23 hand-off read-backs, which also stopped it before the
+timing reports; ``make timing-reports`` was run afterwards (r66b) and
+passed.
 
 .. code-block:: text
 

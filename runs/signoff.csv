@@ -40,37 +40,37 @@ mangerton_fec_1g25_eco1,bench_payload_gbps,243.27
 mangerton_fec_1g25_eco1,bench_rate_switch_resume_cycles,393
 mangerton_fec_1g25_eco1,bench_traffic_end_ns,9949.84
 mangerton_fec_1g25_eco1,bench_traffic_start_ns,1574.74
-mangerton_fec_1g25_eco1,cell_area_um2,10876.2
+mangerton_fec_1g25_eco1,cell_area_um2,10891.1
 mangerton_fec_1g25_eco1,core_area_um2,22347.1
 mangerton_fec_1g25_eco1,die_area_um2,23011.2
 mangerton_fec_1g25_eco1,excepted_endpoints,786
 mangerton_fec_1g25_eco1,exceptions,33
-mangerton_fec_1g25_eco1,hold_slack_ns,0.004491
+mangerton_fec_1g25_eco1,hold_slack_ns,0.005779
 mangerton_fec_1g25_eco1,max_delays_ns,2.84
 mangerton_fec_1g25_eco1,period_ns,0.8
-mangerton_fec_1g25_eco1,power_mw,192.132
-mangerton_fec_1g25_eco1,setup_slack_ns,0.029421
-mangerton_fec_1g25_eco1,synth_cells,66055
-mangerton_fec_1g25_eco1,timed_endpoints,88767
-mangerton_fec_1g25_eco1,wire_length_um,393110
+mangerton_fec_1g25_eco1,power_mw,192.308
+mangerton_fec_1g25_eco1,setup_slack_ns,0.029758
+mangerton_fec_1g25_eco1,synth_cells,65973
+mangerton_fec_1g25_eco1,timed_endpoints,89047
+mangerton_fec_1g25_eco1,wire_length_um,404128
 mangerton_fec_eco1,bench_link_pulse_min_ps,500
 mangerton_fec_eco1,bench_payload_gbps,194.62
 mangerton_fec_eco1,bench_rate_switch_resume_cycles,393
 mangerton_fec_eco1,bench_traffic_end_ns,12437.2
 mangerton_fec_eco1,bench_traffic_start_ns,1968.34
-mangerton_fec_eco1,cell_area_um2,10639.5
+mangerton_fec_eco1,cell_area_um2,10696.7
 mangerton_fec_eco1,core_area_um2,22347.1
 mangerton_fec_eco1,die_area_um2,23011.2
 mangerton_fec_eco1,excepted_endpoints,786
 mangerton_fec_eco1,exceptions,33
-mangerton_fec_eco1,hold_slack_ns,0.004067
+mangerton_fec_eco1,hold_slack_ns,0.003212
 mangerton_fec_eco1,max_delays_ns,2.3
 mangerton_fec_eco1,period_ns,1
-mangerton_fec_eco1,power_mw,153.782
-mangerton_fec_eco1,setup_slack_ns,0.055594
-mangerton_fec_eco1,synth_cells,64094
-mangerton_fec_eco1,timed_endpoints,88767
-mangerton_fec_eco1,wire_length_um,373703
+mangerton_fec_eco1,power_mw,153.901
+mangerton_fec_eco1,setup_slack_ns,0.058618
+mangerton_fec_eco1,synth_cells,64278
+mangerton_fec_eco1,timed_endpoints,89047
+mangerton_fec_eco1,wire_length_um,393653
 mangerton_fec_wide,bench_link_pulse_min_ps,500
 mangerton_fec_wide,bench_payload_gbps,194.62
 mangerton_fec_wide,bench_rate_switch_resume_cycles,393
