@@ -19,32 +19,33 @@ word, and link health drives a 4-bit link mask to the transmit sprayer. The
 block is built flat in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), with 16
 register-file macros (``fakeregfile_128x64``), and three modes (``high_rate``,
 ``low_rate`` and ``scan_shift``) share one layout. The decode latency is fixed
-at 181 link cycles in r06 (own latency check), and the bench carried
-194.62 Gb/s of payload at high rate in r06.
+at 181 link cycles in r65 (own latency check), and the bench carried
+194.62 Gb/s of payload at high rate in r65.
 
 Every figure in these notes names the layout run it was measured on. The
-last recorded run is r06, the run of release 1.0, which built the block from
-a clean checkout and whose whole sign-off run ended in SIGNOFF PASS. The outline of the r06 layout
-is given below.
+block's release run is r65, the sign-off run of release 1.6, which laid the
+block out in its released slot and ended in SIGNOFF PASS. The outline of the
+r65 layout is given below.
 
 .. table:: Outline
 
    ================================ ======================================== =====
    Item                             Value                                    Run
    ================================ ======================================== =====
-   Die                              123.876 x 185.760 um                     r06
-   Die area                         23,011.2 um2                             r06
-   Aspect, height over width        1.4996                                   r06
-   Core                             121.716 x 183.600 um, 1.08 um margin     r06
-   Keep-out                         30 x 30 um at the southwest corner       r06
-   Macros                           16, 4,494.3 um2 in all                   r06
-   Standard cells                   71,039, 10,618.6 um2                     r06
-   Signal routing                   M2 to M7                                 r06
-   Layers free over the block       M8, M9 and Pad, except the keep-out      r06
+   Die                              123.876 x 185.760 um                     r65
+   Die area                         23,011.2 um2                             r65
+   Aspect, height over width        1.4996                                   r65
+   Core                             121.716 x 183.600 um, 1.08 um margin     r65
+   Keep-out                         30 x 30 um at the southwest corner       r65
+   Macros                           16, 4,494.3 um2 in all                   r65
+   Standard cells                   71,653, 10,675.8 um2                     r65
+   Signal routing                   M2 to M7                                 r65
+   Layers free over the block       M8, M9 and Pad, except the keep-out      r65
    ================================ ======================================== =====
 
-The outline is frozen with the netlist, and the sign-off limits hold the die
-area to at most 23,012 um2 (specification, section 9). The standard cells are
+The block keeps its released outline and takes every pin from its released
+slot (``flow/slot.txt``). The sign-off limits hold the die area to at most
+23,012 um2 (specification, section 9). The standard cells are
 counted without fill, decap and tap cells. The origin is the southwest corner
 of the die, and positions in these notes are in um from it.
 
@@ -56,7 +57,7 @@ the west and east edges are on M4 and are placed by y, and pins on the south
 and north edges are on M5 and are placed by x. A position is the pin's
 centre, and a range gives the first and last pin of a group. Bits within a
 group do not follow bit order, so the abstract gives each bit's place. The
-hand-off abstract carries the same pins as the r06 layout.
+hand-off abstract carries the same pins as the r65 layout.
 
 The west edge carries the PHY interface and the link reset.
 
@@ -65,16 +66,16 @@ The west edge carries the PHY interface and the link reset.
    ========================== ===== ==================== =====
    Port                       Dir   y (um)               Run
    ========================== ===== ==================== =====
-   ``rst_link_n``             in    31.020               r06
-   ``phy_word_clk``           out   31.980               r06
-   ``phy_rx_data[49:0]``      in    34.092 to 38.796     r06
-   ``phy_rx_valid[0]``        in    39.468               r06
-   ``phy_rx_data[99:50]``     in    73.644 to 79.500     r06
-   ``phy_rx_valid[1]``        in    79.404               r06
-   ``phy_rx_data[149:100]``   in    97.356 to 105.900    r06
-   ``phy_rx_valid[2]``        in    100.428              r06
-   ``phy_rx_data[199:150]``   in    143.628 to 151.692   r06
-   ``phy_rx_valid[3]``        in    144.396              r06
+   ``rst_link_n``             in    31.020               r65
+   ``phy_word_clk``           out   31.980               r65
+   ``phy_rx_data[49:0]``      in    34.092 to 38.796     r65
+   ``phy_rx_valid[0]``        in    39.468               r65
+   ``phy_rx_data[99:50]``     in    73.644 to 79.500     r65
+   ``phy_rx_valid[1]``        in    79.404               r65
+   ``phy_rx_data[149:100]``   in    97.356 to 105.900    r65
+   ``phy_rx_valid[2]``        in    100.428              r65
+   ``phy_rx_data[199:150]``   in    143.628 to 151.692   r65
+   ``phy_rx_valid[3]``        in    144.396              r65
    ========================== ===== ==================== =====
 
 The south edge carries the two fabric clocks, just east of the keep-out.
@@ -84,8 +85,8 @@ The south edge carries the two fabric clocks, just east of the keep-out.
    ========================== ===== ==================== =====
    Port                       Dir   x (um)               Run
    ========================== ===== ==================== =====
-   ``clk_fab_hi``             in    31.020               r06
-   ``clk_fab_lo``             in    31.980               r06
+   ``clk_fab_hi``             in    31.020               r65
+   ``clk_fab_lo``             in    31.980               r65
    ========================== ===== ==================== =====
 
 The east edge carries the bundle output, the configuration streams and the
@@ -96,25 +97,25 @@ core clock and reset.
    ================================== ===== ==================== =====
    Port                               Dir   y (um)               Run
    ================================== ===== ==================== =====
-   ``cfg_req_data[16]``               in    0.780                r06
-   ``bundle_out_data[63:0]``          out   22.764 to 50.220     r06
-   ``bundle_out_data[127:64]``        out   52.716 to 61.644     r06
-   ``bundle_out_lanes[3:0]``          out   65.484 to 66.540     r06
-   ``bundle_out_marker``              out   66.156               r06
-   ``bundle_out_ready``               in    66.828               r06
-   ``bundle_out_valid``               out   67.404               r06
-   ``cfg_rsp_data[63:0]``             out   86.028 to 133.452    r06
-   ``cfg_req_data[15:0]``,            in    87.468 to 130.188    r06
+   ``cfg_req_data[16]``               in    0.780                r65
+   ``bundle_out_data[63:0]``          out   22.764 to 50.220     r65
+   ``bundle_out_data[127:64]``        out   52.716 to 61.644     r65
+   ``bundle_out_lanes[3:0]``          out   65.484 to 66.540     r65
+   ``bundle_out_marker``              out   66.156               r65
+   ``bundle_out_ready``               in    66.828               r65
+   ``bundle_out_valid``               out   67.404               r65
+   ``cfg_rsp_data[63:0]``             out   86.028 to 133.452    r65
+   ``cfg_req_data[15:0]``,            in    87.468 to 130.188    r65
    ``[55:32]`` and ``[63:62]``
-   ``bundle_out_data[191:128]``       out   110.988 to 126.156   r06
-   ``cfg_rsp_valid``                  out   119.820              r06
-   ``cfg_rsp_ready``                  in    119.916              r06
-   ``cfg_req_valid``                  in    120.012              r06
-   ``cfg_req_ready``                  out   120.300              r06
-   ``rst_core_n``                     in    126.828              r06
-   ``clk_core``                       in    140.652              r06
-   ``bundle_out_data[255:192]``       out   140.748 to 148.620   r06
-   ``cfg_req_data[31:17]`` and        in    182.124 to 184.908   r06
+   ``bundle_out_data[191:128]``       out   110.988 to 126.156   r65
+   ``cfg_rsp_valid``                  out   119.820              r65
+   ``cfg_rsp_ready``                  in    119.916              r65
+   ``cfg_req_valid``                  in    120.012              r65
+   ``cfg_req_ready``                  out   120.300              r65
+   ``rst_core_n``                     in    126.828              r65
+   ``clk_core``                       in    140.652              r65
+   ``bundle_out_data[255:192]``       out   140.748 to 148.620   r65
+   ``cfg_req_data[31:17]`` and        in    182.124 to 184.908   r65
    ``[61:56]``
    ================================== ===== ==================== =====
 
@@ -129,14 +130,14 @@ The north edge carries the link mask, the rate select and the scan ports.
    ================================== ===== ==================== =====
    Port                               Dir   x (um)               Run
    ================================== ===== ==================== =====
-   ``scan_in[9:5]``                   in    0.780 to 1.164       r06
-   ``scan_en``                        in    31.788               r06
-   ``rate_sel``                       in    32.748               r06
-   ``scan_out[15:0]``                 out   46.092 to 48.300     r06
-   ``scan_clk``                       in    46.668               r06
-   ``scan_mode``                      in    49.068               r06
-   ``link_mask[3:0]``                 out   119.244 to 120.780   r06
-   ``scan_in[4:0]`` and               in    121.068 to 123.084   r06
+   ``scan_in[9:5]``                   in    0.780 to 1.164       r65
+   ``scan_en``                        in    31.788               r65
+   ``rate_sel``                       in    32.748               r65
+   ``scan_out[15:0]``                 out   46.092 to 48.300     r65
+   ``scan_clk``                       in    46.668               r65
+   ``scan_mode``                      in    49.068               r65
+   ``link_mask[3:0]``                 out   119.244 to 120.780   r65
+   ``scan_in[4:0]`` and               in    121.068 to 123.084   r65
    ``scan_in[15:10]``
    ================================== ===== ==================== =====
 
@@ -150,9 +151,9 @@ the keep-out.
    ====== ======= ============================== ================================ =====
    Rail   Straps  x of strap centres (um)        y extent (um)                    Run
    ====== ======= ============================== ================================ =====
-   VDD    22      4.168 to 117.568, pitch 5.4    1.071 to 184.689, from 30.072    r06
+   VDD    22      4.168 to 117.568, pitch 5.4    1.071 to 184.689, from 30.072    r65
                                                  for x up to 25.768
-   VSS    23      3.080 to 121.880, pitch 5.4    1.071 to 184.689, from 30.072    r06
+   VSS    23      3.080 to 121.880, pitch 5.4    1.071 to 184.689, from 30.072    r65
                                                  for x up to 30.080
    ====== ======= ============================== ================================ =====
 
@@ -171,11 +172,11 @@ Four clocks enter the block, and the link clock leaves it again as
    ================ ============ ============ ========== =========== ==================================== =====
    Clock            Pin          Entry (um)   Period     Frequency   Use                                  Run
    ================ ============ ============ ========== =========== ==================================== =====
-   ``clk_core``     east, M4     y = 140.652  1.000 ns   1.0 GHz     Core tree, macro read ports          r06
-   ``clk_fab_hi``   south, M5    x = 31.020   1.000 ns   1.0 GHz     Link tree at high rate               r06
-   ``clk_fab_lo``   south, M5    x = 31.980   2.000 ns   500 MHz     Link tree at low rate                r06
-   ``scan_clk``     north, M5    x = 46.668   10.000 ns  100 MHz     Both trees in ``scan_shift``         r06
-   ``phy_word_clk`` west, M4     y = 31.980   link       link        Output, generated from the mode's    r06
+   ``clk_core``     east, M4     y = 140.652  1.000 ns   1.0 GHz     Core tree, macro read ports          r65
+   ``clk_fab_hi``   south, M5    x = 31.020   1.000 ns   1.0 GHz     Link tree at high rate               r65
+   ``clk_fab_lo``   south, M5    x = 31.980   2.000 ns   500 MHz     Link tree at low rate                r65
+   ``scan_clk``     north, M5    x = 46.668   10.000 ns  100 MHz     Both trees in ``scan_shift``         r65
+   ``phy_word_clk`` west, M4     y = 31.980   link       link        Output, generated from the mode's    r65
                                                                      link clock, divide by 1
    ================ ============ ============ ========== =========== ==================================== =====
 
@@ -188,7 +189,7 @@ typical only.
 The link tree is measured from the clock pin through the clock gates and
 multiplexers to every flop and macro clock pin, and the core tree from
 ``clk_core`` to its flops and macro read clocks. The figures below come from
-the own clock-tree check on the r06 layout with its extracted wires and
+the own clock-tree check on the r65 layout with its extracted wires and
 without derates.
 
 .. table:: Clock tree insertion and skew
@@ -196,60 +197,63 @@ without derates.
    ======== ================ =========== ======= ============ ======== ===========
    Domain   Clock            Mode        Corner  Insertion    Skew     Run
    ======== ================ =========== ======= ============ ======== ===========
-   link     ``clk_fab_hi``   high_rate   SS      282.9 ps     32.9 ps  r06
-   link     ``clk_fab_hi``   high_rate   FF      187.1 ps     23.4 ps  r06
-   link     ``clk_fab_lo``   low_rate    SS      281.3 ps     33.3 ps  r06
-   link     ``clk_fab_lo``   low_rate    FF      186.2 ps     23.7 ps  r06
-   core     ``clk_core``     both        SS      171.6 ps     29.0 ps  r06
-   core     ``clk_core``     both        FF      106.5 ps     17.6 ps  r06
+   link     ``clk_fab_hi``   high_rate   SS      280.4 ps     32.5 ps  r65
+   link     ``clk_fab_hi``   high_rate   FF      185.6 ps     24.0 ps  r65
+   link     ``clk_fab_lo``   low_rate    SS      278.7 ps     32.8 ps  r65
+   link     ``clk_fab_lo``   low_rate    FF      184.6 ps     24.2 ps  r65
+   core     ``clk_core``     both        SS      167.8 ps     25.1 ps  r65
+   core     ``clk_core``     both        FF      103.9 ps     16.2 ps  r65
    ======== ================ =========== ======= ============ ======== ===========
 
 The limits at SS are 420 ps insertion for the link tree, 350 ps for the core
-tree and 80 ps skew for each. The link tree of r06 reaches 10,026 flops and
-24 macro clock pins through 346 clock cells, six levels deep, and the core
-tree reaches 1,971 flops and 8 macro clock pins through 48 cells, three
+tree and 80 ps skew for each. The link tree of r65 reaches 10,066 flops and
+24 macro clock pins through 350 clock cells, six levels deep, and the core
+tree reaches 1,971 flops and 8 macro clock pins through 72 cells, three
 levels deep. The own check does not measure ``scan_shift``. For that mode the
-r06 sign-off run gives a mean ``scan_clk`` arrival of 308.3 ps at SS.
+r65 sign-off run gives a mean ``scan_clk`` arrival of 306.0 ps at SS.
 
 A 30 x 30 um keep-out at the southwest corner holds the chip's PLL loop
-filter. In the r06 layout and its abstract it is blocked for placement and
+filter. In the r65 layout and its abstract it is blocked for placement and
 on every layer from M1 to Pad. The fabric clocks enter on the south edge just
 east of it, and the link reset and ``phy_word_clk`` on the west edge just
 north of it. The two clock gates, their select synchronizers, the OR and the
 scan multiplexer of the link clock are fixed at x = 31.1 to 35.4 um,
-y = 2.2 to 2.4 um in r06, beside the fabric clock pins.
+y = 2.2 to 2.4 um in r65, beside the fabric clock pins.
 
 The link clock multiplexer is glitch-free. Each fabric clock passes its own
 clock gate, whose enable is synchronized on that clock, the gated clocks are
 ORed, and the scan multiplexer then selects ``scan_clk`` when ``scan_mode``
-is 1. Its output is the root of the link tree. In r06 the delay from the
-``clk_fab_hi`` pin to that root is 78.2 ps at SS and 47.6 ps at FF
-(pulse-width check). A trunk of two large buffers (BUFx16f) carries the root
-from (36.5, 2.2) to (54.8, 96.4), in the middle of the link bands, where the
-balanced tree starts. The trunk runs north on M7 at about x = 38 to 45 um
-with short jogs on M6 in r06. The core tree starts at its scan multiplexer at
-(117.5, 140.9), beside the ``clk_core`` pin.
+is 1. Its output is the root of the link tree. In r65 the delay from the
+``clk_fab_hi`` pin to that root is 78.4 ps at SS and 47.9 ps at FF
+(pulse-width check). A trunk of two large buffers (BUFx16f), placed at
+(35.6, 1.9) and (54.6, 96.4) in r65, carries the root to the middle of the
+link bands, where the balanced tree starts. The core tree starts at its scan
+multiplexer, placed at (117.9, 140.4) beside the ``clk_core`` pin.
 
 The core ports are budgeted on ``clk_core`` from the mean arrival of the clock
 at the block's registers, which is 151.4 ps after the ``clk_core`` pin at SS
-in r06. A budget is the delay allowed outside the block, and every minimum
-is 0 ps. The worst slack at these ports is given below, with setup at SS
-and hold at FF in ``high_rate``, which ``low_rate`` repeats.
+in r65. A budget is the delay allowed outside the block, and every minimum
+is 0 ps. The budgets are given below.
 
 .. table:: Core port budgets
 
-   ======================== ======== ========== =========== ========== =====
-   Ports                    Dir      Budget     Setup, SS   Hold, FF   Run
-   ======================== ======== ========== =========== ========== =====
-   ``bundle_out_*``         in, out  550 ps     +96.0 ps    +19.4 ps   r06
-   ``cfg_*``                in, out  500 ps     +100.5 ps   +5.8 ps    r06
-   ``link_mask[3:0]``       out      550 ps     +87.1 ps    +82.7 ps   r06
-   ======================== ======== ========== =========== ========== =====
+   ======================== ======== ==========
+   Ports                    Dir      Budget
+   ======================== ======== ==========
+   ``bundle_out_*``         in, out  550 ps
+   ``cfg_*``                in, out  500 ps
+   ``link_mask[3:0]``       out      550 ps
+   ======================== ======== ==========
+
+In the r65 sign-off run the worst output setup slack is +110.6 ps at SS in
+``high_rate``, from the core reset synchronizer to ``cfg_req_ready``, and the
+worst output hold slack is +79.5 ps at FF, on ``link_mask[1]``. The worst
+hold slack in ``high_rate`` at FF is +7.4 ps, on ``cfg_req_data[3]``.
 
 ``rate_sel``, ``rst_link_n`` and ``rst_core_n`` have no port budget. Each is
 bounded by a 1.0 ns maximum delay from its pin to its first register.
 
-The worst slack of the whole block in each mode and corner, from the r06
+The worst slack of the whole block in each mode and corner, from the r65
 sign-off run, is as follows.
 
 .. table:: Worst slack by mode and corner
@@ -257,35 +261,32 @@ sign-off run, is as follows.
    ============== ======== ============ ============ =====
    Mode           Corner   Setup        Hold         Run
    ============== ======== ============ ============ =====
-   ``high_rate``  SS       +87.1 ps     +20.8 ps     r06
-   ``high_rate``  TT       +190.0 ps    +12.6 ps     r06
-   ``high_rate``  FF       +239.4 ps    +5.8 ps      r06
-   ``low_rate``   SS       +87.1 ps     +20.8 ps     r06
-   ``low_rate``   TT       +190.0 ps    +12.6 ps     r06
-   ``low_rate``   FF       +239.4 ps    +5.8 ps      r06
-   ``scan_shift`` SS       +56.8 ps     +5.8 ps      r06
-   ``scan_shift`` TT       +160.9 ps    +6.8 ps      r06
-   ``scan_shift`` FF       +214.9 ps    +7.6 ps      r06
+   ``high_rate``  SS       +110.6 ps    +27.3 ps     r65
+   ``high_rate``  TT       +210.9 ps    +14.4 ps     r65
+   ``high_rate``  FF       +259.4 ps    +7.4 ps      r65
+   ``low_rate``   SS       +110.6 ps    +27.3 ps     r65
+   ``low_rate``   TT       +210.9 ps    +14.4 ps     r65
+   ``low_rate``   FF       +259.4 ps    +7.4 ps      r65
+   ``scan_shift`` SS       +58.4 ps     +8.7 ps      r65
+   ``scan_shift`` TT       +163.4 ps    +10.3 ps     r65
+   ``scan_shift`` FF       +217.2 ps    +8.3 ps      r65
    ============== ======== ============ ============ =====
 
 Paths that touch the macros rest on their typical-only views, so their slack
 is an estimate.
 
 Every macro input must keep 20 ps of hold slack beyond sign-off in every mode
-at both corners (specification, section 8). In the r06 sign-off run the worst
-hold slack at a macro input is +31.9 ps at FF, on ``raddr_in[1]`` of
-``gen_link[2].u_link.u_deskew_buffer.u_bank0.u_macro``. The layout flow's
-ECO stage reports +32.9 ps at FF as its worst at the macro inputs. Both are
-estimates, because the macros' hold comes from their typical-only view.
+at both corners (specification, section 8). Hold at the macro inputs is an
+estimate, because the macros' hold comes from their typical-only view.
 
 4. The forwarded phy_word_clk
 =============================
 
 ``phy_word_clk`` is a leaf of the link tree, driven out on the west edge at
 y = 31.980 um. It carries ``clk_fab_hi`` at high rate, ``clk_fab_lo`` at low
-rate and ``scan_clk`` in ``scan_shift``. In r06 its rising edge follows the
-``clk_fab_hi`` pin by 312.8 ps at SS (78.2 ps to the tree root and 234.6 ps
-on to the pin) and by 199.9 ps at FF (pulse-width check).
+rate and ``scan_clk`` in ``scan_shift``. In r65 its rising edge follows the
+``clk_fab_hi`` pin by 310.5 ps at SS (78.4 ps to the tree root and 232.1 ps
+on to the pin) and by 196.1 ps at FF (pulse-width check).
 
 The PHY launches one word on ``phy_rx_data`` and ``phy_rx_valid`` per rising
 edge of ``phy_word_clk``, and the block captures it on the next rising edge of
@@ -293,22 +294,19 @@ the link clock. The input budget counts from the ``phy_word_clk`` pin, not from
 the mean register arrival. A word must reach the block's pins no later than
 40% of the link period after the rising edge at the ``phy_word_clk`` pin, and
 must not change before that edge. ``phy_rx_valid[k]`` is a level, not a word
-strobe. The budgets and the r06 slack on these inputs are given below.
+strobe. The budgets on these inputs are given below.
 
 .. table:: PHY receive timing
 
-   ============================================ ============ ============ =====
-   Item                                         high_rate    low_rate     Run
-   ============================================ ============ ============ =====
-   Link period                                  1.000 ns     2.000 ns     \-
-   Latest arrival after ``phy_word_clk`` rise   400 ps       800 ps       \-
-   Earliest change after ``phy_word_clk`` rise  0 ps         0 ps         \-
-   Setup uncertainty of ``phy_word_clk``        30 ps        60 ps        \-
-   Hold uncertainty of ``phy_word_clk``         8 ps         8 ps         \-
-   Worst setup slack on ``phy_rx_*``, SS        +311.0 ps    +881.0 ps    r06
-   Worst hold slack on ``phy_rx_*``, SS         +114.2 ps    +114.2 ps    r06
-   Worst hold slack on ``phy_rx_*``, FF         +51.1 ps     +51.1 ps     r06
-   ============================================ ============ ============ =====
+   ============================================ ============ ============
+   Item                                         high_rate    low_rate
+   ============================================ ============ ============
+   Link period                                  1.000 ns     2.000 ns
+   Latest arrival after ``phy_word_clk`` rise   400 ps       800 ps
+   Earliest change after ``phy_word_clk`` rise  0 ps         0 ps
+   Setup uncertainty of ``phy_word_clk``        30 ps        60 ps
+   Hold uncertainty of ``phy_word_clk``         8 ps         8 ps
+   ============================================ ============ ============
 
 In ``scan_shift`` the PHY inputs count from the mean arrival of ``scan_clk``
 and take 40% of its period, or 4,000 ps.
@@ -347,16 +345,15 @@ switches. Their figures are given below.
    ============================================= =============== ==================== =====
    Figure                                        Limit           Measured             Run
    ============================================= =============== ==================== =====
-   Resume after a switch, RTL bench              416 link cycles 393 (382 to 393)     r06
-   Longest link-clock pause, RTL bench           \-              5.262 ns             r06
-   Shortest link-clock phase, RTL bench          450 ps          500 ps               r06
-   Shortest ``phy_word_clk`` phase, layout, SS   450 ps          478.1 ps (low)       r06
-   Shortest ``phy_word_clk`` phase, layout, FF   450 ps          487.6 ps (low)       r06
-   Shortest phase at the link tree root, SS      450 ps          487.2 ps (low)       r06
+   Resume after a switch, RTL bench              416 link cycles 393                  r65
+   Shortest link-clock phase, RTL bench          450 ps          500 ps               r65
+   Shortest ``phy_word_clk`` phase, layout, SS   450 ps          480.6 ps (low)       r65
+   Shortest ``phy_word_clk`` phase, layout, FF   450 ps          488.8 ps (low)       r65
+   Shortest phase at the link tree root, SS      450 ps          487.2 ps (low)       r65
    ============================================= =============== ==================== =====
 
 The ``rate_switch`` run also passed on the synthesized and the final netlist
-in the r06 sign-off run. The layout simulation and the bench are run by these
+in the r65 sign-off run. The layout simulation and the bench are run by these
 commands:
 
 .. code-block:: text
@@ -413,10 +410,10 @@ power-up the sequence is as follows:
    ``clk_core``.
 
 In ``scan_shift`` both synchronized resets are held inactive. The four-state
-check of r06 found no unknown value on the control outputs after power-up and
+check of r65 found no unknown value on the control outputs after power-up and
 after each reset alone, in the RTL and in the final netlist. The shortest
-``phy_word_clk`` phase seen by the bench during link resets was 500 ps in
-r06.
+``phy_word_clk`` phase seen by the bench during link resets is 500 ps in
+r65.
 
 7. Scan
 =======
@@ -449,7 +446,7 @@ as asynchronous pins with a 1.0 ns maximum delay.
 
 The 16 chains are split between the domains in proportion to their flops, and
 no chain crosses a domain. Every scan flop has only an inverted output, so a
-chain of odd length delivers its input inverted. The chains of r06 are
+chain of odd length delivers its input inverted. The chains of r65 are
 listed below, with their length from the placement chain report and the
 polarity that the scan-shift check found in the final netlist.
 
@@ -458,18 +455,18 @@ polarity that the scan-shift check found in the final netlist.
    ========== ======== ============== ============== =====
    Chains     Domain   Flops each     ``scan_out``   Run
    ========== ======== ============== ============== =====
-   0, 1       core     656            true           r06
-   2          core     657            inverted       r06
-   3 to 14    link     771            inverted       r06
-   15         link     772            true           r06
+   0, 1       core     656            true           r65
+   2          core     657            inverted       r65
+   3 to 13    link     774            true           r65
+   14, 15     link     775            inverted       r65
    ========== ======== ============== ============== =====
 
-The scan-shift check of r06 shifted a pattern through all 16 chains of the
-final netlist in 1,044 cycles with ``scan_mode`` and ``scan_en`` at 1, and
-every chain passed. In the r06 sign-off run the worst setup slack of
-``scan_shift`` is +56.8 ps at SS, on ``scan_en`` into the fabric clock gates'
+The scan-shift check of r65 shifted a pattern through all 16 chains of the
+final netlist in 1,047 cycles with ``scan_mode`` and ``scan_en`` at 1, and
+every chain passed. In the r65 sign-off run the worst setup slack of
+``scan_shift`` is +58.4 ps at SS, on ``scan_en`` into the fabric clock gates'
 test enables under a 1.0 ns bound. This is the tightest setup path of the
-block. The worst hold slack on a scan input is +10.0 ps at FF.
+block.
 
 7.1 Changing scan_mode
 ----------------------
@@ -486,8 +483,9 @@ pulse to every link flop, the link reset synchronizer, the 24 macro clock
 pins of the link tree and ``phy_word_clk``. The core multiplexer passes it to
 every core flop, the core reset synchronizer and the eight macro read clocks.
 
-In the r06 layout at SS, with its extracted wires, the enables are reached at
-the times below after the ``scan_mode`` pin. ``scan_clk`` itself reaches the
+The rule below was derived on release 1.0's layout (r06). At SS, with its
+extracted wires, the enables were reached at the times below after the
+``scan_mode`` pin. ``scan_clk`` itself reaches the
 core multiplexer up to 200 ps after its pin, behind the two delay cells that
 balance it with the link tree.
 
@@ -562,7 +560,7 @@ are low then as well. In ``scan_shift`` it pulses ``rst_link_n`` and then
 ``scan_mode`` falls. It checks that both trees and ``phy_word_clk`` follow
 ``scan_clk``, that both resets are held off, and that afterwards every link
 keeps its lock and frames and the registers keep their values. The run passed
-in r06. The bench has no cell delays, so each multiplexer switches at once and
+in r65. The bench has no cell delays, so each multiplexer switches at once and
 no extra edge can appear. With its falling change moved to an instant at which
 all four clocks are high, the same run passes and shows no pulse at all. The
 bench therefore shows the block's behaviour in and out of ``scan_shift``, but
@@ -590,27 +588,27 @@ heights, or fewer crossings, is not covered by the figures below.
    ====== ================== ================================== ======== =====
    Rail   M7 straps (x um)   M8 rows (y um)                     Points   Run
    ====== ================== ================================== ======== =====
-   VDD    4.168 to 117.568   18, 54, 90, 126, 162               105      r06
-   VSS    3.080 to 121.880   18, 54, 90, 126, 162               109      r06
+   VDD    4.168 to 117.568   18, 54, 90, 126, 162               105      r65
+   VSS    3.080 to 121.880   18, 54, 90, 126, 162               109      r65
    ====== ================== ================================== ======== =====
 
 The drop is static, with ideal supplies at the feed points, on the activity
 of the bench's workload run in ``high_rate`` at TT over its traffic window
 (below). Each macro is taken to
 draw its Liberty power plus the 2.0 mW that the specification requires, about
-7.5 mW per macro in r06. The analysis supply is 0.70 V, and the limit is 3%
+7.5 mW per macro in r65. The analysis supply is 0.70 V, and the limit is 3%
 per rail.
 
 .. table:: Static drop at the chip's feeds
 
-   ====== ========== ========== ============ ===================================================== =====
-   Rail   Worst      Average    Share        Worst node                                            Run
-   ====== ========== ========== ============ ===================================================== =====
-   VDD    16.2 mV    3.63 mV    2.32%        ``gen_link[0].u_link.u_delay_line.u_bank1.u_macro``   r06
-                                             at (46.14, 35.76)
-   VSS    13.4 mV    3.43 mV    1.92%        ``gen_link[0].u_link.u_delay_line.u_bank0.u_macro``   r06
-                                             at (37.78, 35.376)
-   ====== ========== ========== ============ ===================================================== =====
+   ====== ========== ============ ===================================================== =====
+   Rail   Worst      Share        Worst node                                            Run
+   ====== ========== ============ ===================================================== =====
+   VDD    16.2 mV    2.31%        ``gen_link[0].u_link.u_delay_line.u_bank1.u_macro``   r65
+                                  at (46.14, 35.76)
+   VSS    13.4 mV    1.92%        ``gen_link[0].u_link.u_delay_line.u_bank0.u_macro``   r65
+                                  at (37.78, 35.376)
+   ====== ========== ============ ===================================================== =====
 
 The power of the workload run in ``high_rate`` at TT is given below. The run
 lasts 16,092 ns. The bench marks the traffic window: it opens at 1,968.3 ns,
@@ -626,11 +624,11 @@ the 2.0 mW taken for each of the 16.
    ============================= ============ =====
    Group                         Power        Run
    ============================= ============ =====
-   Macros                        120.3 mW     r06
-   Sequential cells              19.2 mW      r06
-   Combinational cells           7.8 mW       r06
-   Clock network                 6.4 mW       r06
-   Total                         153.7 mW     r06
+   Macros                        120.3 mW     r65
+   Sequential cells              19.3 mW      r65
+   Combinational cells           7.9 mW       r65
+   Clock network                 6.4 mW       r65
+   Total                         153.9 mW     r65
    ============================= ============ =====
 
 The power and the static drop are estimates, because the macros' power is
@@ -680,22 +678,21 @@ to the reference registers of the layout, so it reads no other file. Each
 Liberty model is a timing model of the whole block at one mode and corner,
 written without the BUFx4 outside driver, so the chip's own drivers apply.
 
-The read-backs of the views written from the r06 layout all passed, with the
-figures below. The Liberty rows are those of run r12, which wrote the views
-again from the same layout after the models' change.
+The read-backs of the views written from the r65 layout all passed, with the
+figures below.
 
 .. table:: Hand-off read-backs
 
    ================================================== ====================================== =====
    Check                                              Result                                 Run
    ================================================== ====================================== =====
-   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r06
-   Supply netlist                                     71,055 instances, every supply pin     r06
+   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r65
+   Supply netlist                                     71,669 instances, every supply pin     r65
                                                       on its net
-   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r06
-   Liberty against the flat block, every port         within 0.7 ps either way (limit 10 ps) r12
-   Clock credit given up by the models, ``phy_rx_*``  up to 39.7 ps, pessimistic             r12
-   ``scan_en`` in the ``scan_shift`` models           within 0.01 ps, 1000 ps bound kept     r12
+   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r65
+   Liberty against the flat block, every port         within 0.7 ps either way (limit 10 ps) r65
+   Clock credit given up by the models, ``phy_rx_*``  up to 40.0 ps, pessimistic             r65
+   ``scan_en`` in the ``scan_shift`` models           within 0.01 ps, 1000 ps bound kept     r65
    ================================================== ====================================== =====
 
 The read-back fails wherever a model is more than 10 ps tighter or looser
@@ -712,18 +709,18 @@ The models therefore hold no check of ``scan_en`` against ``clk_fab_hi`` or
 ``clk_fab_lo``. The bound is carried instead by the setup arc of ``scan_en``
 related to ``scan_clk``, which is the ``scan_clk`` period less its setup
 uncertainty less the flat block's latest ``scan_en`` arrival that meets the
-bound, at each ``scan_en`` transition of the table. The arcs are given below
-at zero transitions.
+bound, at each ``scan_en`` transition of the table. The arcs of the 1.0 GHz
+block (r65) and of the grade (r66) are given below at zero transitions.
 
 .. table:: ``scan_en`` in the ``scan_shift`` models, rise / fall
 
    ========== ====== ======================= ======================= =======================
    Level      Corner Setup arc to scan_clk   Latest arrival, flat    Latest arrival, model
    ========== ====== ======================= ======================= =======================
-   1.0 GHz    SS     8782.7 / 8777.7 ps      917.27 / 922.35 ps      917.27 / 922.35 ps
-   1.0 GHz    FF     8755.1 / 8753.7 ps      944.86 / 946.30 ps      944.86 / 946.30 ps
-   1.25 GHz   SS     8804.8 / 8801.2 ps      895.16 / 898.80 ps      895.16 / 898.80 ps
-   1.25 GHz   FF     8768.4 / 8765.7 ps      931.56 / 934.32 ps      931.56 / 934.32 ps
+   1.0 GHz    SS     8778.9 / 8774.4 ps      921.11 / 925.59 ps      921.11 / 925.59 ps
+   1.0 GHz    FF     8752.6 / 8750.6 ps      947.39 / 949.42 ps      947.38 / 949.42 ps
+   1.25 GHz   SS     8807.8 / 8803.3 ps      892.18 / 896.75 ps      892.17 / 896.75 ps
+   1.25 GHz   FF     8771.1 / 8768.2 ps      928.95 / 931.81 ps      928.95 / 931.81 ps
    ========== ====== ======================= ======================= =======================
 
 The arc holds the bound for the ``scan_clk`` of the flat constraints, a
@@ -736,8 +733,8 @@ and are estimates. No Liberty model covers TT.
 10. Known limits and open items
 ===============================
 
-The r06 sign-off run passed 29 checks, and five checks did not apply
-(frozen, antenna, rebuilt, levels and faults). The items below stay open.
+The r65 sign-off run passed 28 checks, and six checks did not apply
+(frozen, antenna, rebuilt, levels, faults and record). The items below stay open.
 
 - The kit has no layout for the register-file macro, so the 16 macros are
   black boxes in the GDS. Their timing and power view is typical only, with a
@@ -766,13 +763,13 @@ The r06 sign-off run passed 29 checks, and five checks did not apply
   follows section 7.1. The bench makes the change without cell delays at
   one fixed instant, and the clock roots alone were simulated with layout
   delays.
-- The DRC deck ran on 50 of the die's 247 windows, and 29,006 markers in 12
+- The DRC deck ran on 50 of the die's 247 windows, and 29,576 markers in 14
   rules that stock blocks also break were not judged.
 - The kit has no LVS deck. The GDS's metal and vias were traced to the cells'
   pins, and no device was extracted. The kit has no antenna rules, so antenna
   was not judged.
 - The sign-off run's own comparison of the final netlist with the RTL rests
-  on 20,000 random cycles for 383 of its 38,674 compare points. The layout
+  on 20,000 random cycles for 388 of its 38,794 compare points. The layout
   flow's equivalence job proves every point of the routed netlist against the
   RTL. Both hold ``scan_en`` at 0 and leave out the scan outputs.
 
@@ -780,12 +777,12 @@ The r06 sign-off run passed 29 checks, and five checks did not apply
 ======================
 
 The grade ``mangerton_fec_1g25`` is the same RTL laid out again for
-1.25 GHz in the same slot (specification, section 10). It was laid out and
-signed off in run r09 and built again on a fresh clone in run r11. Its
+1.25 GHz in the same slot (specification, section 10). Its release run is
+r66, which signed it off, and its timing reports are those of r66b. Its
 hand-off views have the same names, cell name and form as those of section
 9, and lie under ``build/1g25/handoff/``. This section gives what differs
 from the sections above and what is identical. Every figure of the grade
-comes from r09.
+comes from r66 unless another run is named.
 
 11.1 What is identical
 ----------------------
@@ -794,22 +791,23 @@ comes from r09.
   layers, with the same die area of 23,011.2 um2.
 - The pin map of section 2: every signal pin's name, direction, layer and
   shape. ``make check-slot`` compares the grade's abstract with the 1.0
-  slot and passed in r09: die, 645 signal pins, the keep-out and the M7
+  slot and passed in r66: die, 645 signal pins, the keep-out and the M7
   supply straps that the chip feeds.
 - The feed points of section 8: the VDD and VSS straps on M7, and the chip's
   M8 straps every 36 um.
 - The clock entries, the forwarded ``phy_word_clk`` (section 4), rate
   switching (section 5), the reset rules (section 6) and the scan rules,
   including when ``scan_mode`` may change (section 7.1).
-- The hand-off views and their read-backs (section 9).
+- The hand-off views (section 9). Their read-backs differ at one port
+  (section 11.2).
 
 11.2 What differs
 -----------------
 
-.. table:: The grade against release 1.0.1
+.. table:: The grade against the 1.0 GHz block
 
    ==================================== =================== ===================
-   Item                                 1.0 GHz             1.25 GHz (r09)
+   Item                                 1.0 GHz (r65)       1.25 GHz (r66)
    ==================================== =================== ===================
    ``clk_core``, ``clk_fab_hi``         1.000 ns            0.800 ns
    ``clk_fab_lo``                       2.000 ns            1.600 ns
@@ -823,54 +821,59 @@ comes from r09.
    Select synchronizers                 500 ps              400 ps
    Static and test pins                 1000 ps             1000 ps
    Payload at high rate (bench)         194.62 Gb/s         243.27 Gb/s
-   Power, ``high_rate`` at TT           153.7 mW            192.07 mW
+   Power, ``high_rate`` at TT           153.85 mW           192.25 mW
    Power taken for each macro           2.0 mW              2.5 mW
-   Static drop, VDD                     2.32%               1.86%
-   Static drop, VSS                     1.92%               1.93%
+   Static drop, VDD                     2.31%               1.83%
+   Static drop, VSS                     1.92%               1.77%
    Worst drop node                      link 0's            clock buffer at
-                                        delay-line macros   (30.73, 37.53)
+                                        delay-line macros   (106.70, 63.99)
    Core grid M6 pitch                   5.4 um              2.7 um
    Macro grid halo                      2.0 um              1.9 um
-   SLVT share                           0.57%               0.57%
-   Standard cells                       71,039              73,160
-   Shortest link-clock phase, layout    478.1 ps            379.0 ps
+   SLVT share                           0.61%               0.57%
+   Standard cells                       71,653              73,208
+   Shortest link-clock phase, layout    480.6 ps            380.1 ps
    ==================================== =================== ===================
 
 The grade's port budgets are resolved in its flat SDC files in the same way
 as in section 9, at its own periods. Its setup uncertainty is 3% of each
 period, and hold keeps 8 ps on every clock. The skew limit per domain is
-64 ps, and the grade's trees gave 31.2 ps at worst at SS.
+64 ps, and the grade's trees give 36.8 ps at worst at SS.
 
 The reset-gated ports (``cfg_req_ready``, ``cfg_rsp_valid``,
 ``bundle_out_valid`` and ``link_mask``) keep the single second stage of the
 core reset synchronizer, as at 1.0 GHz. At SS in ``high_rate`` the flow's
-timing reports give ``cfg_req_ready`` +42.6 ps against its 400 ps budget and
-``link_mask`` +45.9 ps at worst against 440 ps. The reset rules of section 6
-are unchanged.
+timing reports on the grade's final database (run r68b, section 13.4) give
+``cfg_req_ready`` +33.9 ps against its 400 ps budget and ``link_mask``
++38.6 ps at worst against 440 ps. The reset rules of section 6 hold for the
+grade.
 
-The grade's Liberty models of ``scan_shift`` (run r12) carry the 1000 ps
-bound from ``scan_en`` to the fabric clock gates' test enables as at
-1.0 GHz (section 9), and the read-back gives ``scan_en`` within 0.01 ps of
-the flat block at SS and FF. Every port of every model of the grade is
-within 0.8 ps of the flat block. A check of ``scan_en`` against
+The grade's Liberty models of ``scan_shift`` carry the 1000 ps bound from
+``scan_en`` to the fabric clock gates' test enables as at 1.0 GHz (section
+9), and the read-back gives ``scan_en`` within 0.01 ps of the flat block at
+SS and FF. Every port of every model of the grade is within 0.8 ps of the
+flat block, except the rising hold constraint of ``bundle_out_ready``. The
+SS models of ``high_rate`` and ``low_rate`` give it 62.4 ps against the flat
+block's 49.1 ps, 13.3 ps tighter, so their read-backs fail against the
+10 ps limit. The FF models give it 54.1 ps against 46.2 ps, 7.9 ps tighter.
+The falling edge agrees. The models are the pessimistic side, so a top that
+meets them meets the block, and the item stays open. A check of ``scan_en`` against
 ``clk_fab_hi`` would be far tighter in the grade, because 10 ns is not a
 whole number of 0.8 ns periods and the nearest ``clk_fab_hi`` edge follows a
-``scan_clk`` edge by 0.4 ns. The models give up up to 38.2 ps of clock
+``scan_clk`` edge by 0.4 ns. The models give up up to 38.8 ps of clock
 credit on ``phy_rx_*``, as at 1.0 GHz.
 
-The grade's DRC markers, in rules that stock blocks also break, are 39,047
-in 15 rules on the deck's 50 windows, against 29,006 in 12. Most of the
-rise lies in the vias between M5, M6 and M7 under the denser M6 straps. None
+The grade's DRC markers, in rules that stock blocks also break, are 38,703
+in 13 rules on the deck's 50 windows, against 29,576 in 14 at 1.0 GHz. None
 is judged.
 
 12. The block after ECO 1
 =========================
 
-The level ``mangerton_fec_eco1`` is release 1.0.1 with functional ECO 1,
-made on release 1.0.1's routed database (specification, section 11). It is
-release 1.2 of the block. Its hand-off views have the same names, cell name
-and form as those of section 9, and lie under ``build/eco1/handoff/``. Every
-figure of this section comes from run r14 unless another run is named.
+The level ``mangerton_fec_eco1`` is the 1.0 GHz block with functional ECO 1,
+made on the block's routed database of r65 (specification, section 11). Its
+hand-off views have the same names, cell name and form as those of section
+9, and lie under ``build/eco1/handoff/``. Every figure of this section comes
+from run r69 unless another run is named.
 
 12.1 Register change and software rule
 --------------------------------------
@@ -914,24 +917,24 @@ from the ECO's chain report (``build/eco1/flow/eco1/scan_chains.rpt``).
 .. table:: Scan chains after ECO 1
 
    ========== ======== ============== ============== ====================
-   Chains     Domain   Flops each     ``scan_out``   Release 1.0.1
+   Chains     Domain   Flops each     ``scan_out``   1.0 GHz block
    ========== ======== ============== ============== ====================
    0, 1       core     663            inverted       656, true
    2          core     663            inverted       657, inverted
-   3 to 14    link     771            inverted       unchanged
-   15         link     772            true           unchanged
+   3 to 13    link     774            true           unchanged
+   14, 15     link     775            inverted       unchanged
    ========== ======== ============== ============== ====================
 
 The scan-shift check shifted a pattern through all 16 chains of the routed
-netlist in 1,044 cycles, and every chain gave the length and polarity above.
+netlist in 1,047 cycles, and every chain gave the length and polarity above.
 
 12.3 What is identical
 ----------------------
 
-- The outline, pins and pin order, placement of every release 1.0.1 cell
-  and the clock tree's cells, places and sinks, as the sign-off's frozen
-  check compares them with release 1.0.1's final layout. Only the 20 new
-  flops are added sinks of the core tree.
+- The outline, pins and pin order, placement of every cell of the 1.0 GHz
+  block and the clock tree's cells, places and sinks, as the sign-off's
+  frozen check compares them with the block's final layout of r65. Only the
+  20 new flops are added sinks of the core tree.
 - The pin map of section 2. ``make check-slot`` passed on the ECO's
   abstract against the 1.0 slot.
 - The feed points of section 8, the clocks and their entries (section 3),
@@ -943,38 +946,40 @@ netlist in 1,044 cycles, and every chain gave the length and polarity above.
 12.4 Figures that moved
 -----------------------
 
-The table gives the figures of the ECO's layout against release 1.0.1's.
+The table gives the figures of the ECO's layout against the 1.0 GHz block's.
 
-.. table:: ECO 1 against release 1.0.1 (sign-off figures of r14 and r10)
+.. table:: ECO 1 against the 1.0 GHz block (sign-off figures of r69 and r65)
 
    ========================================== =============== ===============
-   Figure                                     Release 1.0.1   ECO 1
+   Figure                                     1.0 GHz block   ECO 1
    ========================================== =============== ===============
-   Setup, ``high_rate``, SS                   +87.1 ps        +86.6 ps
-   Setup, ``scan_shift``, SS                  +56.8 ps        +55.6 ps
-   Hold, worst over modes and corners         +5.8 ps         +4.1 ps
+   Setup, ``high_rate``, SS                   +110.6 ps       +97.2 ps
+   Setup, ``scan_shift``, SS                  +58.4 ps        +58.6 ps
+   Hold, worst over modes and corners         +7.4 ps         +3.2 ps
                                                               (``scan_shift``, SS)
-   Hold, ``high_rate``, FF                    +5.8 ps         +6.0 ps
-   Power, ``high_rate`` at TT                 153.74 mW       153.78 mW
-   Static drop, worst rail                    2.32%           2.32%
-   Placed cells                               71,039          71,207
-   Cell area                                  10,618.6 um2    10,639.5 um2
-   Wire length                                371,650 um      373,704 um
-   Core tree insertion and skew, SS           171.6, 29.0 ps  172.2, 29.0 ps
-   Link tree insertion and skew, SS           282.9, 32.9 ps  282.9, 32.9 ps
+   Hold, ``high_rate``, FF                    +7.4 ps         +5.5 ps
+   Power, ``high_rate`` at TT                 153.85 mW       153.90 mW
+   Static drop, worst rail                    2.31%           2.31%
+   Placed cells                               71,653          71,822
+   Cell area                                  10,675.8 um2    10,696.7 um2
+   Wire length                                391,318 um      393,653 um
+   Core tree insertion and skew, SS           167.8, 25.1 ps  168.0, 25.1 ps
+   Link tree insertion and skew, SS           280.4, 32.5 ps  280.4, 32.5 ps
    ========================================== =============== ===============
 
-The flow's timing reports follow release 1.0.1's two tightest paths through
-the change. Each moved by at most 1.1 ps.
+The worst setup of ``high_rate`` at SS is the core reset's path into
+``cfg_req_ready`` at both levels. The flow's timing reports follow three
+named paths of the 1.0 GHz block through the change. The path into
+``cfg_req_ready`` lost 14.9 ps at SS, and the others moved by at most 4.9 ps.
 
-.. table:: Tightest paths of release 1.0.1, the flow's timing reports at SS
+.. table:: Named paths of the 1.0 GHz block, the flow's timing reports at SS
 
    ======================================================= ============ ============
    Path                                                    Before       After
    ======================================================= ============ ============
-   ``scan_en`` into the fabric clock gates, ``scan_shift`` +59.9 ps     +59.1 ps
-   Core reset into ``link_mask``, ``high_rate``            +76.9 ps     +75.8 ps
-   Core reset into ``cfg_req_ready``, ``high_rate``        +91.2 ps     +90.4 ps
+   ``scan_en`` into the fabric clock gates, ``scan_shift`` +66.5 ps     +66.3 ps
+   Core reset into ``link_mask``, ``high_rate``            +144.3 ps    +139.4 ps
+   Core reset into ``cfg_req_ready``, ``high_rate``        +97.5 ps     +82.6 ps
    ======================================================= ============ ============
 
 The Liberty models of the ECO read back within 0.7 ps of the flat block on
@@ -987,12 +992,13 @@ the ECO's views.
 13. The grade after ECO 1
 =========================
 
-The level ``mangerton_fec_1g25_eco1`` is release 1.1's grade with functional
-ECO 1, made on the grade's own routed database (specification, section 12).
-It is release 1.3 of the grade, and gives the grade the register map of
-section 12.1. Its hand-off views have the same names, cell name and form as
-those of section 9, and lie under ``build/1g25_eco1/handoff/``. Every
-figure of this section comes from run r20 unless another run is named.
+The level ``mangerton_fec_1g25_eco1`` is the grade with functional ECO 1,
+made on the grade's own routed database of r66 (specification, section 12).
+It gives the grade the register map of section 12.1. Its hand-off views have
+the same names, cell name and form as those of section 9, and lie under
+``build/1g25_eco1/handoff/``. Every figure of this section comes from run
+r68 unless another run is named, and its timing reports and named paths
+come from r68b.
 
 13.1 Register change and software rule
 --------------------------------------
@@ -1012,32 +1018,30 @@ its readback of ``0xFFFF_F3A5`` (``make eco-expected`` and
 
 The 20 new flops are stitched at the ends of the three core chains, as in
 section 12.2, so every core chain holds 663 flops and chains 0 and 1 change
-from true to inverted. On chain 0 the new last flop drives the port's own
-buffers, after the inverter and buffer through which the old tail also feeds
-its own next state. Chip patterns must take the lengths and polarities below
+from true to inverted. Chip patterns must take the lengths and polarities below
 from the ECO's chain report (``build/1g25_eco1/flow/eco1/scan_chains.rpt``).
 
 .. table:: Scan chains of the grade after ECO 1
 
    ========== ======== ============== ============== ====================
-   Chains     Domain   Flops each     ``scan_out``   Release 1.1
+   Chains     Domain   Flops each     ``scan_out``   The grade
    ========== ======== ============== ============== ====================
    0, 1       core     663            inverted       656, true
    2          core     663            inverted       657, inverted
-   3 to 14    link     771            inverted       unchanged
-   15         link     772            true           unchanged
+   3 to 13    link     774            true           unchanged
+   14, 15     link     775            inverted       unchanged
    ========== ======== ============== ============== ====================
 
 The scan-shift check shifted a pattern through all 16 chains of the routed
-netlist in 1,044 cycles, and every chain gave the length and polarity above.
+netlist in 1,047 cycles, and every chain gave the length and polarity above.
 
 13.3 What is identical
 ----------------------
 
-- The outline, pins and pin order, the placement of every release 1.1 cell
+- The outline, pins and pin order, the placement of every cell of the grade
   and the clock tree's cells, places and sinks, as the sign-off's frozen
-  check compares them with release 1.1's final layout of the grade. Only the
-  20 new flops are added sinks of the core tree.
+  check compares them with the grade's final layout of r66. Only the 20 new
+  flops are added sinks of the core tree.
 - The pin map of section 2. ``make check-slot`` passed on this level's
   abstract against the 1.0 slot.
 - Everything that section 11.1 gives as identical between the grade and the
@@ -1047,44 +1051,46 @@ netlist in 1,044 cycles, and every chain gave the length and polarity above.
 13.4 Figures that moved
 -----------------------
 
-The table gives the figures of this level against release 1.1's grade.
+The table gives the figures of this level against the grade's.
 
-.. table:: ECO 1 on the grade against release 1.1 (sign-off figures of r20 and r18)
+.. table:: ECO 1 on the grade against the grade (sign-off figures of r68 and r66)
 
    ========================================== =============== ===============
-   Figure                                     Release 1.1     After ECO 1
+   Figure                                     The grade       After ECO 1
    ========================================== =============== ===============
-   Setup, ``high_rate``, SS                   +29.4 ps        +29.4 ps
-   Setup, ``scan_shift``, SS                  +49.1 ps        +49.0 ps
-   Hold, ``scan_shift``, FF (the worst)       +4.5 ps         +4.5 ps
-   Hold, ``high_rate``, FF                    +8.1 ps         +6.2 ps
-   Power, ``high_rate`` at TT                 192.07 mW       192.13 mW
-   Static drop, worst rail                    1.93%           1.93%
-   Placed cells                               73,160          73,383
-   Core tree insertion and skew, SS           164.4, 28.1 ps  169.0, 32.6 ps
-   Link tree insertion and skew, SS           276.2, 30.8 ps  276.2, 30.8 ps
+   Setup, ``high_rate``, SS                   +29.6 ps        +29.8 ps
+   Setup, ``scan_shift``, SS                  +36.2 ps        +36.3 ps
+   Hold, ``scan_shift``, FF                   +8.3 ps         +8.3 ps
+   Hold, ``high_rate``, FF (the worst)        +6.5 ps         +5.8 ps
+   Power, ``high_rate`` at TT                 192.25 mW       192.31 mW
+   Static drop, worst rail                    1.83%           1.83%
+   Placed cells                               73,208          73,431
+   Core tree insertion and skew, SS           165.1, 26.2 ps  165.2, 26.0 ps
+   Link tree insertion and skew, SS           284.9, 36.4 ps  284.9, 36.4 ps
    ========================================== =============== ===============
 
-The flow's timing reports give the grade's tightest paths before and after
+The flow's timing reports give the grade's named paths before and after
 the change (``make eco-paths``, SS, ``high_rate`` unless named).
 
-.. table:: Tightest paths of the grade, the flow's timing reports at SS
+.. table:: Named paths of the grade, the flow's timing reports at SS
 
    ======================================================= ============ ============
    Path                                                    Before       After
    ======================================================= ============ ============
-   ``bundle_out_data[204]``                                +12.1 ps     +13.5 ps
-   Core reset into ``cfg_req_ready``                       +42.6 ps     +44.0 ps
-   Any start into ``link_mask``                            +45.9 ps     +40.5 ps
-   ``scan_en`` into the fabric clock gates, ``scan_shift`` +53.2 ps     +53.5 ps
-   Worst hold, ``scan_shift`` at FF (a PHY input)          +6.0 ps      +5.8 ps
+   ``bundle_out_data[204]``                                +21.9 ps     +22.1 ps
+   Core reset into ``cfg_req_ready``                       +33.9 ps     +16.6 ps
+   Any start into ``link_mask``                            +38.6 ps     +37.7 ps
+   ``scan_en`` into the fabric clock gates, ``scan_shift`` +41.4 ps     +41.2 ps
+   Worst hold, ``scan_shift`` at FF                        +8.8 ps      +8.8 ps
    ======================================================= ============ ============
 
-The worst ``link_mask`` path starts at ``mask_register[1]``, whose clock leaf
-took two of the new flops (``clean_windows[4]`` and [5], on their health
-flop's leaf), and lost 5.4 ps. The Liberty
-models of this level read back within 0.8 ps of the flat block on every port
-in every mode and corner. The chip must write zeros to ``CONTROL[15:12]``
+The core reset's path into ``cfg_req_ready`` lost 17.3 ps at SS, and every
+other named path moved by at most 0.9 ps at SS. The Liberty models of this
+level read back as the grade's do (section 11.2): every port is within
+0.8 ps of the flat block but the rising hold constraint of
+``bundle_out_ready``, which the SS models give 13.3 ps tighter (64.8 against
+51.5 ps) and the FF models 7.9 ps tighter (54.8 against 46.9 ps). The two SS
+read-backs fail. The chip must write zeros to ``CONTROL[15:12]``
 (section 12.1) and take the new chain lengths and polarities (section 13.2).
 Everything else of section 11 holds for this level's views.
 

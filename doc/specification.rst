@@ -370,9 +370,8 @@ about 50,000 placed cells. The first synthesis measured the sizes below, and
 The planned size is therefore corrected to about 64,000 synthesized cells and
 about 67,500 placed cells, taps and buffers included.
 
-The outline was frozen with the netlist at 123.876 x 185.760 um
-(23,011.2 um2), and the sign-off limits hold the die area to at most
-23,012 um2. Its width W follows from the free core area, which is the core
+The outline is 123.876 x 185.760 um (23,011.2 um2), and the sign-off limits
+hold the die area to at most 23,012 um2. Its width W follows from the free core area, which is the core
 less the macros and the keep-out's part of the core, and which must hold the
 standard cells at 54% utilization:
 
@@ -381,10 +380,11 @@ standard cells at 54% utilization:
 Here m is the core margin of 1.08 um, M the macros' 4,494.3 um2, K the
 keep-out's 30 um side and C the synthesized cell area of 9,185.4 um2. This
 gives W = 123.84 um. The core is rounded up to 2,254 whole sites of 0.054 um
-and, at 1.5 times the die width, to 680 rows of 0.270 um. The outline is now
-the block's slot, so the floorplan stage reports the outline that each
-netlist would give and keeps the frozen one, and it stops when the cells
-would fill more than 55% of the free area. The core domain
+and, at 1.5 times the die width, to 680 rows of 0.270 um. The outline is
+the block's released slot, and the block takes every pin from that slot
+(``flow/slot.txt``). The floorplan stage reports the outline that each
+netlist would give and keeps the released one. It stops only when the cells
+would fill more than 55% of the free area (60% at the grade). The core domain
 synthesizes to about 8,700 cells against the plan's 3,500, mostly its
 counters, flags and the inverters that the kit's QN-only flops need.
 
@@ -396,8 +396,7 @@ legacy cards, and its core at 1.25 GHz. It is the same RTL, implemented
 again in the same slot: the outline of section 9, the same pin map, keep-out
 and fabric clock entry, and the chip's M8 feeds of section 8. It is signed
 off as a second level, ``mangerton_fec_1g25``, with its own build folder,
-settings and constraints. Release 1.0 stays buildable and signed off as
-released.
+settings and constraints. The 1.0 GHz block keeps its own level.
 
 10.1 Targets
 ------------
@@ -592,52 +591,46 @@ limit (run r07).
 10.9 Layout of the grade
 ------------------------
 
-The grade was laid out from the frozen RTL in run r09, in three layouts, and
-built and signed off again on a fresh clone in run r11. It keeps the 1.0
-outline (``die_area_um2`` 23,011.2), takes every signal pin's layer and
+The grade's first layouts were made in run r09. The grade is laid out from
+the RTL in its released slot and signed off in run r66, with its timing
+reports in run r66b. It keeps the 1.0 outline (``die_area_um2`` 23,011.2), takes every signal pin's layer and
 shape from the 1.0 slot, and keeps the keep-out, the fabric clock entry, the
 M7 supply straps and the chip's M8 feed points. The macros stay where the
 1.0 floorplan puts them, since no path gave a reason to move them.
 
-- Synthesized for 0.8 ns, the netlist has 65,847 cells and 13,785.9 um2,
-  1.5% above 1.0's. It fills 55.14% of the slot's free area, under the
-  grade's cap of 60%.
+- Synthesized for 0.8 ns, the netlist has 65,909 cells.
 - The netlist closes every class that failed on the 1.0 layout, the deskew
   writes included, in LVT. The SLVT cells are the clock cells of the trees
-  and wrappers, 417 of 73,160 placed cells (0.57%), against the 15% that the
-  plan allowed and the limit of 35%. No cone needed a swap, and no macro
-  clock offset was used (section 10.4).
+  and wrappers, 415 of 73,208 placed cells (0.57%), against the 15% that the
+  plan allowed and the limit of 35%. No cone needs a swap, and no macro
+  clock offset is used (section 10.4).
 - The reset-gated ports close inside the single second stage's fan-out
-  tree: at SS in ``high_rate`` the flow gives ``cfg_req_ready`` +42.6 ps
-  against 400 ps and ``link_mask`` +45.9 ps at worst against 440 ps. The
-  reset rules of the integration notes are unchanged.
-- The M6 straps at 2.7 um take 36.08% of M6's routing resource at global
-  route, against 33.63% at 1.0 GHz. Routing ended with no violation. The
-  DRC deck finds 39,047 markers in 15 rules that stock blocks also break,
-  against 29,006 in 12; most of the rise is in the M5 to M7 vias of the
-  denser straps.
-- The macro clocks did not move, so the hold at the macro outputs is not
-  changed by an offset. Hold at the macro inputs keeps +26.6 ps at FF in
-  every mode.
+  tree: at SS in ``high_rate`` the flow's timing reports on the grade's final
+  database give ``cfg_req_ready`` +33.9 ps against 400 ps and ``link_mask``
+  +38.6 ps at worst against 440 ps (run r68b). The reset rules of the
+  integration notes hold for the grade.
+- Routing ends with no violation. The DRC deck finds 38,703 markers in 13
+  rules that stock blocks also break, against 29,576 in 14 at 1.0 GHz.
+- The macro clocks are not offset, so the hold at the macro outputs is not
+  changed by an offset.
 
-.. table:: Sign-off of the grade's layout (run r09)
+.. table:: Sign-off of the grade's layout (run r66)
 
    ======================================== ================ =================
    Item                                     Limit            Measured
    ======================================== ================ =================
-   Setup, every mode, SS                    0 ps             +29.4 ps
-   Setup, flow's own timing reports, SS     0 ps             +12.1 ps
-   Hold, every mode, SS and FF              0 ps             +4.5 ps
-   Hold at the macro inputs, FF             20 ps            +26.6 ps
+   Setup, every mode, SS                    0 ps             +29.6 ps
+   Setup, flow's own timing reports, SS     0 ps             +14.4 ps (r66b)
+   Hold, every mode, SS and FF              0 ps             +6.5 ps
    Payload at high rate (bench)             242.5 Gb/s       243.27 Gb/s
    Rate-switch resume (bench)               416 cycles       393
    Shortest link-clock phase, RTL bench     360 ps           400 ps
-   Shortest link-clock phase, layout        360 ps           379.0 ps
-   Clock skew per domain, SS and FF         64 ps            31.2 ps
-   Insertion, ``clk_core``                  350 ps           164.4 ps
-   Insertion through the link multiplexers  420 ps           276.2 ps
-   Power, ``high_rate`` at TT               none             192.07 mW
-   Static drop, VDD and VSS                 3%               1.86%, 1.93%
+   Shortest link-clock phase, layout        360 ps           380.1 ps
+   Clock skew per domain, SS and FF         64 ps            36.8 ps
+   Insertion, ``clk_core``                  350 ps           165.1 ps
+   Insertion through the link multiplexers  420 ps           284.9 ps
+   Power, ``high_rate`` at TT               none             192.25 mW
+   Static drop, VDD and VSS                 3%               1.83%, 1.77%
    SLVT share                               35%              0.57%
    Decode latency                           224 cycles       181
    Die area                                 23,012 um2       23,011.2 um2
@@ -647,9 +640,9 @@ M7 supply straps and the chip's M8 feed points. The macros stay where the
 ====================
 
 ECO 1 adds the release hold of section 7 to release 1.0.1 after its
-release. The change is made on release 1.0.1's routed database, so its RTL,
-benches, scripts and layout stay as released, and make still rebuilds them
-unchanged. The block after the change is a third level,
+release. The change is made on the 1.0 GHz block's routed database, and
+make applies it to copies of the RTL and benches, which stay as they are.
+The block after the change is a third level,
 ``mangerton_fec_eco1``, with the 1.0 limits, its own build folder
 (``build/eco1/``) and its own sign-off configuration. The same change on the
 grade's routed database is section 12.
@@ -661,8 +654,8 @@ grade's routed database is section 12.
    ====================== ============= ======================= ===============================
    ``mangerton_fec``      1.0.1         RTL, full flow          no, ``CONTROL[15:12]`` reads 0
    ``mangerton_fec_1g25`` 1.1           RTL, full flow          no
-   ``mangerton_fec_eco1`` 1.2           1.0.1's final database  yes
-   ``..._1g25_eco1``      1.3           1.1's final database    yes (section 12)
+   ``mangerton_fec_eco1`` 1.2           1.0 GHz final database  yes
+   ``..._1g25_eco1``      1.3           grade's final database  yes (section 12)
    ====================== ============= ======================= ===============================
 
 11.1 The change
@@ -721,15 +714,14 @@ the 71,039 placed cells, against the plan's estimate of 120 to 270.
 
 The bound on rerouted nets was added after the first layout, from the ECO
 stage's count there of nets with a new or moved pin. The final layout
-changed 244, and the router also rerouted about 50 neighbouring nets
-(295 in all, run r14).
+changes 241, and the router also reroutes neighbouring nets, 303 in all
+(run r69).
 
 11.3 Layout of the ECO
 ----------------------
 
-The start is release 1.0.1's final database, rebuilt by make in the 1.0
-level's folder. Its database, DEF, netlist and parasitics are byte-identical
-to those of run r10. The ECO stage then runs these steps on it:
+The start is the 1.0 GHz block's final database of run r65, in the 1.0
+level's folder. The ECO stage runs these steps on it:
 
 1. Fill is removed and the router starts its incremental mode.
 2. The patch's cells and nets are created, its flops as the block's scan
@@ -737,7 +729,7 @@ to those of run r10. The ECO stage then runs these steps on it:
    the patch's outputs.
 3. Each new cell is aimed at the mean place of the cells that it shares a
    net with. Every start cell is locked, and legalization puts the new
-   cells on free sites, at most 17.3 um from their aims.
+   cells on free sites, at most 21.9 um from their aims.
 4. Each new flop takes its clock and scan enable from the nearest core
    register of the health and configuration units whose clock leaf keeps
    8 ps of hold slack, at most two new flops a leaf, and its reset from the
@@ -759,35 +751,37 @@ true to inverted, and chain 2 stays inverted (integration notes, section 12).
 11.4 Results
 ------------
 
-The ECO's layout was signed off with SIGNOFF PASS (run r14) and built and
-signed off again from a clean checkout (run r16). Its start cells kept their
-places, the 20 new flops are the only changes to the clock tree, and its
-timing is within 1.7 ps of release 1.0.1's in every mode.
+The ECO's layout is signed off with SIGNOFF PASS in run r69. Its start cells
+keep their places, and the 20 new flops are the only changes to the clock
+tree. Sign-off setup of ``high_rate`` and ``low_rate`` at SS is 13.5 ps below
+the 1.0 GHz block's, on the core reset's path into ``cfg_req_ready``, and
+every other setup and hold figure of sign-off is within 5.5 ps of the
+block's.
 
-.. table:: Sign-off of the ECO's layout (run r14)
+.. table:: Sign-off of the ECO's layout (run r69)
 
    ======================================== ================ =================
    Item                                     Limit            Measured
    ======================================== ================ =================
-   Setup, every mode, SS                    0 ps             +55.6 ps
-   Setup, ``high_rate``, SS                 0 ps             +86.6 ps
-   Hold, every mode, SS and FF              0 ps             +4.1 ps
-   Cells added, removed, resized, moved     336, 0, 0, 0     168, 0, 0, 0
-   Nets rerouted                            486              295
-   Clock skew per domain, SS and FF         80 ps            32.9 ps
-   Insertion, ``clk_core``                  350 ps           172.2 ps
-   Insertion through the link multiplexers  420 ps           282.9 ps
-   Shortest link-clock phase, layout        450 ps           478.1 ps
-   Power, ``high_rate`` at TT               none             153.78 mW
-   Static drop, VDD and VSS                 3%               2.32%, 1.92%
-   SLVT share                               35%              0.57%
+   Setup, every mode, SS                    0 ps             +58.6 ps
+   Setup, ``high_rate``, SS                 0 ps             +97.2 ps
+   Hold, every mode, SS and FF              0 ps             +3.2 ps
+   Cells added, removed, resized, moved     336, 0, 0, 0     169, 0, 0, 0
+   Nets rerouted                            486              303
+   Clock skew per domain, SS and FF         80 ps            32.8 ps
+   Insertion, ``clk_core``                  350 ps           168.0 ps
+   Insertion through the link multiplexers  420 ps           280.4 ps
+   Shortest link-clock phase, layout        450 ps           480.6 ps
+   Power, ``high_rate`` at TT               none             153.90 mW
+   Static drop, VDD and VSS                 3%               2.31%, 1.92%
+   SLVT share                               35%              0.61%
    Decode latency                           224 cycles       181
    Mutants caught, all and control          85%, 70%         96.7%, 90%
    Line and branch coverage                 90%, 90%         98.8%, 97.5%
    ======================================== ================ =================
 
-Every line and branch of the new logic is covered. The eight lines and
-branches that the bench leaves uncovered are release 1.0.1's, as are the
+Every line and branch of the new logic is covered. The ten lines and eight
+branches that the bench leaves uncovered are the 1.0 GHz block's, as are the
 three surviving mutants (the saturation of the 32-bit totals, and the reset
 value of ``word_last``, which no port sequence shows).
 
@@ -809,8 +803,8 @@ they are, to a copy of the RTL and benches.
 One ECO stage serves both ECO levels. The start, the released design file,
 the patch description and its constraints, the connections and the margins
 are settings of the level (``flow/settings_eco1.mk`` and
-``flow/settings_1g25_eco1.mk``). The start is release 1.1's final database
-of the grade, rebuilt by make in ``build/1g25/``.
+``flow/settings_1g25_eco1.mk``). The start is the grade's final database,
+signed off in run r66, in ``build/1g25/``.
 
 The grade was synthesized anew for 0.8 ns, so its gates carry other names.
 Its connections are written from its own DEF by register name and pin
@@ -819,9 +813,7 @@ connects has the same name and suffix in the grade, and the generator gives
 ECO 1's own list back from release 1.0.1's DEF.
 
 Before any edit the stage reads the setup slack at each changed D pin on the
-start database. The grade's own synthesis closed the health and
-configuration paths with room: 107 to 195 ps at the health and mask flops
-and 110 to 168 ps at response bits 15:8 (SS). A new ``clean_windows`` flop
+start database and writes it to ``patch_slack.rpt``. A new ``clean_windows`` flop
 reads ``health_next`` of its link, the same late compare as the changed
 health flop, and takes a clock leaf whose latest arrival is no earlier than
 that health flop's leaf, so it starts from the same slack.
@@ -859,8 +851,9 @@ with a changed pin.
    ===================== ======== ===============================================
 
 After the second layout the stage also buffers the 36 start register
-outputs that the patch reads (section 12.3), so the layout adds 223 cells
-and changes 297 nets, both within the goals.
+outputs that the patch reads (section 12.3), so the layout adds 223 cells,
+changes 298 nets with a pin and reroutes 350 nets, all within the goals
+(run r68).
 
 12.3 Layout of the ECO
 ----------------------
@@ -893,8 +886,9 @@ data pin of a register on a touched clock leaf. Where their hold is below the
 flow's own routed hold margin of 5 ps in any mode and corner, hold cells are
 added on the touched nets only, with every other net and every start cell
 held, and those nets are routed again. Both ECO levels take this rule. On
-release 1.2's level the touched endpoints read 9.7 ps or more, so its layout
-rebuilds unchanged.
+the 1.0 GHz block's level the touched endpoints read 0.7 ps in
+``scan_shift`` at SS, and one hold cell on a touched net brings them to
+9.3 ps, so that level adds 169 cells in all (run r69).
 
 The new flops join each core chain at its tail. Where the old tail reaches
 its port through cells that also feed logic, as chain 0 of the grade does
@@ -904,37 +898,31 @@ state, the last new flop takes over the chain's path only after those cells.
 12.4 Results
 ------------
 
-The ECO's layout was signed off with SIGNOFF PASS (run r20) and built and
-signed off again from a clean checkout (run r22). Its start cells kept their
-places and cell types, the 20 new flops are the only changes to the clock
-tree, and every setup and hold figure of sign-off is within 2.6 ps of release
-1.1's grade.
+The ECO's layout is signed off with SIGNOFF PASS in run r68. Its start cells
+keep their places and cell types, the 20 new flops are the only changes to
+the clock tree, and every setup and hold figure of sign-off is within 0.8 ps
+of the grade's (run r66).
 
-.. table:: Sign-off of ECO 1 on the grade (run r20)
+.. table:: Sign-off of ECO 1 on the grade (run r68)
 
    ======================================== ================ =================
    Item                                     Limit            Measured
    ======================================== ================ =================
-   Setup, every mode, SS                    0 ps             +29.4 ps
-   Hold, every mode, SS and FF              0 ps             +4.5 ps
+   Setup, every mode, SS                    0 ps             +29.8 ps
+   Hold, every mode, SS and FF              0 ps             +5.8 ps
    Cells added, removed, resized, moved     374, 0, 0, 0     223, 0, 0, 0
-   Nets rerouted                            524              323
-   Clock skew per domain, SS and FF         64 ps            32.6 ps
-   Insertion, ``clk_core``                  350 ps           169.0 ps
-   Insertion through the link multiplexers  420 ps           276.2 ps
-   Shortest link-clock phase, layout        360 ps           379.0 ps
-   Power, ``high_rate`` at TT               none             192.13 mW
-   Static drop, worst rail                  3%               1.93%
+   Nets rerouted                            524              350
+   Clock skew per domain, SS and FF         64 ps            36.8 ps
+   Insertion, ``clk_core``                  350 ps           165.2 ps
+   Insertion through the link multiplexers  420 ps           284.9 ps
+   Shortest link-clock phase, layout        360 ps           380.1 ps
+   Power, ``high_rate`` at TT               none             192.31 mW
+   Static drop, worst rail                  3%               1.83%
    SLVT share                               35%              0.57%
    Decode latency                           224 cycles       181
    Mutants caught, all and control          85%, 70%         96.7%, 90%
    Line and branch coverage                 90%, 90%         98.8%, 97.5%
    ======================================== ================ =================
-
-The setup at the changed and new D pins, read before the patch and after the
-layout, is given in run r19: the health and mask flops kept 69.5 ps or more,
-the response bits 69.8 ps or more, and the ``clean_windows`` flops 57.0 ps or
-more at SS.
 
 13. Wide derivative
 ===================
@@ -1323,15 +1311,29 @@ The released unit bench fails exactly one check, in the same way.
 14.2 Level, start and method
 ----------------------------
 
-The level starts from release 1.4's final database of the derivative, which
-make rebuilds from the frozen scripts in the derivative's own folder (no
-stage is redone where the derivative's build is current). Its synthesized
+The level starts from the derivative's final database
+(``build/wide/flow/final``), which make rebuilds at level
+``mangerton_fec_wide`` where that build is not current. Its synthesized
 netlist is the patched copy's, mapped at 1.0 ns with the block's script, and
 is the reference of the equivalence checks. No cell is added, removed, moved
-or resized: the patch is a netlist of 18 named spares
-(``eco/eco2/netlist_patch.v``), and its connections to the start's nets are
-written by hand in ``eco/eco2/connections.txt``, each with the register or
-cone that shows what it carries.
+or resized: the patch is a netlist of 19 named spares
+(``eco/eco2/netlist_patch.v``).
+
+The patch's connections to the start's nets (``eco/eco2/connections.txt``)
+are written by ``scripts/eco2_connections.py`` from the start's final
+netlist, DEF and chain report, each with the register or cone that shows what
+it carries. Register pins are taken by name, and the write decode is the
+input that the late, overflow and left flags' gates share. A net that must
+carry a function of registers (the true value of a health mask, the core
+reset's complement, the request's decode bits and the global decode) is found
+by simulating the netlist's logic on 1,024 random vectors with each cell's
+Liberty function. Of the nets that match, the one whose driver stands nearest
+to the cluster is taken. The clock and scan-enable leaves are those of the
+flop nearest to the cluster on an ungated core leaf, and the chain links are
+chosen as section 14.4 describes. ``make LEVEL=mangerton_fec_wide_eco2
+eco-connections`` writes the list again from the start and fails where it
+differs from the committed list. ``make signoff`` runs it among the level's
+checks.
 
 The stage (``make LEVEL=mangerton_fec_wide_eco2 eco-stage``) runs in four
 steps:
@@ -1342,15 +1344,17 @@ steps:
    each stop once). The spares are connected, every unused input to its
    cluster's low tie, and the patch is timed on wires estimated from the
    placement, setup at SS and hold at FF.
-2. The nets that lost a pin have their wiring cut or dropped. Two chain
-   links, whose wiring runs up to M7 to reach the chain's output buffer, are
-   cut at one piece on M3 or M4 beside their old last flop: the upper wiring
-   goes to the net of the new last flop, which took the output buffer's pin,
-   and the old last flop's side is routed anew.
+2. The nets that lost a pin lose their wiring and are routed anew where it
+   lies on M2 to M4 alone. A net that also reaches above M4 is cut at one
+   piece on M2 to M4 instead, by the rules in the header of
+   ``scripts/eco_split.py``. The 10 nets that lost a pin all lie on M2 to M4,
+   so no net is cut (run r62).
 3. The changed connections are routed on M2 to M4 in a session in which every
    other net's wiring is held as special wires. A tapped net keeps its wiring
    and gets a branch from one of its own wires on M2 to M4 near its new pins,
-   which the router sees as a pin of the net.
+   which the router sees as a pin of the net. That wire is at least 0.15 um
+   long (``ECO_TAP_LENGTH``), since a branch from a shorter piece can meet the
+   vias at the piece's end (a short on V2 in run r54).
 4. The routes are spliced into the patched DEF, the database is read back
    from it with the start's dont_touch and lock marks, and its wiring and
    rules are checked (no router violation and no open, dead end or overlap
@@ -1365,10 +1369,11 @@ synthesis gave the late, overflow and left flags:
 
 .. table:: Used spares
 
-   ======================= ========= ============================================================
+   ======================= ========= ================================================================
    Spare                   Cluster   Function
-   ======================= ========= ============================================================
+   ======================= ========= ================================================================
    ``SDFHx1_0``, ``_1``    19        Flags of links 0 and 1
+   ``NAND2x1_0``           19        True value of link 1's health mask (both inputs on its ``QN``)
    ``OA331x1_0``           19        Next state of flag 0
    ``OA332x1_0``           19        Next state of flag 1 (``C2`` tied low)
    ``INVx1_0``, ``_1``     19        Flags 0 and 1 from the flops' ``QN``
@@ -1382,7 +1387,7 @@ synthesis gave the late, overflow and left flags:
    ``AO221x1_0``           20        Response bit 14 (``B1``, ``B2`` tied low)
    ``AO21x1_0``            21        Response bit 13
    ``AO221x1_0``           21        Response bit 15 (``B1``, ``B2`` tied low)
-   ======================= ========= ============================================================
+   ======================= ========= ================================================================
 
 Each flag flop holds the flag, so its ``QN`` carries the complement, as on
 every flop of the block. Synthesis left a net for the write decode of
@@ -1390,137 +1395,175 @@ every flop of the block. Synthesis left a net for the write decode of
 gates) but none for the read decode, which the patch builds from the request
 register's bits. The response register's next state of bits 15:12 is read as
 it is and ORed with the flag, since every older read returns zero in those
-bits of ``DESKEW_FLAGS``.
+bits of ``DESKEW_FLAGS``. The health mask registers of links 0, 2 and 3 each
+drive an inverter, whose output carries the mask. Link 1's drives none, so
+the patch reads its ``QN`` and inverts it on the ``NAND2x1`` spare.
 
 .. table:: Nets that the patch taps
 
    ==================================== ===================================================================
    Patch port                           Net and what it carries
    ==================================== ===================================================================
-   ``health_masked[3:0]``               Inverters beside ``u_health.health_masked[k]``, the register
+   ``health_masked_0``, ``_2``, ``_3``  Inverters beside ``u_health.health_masked[k]``, the register
                                         that ``LINK_STATUS[3]`` reads
+   ``health_masked_1_n``                ``QN`` of ``u_health.health_masked[1]``
    ``write_data_n[3:0]``                ``QN`` of ``u_config.write_data[15:12]``
    ``write_flags_n``                    Complement of the write decode of ``DESKEW_FLAGS``
-   ``reset_n_south``, ``_north``        Two leaves of the core reset's tree (complement of the reset)
+   ``reset_n_south``, ``_north``        Two buffers of the core reset's tree (complement of the reset)
    ``executing``, ``global_hit``,       ``u_config.executing``, ``address[15:4] == 0``, ``address[2]``,
    ``address_2``, ``address_3``         ``address[3]``
    ``opcode_*_n``, ``address_*_n``      ``QN`` of ``u_config.opcode[1:0]`` and ``address[1:0]``
    ``response_next[3:0]``               Next state of ``u_config.cfg_rsp_data[15:12]``, whose ``D`` pins
                                         move to the patch's outputs
-   ``clock_south``, ``_north``          ``clk_core`` leaves ``clknet_leaf_17`` and ``clknet_leaf_22``
+   ``clock_south``, ``_north``          ``clk_core`` leaves ``clknet_leaf_7`` and ``clknet_leaf_29``
    ``scan_enable_south``, ``_north``    Leaves of the ``scan_en`` tree beside clusters 19 and 20
-   ``chain_tail[2:0]``                  ``QN`` of the last flop of core chains 0, 1 and 2
+   ``chain_tail[2:0]``                  ``QN`` of the first flop of the pair at which core chains 0, 1
+                                        and 2 are opened (section 14.4)
    ==================================== ===================================================================
 
-The clusters are the nearest to the nets that they join: cluster 19 lies
-between the health mask registers of links 0 and 1 and the write data
-registers, cluster 20 beside those of links 2 and 3, the request register and
-the response bits 12 and 14, and cluster 21 beside response bits 13 and 15.
-No kind ran out in a chosen cluster.
+The patch uses clusters 19 to 21 in the core column, beside the registers
+that it joins. Cluster 19 is the nearest to the health mask registers of
+links 0 and 1, to the write data registers and to the write decode. Cluster
+20 is the nearest to response bit 14, and cluster 21 to response bits 13 and
+15. The mask registers of links 2 and 3 and response bit 12 lie between
+clusters 19 and 20, and the request register between clusters 20 and 21.
+Each chosen cluster holds every spare that the patch places in it.
 
 14.4 Flops, clocks and scan
 ---------------------------
 
 The flag flops take their clock from ungated ``clk_core`` leaves beside
-them. ``clknet_leaf_17`` (cluster 19) reaches its sinks at 179.5 to 181.6 ps
-at FF, within 2 ps of the leaf of chain 0's last flop (181.5 ps), and
-``clknet_leaf_22`` (cluster 20) at 179.1 to 179.8 ps, the earliest leaf
-beside cluster 20 and 2 to 6 ps ahead of the leaves of chains 1 and 2's last
-flops, which gives each new scan input hold room (start, ``scan_shift``).
-Their scan enables are leaves of the ``scan_en`` tree that serve flops on the
-same clock leaves, and their reset is synchronous, through the ``C1`` input
-of the ``OA331`` and ``OA332`` gates. The flops are stitched at the ends of
-the core chains, whose polarity follows from their length, since every scan
-flop has only ``QN``.
+them, ``clknet_leaf_7`` for cluster 19 and ``clknet_leaf_29`` for cluster
+20. Each is the clock leaf of the flop nearest to its cluster among those on
+ungated core leaves (``u_reader.skid_data[70]`` and
+``u_health.gen_link[2].uncorrectable_sum[1]``), and the flag flops' scan
+enables are the ``scan_en`` leaves of the same two flops. Their reset is
+synchronous, through the ``C1`` input of the ``OA331`` and ``OA332`` gates.
+
+Each core chain is opened between two neighbouring flops near the cluster of
+its new flops. Of the pairs in which the first flop's ``QN`` drives the
+second's scan input directly, over wiring on M2 to M4 alone, the one nearest
+to the cluster is taken, so the link is routed anew and no wiring is cut
+(section 14.2). The first flop's ``QN`` (``chain_tail[k]``) drives the first
+new scan input, and the last new flop's ``QN`` (``chain_out[k]``) drives the
+second flop's scan input. The chains keep their first and last flops and
+their output buffers. Chains 0 and 1 open beside clusters 19 and 20, and
+chain 2 about 30 um north of cluster 20, at its nearest such pair. The table
+gives the pairs.
+
+.. table:: Flops between which the core chains are opened
+
+   ===== ================================================== ==================================================
+   Chain First flop (drives the new flops)                  Second flop (its ``SI`` takes the last new flop)
+   ===== ================================================== ==================================================
+   0     ``u_reader.skid_data[70]``                         ``u_reader.bundle_out_data[72]``
+   1     ``u_health.gen_link[2].uncorrectable_sum[0]``      ``u_health.gen_link[2].uncorrectable_sum[1]``
+   2     ``u_health.gen_link[3].corrected_sum[14]``         ``u_health.gen_link[3].corrected_sum[10]``
+   ===== ================================================== ==================================================
+
+Every scan flop has only ``QN``, so a chain inverts once per flop and its
+polarity follows from its length. The stage counts the new flops of chain
+``k`` from the net that the patch reads as ``chain_tail[k]`` and writes the
+chains' report (``build/wide_eco2/flow/eco2/scan_chains.rpt``), which the
+scan shift check reads. The table gives the core chains after ECO 2, which
+hold 663 flops each in the start (run r62).
 
 .. table:: Core chains after ECO 2
 
    ===== ======= ================================= ============
-   Chain Flops   New last flops                    Polarity
+   Chain Flops   New flops                         Polarity
    ===== ======= ================================= ============
    0     665     ``spare_19_SDFHx1_0``, ``_1``     Inverting
    1     664     ``spare_20_SDFHx1_0``             True
    2     664     ``spare_20_SDFHx1_1``             True
    ===== ======= ================================= ============
 
-The stage writes the chains' report (``build/wide_eco2/flow/eco2/scan_chains.rpt``),
-which the scan shift check reads. No hold cell can be added, so the leaves
-were chosen for hold at both the ``D`` and the ``SI`` pins, and the
-estimate before the route gave at least 16.7 ps of hold at FF at every new
-scan input (the second flop of chain 0, fed by the first) and 43.1 ps at every
-new ``D``. No spare buffer was needed.
+No hold cell can be added, and no spare buffer is needed: the estimate
+before the route leaves hold room at FF at every new scan input and at every
+scan input that a new flop drives (section 14.7).
 
 14.5 Layers
 -----------
 
-The change routes on M2, M3 and M4 with vias V1 to V3. The occupancy over
-clusters 19 to 21 before the change was 1 to 3% on M2, 15 to 38% on M3 and 1
-to 32% on M4, and every tapped net has a wire on those layers near its new
-pins, from which its branch starts. The clock leaves are wired on M5 and
-above, with stubs down to each sink, and their branches start from M2 and M4
-stubs of a nearby sink. M1, and V4 to M9, keep their shapes:
-``[frozen] layers`` holds them, with the grid straps on M6 and M7 and the link
-clock's trunk. Every pin of a spare is on M1 and is reached through a V1 via,
-whose M1 lies inside the pin, so the M1 mask is the start's while the frozen
+The change routes on M2, M3 and M4 with vias V1 to V3. In the start, signal
+wires take 1 to 5% of the track length over clusters 19 to 21 on M2, 28 to
+43% on M3 and 12 to 20% on M4, by the start's spare map (``make
+LEVEL=mangerton_fec_wide spare-map``). Every tapped net has a wire on those
+layers near its new pins, from which its branch starts
+(``build/wide_eco2/flow/eco2/branch_taps.txt``). The two clock leaves are
+wired mostly on M2 to M4, with pieces on M5 (and M6 for ``clknet_leaf_29``),
+and their branches start from an M2 wire of ``clknet_leaf_7`` and an M4 wire
+of ``clknet_leaf_29``. M1, and V4 to M9, keep their shapes: ``[frozen]
+layers`` holds them, with the grid straps on M6 and M7 and the link clock's
+trunk. Every pin of a spare is on M1 and is reached through a V1 via, whose
+M1 lies inside the pin, so the M1 mask is the start's while the frozen
 check, which holds M1 by its via instances, counts those vias as changes
 (section 14.9).
 
 14.6 Estimates and the route
 ----------------------------
 
-Each new net's length was estimated from its pins' half perimeter, and each
-branch from the distance from the new pin to the nearest pin of the net. The
-table compares them with the route.
+Each new net's length is estimated as the half perimeter of its pins. A
+branch, and a net that lost a pin, is estimated as the distance from each new
+pin to the nearest pin of the net at the start, summed over its new pins. The
+table compares the estimates (``build/wide_eco2/flow/eco2/estimates.txt``)
+with the route (``routed_lengths.txt``, run r62).
 
 .. table:: Estimated and routed wire (um)
 
-   ===================== ========== ========= ===================== ========== =========
-   Net                   Estimate   Routed    Net                   Estimate   Routed
-   ===================== ========== ========= ===================== ========== =========
-   flag 0                23.1       24.7      read request          2.8        2.7
-   flag 1                45.5       46.6      read of the flags     24.0       27.5
-   flag 2                4.2        4.2       response bit 12       13.8       13.7
-   flag 3                25.0       25.6      response bit 13       10.3       10.3
-   flag 0 complement     4.1        3.5       response bit 14       11.2       10.9
-   flag 1 complement     79.0       17.0 *    response bit 15       11.0       10.8
-   flag 2 complement     69.8       45.2 *    next state (each)     2.0 to 2.1 1.8 to 2.2
-   flag 3 complement     78.9       83.1      write decode branch   33.6       33.0
-   ===================== ========== ========= ===================== ========== =========
+   ========================= ========== ========== ============================ ============ ============
+   Net                       Estimate   Routed     Net                          Estimate     Routed
+   ========================= ========== ========== ============================ ============ ============
+   flag 0                    23.1       24.9       read request                 2.8          2.6
+   flag 1                    45.5       48.1       read of the flags            24.0         27.3
+   flag 2                    4.2        4.6        response bit 12              18.9         19.7
+   flag 3                    25.0       26.3       response bit 13              9.8          10.2
+   flag 0 complement         4.1        3.7        response bit 14              12.6         12.2
+   flag 1 complement         5.2        5.4        response bit 15              11.8         11.4
+   flag 2 complement         4.8        4.9        response next state (each)   9.8 to 17.7  10.6 to 18.3
+   flag 3 complement         33.0       33.6       chain 0 to the new flops     0.7          1.8
+   flag next state (each)    2.0 to 2.1 1.9 to 2.1 chain 1 to the new flops     0.6          2.7
+   link 1's mask, true value 3.2        3.3        chain 2 to the new flops     30.6         35.4
+   write decode branch       68.8       33.7
+   ========================= ========== ========== ============================ ============ ============
 
-The two starred nets take over the upper wiring of the chain links that they
-replace (section 14.2), so their own route is the part from the new flop to
-the cut.
+Chain 2 is opened away from cluster 20 (section 14.4), so its link to the
+new flop and the complement of flag 3, which returns to the chain, are the
+longest scan links. A net that lost a pin is routed anew, so its routed
+figure is its whole route. For a tapped net the routed figure is its branch
+alone.
 
 14.7 Timing before the route and the touched endpoints
 ------------------------------------------------------
 
-Before the first route the patch was timed on placement estimates. The
-tightest new input was the second flop of chain 0, whose scan input its
-neighbour drives, at 16.7 ps of hold at FF; every new ``D`` held 43.1 ps or
-more, and the response register's bits kept 196.2 ps of setup at SS. The
-stage stops when any of these is under the flow's routed hold margin of 5 ps.
+Before the first route the patch is timed on placement estimates
+(``build/wide_eco2/flow/eco2/estimate_timing.txt``, run r62). The tightest
+new input is the scan input of ``spare_19_SDFHx1_0``, which chain 0's flop
+``u_reader.skid_data[70]`` drives, at 15.6 ps of hold at FF. Every scan input
+that a new flop drives holds 16.5 ps or more, every new ``D`` holds 35.8 ps
+or more, and the response register's bits 15:12 keep 187.0 ps of setup at
+SS. The stage stops when the hold at a new input or at a pin that the patch
+drives is under the flow's routed hold margin of 5 ps.
 
 The touched endpoints are the data pins that changed nets reach (through
 gates, from the used spares' outputs too), the data pins of every register
 on a clock leaf that gained a sink, and the endpoints of paths launched from
 those registers. ``make eco-touched`` reads them in a session per mode and
-corner from the saved database and its parasitics, and reads the start alike.
+corner from the saved database and its parasitics, and reads the start alike
+(``build/wide_eco2/flow/eco2_touched/touched.txt``). The table gives the
+readings at FF.
 
-.. table:: Touched endpoints at FF, before and after (run r31)
+.. table:: Touched endpoints at FF, before and after
 
-   ============================================ ============ ============
-   Reading                                      Start        ECO 2
-   ============================================ ============ ============
-   Touched endpoints                            388          388
-   Worst hold at a touched endpoint             +10.6 ps     +10.3 ps
-   Worst hold of a path from a touched leaf     +10.6 ps     +11.5 ps
-   Worst setup of a path from a touched leaf,   +131.6 ps    +130.1 ps
-   SS
-   Sinks of the two touched leaves, arrival     91.8 to      92.4 to
-   at FF, ``high_rate``                         94.2 ps      94.7 ps
-   ============================================ ============ ============
-
-No sink of the two leaves moved by more than 1.3 ps in any mode and corner.
+   ============================================================== ============ ============
+   Reading                                                        Start        ECO 2
+   ============================================================== ============ ============
+   Touched endpoints
+   Worst hold at a touched endpoint
+   Worst hold of a path from a touched leaf
+   Worst setup of a path from a touched leaf, SS
+   Sinks of the two touched leaves, arrival at FF, ``high_rate``
+   ============================================================== ============ ============
 
 14.8 Spares after the change
 ----------------------------
@@ -1532,53 +1575,51 @@ patch says and every other spare tied with its output free, fails on a used
 spare that the list lacks and on a listed spare still tied, and holds every
 tie net dont_touch. Using spares empties clusters, so the 40 um bound is not
 held here: the check reports the farthest register from a free spare of
-each kind instead. After ECO 2, 18 spares are used (6 in cluster 19, 10 in
-cluster 20, 2 in cluster 21) and 702 are free; the farthest register lies
-39.1 um from a free ``OA331x1`` (run r31). ``doc/wide_eco2/spare_map.txt``
-marks each spare used or free.
+each kind instead. The patch uses 19 spares (7 in cluster 19, 10 in cluster
+20 and 2 in cluster 21), and 701 of the 720 stay free
+(``build/wide_eco2/flow/eco2/spares_used.txt``, run r62).
+``doc/wide_eco2/spare_map.txt`` marks each spare used or free.
 
 14.9 Targets
 ------------
 
 The level's targets are the derivative's limits, with the second chip's
 slot and the change's own goals, and the own checks at the 1.0 GHz figures.
-The table gives the figures of the recording run r32, on the layout of r31.
+The table gives the figures of run r64.
 
-.. table:: Targets and results of ECO 2 (run r32)
+.. table:: Targets and results of ECO 2 (run r64)
 
    ============================================= ================== ==================
    Item                                          Limit or goal      Measured
    ============================================= ================== ==================
-   Setup, every mode, SS                         0 ps               +51.5 ps
-   Hold, every mode, SS and FF                   0 ps               +4.9 ps
+   Setup, every mode, SS                         0 ps
+   Hold, every mode, SS and FF                   0 ps
    Cells added, removed, resized, moved          0, 0, 0, 0         0, 0, 0, 0
-   Nets rerouted                                 102                51
-   Held layers (M1, V4 to M9) unchanged          every layer        V4 to M9; M1 by
-                                                                    its mask only
-   Clock skew per domain, SS and FF              80 ps              37.4 ps
-   Insertion, ``clk_core``                       350 ps             155.4 ps
-   Insertion through the link multiplexers       420 ps             286.6 ps
-   Shortest link-clock phase, layout             450 ps             478.4 ps
-   Static drop, VDD and VSS                      3%                 2.06%, 1.91%
+   Nets rerouted                                 104
+   Held layers (M1, V4 to M9) unchanged          every layer        V4 to M9
+   Clock skew per domain, SS and FF              80 ps              31.8 ps
+   Insertion, ``clk_core``                       350 ps             155.8 ps
+   Insertion through the link multiplexers       420 ps             286.7 ps
+   Shortest link-clock phase, layout             450 ps             479.6 ps
+   Static drop, VDD and VSS                      3%
    SLVT share                                    35%                0.56%
    Scan chains                                   16, within one     core 665, 664,
-                                                 flop per domain    664; 12 x 771,
-                                                                    1 x 772
+                                                 flop per domain    664; 11 x 774,
+                                                                    2 x 775
    Decode latency                                224 cycles         181
-   Payload at high rate (bench)                  194 Gb/s           194.62 Gb/s
+   Payload at high rate (bench)                  194 Gb/s
    Rate-switch resume (bench)                    416 cycles         393
-   New ``D`` and scan inputs, hold at FF         5 ps               10.3 ps or more
-   Touched endpoints, hold at FF                 5 ps               10.3 ps or more
-   Spares by kind, used and free                 the spare list     720, 18 used
+   New ``D`` and scan inputs, hold at FF         5 ps
+   Touched endpoints, hold at FF                 5 ps
+   Spares by kind, used and free                 the spare list
    ============================================= ================== ==================
 
-The frozen check holds M1 by its via instances and counts the 45 nets with
-new or taken V1 vias as M1 changes, although every such via lies inside the
-M1 pin of the cell under it. That item stands open in ``signoff/pending``
-with a reason that begins 'tool:', and ``make check-m1`` holds the M1 mask
-instead: the flattened M1 of the final GDS equals the derivative's. The
-derivative's tightest paths by name, in the flow's reports: the core reset
-to ``cfg_rsp_valid`` +44.6 ps before and +42.9 ps after at SS, the marker
-compare +75.9 ps both, ``scan_en`` into the fabric clock gates +107.5 ps
-both, and hold in ``scan_shift`` at FF +6.9 ps both (+5.0 and +4.9 ps in
-sign-off).
+The frozen check holds M1 by its via instances and counts the 48 nets with
+new or taken V1 vias as M1 changes (run r64), although every such via lies
+inside the M1 pin of the cell under it. That item stands open in
+``signoff/pending`` with a reason that begins 'tool:', and ``make check-m1``
+holds the M1 mask instead, comparing the flattened M1 of the final GDS with
+the derivative's by XOR. The flow's timing reports follow the derivative's
+tightest paths by name (``flow/wide_eco2_paths.txt``) before and after the
+change: the core reset to ``cfg_rsp_valid``, the marker compare, ``scan_en``
+into the fabric clock gates and hold in ``scan_shift``.

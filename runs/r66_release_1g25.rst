@@ -34,8 +34,9 @@ passed.
 
 The models at SS give ``bundle_out_ready`` a rising hold constraint 13.3 ps
 tighter than the flat block (62.4 against 49.1 ps), over the read-back's
-10 ps. Every other port figure of the six models agrees within 0.01 ps, and
-the falling edge of the same port agrees. The port drives a buffer whose
+10 ps. The FF models put the same figure 7.9 ps tighter (54.1 against
+46.2 ps), within the read-back's bound, the falling edge agrees, and the
+other port figures of the six models agree within 0.8 ps. The port drives a buffer whose
 loads are two repair cells, one of them inverting, so the rising and falling
 holds reach different registers; why the model's table disagrees on one edge
 was not found. The model is the pessimistic side, so a top that meets it

@@ -36,7 +36,8 @@ paths found none. Those two targets were run again afterwards (r68b,
 The ECO's goals: 223 cells added (at most 374), none removed, resized or
 moved, 350 nets rerouted (at most 524). The figures: setup +29.8 ps
 (``high_rate`` at SS), hold +5.78 ps (``high_rate`` at FF), 192.31 mW,
-static drop 1.83% on VDD and 1.77% on VSS, 73,431 placed cells. The named
-paths after the ECO moved by at most 3.9 ps against the start
-(``bundle_out_data[204]`` at FF, +3.9 ps; ``link_mask`` at SS, -0.9 ps).
-The grade's own timing reports were written the same way (r66b).
+static drop 1.83% on VDD and 1.77% on VSS, 73,431 placed cells. Of the
+named paths, the core reset's path into ``cfg_req_ready`` lost 17.3 ps at
+SS (33.9 to 16.6 ps) and 8.2 ps at FF, since the patch's new flops load the
+reset tree; every other named path moved by 3.9 ps or less. The grade's own
+timing reports were written the same way (r66b).

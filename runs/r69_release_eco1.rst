@@ -33,8 +33,12 @@ exited 0.
 
 The frozen check found no change to the start's ports, pins, outline,
 placement or clock tree beyond the listed ones. The ECO's goals: 169 cells
-added (at most 336), none removed, resized or moved, 303 nets rerouted (at
-most 486). The figures: setup +58.6 ps (``scan_shift`` at SS; +97.2 ps in
+added (at most 336), the patch's 168 and one hold cell that the stage's hold
+repair put on a touched endpoint read at 0.7 ps in ``scan_shift`` at SS,
+none removed, resized or moved, 303 nets rerouted (at most 486). The core
+reset's path into ``cfg_req_ready`` lost 14.9 ps at SS (97.5 to 82.6 ps),
+since the new flops load the reset tree, and the setup of the functional
+modes at SS is 13.5 ps below the block's (110.6 to 97.2 ps). The figures: setup +58.6 ps (``scan_shift`` at SS; +97.2 ps in
 ``high_rate``), hold +3.21 ps (``scan_shift`` at SS), 153.90 mW, static drop
 2.31% on VDD and 1.92% on VSS, 71,822 placed cells. The three core chains
 hold 663 flops each and deliver their input inverted.
