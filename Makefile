@@ -328,7 +328,7 @@ route: $(ROUTE_DIR)/routed.odb
 
 # The stage copies the routed database unchanged where timing is met.
 ECO_DIR      = $(FLOW_DIR)/eco
-ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+ECO_SETTINGS = $(ROUTE_SETTINGS) ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_CELLS
 
 .PHONY: eco
 $(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/routed.odb FORCE

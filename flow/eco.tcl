@@ -42,7 +42,7 @@ if {$mend} {
   # Fill comes out so that new cells find room, and every net whose pins move
   # loses its wires, so that the router takes it up again.
   remove_fillers
-  unset_dont_use $::env(HOLD_CELLS)
+  unset_dont_use $::env(ECO_HOLD_CELLS)
   global_route -start_incremental
   if {$::env(ECO_SLEW_MARGIN) ne ""} {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 0

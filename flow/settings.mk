@@ -318,6 +318,9 @@ export ECO_HOLD_MARGIN      = 3
 # where a level sets one; empty leaves slew to the earlier stages.
 export ECO_SLEW_MARGIN      =
 
+# Hold cells that the stage's hold repair may insert
+export ECO_HOLD_CELLS       = $(HOLD_CELLS)
+
 # Hold (ps) kept at every macro input over what sign-off asks, for the macro
 # view's missing corners (specification, section 8). Repair, routing and the
 # ECO see it as a larger hold uncertainty at the macro clock pins, on top of

@@ -126,6 +126,11 @@ export SPARE_DISTANCE_MAX   = 40
 # against the 320 ps limit, where the flow's own extraction saw it pass.
 export ECO_SLEW_MARGIN      = 15
 
+# The stage's hold repair put the weakest hold cell (HB1xp67) on a delay-line
+# macro input over a 45 um detour, 370 ps of slew at SS after extraction, so
+# it takes the stronger hold cells alone.
+export ECO_HOLD_CELLS       = HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Tests and checks
 # ------------------------------------------------------------------------------
