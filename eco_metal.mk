@@ -113,7 +113,7 @@ eco-metal-selftest: eco-start
 	rm -rf $(ECO_METAL_SELFTEST)
 	$(call eco_metal_plant,kind,s/OA332x1_ASAP7_75t_L spare_19_OA332x1_0/OA332x1_ASAP7_75t_L spare_19_OA33x2_0 /,,not a free spare OA332x1)
 	$(call eco_metal_plant,taken,s/spare_20_AO21x1_0 /_121082_ /,,is not a spare)
-	$(call eco_metal_plant,nothing,,s#_116570_/Y#_116570_/Z#,names nothing)
+	$(call eco_metal_plant,nothing,,s#^\(write_flags_n  *net  *[^ /]*\)/Y#\1/Z#,names nothing)
 	$(call eco_metal_plant,twice,s/spare_21_AO21x1_0 /spare_20_AO21x1_0 /,,used twice)
 	@echo "PASS eco-metal-selftest"
 
