@@ -1317,8 +1317,8 @@ take them from the level's chain report
    ========== ======== ============== ==============
    0          core     665            inverted
    1, 2       core     664            true
-   3 to 14    link     771            inverted
-   15         link     772            true
+   3 to 13    link     774            true
+   14, 15     link     775            inverted
    ========== ======== ============== ==============
 
 15.5 Figures that differ from the derivative
@@ -1327,7 +1327,7 @@ take them from the level's chain report
 The table gives the figures that moved. Everything of section 14 that the
 table does not name holds as it was.
 
-.. table:: ECO 2 against the derivative (sign-off figures of r26 and r32)
+.. table:: ECO 2 against the derivative (sign-off figures of release 1.5, runs r26 and r32)
 
    ========================================== =============== ===============
    Figure                                     Derivative      ECO 2

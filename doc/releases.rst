@@ -7,7 +7,107 @@
 Mangerton-FEC release notes
 ===========================
 
-1. Release 1.5
+1. Release 1.6
+==============
+
+Release 1.6 mends three faults of the released RTL and builds all six
+levels again from the mended RTL. The register map and the function of
+each level are unchanged. The levels built from synthesis are laid out
+anew in their released slots, and ECO 1 and ECO 2 are made again by their
+scripts on those layouts.
+
+.. table:: Levels of release 1.6
+
+   ============================= ===================================================== ==========================
+   Level                         Built from                                            Runs
+   ============================= ===================================================== ==========================
+   ``mangerton_fec``             mended RTL, synthesis to GDS in its released slot     r65    
+   ``mangerton_fec_1g25``        mended RTL, synthesis to GDS in the 1.0 GHz slot      r66, r66b
+   ``mangerton_fec_eco1``        the 1.0 GHz block's final database, ECO 1             r69     
+   ``mangerton_fec_1g25_eco1``   the grade's final database, ECO 1                     r68, r68b    
+   ``mangerton_fec_wide``        mended RTL patched by ECO 1, synthesis to GDS in the  r73, r74
+                                 second chip's slot
+   ``mangerton_fec_wide_eco2``   the derivative's final database, spare cells, wires   r71, r75, r75b
+                                 and vias alone
+   ============================= ===================================================== ==========================
+
+1.1 Faults mended
+-----------------
+
+The faults were found by tests at the block's ports, and each level had
+them. Each has a regression bench in ``tb/regress/``, which ``make regress``
+runs in the simulator on the level's RTL and CI runs on the released RTL and
+on ECO 2's patched copy. Each bench fails on release 1.5's RTL and passes on
+release 1.6's.
+
+.. table:: Faults mended in release 1.6 (specification, sections 2, 4 and 6)
+
+   ========================================== ======================================== ==========================
+   Fault                                      Mend                                     Bench, before the mend
+   ========================================== ======================================== ==========================
+   A marker moved by a loss of symbols into   While a candidate waits, every other     ``marker_slip_tb``: 10
+   the window before the expected one was     window is searched, and a marker found   of 45 cases locked a
+   ignored, so the link locked a frame late   there starts a new candidate             frame late
+   A link reset cleared held event values     Data carried by a toggle is held in the  ``link_reset_count_tb``:
+   that the core was still to capture         link domain, not reset with the link     3 of 41 instants a kind
+   A link reset's toggle flip loaded a        The lane symbol is captured and held     ``lane_symbol_reset_tb``:
+   cleared lane symbol into the core          with the frame-start pointer             24 of 48 reads wrong
+   ========================================== ======================================== ==========================
+
+1.2 Layout changes
+------------------
+
+The mended netlists round to outlines one site wider (the 1.0 GHz block)
+and one site narrower (the derivative) than the frozen ones. Every level
+now keeps its released outline and stops only at a fill over 55% (60% at
+the grade), and the 1.0 GHz block takes every signal pin from its released
+slot, as the grade already did. The derivative's ECO stage repairs the
+routed wires' slews with a 15% margin, since sign-off read 365 ps on a
+hold buffer's detour to two macros, over the 320 ps limit. The new held
+lane symbol has its crossing entry and held-data bound.
+
+ECO 2's connection list is written by ``scripts/eco2_connections.py`` from
+the derivative's final netlist, DEF and chain report, and ``make
+eco-connections`` fails where the committed list differs. On this start,
+link 1's health mask drives no inverter, so the patch inverts its ``QN`` on
+a spare NAND2 (19 spares), and each core chain is opened between two
+neighbouring flops beside its cluster, since chain 0's link to its output
+buffer ran on M5 and M6 alone and could not be handed to a new flop on M2 to
+M4 (specification, section 14).
+
+.. table:: Runs of release 1.6
+
+   ==== ================================================================== ========================================
+   Run  What it ran                                                        Result
+   ==== ================================================================== ========================================
+   r43  First layouts and sign-offs of the mended RTL, to r53              each stopped on a finding (record)
+   r62  ECO 2's stage on the new derivative, chains opened between flops   0 router violations, 0 wiring faults
+   r65  ``make signoff``, ``mangerton_fec``, figures recorded              PASS, every own check PASS, 54 min
+   r66  ``make signoff``, ``mangerton_fec_1g25``, figures recorded         PASS; 2 of 23 hand-off read-backs FAIL
+   r68  ``make signoff``, ``mangerton_fec_1g25_eco1``, figures recorded    PASS; the grade's 2 read-backs FAIL
+   r69  ``make signoff``, ``mangerton_fec_eco1``, figures recorded         PASS, every check PASS, 64 min
+   r73  The derivative's ECO stage with the stronger hold cells            no pin over its slew limit
+   r74  ``make signoff``, ``mangerton_fec_wide``, figures recorded         PASS, every check PASS, 48 min
+   r75  ``make signoff``, ``mangerton_fec_wide_eco2``, figures recorded    OPEN (frozen M1, tool), the rest PASS
+   r75b ECO 2's level checks after the self-test's plant fix               level checks PASS, exit 0
+   ==== ================================================================== ========================================
+
+1.3 Closed and open
+-------------------
+
+Every level is signed off again on release 1.6's RTL: SIGNOFF PASS at the
+five levels without a frozen M1 item, and SIGNOFF OPEN on that 'tool:' item
+alone at ECO 2, with 48 nets (run r75). The own checks, equivalence, slot
+and hand-off views pass at every level but the grade and its ECO, whose SS
+timing models put the rising hold of ``bundle_out_ready`` 13.3 ps tighter
+than the flat block, over the read-back's 10 ps (runs r66, r68). A local
+run of ``.ci/run`` on a clean clone of ``d4689c0`` passed 44 steps and
+failed none in 29 minutes 29 seconds. No fresh clone was run, so no layout
+was compared byte by byte with another build; the run records give the
+figures, and ``runs/signoff.csv`` holds them. The other open items are the
+README's, section 3.
+
+2. Release 1.5
 ==============
 
 Release 1.5 adds a sixth level, ``mangerton_fec_wide_eco2``: the wide
@@ -82,7 +182,7 @@ of the plan review and J2 of release 1.3 are fixed, each with its run.
    r42 r39 again, on a new machine (sign-off 1.6d)                            PASS, record equal, 43 min
    === ====================================================================== ========================================
 
-1.1 Targets and results of ECO 2
+2.1 Targets and results of ECO 2
 --------------------------------
 
 The level's targets are the derivative's limits, with the second chip's
@@ -134,7 +234,7 @@ passed against the second chip's slot, and the hand-off views passed their
 and the distance bound is not held at this level: the farthest register lies
 39.1 um from a free spare of its kind (``OA331x1``).
 
-1.2 Closed and open
+2.2 Closed and open
 -------------------
 
 CI runs the ECO 2 level's lock, design and bench checks on its patched copy,
@@ -172,9 +272,9 @@ Open:
   does not touch.
 - ECO 1's levels keep their touched-endpoint reading, without paths launched
   from touched leaves (J2 holds for ECO 2's stage only).
-- The open items of release 1.4 (section 2) stand for the released levels.
+- The open items of release 1.4 (section 3) stand for the released levels.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
 Release 1.4 adds a fifth level, the wide derivative for a second chip's
@@ -238,7 +338,7 @@ review are fixed, each with its test or run.
    r30 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r22, 45 min
    === ====================================================================== ========================================
 
-2.1 Targets and results of the derivative
+3.1 Targets and results of the derivative
 -----------------------------------------
 
 The derivative's targets are the 1.0 block's limits, with the second chip's
@@ -291,7 +391,7 @@ static drop with its denser M7 straps (2.06% against 2.32%) and a fifth more
 wire (443,432 um against 371,650 um). The run record r24 gives the worst path
 of each group beside release 1.0.1's.
 
-2.2 Closed and open
+3.2 Closed and open
 -------------------
 
 CI runs the derivative's lock, design and bench checks on its patched copy,
@@ -329,9 +429,9 @@ Open:
   1,696 gcell edges, which detailed routing cleared (run r24). The DRC deck's
   markers in stock rules, not judged, rose to 40,148 with the denser M7
   straps.
-- The open items of release 1.3 (section 3) stand for the released levels.
+- The open items of release 1.3 (section 4) stand for the released levels.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
 Release 1.3 holds four levels of the block. The first three are release
@@ -406,7 +506,7 @@ Open after release 1.3, besides the items that the README lists:
   leaf. ``link_mask`` on the grade lost 5.4 ps that way, to +40.5 ps in the
   flow's reports.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
 Release 1.2 holds three levels of the block, each signed off by the
@@ -459,7 +559,7 @@ flat block (run r12). Before, the grade's models were 636.8 ps (SS) and
 640.1 ps (FF) tighter on ``scan_en``, and the 1.0 GHz block's 18.7 and
 22.0 ps. The read-back now fails a model that is tighter anywhere.
 
-4.1 Runs
+5.1 Runs
 --------
 
 The runs of release 1.2 are given below. Each has a record in the table of
@@ -483,7 +583,7 @@ byte-identical to those of r10 and r11, whose builds were kept on the build
 machine, so their sign-off stands. Their hand-off views were written and
 read back again after the models' change (r12).
 
-4.2 Targets and results of ECO 1
+5.2 Targets and results of ECO 1
 --------------------------------
 
 The table gives each target of the ECO's level against the figure of r14.
@@ -523,19 +623,19 @@ The ECO's own checks, equivalence and hand-off ran in r14's working folder
 and again in r15 and r16 on fresh clones. Figures that touch the SRAM
 macros rest on their typical-only views and are estimates.
 
-4.3 Closed and open
+5.3 Closed and open
 -------------------
 
 Release 1.2 closes the ``scan_shift`` models of every level, ECO 1 with its
 function, tests, layout and hand-off, and the ECO 1 findings E1 to E5 of the
-plan review. The items below are open, beside those of section 6.2, which
+plan review. The items below are open, beside those of section 7.2, which
 hold for every level.
 
 - The ``scan_en`` arc of the ``scan_shift`` models holds the bound only for
   a 10 ns ``scan_clk`` with 300 ps of setup uncertainty, as the flat
   constraints give it. No chip-level timing was run.
 - The grade keeps release 1.1's function in release 1.2. ECO 1 on the
-  grade's database is the work of release 1.3 (section 3).
+  grade's database is the work of release 1.3 (section 4).
 - Chains 0 and 1 deliver their input inverted after the ECO, and every core
   chain is 663 flops long (integration notes, section 12.2).
 - CI checks the ECO's constraints early on the ECO's own placed database,
@@ -549,15 +649,15 @@ and the runs' commits above name the release in any case. Between r16's
 commit and the release, the commits changed documents, run records and a
 comment of the ECO's sign-off configuration only.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
 Release 1.1 holds two levels of the block from the same frozen RTL, each
 signed off by the ``signoff`` command with SIGNOFF PASS:
 
-- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 6), with no
+- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 7), with no
   change to its layout;
-- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 5.3), laid
+- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 6.3), laid
   out in the 1.0 GHz slot with the same outline, pin map, keep-out, fabric
   clock entry and chip feeds.
 
@@ -565,7 +665,7 @@ signed off by the ``signoff`` command with SIGNOFF PASS:
    :width: 320
    :alt: Floorplan of the grade's final layout
 
-The picture shows the grade's final layout, drawn as the one of section 4
+The picture shows the grade's final layout, drawn as the one of section 5
 without ECO cells. Its routed view is ``doc/1g25/layout_routed.png``.
 
 Each level was built from synthesis to GDS and signed off on a fresh clone
@@ -574,7 +674,7 @@ with ``build/`` linked to an empty cache folder, by ``make signoff`` and
 run, the own checks, the equivalence of the routed netlist, the assertion
 self-test, the hand-off views, the timing reports and the slot check.
 
-5.1 Runs
+6.1 Runs
 --------
 
 The runs of release 1.1 are given below. Each has a record in the table of
@@ -601,7 +701,7 @@ commit (``1568440``) on the same machine, and its GDS differs only in the
 dates of its headers. r08's own files were not kept, so they were not
 compared byte for byte. Every figure of r10's sign-off equals r08's.
 
-5.2 Additions
+6.2 Additions
 -------------
 
 Release 1.1 adds the following beside the grade's layout.
@@ -619,7 +719,7 @@ Release 1.1 adds the following beside the grade's layout.
   layout at the grade's clocks one corner a session, and ``make probe``,
   which runs a given Tcl script on a level's database.
 
-5.3 The 1.25 GHz grade
+6.3 The 1.25 GHz grade
 ----------------------
 
 A faster bin of the block, ``mangerton_fec_1g25``, runs its links at
@@ -639,7 +739,7 @@ check of its constraints on the 1.0 GHz placement, and the slot check's
 self-test and tests. Its coverage and mutants at its clocks are run by its
 sign-off (r09, r11), not in CI.
 
-5.4 Targets and results of the grade
+6.4 Targets and results of the grade
 ------------------------------------
 
 The table gives each target against the figure of r09. r11 gave the same
@@ -688,17 +788,17 @@ because its own netlist, synthesized for 0.8 ns, closes in LVT
 via stacks. At 2.0 um the grade's second layout failed the static drop at
 5.05% on VSS.
 
-5.5 Open for the grade
+6.5 Open for the grade
 ----------------------
 
-The items below are open for the grade, beside those of section 6.2, which
+The items below are open for the grade, beside those of section 7.2, which
 hold for every level.
 
 - Until release 1.2 the grade's Liberty models of ``scan_shift`` were
   636.8 ps (SS) and 640.1 ps (FF) tighter on ``scan_en`` than the flat
   block, timing it to the next ``clk_fab_hi`` edge, 0.4 ns after a
   ``scan_clk`` edge at 0.8 ns. Release 1.2's models carry the 1000 ps bound
-  (section 4, run r12).
+  (section 5, run r12).
 - The DRC deck finds 39,047 markers in 15 rules that stock blocks also
   break (29,006 in 12 at 1.0 GHz), most in the vias of the denser M6
   straps. They are not judged.
@@ -710,7 +810,7 @@ No target of the grade was pending at release 1.1, so ``tb/`` held no
 pending list. Every target of its sign-off configuration and of its
 own checks is met.
 
-5.6 The 1.0 layout at the grade's clocks
+6.6 The 1.0 layout at the grade's clocks
 ----------------------------------------
 
 Run r07 read the release 1.0 layout with the grade's constraints and clocks,
@@ -738,7 +838,7 @@ before the grade was laid out. The table below gives its main figures.
                                             90%, 90%    98.8%, 97.5%
    ======================================== =========== ==========================
 
-6. Release 1.0.1
+7. Release 1.0.1
 ================
 
 Release 1.0.1 is commit ``1568440``. Its figures come from run r08, which
@@ -754,7 +854,7 @@ commit ``4d30330`` (run r06).
 
 Release 1.0.1 changes no RTL and no layout. The benches take every clock's
 period by plusarg, with the 1.0 GHz periods as defaults, so that the
-1.25 GHz grade (section 5.3) runs the same benches at its own clocks. The
+1.25 GHz grade (section 6.3) runs the same benches at its own clocks. The
 constraints are split into mode bodies and a periods file per level, and
 the flat constraints of the hand-off are byte-identical to release 1.0's.
 The integration notes say when ``scan_mode`` may change, and the tools
@@ -763,7 +863,7 @@ of each layout stage with their causes. The routed database, DEF, netlist and
 SPEF of r08 are byte-identical to r06's.
 
 The 1.0 GHz block's floorplan picture is ``doc/floorplan.png``, drawn as
-the one of section 3 without ECO cells, and its routed view is
+the one of section 4 without ECO cells, and its routed view is
 ``doc/layout_routed.png``.
 
 The block is signed off. r08 ended in SIGNOFF PASS, every own check passed,
@@ -815,7 +915,7 @@ every lane joining the bundle to the last traffic check (1,968 to 12,437 ns
 of the run). Figures that touch the SRAM macros rest on their typical-only
 timing and power views and are estimates.
 
-6.1 Closed
+7.1 Closed
 ----------
 
 Release 1.0.1 closes the following, each shown by r08.
@@ -828,14 +928,14 @@ Release 1.0.1 closes the following, each shown by r08.
   OCV, port budgets, clock trees, slew, capacitance and fanout, and clock
   crossings.
 - Floorplan, outline goal, power grid, static drop at the chip's feeds,
-  routing, DRC and LVS as the kit allows (section 5.3).
+  routing, DRC and LVS as the kit allows (section 6.3).
 - Scan: 16 chains shifted through on the final netlist.
 - Hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlists,
   SPEF, flat SDC for each mode), each read back by its consumer.
 - Timing reports for every mode at SS and FF, and the rate-switch
   simulation with layout delays.
 
-6.2 Open
+7.2 Open
 --------
 
 The items below are open. None of them is a sign-off miss.
@@ -856,7 +956,7 @@ The items below are open. None of them is a sign-off miss.
   shares with the capture registers (up to 39.5 ps pessimistic on
   ``phy_rx_*``). Until release 1.2 they also left out the ``scan_en`` bound
   that names end points (18.7 ps tighter at SS and 22.0 ps at FF in
-  ``scan_shift``). Release 1.2's models carry it (section 3).
+  ``scan_shift``). Release 1.2's models carry it (section 4).
 - The ``scan_en`` bound into the fabric clock gates' test enables is the
   tightest path of the block (+56.8 ps at SS in ``scan_shift``).
 - Fault coverage of the scan chains has not been measured.
@@ -873,7 +973,7 @@ The items below are open. None of them is a sign-off miss.
   rounded up from a half. It passes in its exact form at both levels' clocks,
   but its window is one edge longer than a frame.
 
-6.3 Not judged
+7.3 Not judged
 --------------
 
 The sign-off checks below judged nothing in r08, each for the reason given.

@@ -1558,11 +1558,11 @@ readings at FF.
    ============================================================== ============ ============
    Reading                                                        Start        ECO 2
    ============================================================== ============ ============
-   Touched endpoints
-   Worst hold at a touched endpoint
-   Worst hold of a path from a touched leaf
-   Worst setup of a path from a touched leaf, SS
-   Sinks of the two touched leaves, arrival at FF, ``high_rate``
+   Touched endpoints                                              417          417
+   Worst hold at a touched endpoint                               +11.5 ps     +11.1 ps
+   Worst hold of a path from a touched leaf                       +10.5 ps     +10.8 ps
+   Worst setup of a path from a touched leaf, SS                  +147.1 ps    +145.9 ps
+   Sinks of the two touched leaves, arrival at FF, ``high_rate``  93.2 to 96.2 ps 93.6 to 96.7 ps
    ============================================================== ============ ============
 
 14.8 Spares after the change
@@ -1577,7 +1577,8 @@ tie net dont_touch. Using spares empties clusters, so the 40 um bound is not
 held here: the check reports the farthest register from a free spare of
 each kind instead. The patch uses 19 spares (7 in cluster 19, 10 in cluster
 20 and 2 in cluster 21), and 701 of the 720 stay free
-(``build/wide_eco2/flow/eco2/spares_used.txt``, run r62).
+(``build/wide_eco2/flow/eco2/spares_used.txt``, run r62). The farthest
+register lies 40.0 um from a free ``OA331x1`` (run r75).
 ``doc/wide_eco2/spare_map.txt`` marks each spare used or free.
 
 14.9 Targets
@@ -1585,41 +1586,42 @@ each kind instead. The patch uses 19 spares (7 in cluster 19, 10 in cluster
 
 The level's targets are the derivative's limits, with the second chip's
 slot and the change's own goals, and the own checks at the 1.0 GHz figures.
-The table gives the figures of run r64.
+The table gives the figures of run r75.
 
-.. table:: Targets and results of ECO 2 (run r64)
+.. table:: Targets and results of ECO 2 (run r75)
 
    ============================================= ================== ==================
    Item                                          Limit or goal      Measured
    ============================================= ================== ==================
-   Setup, every mode, SS                         0 ps
-   Hold, every mode, SS and FF                   0 ps
+   Setup, every mode, SS                         0 ps               +94.7 ps
+   Hold, every mode, SS and FF                   0 ps               +5.9 ps
    Cells added, removed, resized, moved          0, 0, 0, 0         0, 0, 0, 0
-   Nets rerouted                                 104
-   Held layers (M1, V4 to M9) unchanged          every layer        V4 to M9
-   Clock skew per domain, SS and FF              80 ps              31.8 ps
+   Nets rerouted                                 104                52
+   Held layers (M1, V4 to M9) unchanged          every layer        V4 to M9; M1 by
+                                                                    its mask only
+   Clock skew per domain, SS and FF              80 ps              31.3 ps
    Insertion, ``clk_core``                       350 ps             155.8 ps
-   Insertion through the link multiplexers       420 ps             286.7 ps
-   Shortest link-clock phase, layout             450 ps             479.6 ps
-   Static drop, VDD and VSS                      3%
+   Insertion through the link multiplexers       420 ps             286.3 ps
+   Shortest link-clock phase, layout             450 ps             479.7 ps
+   Static drop, VDD and VSS                      3%                 2.12%, 1.90%
    SLVT share                                    35%                0.56%
    Scan chains                                   16, within one     core 665, 664,
                                                  flop per domain    664; 11 x 774,
                                                                     2 x 775
    Decode latency                                224 cycles         181
-   Payload at high rate (bench)                  194 Gb/s
+   Payload at high rate (bench)                  194 Gb/s           194.62 Gb/s
    Rate-switch resume (bench)                    416 cycles         393
-   New ``D`` and scan inputs, hold at FF         5 ps
-   Touched endpoints, hold at FF                 5 ps
-   Spares by kind, used and free                 the spare list
+   New ``D`` and scan inputs, hold at FF         5 ps               11.1 ps or more
+   Touched endpoints, hold at FF                 5 ps               11.1 ps or more
+   Spares by kind, used and free                 the spare list     720, 19 used
    ============================================= ================== ==================
 
 The frozen check holds M1 by its via instances and counts the 48 nets with
-new or taken V1 vias as M1 changes (run r64), although every such via lies
+new or taken V1 vias as M1 changes (run r75), although every such via lies
 inside the M1 pin of the cell under it. That item stands open in
 ``signoff/pending`` with a reason that begins 'tool:', and ``make check-m1``
 holds the M1 mask instead, comparing the flattened M1 of the final GDS with
-the derivative's by XOR. The flow's timing reports follow the derivative's
+the derivative's by XOR: they are equal (run r75). The flow's timing reports follow the derivative's
 tightest paths by name (``flow/wide_eco2_paths.txt``) before and after the
 change: the core reset to ``cfg_rsp_valid``, the marker compare, ``scan_en``
 into the fabric clock gates and hold in ``scan_shift``.

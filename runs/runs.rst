@@ -57,7 +57,49 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r40  ``r40_release_wide_eco2.rst``        cut off        \-      \-    \-     \-       \-    \-
    r41  ``r41_release_wide_eco2.rst``        sign-off       +51.5   0     +4.9   \-       0     10,732.7
    r42  ``r42_release_1g25.rst``             sign-off       +29.4   0     +4.5   4        0     10,850.5
+   r43  ``r43_mend_layouts.rst``             floorplan      \-      \-    \-     \-       \-    \-
+   r44  ``r43_mend_layouts.rst``             sign-off, part \-      \-    \-     \-       \-    \-
+   r45  ``r43_mend_layouts.rst``             flow report    +22.6   0     \-     \-       \-    \-
+   r46  ``r43_mend_layouts.rst``             stopped        \-      \-    \-     \-       \-    \-
+   r47  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       \-    \-
+   r48  ``r43_mend_layouts.rst``             stopped        \-      \-    \-     \-       \-    \-
+   r49  ``r43_mend_layouts.rst``             stopped        \-      \-    \-     \-       \-    \-
+   r50  ``r43_mend_layouts.rst``             stopped        \-      \-    \-     \-       \-    \-
+   r51  ``r43_mend_layouts.rst``             stopped        \-      \-    \-     \-       \-    \-
+   r52  ``r43_mend_layouts.rst``             flow report    +81.4   0     \-     \-       \-    \-
+   r53  ``r43_mend_layouts.rst``             sign-off, part \-      \-    \-     \-       \-    \-
+   r54  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       1     \-
+   r55  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       0     \-
+   r56  ``r56_mend_signoff.rst``             sign-off       +62.7   0     +8.7   \-       0     10,705.4
+   r57  ``r56_mend_signoff.rst``             sign-off       +29.6   0     +6.5   \-       0     10,865.4
+   r58  ``r56_mend_signoff.rst``             flow report    +90.3   0     \-     \-       \-    \-
+   r59  ``r56_mend_signoff.rst``             sign-off       \-      \-    \-     \-       0     \-
+   r60  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       0     \-
+   r61  ``r56_mend_signoff.rst``             layout         +51.3   0     \-     \-       \-    \-
+   r62  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       0     \-
+   r63  ``r56_mend_signoff.rst``             layout         \-      \-    \-     \-       \-    \-
+   r64  ``r56_mend_signoff.rst``             sign-off, part \-      \-    \-     \-       0     \-
+   r65  ``r65_release_1g0.rst``              sign-off       +58.4   0     +7.4   \-       0     10,675.8
+   r66  ``r66_release_1g25.rst``             sign-off       +29.6   0     +6.5   \-       0     10,865.4
+   r67  ``r56_mend_signoff.rst``             flow report    +90.5   0     \-     \-       \-    \-
+   r68  ``r68_release_1g25_eco1.rst``        sign-off       +29.8   0     +5.8   \-       0     10,891.1
+   r69  ``r69_release_eco1.rst``             sign-off       +58.6   0     +3.2   \-       0     10,696.7
+   r70  ``r70_wide_slew.rst``                sign-off, part \-      \-    \-     \-       0     \-
+   r71  ``r62_wide_eco2_stage.rst``          ECO stage      \-      \-    \-     \-       0     \-
+   r72  ``r70_wide_slew.rst``                stopped        \-      \-    \-     \-       \-    \-
+   r73  ``r70_wide_slew.rst``                flow report    +90.4   0     \-     \-       \-    \-
+   r74  ``r74_release_wide.rst``             sign-off       +94.5   0     +5.8   \-       0     10,748.4
+   r75  ``r75_release_wide_eco2.rst``        sign-off       +94.7   0     +5.9   \-       0     10,748.4
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+
+r43 to r75 are release 1.6, the three RTL faults mended at every level. r43
+to r53 are the first layouts of the mended RTL, each stopped at a finding
+that changed an input; r47, r54, r55, r60, r62 and r71 are ECO 2's stage on
+the new derivative; r56 to r64 are the first sign-offs with their findings.
+r65, r66, r68, r69, r74 and r75 are the release runs, each ``make signoff`` with its
+figures recorded. Rows marked "flow report" give the flow's own extracted
+reading at SS, and the DRC column of an ECO 2 stage run gives the router's
+violations on the spliced layout.
 
 r31 to r42 are release 1.5. r31 is the first ``make signoff`` of ECO 2 on
 the wide derivative and r32 its recorded sign-off on the same layout, whose

@@ -76,36 +76,36 @@ mangerton_fec_wide,bench_payload_gbps,194.62
 mangerton_fec_wide,bench_rate_switch_resume_cycles,393
 mangerton_fec_wide,bench_traffic_end_ns,12437.2
 mangerton_fec_wide,bench_traffic_start_ns,1968.34
-mangerton_fec_wide,cell_area_um2,10732.7
+mangerton_fec_wide,cell_area_um2,10748.4
 mangerton_fec_wide,core_area_um2,22561.8
 mangerton_fec_wide,die_area_um2,23229.1
 mangerton_fec_wide,die_aspect,1.49935
 mangerton_fec_wide,excepted_endpoints,786
 mangerton_fec_wide,exceptions,33
-mangerton_fec_wide,hold_slack_ns,0.004952
+mangerton_fec_wide,hold_slack_ns,0.005793
 mangerton_fec_wide,max_delays_ns,2.3
 mangerton_fec_wide,period_ns,1
-mangerton_fec_wide,power_mw,154.466
-mangerton_fec_wide,setup_slack_ns,0.053475
-mangerton_fec_wide,synth_cells,64094
-mangerton_fec_wide,timed_endpoints,88767
-mangerton_fec_wide,wire_length_um,443432
+mangerton_fec_wide,power_mw,154.609
+mangerton_fec_wide,setup_slack_ns,0.094518
+mangerton_fec_wide,synth_cells,64278
+mangerton_fec_wide,timed_endpoints,89047
+mangerton_fec_wide,wire_length_um,454198
 mangerton_fec_wide_eco2,bench_link_pulse_min_ps,500
 mangerton_fec_wide_eco2,bench_payload_gbps,194.62
 mangerton_fec_wide_eco2,bench_rate_switch_resume_cycles,393
 mangerton_fec_wide_eco2,bench_traffic_end_ns,12437.2
 mangerton_fec_wide_eco2,bench_traffic_start_ns,1968.34
-mangerton_fec_wide_eco2,cell_area_um2,10732.7
+mangerton_fec_wide_eco2,cell_area_um2,10748.4
 mangerton_fec_wide_eco2,core_area_um2,22561.8
 mangerton_fec_wide_eco2,die_area_um2,23229.1
 mangerton_fec_wide_eco2,die_aspect,1.49935
 mangerton_fec_wide_eco2,excepted_endpoints,786
 mangerton_fec_wide_eco2,exceptions,33
-mangerton_fec_wide_eco2,hold_slack_ns,0.004891
+mangerton_fec_wide_eco2,hold_slack_ns,0.005904
 mangerton_fec_wide_eco2,max_delays_ns,2.3
 mangerton_fec_wide_eco2,period_ns,1
-mangerton_fec_wide_eco2,power_mw,154.475
-mangerton_fec_wide_eco2,setup_slack_ns,0.051486
-mangerton_fec_wide_eco2,synth_cells,64274
-mangerton_fec_wide_eco2,timed_endpoints,88795
-mangerton_fec_wide_eco2,wire_length_um,444249
+mangerton_fec_wide_eco2,power_mw,154.617
+mangerton_fec_wide_eco2,setup_slack_ns,0.094652
+mangerton_fec_wide_eco2,synth_cells,64052
+mangerton_fec_wide_eco2,timed_endpoints,89075
+mangerton_fec_wide_eco2,wire_length_um,454840
