@@ -6,6 +6,7 @@
 source flow/handoff_load.tcl
 source flow/handoff_reports.tcl
 source flow/handoff_bounds.tcl
+source flow/handoff_delays.tcl
 
 # The constraints are read from a copy without set_driving_cell, because the
 # model would count the outside driver into every arc. The copy sources its
@@ -20,8 +21,25 @@ cd $root
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Port figures
+# ------------------------------------------------------------------------------
+
+# The flat block's figures come first, from the timer's own delays. The model
+# cannot carry the credit for clock paths shared between the forwarded clock
+# and the capture registers, so it is compared without it. The figures with
+# the credit show what the model gives up.
+port_figures $::env(HANDOFF_FIGURES).credit
+set ::sta_crpr_enabled 0
+port_figures $::env(HANDOFF_FIGURES)
+set ::sta_crpr_enabled 1
+
+# ------------------------------------------------------------------------------
 # Model
 # ------------------------------------------------------------------------------
+
+# The model writer takes the timer's early delays on the input interface
+# arcs (handoff_delays.tcl).
+hold_input_interface_delays
 
 # The model would time a set_max_delay from a port by the plain checks at its
 # ends, against the ends' own clocks (scan_en into the fabric clock gates' test
@@ -38,14 +56,3 @@ cut_bounded_checks $bounds unset_disable_timing
 if {[dict size $bounds]} {
   carry_bounds $written $::env(HANDOFF_LIB) $bounds
 }
-
-# ------------------------------------------------------------------------------
-# Port figures
-# ------------------------------------------------------------------------------
-
-# The model cannot carry the credit for clock paths shared between the
-# forwarded clock and the capture registers, so it is compared without it.
-# The figures with the credit show what the model gives up.
-port_figures $::env(HANDOFF_FIGURES).credit
-set ::sta_crpr_enabled 0
-port_figures $::env(HANDOFF_FIGURES)
