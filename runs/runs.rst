@@ -90,7 +90,20 @@ unless the record says otherwise. Area is the standard-cell area in um2.
    r73  ``r70_wide_slew.rst``                flow report    +90.4   0     \-     \-       \-    \-
    r74  ``r74_release_wide.rst``             sign-off       +94.5   0     +5.8   \-       0     10,748.4
    r75  ``r75_release_wide_eco2.rst``        sign-off       +94.7   0     +5.9   \-       0     10,748.4
+   r76  ``r76_handoff_models.rst``           hand-off       \-      \-    \-     \-       \-    \-
+   r77  ``r77_release_1_6_1.rst``            sign-off       +29.6   0     +6.5   \-       0     10,865.4
+   r78  ``r77_release_1_6_1.rst``            sign-off       +29.8   0     +5.8   \-       0     10,891.1
+   r79  ``r77_release_1_6_1.rst``            sign-off       +58.4   0     +7.4   \-       0     10,675.8
+   r80  ``r77_release_1_6_1.rst``            sign-off       +94.5   0     +5.8   \-       0     10,748.4
+   r81  ``r77_release_1_6_1.rst``            sign-off       +58.6   0     +3.2   \-       0     10,696.7
+   r82  ``r77_release_1_6_1.rst``            sign-off       +94.7   0     +5.9   \-       0     10,748.4
    ==== ==================================== ============== ======= ===== ====== ======== ===== ========
+
+r76 to r82 are release 1.6.1: r76 found why the grade's SS timing models
+failed their read-back and tried the mend on the grade's hand-off, and r77
+to r82 are ``make signoff`` at every level on release 1.6's layouts with
+the mended models, each with its figures recorded and equal to release
+1.6's.
 
 r43 to r75 are release 1.6, the three RTL faults mended at every level. r43
 to r53 are the first layouts of the mended RTL, each stopped at a finding
