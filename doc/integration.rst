@@ -677,22 +677,27 @@ SDC file is flat, with propagated clocks, and its port budgets are resolved
 to the reference registers of the layout, so it reads no other file. Each
 Liberty model is a timing model of the whole block at one mode and corner,
 written without the BUFx4 outside driver, so the chip's own drivers apply.
+On the combinational arcs of each input's cone, behind the input's first
+cell and up to the registers, the model's early delays are the timer's own,
+as the flat block's; the late delays, the first cells, the clock network and
+the output cones are the model writer's, so the models follow the input
+slew, the clock slew and the output load.
 
 The read-backs of the views written from the r65 layout all passed, with the
-figures below.
+figures below (run r79).
 
 .. table:: Hand-off read-backs
 
    ================================================== ====================================== =====
    Check                                              Result                                 Run
    ================================================== ====================================== =====
-   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r65
-   Supply netlist                                     71,669 instances, every supply pin     r65
+   Abstract against GDS and netlists                  645 signal pins, 690 shapes match      r79
+   Supply netlist                                     71,669 instances, every supply pin     r79
                                                       on its net
-   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r65
-   Liberty against the flat block, every port         within 0.7 ps either way (limit 10 ps) r65
-   Clock credit given up by the models, ``phy_rx_*``  up to 40.0 ps, pessimistic             r65
-   ``scan_en`` in the ``scan_shift`` models           within 0.01 ps, 1000 ps bound kept     r65
+   SDC, worst and total slack against the sources     within 0.01 ps in every mode           r79
+   Liberty against the flat block, every port         within 0.7 ps either way (limit 10 ps) r79
+   Clock credit given up by the models, ``phy_rx_*``  up to 40.0 ps, pessimistic             r79
+   ``scan_en`` in the ``scan_shift`` models           within 0.01 ps, 1000 ps bound kept     r79
    ================================================== ====================================== =====
 
 The read-back fails wherever a model is more than 10 ps tighter or looser
@@ -710,7 +715,7 @@ The models therefore hold no check of ``scan_en`` against ``clk_fab_hi`` or
 related to ``scan_clk``, which is the ``scan_clk`` period less its setup
 uncertainty less the flat block's latest ``scan_en`` arrival that meets the
 bound, at each ``scan_en`` transition of the table. The arcs of the 1.0 GHz
-block (r65) and of the grade (r66) are given below at zero transitions.
+block (r79) and of the grade (r77) are given below at zero transitions.
 
 .. table:: ``scan_en`` in the ``scan_shift`` models, rise / fall
 
@@ -851,13 +856,8 @@ The grade's Liberty models of ``scan_shift`` carry the 1000 ps bound from
 ``scan_en`` to the fabric clock gates' test enables as at 1.0 GHz (section
 9), and the read-back gives ``scan_en`` within 0.01 ps of the flat block at
 SS and FF. Every port of every model of the grade is within 0.8 ps of the
-flat block, except the rising hold constraint of ``bundle_out_ready``. The
-SS models of ``high_rate`` and ``low_rate`` give it 62.4 ps against the flat
-block's 49.1 ps, 13.3 ps tighter, so their read-backs fail against the
-10 ps limit. The FF models give it 54.1 ps against 46.2 ps, 7.9 ps tighter.
-The falling edge agrees. The models are the pessimistic side, so a top that
-meets them meets the block, and the item stays open. A check of ``scan_en`` against
-``clk_fab_hi`` would be far tighter in the grade, because 10 ns is not a
+flat block (run r77). A check of ``scan_en`` against ``clk_fab_hi`` would
+be far tighter in the grade, because 10 ns is not a
 whole number of 0.8 ns periods and the nearest ``clk_fab_hi`` edge follows a
 ``scan_clk`` edge by 0.4 ns. The models give up up to 38.8 ps of clock
 credit on ``phy_rx_*``, as at 1.0 GHz.
@@ -983,8 +983,8 @@ named paths of the 1.0 GHz block through the change. The path into
    ======================================================= ============ ============
 
 The Liberty models of the ECO read back within 0.7 ps of the flat block on
-every port in every mode and corner, with ``scan_en`` in ``scan_shift``
-within 0.01 ps, as in section 9. The chip must write zeros to
+every port in every mode and corner (run r81), with ``scan_en`` in
+``scan_shift`` within 0.01 ps, as in section 9. The chip must write zeros to
 ``CONTROL[15:12]`` (section 12.1) and take the new chain lengths and
 polarities (section 12.2). Everything else of sections 1 to 10 holds for
 the ECO's views.
@@ -1087,11 +1087,8 @@ the change (``make eco-paths``, SS, ``high_rate`` unless named).
 The core reset's path into ``cfg_req_ready`` lost 17.3 ps at SS, and every
 other named path moved by at most 0.9 ps at SS. The Liberty models of this
 level read back as the grade's do (section 11.2): every port is within
-0.8 ps of the flat block but the rising hold constraint of
-``bundle_out_ready``, which the SS models give 13.3 ps tighter (64.8 against
-51.5 ps) and the FF models 7.9 ps tighter (54.8 against 46.9 ps). The two SS
-read-backs fail. The chip must write zeros to ``CONTROL[15:12]``
-(section 12.1) and take the new chain lengths and polarities (section 13.2).
+0.8 ps of the flat block (run r78). The chip must write zeros to
+``CONTROL[15:12]`` (section 12.1) and take the new chain lengths and polarities (section 13.2).
 Everything else of section 11 holds for this level's views.
 
 14. The wide derivative
@@ -1100,9 +1097,10 @@ Everything else of section 11 holds for this level's views.
 The level ``mangerton_fec_wide`` is the block for the second chip's slot,
 1 tall to 1.5 wide, with ECO 1's function synthesized from the patched RTL
 and 720 spare cells for a later metal-only change (specification, section
-13). It is release 1.4. Its hand-off views have the same names, cell name
-and form as those of section 9, and lie under ``build/wide/handoff/``. Every
-figure of this section comes from run r26 unless another run is named.
+13). It was first released in release 1.4 and was laid out again in release
+1.6. Its hand-off views have the same names, cell name and form as those of
+section 9, and lie under ``build/wide/handoff/``. Every figure of this
+section comes from run r74 unless another run is named.
 
 14.1 Outline and pin map
 ------------------------
@@ -1173,8 +1171,8 @@ chain.
    Chains     Domain   Flops each     ``scan_out``
    ========== ======== ============== ==============
    0 to 2     core     663            inverted
-   3 to 14    link     771            inverted
-   15         link     772            true
+   3 to 13    link     774            true
+   14, 15     link     775            inverted
    ========== ======== ============== ==============
 
 The scan-shift check shifted a pattern through all 16 chains of the routed
@@ -1202,53 +1200,60 @@ cells that the design's signal wires already take. On M2 that share is 10%
 or less at every cluster, on M3 up to 58% (cluster 08) and on M4 up to 47%
 (cluster 11).
 
-14.5 Figures that differ from release 1.0.1
--------------------------------------------
+14.5 Figures that differ from the 1.0 GHz block
+-----------------------------------------------
 
-The table gives the derivative's sign-off figures against release 1.0.1's.
+The table gives the derivative's sign-off figures (run r74) against the
+1.0 GHz block's (run r65).
 
-.. table:: The derivative against release 1.0.1 (sign-off figures of r26 and r27)
+.. table:: The derivative against the 1.0 GHz block (sign-off figures of r65 and r74)
 
    ========================================== =============== ===============
-   Figure                                     Release 1.0.1   Derivative
+   Figure                                     1.0 GHz block   Derivative
    ========================================== =============== ===============
    Die                                        123.876 x       186.624 x
                                               185.760 um      124.470 um
-   Setup, ``high_rate``, SS                   +87.1 ps        +53.5 ps
-   Setup, ``scan_shift``, SS                  +56.8 ps        +102.9 ps
-   Hold, worst over modes and corners         +5.8 ps         +5.0 ps
-                                                              (``scan_shift``, FF)
-   Power, ``high_rate`` at TT                 153.74 mW       154.47 mW
-   Static drop, VDD and VSS                   2.32%, 1.92%    2.06%, 1.91%
-   Placed cells                               71,039          72,266
-   Wire length                                371,650 um      443,432 um
-   Core tree insertion and skew, SS           171.6, 29.0 ps  155.4, 26.4 ps
-   Link tree insertion and skew, SS           282.9, 32.9 ps  286.6, 37.4 ps
-   Shortest link-clock phase, layout          478.1 ps        478.4 ps
+   Setup, ``high_rate``, SS                   +110.6 ps       +100.3 ps
+   Setup, ``scan_shift``, SS                  +58.4 ps        +94.5 ps
+   Hold, worst over modes and corners         +7.4 ps         +5.8 ps
+                                              (``high_rate``, (``scan_shift``,
+                                              FF)             FF)
+   Power, ``high_rate`` at TT                 153.85 mW       154.61 mW
+   Static drop, VDD and VSS                   2.31%, 1.92%    2.12%, 1.90%
+   Placed cells                               71,653          72,375
+   Wire length                                391,318 um      454,198 um
+   Core tree insertion and skew, SS           167.8, 25.1 ps  155.8, 25.8 ps
+   Link tree insertion and skew, SS           280.4, 32.5 ps  286.3, 31.3 ps
+   Shortest link-clock phase, layout          480.6 ps        479.7 ps
    ========================================== =============== ===============
 
-The wider die has a fifth more wire. Setup in ``high_rate`` is 33.6 ps
-lower, on the core reset's path to ``cfg_rsp_valid``, whose port is driven
-by the last of three hold cells, and the link paths keep +75.9 ps in the
-flow's reports (run r24). Its top row of feed points lies
-34.5 um below the north edge, where link 3's macros draw their current, so
-the M7 straps stand twice as dense as the 1.0 block's, and the drop stays at
-2.06% (14.4 mV, beside link 3's delay-line macros). The Liberty models read
-back within 0.7 ps of the flat block on every port in every mode and corner,
-and give up to 39.8 ps of the ``phy_word_clk`` credit at SS, as section 9
-describes. Everything else of sections 3 to 9 holds for the derivative's
-views: the clocks and their entries, the forwarded ``phy_word_clk``, rate
-switching, the reset rules and the scan rules.
+The wider die carries 16% more wire. The worst ``high_rate`` path at SS is
+the core reset's path to ``cfg_req_ready`` on the 1.0 GHz block and, on the
+derivative, a path inside link 2's key-equation solver
+(``u_solver.count`` to ``u_solver.omega_sum``); the derivative's core reset
+path, to ``bundle_out_valid``, keeps +112.1 ps. In ``scan_shift`` both
+blocks' worst path is ``scan_en`` into the test enable of the low-rate link
+clock gate (``u_link_clock.u_gate_lo.u_cell/SE``), which the derivative
+meets with 36.1 ps more. The worst hold is ``cfg_req_data[3]`` into
+``u_config`` on the 1.0 GHz block and ``scan_in[9]`` into a scan input of
+link 1 on the derivative. The derivative's M7 straps stand twice as dense as
+the 1.0 GHz block's (section 14.1), and its drop is 2.12%. The Liberty
+models read back within 0.8 ps of the flat block on every port in every mode
+and corner, and give up to 40.5 ps of the ``phy_word_clk`` credit at SS, as
+section 9 describes (run r80). Everything else of sections 3 to 9 holds for
+the derivative's views: the clocks and their entries, the forwarded
+``phy_word_clk``, rate switching, the reset rules and the scan rules.
 
 15. ECO 2 on the wide derivative
 ================================
 
 The level ``mangerton_fec_wide_eco2`` is the derivative of section 14 after
 ECO 2, made on its routed database from its spare cells with wires and vias
-alone (specification, section 14). It is release 1.5. Its hand-off views
+alone (specification, section 14). It was first released in release 1.5
+and was made again on the derivative of release 1.6. Its hand-off views
 have the same names, cell name, outline, pins and form as the derivative's,
 and lie under ``build/wide_eco2/handoff/``. Every figure of this section
-comes from run r32 unless another run is named.
+comes from run r75 unless another run is named.
 
 15.1 Register change and software
 ---------------------------------
@@ -1324,23 +1329,29 @@ take them from the level's chain report
 15.5 Figures that differ from the derivative
 --------------------------------------------
 
-The table gives the figures that moved. Everything of section 14 that the
-table does not name holds as it was.
+The table gives the figures that moved, from the derivative's sign-off
+(run r74) to ECO 2's (run r75). Everything of section 14 that the table
+does not name holds as it was.
 
-.. table:: ECO 2 against the derivative (sign-off figures of release 1.5, runs r26 and r32)
+.. table:: ECO 2 against the derivative (sign-off figures of r74 and r75)
 
    ========================================== =============== ===============
    Figure                                     Derivative      ECO 2
    ========================================== =============== ===============
-   Setup, ``high_rate``, SS                   +53.5 ps        +51.5 ps
-   Setup, ``scan_shift``, SS                  +102.9 ps       +103.0 ps
-   Hold, ``scan_shift``, FF                   +5.0 ps         +4.9 ps
-   Registers                                  12,021          12,025
-   Wire length                                443,432 um      444,249 um
+   Setup, ``scan_shift``, SS                  +94.5 ps        +94.7 ps
+   Core reset to ``bundle_out_valid``, SS     +112.1 ps       +104.4 ps
+   Hold, ``scan_shift``, FF                   +5.8 ps         +5.9 ps
+   Registers                                  12,061          12,065
+   Wire length                                454,198 um      454,840 um
    ========================================== =============== ===============
 
-The core reset's path to ``cfg_rsp_valid`` lost 1.7 ps at SS to the new
-wires beside its nets, and the hold figure moved by 0.06 ps on the same
-input path as before (``phy_rx_data[197]`` into link 3's marker lock), which
-the change does not touch. Power (154.47 mW), static drop (2.06% and 1.91%),
-the clock trees and the link-clock phase read as on the derivative.
+ECO 2 takes the inverted core reset from two buffers of its tree into the
+flags' next-state gates. One of them, ``rebuffer1682``, lies on the core
+reset's path to ``bundle_out_valid``, which lost 7.7 ps at SS; it is the worst path in ``low_rate`` and stays above the
+worst ``high_rate`` path (+100.3 ps, unchanged). The worst ``scan_shift``
+setup and hold paths are the derivative's (``scan_en`` into the low-rate
+link clock gate, ``scan_in[9]`` into link 1), which the change does not
+touch. The four new registers are the flag flops. Power (154.62 mW), static
+drop (2.12% and 1.90%), the clock trees and the link-clock phase read as on
+the derivative within the table's rounding. The Liberty models read back as
+the derivative's (run r82).

@@ -7,7 +7,93 @@
 Mangerton-FEC release notes
 ===========================
 
-1. Release 1.6
+1. Release 1.6.1
+================
+
+Release 1.6.1 mends the hand-off timing models of every level and keeps
+release 1.5's ECO 2 patch in the tree. The RTL, the register map, the
+limits and every layout are release 1.6's: no layout stage wrote a new
+file, so each level's final GDS is the one its release 1.6 run signed off.
+
+.. table:: Levels of release 1.6.1
+
+   ============================= ===================================================== ==========================
+   Level                         Built from                                            Runs
+   ============================= ===================================================== ==========================
+   ``mangerton_fec``             release 1.6's layout                                  r65, r79
+   ``mangerton_fec_1g25``        release 1.6's layout                                  r66, r77
+   ``mangerton_fec_eco1``        release 1.6's layout                                  r69, r81
+   ``mangerton_fec_1g25_eco1``   release 1.6's layout                                  r68, r78
+   ``mangerton_fec_wide``        release 1.6's layout                                  r74, r80
+   ``mangerton_fec_wide_eco2``   release 1.6's layout                                  r75, r82
+   ============================= ===================================================== ==========================
+
+1.1 Timing models
+-----------------
+
+The model writer computes cell delays of its own. At SS, its falling delay
+of one OA211x2 arc on the grade's path from ``bundle_out_ready`` into
+``u_reader.skid_valid`` was 14 ps shorter than the timer's, so the grade's
+``high_rate`` and ``low_rate`` models at SS, and those of its ECO, gave the
+port a rising hold 13.3 ps tighter than the flat block (62.4 against
+49.1 ps), over the read-back's 10 ps (runs r66 and r68). With that arc's
+delay assigned as the timer computes it, the model equals the flat block
+(run r76). Each model is now written with the timer's own early delays on
+the combinational arcs of every input's cone, behind the input's first cell
+and up to the registers (``flow/handoff_delays.tcl``). The late delays, the
+first cells, the clock network and the output cones stay with the model
+writer, so the models keep their dependence on the input slew, the clock
+slew and the output load. The read-back's 10 ps bound is unchanged.
+
+1.2 Release 1.5's ECO 2 patch
+-----------------------------
+
+``eco/eco2_release_1.5/`` holds release 1.5's ECO 2 connection list and
+netlist patch (18 spares), which run on the derivative's database of
+releases 1.4 and 1.5 with the scripts of commit ``07ee79a``, release 1.5's
+scripts' commit, where they stand in ``eco/eco2/``. Neither the build nor
+CI reads the folder. ``eco/eco2/`` holds the patch of the current
+derivative (19 spares).
+
+.. table:: Runs of release 1.6.1
+
+   ==== ================================================================== ========================================
+   Run  What it ran                                                        Result
+   ==== ================================================================== ========================================
+   r76  Timer sessions on the grade's database; ``make handoff`` at the    cause found; 23 of 23 read-backs PASS
+        grade with the mended models
+   r77  ``make signoff``, ``mangerton_fec_1g25``, figures recorded         PASS, every check PASS, 50 min
+   r78  ``make signoff``, ``mangerton_fec_1g25_eco1``, figures recorded    PASS, every check PASS, 60 min
+   r79  ``make signoff``, ``mangerton_fec``, figures recorded              PASS, every check PASS, 67 min
+   r80  ``make signoff``, ``mangerton_fec_wide``, figures recorded         PASS, every check PASS, 72 min
+   r81  ``make signoff``, ``mangerton_fec_eco1``, figures recorded         PASS, every check PASS, 58 min
+   r82  ``make signoff``, ``mangerton_fec_wide_eco2``, figures recorded    OPEN (frozen M1, tool), the rest PASS
+   ==== ================================================================== ========================================
+
+1.3 Closed and open
+-------------------
+
+Every level is signed off again with the new timing models: SIGNOFF PASS
+at the five levels without a frozen M1 item, and SIGNOFF OPEN on that
+'tool:' item alone at ECO 2 (run r82). The own checks, equivalence, slot,
+level checks and hand-off views pass at every level; the grade and its ECO
+read back 23 of their 23 views, where release 1.6 read back 21 (runs r77
+and r78), and every model of every level is within 0.8 ps of the flat block
+at every port. The recorded figures equal release 1.6's.
+
+Open:
+
+- What makes the model writer's own early delay wrong was not isolated: a
+  small netlist with the same cells did not repeat it (run r76). The models
+  take the timer's early delays only behind each input's first cell and
+  outside the output cones and the clock network, so a like fault on a
+  first cell, in an output cone or in a late delay would show only in the
+  read-back.
+- No fresh clone was run, so no layout was compared byte by byte with
+  another build.
+- The other open items are the README's, section 3.
+
+2. Release 1.6
 ==============
 
 Release 1.6 mends three faults of the released RTL and builds all six
@@ -31,7 +117,7 @@ scripts on those layouts.
                                  and vias alone
    ============================= ===================================================== ==========================
 
-1.1 Faults mended
+2.1 Faults mended
 -----------------
 
 The faults were found by tests at the block's ports, and each level had
@@ -54,7 +140,7 @@ release 1.6's.
    cleared lane symbol into the core          with the frame-start pointer             24 of 48 reads wrong
    ========================================== ======================================== ==========================
 
-1.2 Layout changes
+2.2 Layout changes
 ------------------
 
 The mended netlists round to outlines one site wider (the 1.0 GHz block)
@@ -92,7 +178,7 @@ M4 (specification, section 14).
    r75b ECO 2's level checks after the self-test's plant fix               level checks PASS, exit 0
    ==== ================================================================== ========================================
 
-1.3 Closed and open
+2.3 Closed and open
 -------------------
 
 Every level is signed off again on release 1.6's RTL: SIGNOFF PASS at the
@@ -107,7 +193,7 @@ was compared byte by byte with another build; the run records give the
 figures, and ``runs/signoff.csv`` holds them. The other open items are the
 README's, section 3.
 
-2. Release 1.5
+3. Release 1.5
 ==============
 
 Release 1.5 adds a sixth level, ``mangerton_fec_wide_eco2``: the wide
@@ -182,7 +268,7 @@ of the plan review and J2 of release 1.3 are fixed, each with its run.
    r42 r39 again, on a new machine (sign-off 1.6d)                            PASS, record equal, 43 min
    === ====================================================================== ========================================
 
-2.1 Targets and results of ECO 2
+3.1 Targets and results of ECO 2
 --------------------------------
 
 The level's targets are the derivative's limits, with the second chip's
@@ -234,7 +320,7 @@ passed against the second chip's slot, and the hand-off views passed their
 and the distance bound is not held at this level: the farthest register lies
 39.1 um from a free spare of its kind (``OA331x1``).
 
-2.2 Closed and open
+3.2 Closed and open
 -------------------
 
 CI runs the ECO 2 level's lock, design and bench checks on its patched copy,
@@ -272,9 +358,9 @@ Open:
   does not touch.
 - ECO 1's levels keep their touched-endpoint reading, without paths launched
   from touched leaves (J2 holds for ECO 2's stage only).
-- The open items of release 1.4 (section 3) stand for the released levels.
+- The open items of release 1.4 (section 4) stand for the released levels.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
 Release 1.4 adds a fifth level, the wide derivative for a second chip's
@@ -338,7 +424,7 @@ review are fixed, each with its test or run.
    r30 ``make signoff`` at ``mangerton_fec_1g25_eco1``, fresh clone           PASS, byte-identical to r22, 45 min
    === ====================================================================== ========================================
 
-3.1 Targets and results of the derivative
+4.1 Targets and results of the derivative
 -----------------------------------------
 
 The derivative's targets are the 1.0 block's limits, with the second chip's
@@ -391,7 +477,7 @@ static drop with its denser M7 straps (2.06% against 2.32%) and a fifth more
 wire (443,432 um against 371,650 um). The run record r24 gives the worst path
 of each group beside release 1.0.1's.
 
-3.2 Closed and open
+4.2 Closed and open
 -------------------
 
 CI runs the derivative's lock, design and bench checks on its patched copy,
@@ -429,9 +515,9 @@ Open:
   1,696 gcell edges, which detailed routing cleared (run r24). The DRC deck's
   markers in stock rules, not judged, rose to 40,148 with the denser M7
   straps.
-- The open items of release 1.3 (section 4) stand for the released levels.
+- The open items of release 1.3 (section 5) stand for the released levels.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
 Release 1.3 holds four levels of the block. The first three are release
@@ -506,7 +592,7 @@ Open after release 1.3, besides the items that the README lists:
   leaf. ``link_mask`` on the grade lost 5.4 ps that way, to +40.5 ps in the
   flow's reports.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
 Release 1.2 holds three levels of the block, each signed off by the
@@ -559,7 +645,7 @@ flat block (run r12). Before, the grade's models were 636.8 ps (SS) and
 640.1 ps (FF) tighter on ``scan_en``, and the 1.0 GHz block's 18.7 and
 22.0 ps. The read-back now fails a model that is tighter anywhere.
 
-5.1 Runs
+6.1 Runs
 --------
 
 The runs of release 1.2 are given below. Each has a record in the table of
@@ -583,7 +669,7 @@ byte-identical to those of r10 and r11, whose builds were kept on the build
 machine, so their sign-off stands. Their hand-off views were written and
 read back again after the models' change (r12).
 
-5.2 Targets and results of ECO 1
+6.2 Targets and results of ECO 1
 --------------------------------
 
 The table gives each target of the ECO's level against the figure of r14.
@@ -623,19 +709,19 @@ The ECO's own checks, equivalence and hand-off ran in r14's working folder
 and again in r15 and r16 on fresh clones. Figures that touch the SRAM
 macros rest on their typical-only views and are estimates.
 
-5.3 Closed and open
+6.3 Closed and open
 -------------------
 
 Release 1.2 closes the ``scan_shift`` models of every level, ECO 1 with its
 function, tests, layout and hand-off, and the ECO 1 findings E1 to E5 of the
-plan review. The items below are open, beside those of section 7.2, which
+plan review. The items below are open, beside those of section 8.2, which
 hold for every level.
 
 - The ``scan_en`` arc of the ``scan_shift`` models holds the bound only for
   a 10 ns ``scan_clk`` with 300 ps of setup uncertainty, as the flat
   constraints give it. No chip-level timing was run.
 - The grade keeps release 1.1's function in release 1.2. ECO 1 on the
-  grade's database is the work of release 1.3 (section 4).
+  grade's database is the work of release 1.3 (section 5).
 - Chains 0 and 1 deliver their input inverted after the ECO, and every core
   chain is 663 flops long (integration notes, section 12.2).
 - CI checks the ECO's constraints early on the ECO's own placed database,
@@ -649,15 +735,15 @@ and the runs' commits above name the release in any case. Between r16's
 commit and the release, the commits changed documents, run records and a
 comment of the ECO's sign-off configuration only.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 holds two levels of the block from the same frozen RTL, each
 signed off by the ``signoff`` command with SIGNOFF PASS:
 
-- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 7), with no
+- ``mangerton_fec``, the 1.0 GHz block of release 1.0.1 (section 8), with no
   change to its layout;
-- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 6.3), laid
+- ``mangerton_fec_1g25``, the speed grade at 1.25 GHz (section 7.3), laid
   out in the 1.0 GHz slot with the same outline, pin map, keep-out, fabric
   clock entry and chip feeds.
 
@@ -665,7 +751,7 @@ signed off by the ``signoff`` command with SIGNOFF PASS:
    :width: 320
    :alt: Floorplan of the grade's final layout
 
-The picture shows the grade's final layout, drawn as the one of section 5
+The picture shows the grade's final layout, drawn as the one of section 6
 without ECO cells. Its routed view is ``doc/1g25/layout_routed.png``.
 
 Each level was built from synthesis to GDS and signed off on a fresh clone
@@ -674,7 +760,7 @@ with ``build/`` linked to an empty cache folder, by ``make signoff`` and
 run, the own checks, the equivalence of the routed netlist, the assertion
 self-test, the hand-off views, the timing reports and the slot check.
 
-6.1 Runs
+7.1 Runs
 --------
 
 The runs of release 1.1 are given below. Each has a record in the table of
@@ -701,7 +787,7 @@ commit (``1568440``) on the same machine, and its GDS differs only in the
 dates of its headers. r08's own files were not kept, so they were not
 compared byte for byte. Every figure of r10's sign-off equals r08's.
 
-6.2 Additions
+7.2 Additions
 -------------
 
 Release 1.1 adds the following beside the grade's layout.
@@ -719,7 +805,7 @@ Release 1.1 adds the following beside the grade's layout.
   layout at the grade's clocks one corner a session, and ``make probe``,
   which runs a given Tcl script on a level's database.
 
-6.3 The 1.25 GHz grade
+7.3 The 1.25 GHz grade
 ----------------------
 
 A faster bin of the block, ``mangerton_fec_1g25``, runs its links at
@@ -739,7 +825,7 @@ check of its constraints on the 1.0 GHz placement, and the slot check's
 self-test and tests. Its coverage and mutants at its clocks are run by its
 sign-off (r09, r11), not in CI.
 
-6.4 Targets and results of the grade
+7.4 Targets and results of the grade
 ------------------------------------
 
 The table gives each target against the figure of r09. r11 gave the same
@@ -788,17 +874,17 @@ because its own netlist, synthesized for 0.8 ns, closes in LVT
 via stacks. At 2.0 um the grade's second layout failed the static drop at
 5.05% on VSS.
 
-6.5 Open for the grade
+7.5 Open for the grade
 ----------------------
 
-The items below are open for the grade, beside those of section 7.2, which
+The items below are open for the grade, beside those of section 8.2, which
 hold for every level.
 
 - Until release 1.2 the grade's Liberty models of ``scan_shift`` were
   636.8 ps (SS) and 640.1 ps (FF) tighter on ``scan_en`` than the flat
   block, timing it to the next ``clk_fab_hi`` edge, 0.4 ns after a
   ``scan_clk`` edge at 0.8 ns. Release 1.2's models carry the 1000 ps bound
-  (section 5, run r12).
+  (section 6, run r12).
 - The DRC deck finds 39,047 markers in 15 rules that stock blocks also
   break (29,006 in 12 at 1.0 GHz), most in the vias of the denser M6
   straps. They are not judged.
@@ -810,7 +896,7 @@ No target of the grade was pending at release 1.1, so ``tb/`` held no
 pending list. Every target of its sign-off configuration and of its
 own checks is met.
 
-6.6 The 1.0 layout at the grade's clocks
+7.6 The 1.0 layout at the grade's clocks
 ----------------------------------------
 
 Run r07 read the release 1.0 layout with the grade's constraints and clocks,
@@ -838,7 +924,7 @@ before the grade was laid out. The table below gives its main figures.
                                             90%, 90%    98.8%, 97.5%
    ======================================== =========== ==========================
 
-7. Release 1.0.1
+8. Release 1.0.1
 ================
 
 Release 1.0.1 is commit ``1568440``. Its figures come from run r08, which
@@ -854,7 +940,7 @@ commit ``4d30330`` (run r06).
 
 Release 1.0.1 changes no RTL and no layout. The benches take every clock's
 period by plusarg, with the 1.0 GHz periods as defaults, so that the
-1.25 GHz grade (section 6.3) runs the same benches at its own clocks. The
+1.25 GHz grade (section 7.3) runs the same benches at its own clocks. The
 constraints are split into mode bodies and a periods file per level, and
 the flat constraints of the hand-off are byte-identical to release 1.0's.
 The integration notes say when ``scan_mode`` may change, and the tools
@@ -863,7 +949,7 @@ of each layout stage with their causes. The routed database, DEF, netlist and
 SPEF of r08 are byte-identical to r06's.
 
 The 1.0 GHz block's floorplan picture is ``doc/floorplan.png``, drawn as
-the one of section 4 without ECO cells, and its routed view is
+the one of section 5 without ECO cells, and its routed view is
 ``doc/layout_routed.png``.
 
 The block is signed off. r08 ended in SIGNOFF PASS, every own check passed,
@@ -915,7 +1001,7 @@ every lane joining the bundle to the last traffic check (1,968 to 12,437 ns
 of the run). Figures that touch the SRAM macros rest on their typical-only
 timing and power views and are estimates.
 
-7.1 Closed
+8.1 Closed
 ----------
 
 Release 1.0.1 closes the following, each shown by r08.
@@ -928,14 +1014,14 @@ Release 1.0.1 closes the following, each shown by r08.
   OCV, port budgets, clock trees, slew, capacitance and fanout, and clock
   crossings.
 - Floorplan, outline goal, power grid, static drop at the chip's feeds,
-  routing, DRC and LVS as the kit allows (section 6.3).
+  routing, DRC and LVS as the kit allows (section 7.3).
 - Scan: 16 chains shifted through on the final netlist.
 - Hand-off views (GDS, LEF, Liberty for each mode at SS and FF, netlists,
   SPEF, flat SDC for each mode), each read back by its consumer.
 - Timing reports for every mode at SS and FF, and the rate-switch
   simulation with layout delays.
 
-7.2 Open
+8.2 Open
 --------
 
 The items below are open. None of them is a sign-off miss.
@@ -956,7 +1042,7 @@ The items below are open. None of them is a sign-off miss.
   shares with the capture registers (up to 39.5 ps pessimistic on
   ``phy_rx_*``). Until release 1.2 they also left out the ``scan_en`` bound
   that names end points (18.7 ps tighter at SS and 22.0 ps at FF in
-  ``scan_shift``). Release 1.2's models carry it (section 4).
+  ``scan_shift``). Release 1.2's models carry it (section 6).
 - The ``scan_en`` bound into the fabric clock gates' test enables is the
   tightest path of the block (+56.8 ps at SS in ``scan_shift``).
 - Fault coverage of the scan chains has not been measured.
@@ -973,7 +1059,7 @@ The items below are open. None of them is a sign-off miss.
   rounded up from a half. It passes in its exact form at both levels' clocks,
   but its window is one edge longer than a frame.
 
-7.3 Not judged
+8.3 Not judged
 --------------
 
 The sign-off checks below judged nothing in r08, each for the reason given.
