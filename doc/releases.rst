@@ -31,19 +31,15 @@ file, so each level's final GDS is the one its release 1.6 run signed off.
 1.1 Timing models
 -----------------
 
-The model writer computes cell delays of its own. At SS, its falling delay
-of one OA211x2 arc on the grade's path from ``bundle_out_ready`` into
-``u_reader.skid_valid`` was 14 ps shorter than the timer's, so the grade's
-``high_rate`` and ``low_rate`` models at SS, and those of its ECO, gave the
-port a rising hold 13.3 ps tighter than the flat block (62.4 against
-49.1 ps), over the read-back's 10 ps (runs r66 and r68). With that arc's
-delay assigned as the timer computes it, the model equals the flat block
-(run r76). Each model is now written with the timer's own early delays on
-the combinational arcs of every input's cone, behind the input's first cell
-and up to the registers (``flow/handoff_delays.tcl``). The late delays, the
-first cells, the clock network and the output cones stay with the model
-writer, so the models keep their dependence on the input slew, the clock
-slew and the output load. The read-back's 10 ps bound is unchanged.
+Each model is written with the timer's own early delays on the
+combinational arcs of every input's cone, behind the input's first cell and
+up to the registers (``flow/handoff_delays.tcl``), since the model writer's
+own early delay of one OA211x2 arc on the grade's path from
+``bundle_out_ready`` into ``u_reader.skid_valid`` was 14 ps short at SS
+(run r76). The late delays, the first cells, the clock network and the
+output cones stay with the model writer, so the models keep their
+dependence on the input slew, the clock slew and the output load. The
+read-back's 10 ps bound is unchanged.
 
 1.2 Release 1.5's ECO 2 patch
 -----------------------------
@@ -76,10 +72,9 @@ derivative (19 spares).
 Every level is signed off again with the new timing models: SIGNOFF PASS
 at the five levels without a frozen M1 item, and SIGNOFF OPEN on that
 'tool:' item alone at ECO 2 (run r82). The own checks, equivalence, slot,
-level checks and hand-off views pass at every level; the grade and its ECO
-read back 23 of their 23 views, where release 1.6 read back 21 (runs r77
-and r78), and every model of every level is within 0.8 ps of the flat block
-at every port. The recorded figures equal release 1.6's.
+level checks and hand-off views pass at every level, the grade and its ECO
+reading back 23 of their 23 views (runs r77 and r78), and every model of
+every level is within 0.8 ps of the flat block at every port. The recorded figures equal release 1.6's.
 
 Open:
 

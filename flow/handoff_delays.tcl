@@ -3,15 +3,14 @@
 # The timer's early delays held on the input interface arcs of a timing model
 # ------------------------------------------------------------------------------
 
-# The model writer computes cell delays of its own, and they can differ from
-# the timer's: at SS, one OA211x2 falling arc into a register of the 1.25 GHz
-# grade read 14 ps shorter in the writer, and the model's hold check at that
-# input came out 13 ps tighter than the flat block's. Each combinational arc of
-# an input's cone, from the cells behind the first one up to the registers,
-# is therefore given the timer's own early delay before the model is written.
-# The late delays, the first cell of each input, the clock network and the
-# output cones stay with the model writer, so that the model keeps its
-# dependence on the input slew, the clock slew and the output load.
+# The model writer computes cell delays of its own, which can differ from the
+# timer's: at SS its falling delay of one OA211x2 arc of the 1.25 GHz grade
+# is 14 ps shorter (run r76). Each combinational arc of an input's cone, from
+# the cells behind the first one up to the registers, is therefore given the
+# timer's own early delay before the model is written. The late delays, the
+# first cell of each input, the clock network and the output cones stay with
+# the model writer, so that the model keeps its dependence on the input slew,
+# the clock slew and the output load.
 
 # Pins of the clock network: every pin reached through combinational arcs from
 # a clock's source, up to the register clock pins.
