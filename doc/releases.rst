@@ -74,7 +74,11 @@ at the five levels without a frozen M1 item, and SIGNOFF OPEN on that
 'tool:' item alone at ECO 2 (run r82). The own checks, equivalence, slot,
 level checks and hand-off views pass at every level, the grade and its ECO
 reading back 23 of their 23 views (runs r77 and r78), and every model of
-every level is within 0.8 ps of the flat block at every port. The recorded figures equal release 1.6's.
+every level is within 0.8 ps of the flat block at every port. The recorded
+figures equal release 1.6's. A local run of ``.ci/run`` on a clean clone of
+``81a6c1a``, with an empty home folder and the environment cleared, passed
+44 steps and failed none in 22 minutes 52 seconds; the later commits change
+documents and one comment.
 
 Open:
 
